@@ -1,0 +1,25 @@
+# Menkent-TXS partition (four identical instances), from the specification
+kind = "block"
+kit = "asap7"
+cells = 52000                  # ceiling: twice the planned 26,000
+
+[limits]
+ir_drop_pct = 1.0              # the partition's share of the 2.5% per rail
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 1.1198             # 893 MHz
+uncertainty_ns = [0.008, 0.035]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 10.0               # scan shift at 100 MHz
+uncertainty_ns = [0.008, 0.035]
+
+[routing]
+top_layer = "M5"
+
+[power]
+macro_mw = { fakeram_256x128 = 2.5, fakeram7_256x32 = 1.0, fakeregfile_64x64 = 1.5 }
