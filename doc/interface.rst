@@ -274,12 +274,12 @@ address that maps to nothing reads 0 and ignores writes.
      - [0] init done, [1] core in reset, [24:16] epoch
    * - ``0xF002``
      - ``VTIME``
-     - RW
-     - [15:0] V (integer part; a write clears the fraction)
+     - RO
+     - [15:0] V (integer part)
    * - ``0xF003``
      - ``VWEIGHT``
      - RW
-     - [11:0] inverse weight of V (reset 8)
+     - [11:0] inverse weight of V (reset 128)
    * - ``0xF004``
      - ``DROPS``
      - RO, write clears
@@ -291,7 +291,7 @@ address that maps to nothing reads 0 and ignores writes.
    * - ``0xF008 + p``
      - ``PART_WEIGHT[p]``
      - RW
-     - [11:0] inverse weight (reset 32)
+     - [11:0] inverse weight (reset 512)
    * - ``0xF00C + p``
      - ``PART_TAGS[p]``
      - RO

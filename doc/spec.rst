@@ -7,8 +7,8 @@ virtual time, in an 8-ary tree, and issues up to one decision per cycle at
 893 MHz. It is built in ASAP7 as a top level, ``txs_top``, and one hardened
 partition, ``txs_part``, placed four times (``u_part0`` to ``u_part3``).
 
-The ports, words, registers and resets are in the interface description
-(``doc/interface.rst``). This page gives the function, the arithmetic, the
+The ports, words, registers and resets are in the Menkent-TXS interface
+description. This page gives the function, the arithmetic, the
 pipeline, the memories, the floorplan and the clocking.
 
 Tree
@@ -62,12 +62,14 @@ Tags and comparison
 -------------------
 
 Every queue, group, node, branch and partition node carries a start tag S and
-a finish tag F of 16 bits. Nodes, branches, partition nodes and V also keep
-8 fraction bits in their flops, which take part in the arithmetic but not in
-any comparison. Tags are compared with wraparound: ``a`` is not ahead of
-``b`` (written ``a <= b``) when the 16-bit difference ``b - a``, read as a
-signed number, is zero or positive. ``max`` and ``min`` of two tags follow the
-same rule.
+a finish tag F of 16 bits. Nodes and branches also keep 8 fraction bits in
+their flops, and partition nodes and V keep 12. Fraction bits take part in
+the arithmetic but not in any comparison. Tags are compared with wraparound:
+``a`` is not ahead of ``b`` (written ``a <= b``) when the 16-bit difference
+``b - a``, read as a signed number, is zero or positive. ``min`` of two tags
+follows the same rule. The path time (Selection) is the largest of several
+tags taken with V as the reference: only tags ahead of V take part, and a
+path with none is eligible.
 
 An entity is *backlogged* when its backlog flag is set (queue) or when any
 child is backlogged (every other level). A queue, or a node on its path, is
@@ -80,10 +82,13 @@ A completion of ``b`` bytes charges the finished queue and each of its
 ancestors with that entity's inverse weight ``w`` (12 bits, 0 to 4095):
 
 * queue and group: ``c = min(C, (b * w) >> 12)`` in whole tag units;
-* node, branch, partition node and V: ``c = min(C * 256, (b * w) >> 12)``
-  in units of 1/256 of a tag.
+* node and branch: ``c = (b * w) >> 12`` in units of 1/256 of a tag;
+* partition node and V: ``c = (b * w) >> 12`` in units of 1/4096 of a tag.
 
-``C`` is 256. The charged entity's tags become ``S' = S + c`` and
+``C`` is 256. The fractional charges never reach the cap (at most 256 and 16
+tags). The reset weights give equal shares with no charge rounded to zero for
+a 64-byte frame: a queue is charged 8 tags, a group 1, a node 1/8, a branch
+1/64, a partition node 1/512 and V 1/2048. The charged entity's tags become ``S' = S + c`` and
 ``F' = S' + c``, so that F estimates the end of the next service from the
 size of the last one. A start tag that would lag V by more than the lag bound
 ``L = 16,384`` is clamped to ``V - L`` (and ``F' = S' + c``).
@@ -117,21 +122,106 @@ the queue in every case.
      - 64 C (16,384)
      - up to 64 nodes of a partition are outstanding at once
 
-A tag that V has lapped while its entity was idle can appear ahead of V by at
-most the bound. The entity then waits at most that much virtual time, which
-is the restart's fairness error.
+While a node, branch or partition node is idle, its start tag is pulled up to
+``V - L`` whenever it lags further (one node of a partition is visited each
+cycle, which is enough because V moves at most 16 tags a cycle by charges).
+A tag at these levels is therefore never lapped, and its bound only confirms
+what the outstanding limit already gives. A queue or group tag that V has
+lapped while idle can appear ahead of V by at most C, and the queue then
+waits at most that much virtual time, which is the restart's fairness error.
 
 Tag window
 ----------
 
-Every backlogged tag stays within 2^15 of V. It is never more than 64 C =
-2^14 ahead (the largest restart bound, and a charge only follows service of an
-eligible entity), and never more than L = 2^14 behind, by the clamp, provided
-V moves by less than 2^14 between two charges of the same backlogged entity.
-With the weights at their reset values V moves 1/8 of a tag for each 64-byte
-completion. The weights must satisfy ``VWEIGHT * N <= w`` for each backlogged
-entity that shares the port with N - 1 others of equal share; the reference
-model checks the window with 32-bit tags kept beside the 16-bit ones.
+A 16-bit comparison gives the true order of two tags only while they differ
+by less than 2^15. The rules above keep every pair of tags that selection
+compares inside that window. The proof rests on five assumptions:
+
+1. Every charge is at most C = 256 whole tags (the saturation under
+   Charges).
+2. Below an entity with restart bound R at most R / C decisions are
+   outstanding: one below a queue, group or node, 8 below a branch and 64
+   below a partition node.
+3. Every charge leaves the start tag at most L = 2^14 behind V (the clamp).
+4. V only moves forward. Its step at a completion is its own charge, at most
+   16 tags, and a raise takes it to the smallest path time of a waiting head.
+5. Between two charges of the same backlogged entity, V advances by less
+   than D = 2^14 - C = 16,128. The weight rule below gives this.
+
+*Lead.* A start tag is never more than its restart bound R ahead of V, and
+so never more than 2^14. A decision issues only when no start tag on its
+path is ahead of V, after a raise if there is one (Selection). From then on
+an entity is charged only by completions of decisions outstanding below it,
+at most R / C of them, each by at most C. A restart keeps a tag only when it
+is at most R ahead, and otherwise takes V. The branch needs one more step,
+because level B reads its start tag when it picks a node, and other nodes of
+the branch can complete between that pick and the issue. Candidates leave a
+partition in the order they were picked, so each node of the branch counts
+at most once among those completions and the decisions outstanding after the
+issue, and the branch stays within 8 C. A finish tag lies at most C above its
+start tag.
+
+*Lag.* A backlogged start tag is less than L + D behind V. A charge leaves
+it at most L behind (assumption 3), a restart never leaves it behind V, and
+until the next charge V advances by less than D (assumption 5).
+
+*Window.* Every backlogged tag lies less than L + D = 2^15 - C behind V and
+at most 2^14 + C ahead, so within 2^15 of V. The comparisons that the rules
+make hold:
+
+* a start tag or path time against V, by the two bounds above;
+* finish tags of eligible entities, because each lies between V - L - D and
+  V + C, so two differ by less than L + D + C = 2^15;
+* start tags and path times that are all ahead of V, as when no sibling is
+  eligible or for the wake time, because each lies at most 2^14 ahead;
+* the clamp's own test, because S + c lags V by less than L + D.
+
+A path time takes the largest of tags at different levels, and there a tag
+L + D behind V can meet a partition node 2^14 ahead, more than 2^15 apart.
+The largest is therefore taken with V as the reference: a tag that is not
+ahead of V is never larger than one that is, and tags that are both ahead
+are compared as above. An eligible path needs no largest, only that every
+tag on it is not ahead of V.
+
+*Weight rule.* V moves no faster than any backlogged entity's share. For an
+entity that receives a fraction f of the port's bytes at full load, this is
+``VWEIGHT <= 4096 * f * w`` for a queue or group, ``VWEIGHT <= 16 * f * w``
+for a node or branch and ``VWEIGHT <= f * w`` for a partition node, because V
+is charged in 1/4096 of a tag. The reset weights meet it with equality for
+every entity at its equal share (for a queue, 4096 x 512 / 16,384 = 128). An entity that is served at its share
+is charged at least as fast as V moves, and V advances by about one of its
+own charges between two of them. A node held at the cap under Outstanding
+decisions gets less than its share and is charged once a round trip of about
+320 completions, so V advances by up to 320 of its own steps between two of
+the node's charges. V's largest step, ``(65,535 * VWEIGHT) >> 12`` in 1/4096
+of a tag, stays below 16 tags for every ``VWEIGHT``, so 320 steps stay below
+D. Raises count towards the advance. The reference model checks
+assumption 5 at every charge, with 32-bit tags kept beside the 16-bit ones.
+
+The proof takes V as moving only by charges and raises, which is why
+``VTIME`` can be read but not written.
+
+Two effects make the service differ from the weights.
+
+*Saturation.* A queue or group charge saturates at C for frames above
+2^20 / w bytes, and such a frame is charged as if it were that size. At the
+reset queue weight 512 that is every frame above 2,048 bytes, so a queue that
+sends 9,000-byte frames is charged for 2,048 and can take up to 4.4 times the
+bytes of an equal sibling. The group and the levels above are charged in
+full (a group at its reset weight 64 saturates only above 16,384 bytes, and
+the upper levels never do with 16-bit byte counts), so the error stays among
+the queues of one group. To avoid it, give a queue an inverse weight of at
+most 2^20 divided by its largest frame. Each charge is also rounded down, by
+less than one unit of its level (a tag for queues and groups, 1/256 of a tag
+above), so a weight chosen this way should still charge the smallest frame
+several units.
+
+*Restart.* A restart of a queue or group reads a tag that V has lapped as
+ahead when it falls within C, and keeps it. The queue then waits until V
+reaches the tag, at most one 2,048-byte frame of its own service at the reset
+weight. It can happen only after the queue has stayed idle while V advanced
+by about 2^16 - C or more. A doorbell with the restart bit set avoids it.
+Nodes, branches and partition nodes are never lapped (Restart).
 
 Selection
 ---------
@@ -214,7 +304,12 @@ least every 16 cycles. An operation is held while an earlier one on the same
 node, or on the same SRAM row, lies between its read and its write, and is
 issued only when every macro it needs is free in each of its cycles.
 
-Completion-to-decision latency is at most 18 cycles without contention.
+Completion-to-decision latency is at most 18 cycles without contention. The
+two bank pairs let a partition apply about two completions every three
+cycles, so a burst of 64 completions into one partition, alternating bank
+pairs, is applied within 96 cycles. With ``dec_ready`` high and some node
+backlogged, not offered and not outstanding, a decision leaves within 64
+cycles even when no completion is in flight (the raise of V guarantees it).
 
 .. list-table::
    :header-rows: 1
@@ -307,7 +402,7 @@ writes every row: tags 0, flags 0, and weights to their reset values (queue
 512, group 64). Nothing is accepted before it ends.
 
 Reset values of the weights give equal shares: queue 512, group 64, node
-2048, branch 256, partition node 32, V 8.
+2048, branch 256, partition node 512, V 128.
 
 Clocks and modes
 ----------------
@@ -420,3 +515,333 @@ register stage each way.
 weight, 1 queue tags, 2 group weight, 3 group tags, 4 node weight, 5 node
 tags, 6 node state, 7 branch weight and 8 branch tags, with the contents of
 the matching registers in the interface description. Other spaces read 0.
+
+Floorplan
+---------
+
+The block is a rectangle of about 1.2:1. The four partition instances form a
+2 x 2 array around a vertical spine of top logic that runs from the south
+edge to the north edge. The west instances are placed R0 and the east
+instances MY, so the interface edge of every partition faces the spine. The
+channel between the north and south rows and the die margins are plain
+channels of at most 12 um, and they carry hard placement blockages.
+
+Utilization is the area of the standard cells and of the level's own macros
+over its placement area, measured on the placed netlist at the floorplan. It
+starts at 52% in the partition and in the top. The placement area of the
+partition is its core, and that of the top is the spine.
+
+Partition
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - size (um)
+     - count
+     - area (um2)
+   * - 256x128 SRAM
+     - 16.72 x 84
+     - 6
+     - 8,426.9
+   * - 64x64 register file
+     - 8.36 x 28
+     - 4
+     - 936.3
+   * - 256x32 SRAM
+     - 8.36 x 42
+     - 1
+     - 351.1
+   * - total
+     -
+     - 11
+     - 9,714.3
+
+The partition's core area is ``(A_cells + 9,714 um2) / 0.52``, where
+``A_cells`` is the standard-cell area measured at the first synthesis. The
+planned 26,000 cells of about 0.2 um2 each give 5,200 um2 and a core of about
+28,700 um2, for example 184 x 156 um (52.0%). The outline is fixed at RTL
+freeze from the measured figure and rounded to the row height (0.27 um) and
+the site width (0.054 um).
+
+In the partition's own frame the interface edge is the east edge.
+
+* The six 256x128 SRAMs stand in one row along the north edge, from the west
+  corner, as three facing pairs. Their pins lie on one long edge on M4, so
+  the west SRAM of a pair is placed MY and the east one R0, and the two share
+  an 11 um pin channel. The row is 3 x (2 x 16.72 + 11) = 133.3 um wide and
+  84 um high. No SRAM is turned, because its M4 supply pins would then run
+  parallel to the M5 straps, which could no longer reach them.
+* The four register files and the 256x32 SRAM stand in a second row south
+  of the SRAM row, between it and the logic, placed MY so that their pins
+  face east.
+* The node and branch arrays, their search logic, the port registers and the
+  update, candidate and doorbell queues sit along the east edge. The queue
+  search sits at the south end of the pin channels, because the SRAM read
+  and its eight comparators share one cycle.
+* The pin channels and the space around both macro rows hold the hold
+  buffers that the macro inputs need.
+* The 221 partition pins are on the east edge on M4, grouped by prefix, with
+  ``clk`` at the middle of the edge.
+
+Top
+~~~
+
+The spine holds the top's own logic and its two 128x64 register files
+(8.36 x 33.6 um, 561.8 um2 together). The port registers, the root, V, the
+in-flight table and the register engine sit at the spine's foot beside the
+pins. Each partition's outbound and return stations sit in the spine about
+halfway between the foot and that partition's pins, so that each station
+splits its wire into two runs of about equal length. Top wires that do not
+fit in the spine cross the partitions on M6 and M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - size
+     - rule
+     - planned
+   * - spine width ``w_s``
+     - ``(A_top + 561.8 um2) / (0.52 * H)``
+     - 22 um for 16,000 cells (about 3,200 um2)
+   * - margin ``m``
+     - at most 12 um
+     - 6 um
+   * - channel ``c``
+     - at most 12 um
+     - 10 um
+   * - die width ``W``
+     - ``2 * 184 + w_s + 2 * m``
+     - 402 um
+   * - die height ``H``
+     - ``2 * 156 + c + 2 * m``
+     - 334 um
+
+The die is then 1.20:1 and 134,268 um2. Like the partition outline, these
+figures are fixed at RTL freeze from the measured cell areas.
+
+Every pin of the block is on the south edge, from west to east in the DMA's
+order: decisions, completions, doorbells, register port, then clocks, resets
+and test, with bit 0 of each bus at its west end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - pins
+   * - decisions
+     - 66
+   * - completions
+     - 41
+   * - doorbells
+     - 36
+   * - register port
+     - 83
+   * - clocks and resets
+     - 4
+   * - test
+     - 42
+   * - total
+     - 272
+
+The pins are on M5 at two tracks (0.096 um), so they take about 26 um, and
+they are placed so that ``clk`` lies on the spine's centre line, where the
+H-tree starts. The 112 pins that fall west of the spine's foot (the
+decisions, the completions and the first doorbell pins) run along the south
+margin, which has 218 tracks of M4 and M6 in its 6 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - signal routing
+     - supply
+   * - partition
+     - M1 to M5
+     - M1 and M2 rails, M5 straps and pins
+   * - top
+     - M1 to M7, with the H-tree on M6 and M7
+     - M1 and M2 rails and M5 straps in the spine, M8 and M9 straps
+       across the die
+
+Clocking
+--------
+
+``clk`` enters at its pin at the spine's foot. A scripted H-tree on M6 and M7
+carries it to the die centre and on to five taps: the ``clk`` pin of each
+partition instance, at the middle of its spine-side edge, and the tap of the
+top logic. Below each tap the tree builder makes an ordinary tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - from
+     - to
+     - layer
+     - planned length
+   * - trunk
+     - ``clk`` pin
+     - die centre
+     - M7
+     - 167 um
+   * - 1
+     - die centre
+     - middle of each row, on the spine's centre line
+     - M7
+     - 83 um each
+   * - 2
+     - middle of each row
+     - the ``clk`` pins of the two partitions of that row, and the top's tap
+     - M6, M7
+     - 11 um each
+
+Every branch point of a level has a buffer of the same cell, and every wire
+of a level has the same length, layer and width (M6 and M7 have the same
+pitch and width). Each level-2 buffer drives three stubs. On the south row
+the third stub runs 11 um south along the centre line to the top's tap, and
+on the north row it runs 11 um north into a load equal to the tap's, so that
+both level-2 buffers carry the same load. Repeaters on the trunk, if it needs
+them, are shared by every tap and add no spread.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - limit
+     - planned
+   * - spread of the five tap arrivals
+     - 15 ps at every corner
+     -
+   * - insertion delay, ``clk`` pin to any register or macro clock pin
+     - 600 ps
+     - 250 ps to the taps, 300 ps below them
+   * - skew
+     - 100 ps
+     -
+
+The insertion delay and skew are measured flat across both levels with
+extracted parasitics. The tree of the top logic, below its tap, is balanced
+to the insertion of the partitions' own trees, which the partition's timing
+views give. Setup uncertainty is 35 ps and hold uncertainty 8 ps in every
+mode.
+
+The partition's tree puts the clock pins of its SRAMs and register files on
+the same tree as its registers, at the same insertion. A macro clocked apart
+from the registers around it turns the difference into hold time on its
+inputs, which the 5% OCV then widens.
+
+``reg_clk`` has its own small tree from its pin on the south edge to the
+register port logic at the spine's foot. It has no phase relation to
+``clk``. Every crossing between the two clocks, and every asynchronous reset
+input, is bounded by a maximum delay of one ``clk`` period (1.1198 ns).
+
+In shift mode both clocks run at 10 ns through the same trees. ``scan_en``
+opens every clock gate and ``test_mode`` bypasses the synchronizers. No scan
+chain crosses from one clock to the other.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``. In the partition, M1 and
+M2 rails follow the rows and vertical M5 straps cross the core, over the
+macros as well, where they meet the macros' M4 supply pins. The M5 straps are
+the partition's supply pins. The top has the same rails and M5 straps in the
+spine, and horizontal M8 and vertical M9 straps across the whole die. Stacked
+vias through M6 and M7 join the M8 straps to the partitions' M5 pins and to
+the spine's M5 straps, off the tracks of the H-tree. The M9 straps are the
+block's supply pins.
+
+The drop of a partition adds to the drop of the top grid that feeds its pins,
+so the 2.5% limit per rail is shared between the levels. The figures are
+static drops at the typical corner (0.7 V).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share per rail
+     - at 0.7 V
+     - measured from
+   * - partition
+     - 1.0%
+     - 7.0 mV
+     - its M5 supply pins
+   * - top
+     - 1.5%
+     - 10.5 mV
+     - its M9 supply pins to its cells and the partition pins
+   * - block
+     - 2.5%
+     - 17.5 mV
+     - the M9 supply pins
+
+The cells' power comes from the activity of the sustained workload on the
+final netlist. The macros' power is fixed for the analysis as below. These
+figures rest on abstract models and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - power each
+     - count
+     - total
+   * - 256x128 SRAM
+     - 2.5 mW
+     - 24
+     - 60 mW
+   * - 256x32 SRAM
+     - 1.0 mW
+     - 4
+     - 4 mW
+   * - 64x64 register file
+     - 1.5 mW
+     - 16
+     - 24 mW
+   * - 128x64 register file
+     - 1.5 mW
+     - 2
+     - 3 mW
+   * - total
+     -
+     - 46
+     - 91 mW (22 mW a partition, 3 mW in the top)
+
+Sizes
+-----
+
+The planned sizes are 26,000 cells for the partition and 16,000 for the
+top's own logic, so 4 x 26,000 + 16,000 = 120,000 cells with 46 macros (11
+in each partition and 2 in the top).
+
+The node fanout moves the size most. ``NODE_FANOUT`` is 8 as planned, and 4
+to 8 is accepted after trial synthesis. It stays 8 unless the measured total
+misses 120,000 cells by more than 15% (outside 102,000 to 138,000). The queue
+count stays at 16,384, so at a lower fanout the tree gets deeper and the
+macro shapes follow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - planned cells
+     - synthesis
+     - placement
+     - routing
+   * - ``txs_part`` (each)
+     - 26,000
+     - not measured yet
+     - not measured yet
+     - not measured yet
+   * - ``txs_top`` (own logic)
+     - 16,000
+     - not measured yet
+     - not measured yet
+     - not measured yet
+   * - total
+     - 120,000
+     - not measured yet
+     - not measured yet
+     - not measured yet

@@ -11,6 +11,7 @@ package txs_pkg;
   // tag arithmetic
   localparam int TAG_BITS = 16;
   localparam int FRAC_BITS = 8;
+  localparam int TOP_FRAC_BITS = 12;
   localparam int WEIGHT_BITS = 12;
   localparam int BYTE_BITS = 16;
   localparam int CHARGE_CAP = 256;
@@ -29,8 +30,8 @@ package txs_pkg;
   localparam logic [11:0] GROUP_WEIGHT_INIT = 12'd64;
   localparam logic [11:0] NODE_WEIGHT_INIT = 12'd2048;
   localparam logic [11:0] BRANCH_WEIGHT_INIT = 12'd256;
-  localparam logic [11:0] PART_WEIGHT_INIT = 12'd32;
-  localparam logic [11:0] VTIME_WEIGHT_INIT = 12'd8;
+  localparam logic [11:0] PART_WEIGHT_INIT = 12'd512;
+  localparam logic [11:0] VTIME_WEIGHT_INIT = 12'd128;
 
   // node states
   localparam logic [2:0] NODE_IDLE = 3'd0;

@@ -1,0 +1,250 @@
+Menkent-TXS design review
+=========================
+
+The plan of Menkent-TXS was reviewed before design work by reviewers who had
+no part in it. They worked concrete cases through the plan and reported each
+fault they could show with its failing case. Findings R1 to R11 come from
+that review of the plan, and S1 to S6 from a second review of the revised
+selection, charge and restart rules. The design has been changed for every
+finding, and the table gives the fix as it now stands in the specification
+and the run that covers it.
+
+Runs of the top-level testbench are named by their plusarg (for example
+``+test=review``). The floorplan check runs in CI on the placed partition
+and top. The placement runs are those of the layout flow at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 20 8
+
+   * - finding
+     - failing case
+     - severity
+     - fix in the design
+     - covered by
+     - result
+   * - R1
+     - One ready node under a branch. Level A chooses the node in one cycle,
+       and because the branch's tags do not change, level B picks the branch
+       in each of the next three cycles, so three decisions leave with the
+       same tag.
+     - high
+     - The node that level B picks becomes offered in the same cycle, and
+       level A's choice for its branch is masked in the next cycle
+       (specification, Selection).
+     - ``+test=review``: an assertion that no tag issues while offered or
+       outstanding, and a run with one backlogged queue that expects exactly
+       one decision per completion.
+     - not yet run
+   * - R2
+     - A doorbell is lost against a completion. A doorbell finds the flag of
+       queue q set and an empty completion for q then clears it, in either
+       order or while the completion waits in the completion file. A
+       completion's write of a flags row, based on an older read, clears the
+       flag that a doorbell has just set for a sibling. A doorbell to an idle
+       group arrives while the node is searched from an older read, and the
+       node goes idle with work below it.
+     - high
+     - The rung bit of each node keeps the flag when an empty completion
+       meets a doorbell. The partition pipeline holds an operation while an
+       earlier one on the same node or SRAM row lies between its read and its
+       write (specification, Completion path, and interface, Meeting
+       requests).
+     - ``+test=review``: a doorbell against an empty completion at offsets
+       of -20 to +20 cycles, on the same queue and on a sibling, with the
+       pipeline idle and with a burst waiting in the completion file. Every
+       rung queue must be served.
+     - not yet run
+   * - R3
+     - V stalls. After init one queue is backlogged. Its first completion
+       puts its finish tag well ahead of V, the restart makes that the start
+       tag, nothing is eligible, and without a decision there is no
+       completion to move V.
+     - high
+     - The root raises V when no head is eligible and some head is waiting
+       (specification, Selection), in the form that S1 and S3 give it.
+     - ``+test=review``: this case expects the second decision, and an
+       assertion checks that a backlogged scheduler with ``dec_ready`` high
+       issues a decision.
+     - not yet run
+   * - R4
+     - Tags leave the wraparound window. A 9,000-byte completion at inverse
+       weight 4 moves F by 36,000, which compares as behind the siblings. An
+       idle queue whose tag V has lapped by 0x8800 keeps its old tag on
+       restart and reads as 0x7800 ahead, so it waits that long.
+     - high
+     - Charges saturate at C, restarts keep a tag only within the level's
+       bound, and the clamp holds the lag. The specification proves the
+       window (specification, Charges, Restart and Tag window).
+     - ``+test=review``: completions at the largest byte count and weight,
+       and idles in which V advances 0x8100 and 0xF000, after which the
+       queue must be served within its share. The reference model keeps
+       32-bit tags beside the 16-bit ones.
+     - not yet run
+   * - R5
+     - The in-flight table's write port caps the rate. Decisions and
+       completions both wrote one register file and decisions yielded, so at
+       a completion rate c the root issued at most 1 - c/2, which is exactly
+       2/3 at c = 2/3 with no margin.
+     - high
+     - The decision file holds decision records and the completion file the
+       completions that must wait, 32 bits an entry under the bit mask, so
+       the two never share a write port (specification, Memories).
+     - ``+test=workload``: ``decisions_per_kcycle`` at least 666.6, and a
+       count of cycles in which the root had an eligible head but issued
+       none.
+     - not yet run
+   * - R6
+     - The six 256x128 SRAMs (16.72 x 84 um, pins on one long edge, M1 to
+       M4 blocked) do not fit a 3 x 2 block in a 160 um partition, and turned
+       they cannot be strapped.
+     - high
+     - One row of three facing pairs (MY and R0) that share an 11 um pin
+       channel, about 134 x 84 um, along the partition's north edge
+       (specification, Floorplan).
+     - CI floorplan check (macros inside the core with their halos,
+       orientations R0 and MY only), no global-route overflow in the pin
+       channels, and the slack of the winner read and search at the slow
+       corner in the placement runs.
+     - not yet run
+   * - R7
+     - A combinational doorbell ready misses its budget. 615 ps outside on
+       the data and 615 ps outside on the ready make 1,230 ps, more than the
+       1,119.8 ps period.
+     - high
+     - Each lane's ready is a flop output, set from registered occupancy
+       that leaves room for the doorbells already taken (interface, Doorbell
+       word).
+     - ``+test=review``: lane 0 aimed at a full queue while lane 1 targets
+       another, and both lanes at a queue with one free entry. The placement
+       runs show no timing path from a doorbell input to a ready.
+     - not yet run
+   * - R8
+     - The group search cannot tell idle groups. Under a node only g5 is
+       backlogged and the idle groups keep tags behind V. The search picks
+       idle g0, the winner read finds no flag, and the node goes stale on
+       every refresh.
+     - medium
+     - Each node keeps an 8-bit mask of its backlogged groups, set by
+       doorbells and cleared when a group's last flag clears, and the search
+       looks only at those groups (specification, Selection).
+     - ``+test=review``: this case expects the queues of g5 to be served.
+     - not yet run
+   * - R9
+     - A reset of one domain leaves the other live. A ``reg_rst_n`` during a
+       read that waits in a busy partition lets the late acknowledge answer
+       the host's next write, which is lost. A ``rst_n`` while decisions are
+       at the DMA lets their completions charge cleared entries after init.
+     - medium
+     - ``reg_rst_n`` reaches the core as an abort, and the register engine
+       takes no new request until it is idle and has seen ``reg_req`` low.
+       Register accesses get a bounded slot. The outstanding vector and the
+       epoch drop stray completions (interface, Resets).
+     - ``+test=review`` and ``+test=resets``: each reset alone in every
+       cycle of a register transfer and in mid-traffic, then a read-back of
+       the written register, and an assertion of at most one decision per
+       tag.
+     - not yet run
+   * - R10
+     - Two single-port bank pairs cannot take one completion per cycle. A
+       completion reads its pair, writes it back and may read the winner's
+       pair, so alternating completions need three accesses of two pairs in
+       one cycle.
+     - medium
+     - A partition applies about two completions every three cycles. An
+       operation issues only when every macro it needs is free in each of its
+       cycles, and the completion file absorbs bursts (specification,
+       Completion path).
+     - ``+test=review``: an assertion of at most one access per macro per
+       cycle, and a burst of 64 completions into one partition, alternating
+       bank pairs, all applied within 96 cycles.
+     - not yet run
+   * - R11
+     - The top cannot start at 52%. Four 180 x 160 um partitions leave
+       13,500 um2 of a 390 x 330 um die, and the top's 3,744 um2 of content
+       starts at 28%.
+     - medium
+     - The top's utilization is counted over the spine, the plain channels
+       and margins carry hard placement blockages, and the spine is sized
+       from it at about 22 um (specification, Floorplan).
+     - CI floorplan check: each level's starting utilization at 52 +/- 1%.
+     - not yet run
+   * - S1
+     - Raising V to the smallest waiting start tag can hang. Ready nodes at
+       140 sit under a branch at 180. V is raised to 140, the branch is still
+       ahead, nothing becomes eligible and V stays there. A partition node
+       ahead of its candidates does the same.
+     - high
+     - The path rule. A node's path time is the largest start tag along its
+       path, V is raised to the smallest path time, and the candidate that
+       defines it issues at once (specification, Selection).
+     - ``+test=corner_cases``, and ``+test=quiescent`` for the selection
+       rule against the reference model.
+     - not yet run
+   * - S2
+     - One outstanding decision per node caps a heavier node's share, to
+       about 60% of what a node of weight 2 asks at full load. Its start tag
+       falls ever further behind V and wraps after about 500,000 cycles.
+     - high
+     - The clamp keeps every start tag within 2^14 behind V, so the tag no
+       longer wraps (specification, Charges). The cap itself stays and is
+       stated as a property of the design (specification, Outstanding
+       decisions). Open in part.
+     - ``+test=corner_cases``
+     - not yet run
+   * - S3
+     - The 18-cycle latency is missed when V must be raised. The partition
+       offered only eligible candidates, and the raise took 21 cycles from
+       the completion to the decision.
+     - medium
+     - The partition also offers a candidate that is not eligible yet, with
+       its path time, while all its candidate credits are home. The root
+       raises V and issues that candidate in the same cycle (specification,
+       Selection).
+     - ``+test=corner_cases``
+     - not yet run
+   * - S4
+     - A ready node keeps a winner chosen with an older V. When V reaches a
+       queue with a smaller finish tag, that queue is passed over, because a
+       doorbell made only idle nodes stale.
+     - medium
+     - Each node keeps a wake time, the smallest start tag ahead of V among
+       its backlogged groups and the winning group's queues. It becomes stale
+       when V reaches that time or when a doorbell adds a backlogged queue
+       below it (specification, Selection).
+     - ``+test=corner_cases``, and ``+test=quiescent`` for the selection
+       rule against the reference model.
+     - not yet run
+   * - S5
+     - A one-bit epoch returns to its old value after two core resets. A
+       completion of a decision made before both resets then passes the
+       check and, with its empty flag, clears a queue that has work.
+     - high
+     - The completion carries only the queue bits ``q[5:0]`` beside the tag,
+       which frees room for a 9-bit epoch, the core reset count, in both
+       words (interface, Decision word and Completion word).
+     - ``+test=corner_cases``
+     - not yet run
+   * - S6
+     - The restart rule erases debt. A partition node 12 C ahead of V after
+       several completions goes idle and restarts, and the bound of C sets it
+       to V, so the service of those decisions is forgotten.
+     - medium
+     - Restart bounds by level: C for queues, groups and nodes, 8 C for
+       branches and 64 C for partition nodes, with C = 256 so that 64 C
+       stays below 2^15 (specification, Restart).
+     - ``+test=corner_cases``
+     - not yet run
+
+The reviews also recomputed the following and found them sound: the macro
+count and area (46 macros, 9,714 um2 a partition), the row mappings for 512
+groups, the 256-entry table against about 212 decisions in flight at 2/3 with
+a 300-cycle DMA, the 256-cycle init, the latency stages within 18 cycles, the
+SRAM access with eight comparators (about 1,030 of 1,085 ps at the slow
+corner), the multiply and add (about 800 ps), the one-cycle V update, the
+station hops, the completion and decision port budgets, the 272 south-edge
+pins, the routing tracks of the spine and an H-tree insertion of about 500 ps
+at the slow corner. These are estimates until the runs confirm them.
+
+When you change the architecture, the change gets the same review before work
+on it starts, and its findings are added to this table.
