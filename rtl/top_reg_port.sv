@@ -1,0 +1,80 @@
+// Register port handshake on reg_clk
+module top_reg_port (
+  input  logic        reg_clk,
+  input  logic        reg_rst_n,
+  input  logic        scan_en,
+  input  logic        reg_req,
+  input  logic        reg_write,
+  input  logic [15:0] reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic        reg_ack,
+  output logic [31:0] reg_rdata,
+  input  logic        done,
+  input  logic [31:0] done_rdata,
+  output logic        alive,
+  output logic        pending,
+  output logic        hold_write,
+  output logic [15:0] hold_addr,
+  output logic [31:0] hold_wdata
+);
+
+  logic start;
+  logic finish;
+  logic hold_clock;
+  logic rdata_clock;
+
+  // A request is pending from its start until the core's done flag is seen.
+  // Dropping it then, while reg_req is still high, keeps the core from
+  // repeating an access that a core reset interrupted after it finished.
+  assign start = reg_req && !pending && !reg_ack && !done;
+  assign finish = pending && done;
+
+  // tell the core that the port is out of reset
+  always_ff @(posedge reg_clk) begin
+    alive <= reg_rst_n;
+  end
+
+  // step the handshake
+  always_ff @(posedge reg_clk) begin
+    if (!reg_rst_n) begin
+      pending <= 1'b0;
+      reg_ack <= 1'b0;
+    end else begin
+      if (start)
+        pending <= 1'b1;
+      else if (finish)
+        pending <= 1'b0;
+      if (finish)
+        reg_ack <= 1'b1;
+      else if (!reg_req && !done)
+        reg_ack <= 1'b0;
+    end
+  end
+
+  // hold the request for the core
+  txs_clock_gate u_hold_gate (
+    .clk(reg_clk),
+    .enable(start),
+    .scan_en(scan_en),
+    .gated_clk(hold_clock)
+  );
+
+  always_ff @(posedge hold_clock) begin
+    hold_write <= reg_write;
+    hold_addr <= reg_addr;
+    hold_wdata <= reg_wdata;
+  end
+
+  // capture the read data with the acknowledge
+  txs_clock_gate u_rdata_gate (
+    .clk(reg_clk),
+    .enable(finish),
+    .scan_en(scan_en),
+    .gated_clk(rdata_clock)
+  );
+
+  always_ff @(posedge rdata_clock) begin
+    reg_rdata <= done_rdata;
+  end
+
+endmodule
