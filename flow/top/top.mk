@@ -1,0 +1,185 @@
+# Top level flow
+
+TOP := build/txs_top
+export TOP_SDC ?= constraints/txs_top_flow.sdc
+TOP_RTL ?= rtl/txs_pkg.sv rtl/top_pkg.sv $(filter-out rtl/top_pkg.sv,$(sort $(wildcard rtl/top_*.sv))) \
+  rtl/txs_top.sv rtl/txs_clock_gate.sv rtl/txs_reset_sync.sv rtl/txs_sync.sv rtl/txs_rf_128x64.sv
+
+# Free the kit's asynchronous flop, which the reset synchronizers need
+TOP_DONT_USE := $(filter-out DFFASRHQNx1%,$(KIT_DONT_USE))
+
+# Take the partition's own abstract once its flow has written one, and a
+# provisional abstract of the planned outline until then. The top never
+# builds the partition's views itself, so only the provisional ones are
+# prerequisites, and the stamps follow the content of either. TOP_PROVISIONAL=1
+# keeps the provisional abstract, to compare a layout with the planned outline.
+TOP_PART_ABSTRACT := $(PART)/abstract
+ifneq ($(if $(TOP_PROVISIONAL),,$(wildcard $(TOP_PART_ABSTRACT)/txs_part.lef)),)
+TOP_PART_LEF := $(TOP_PART_ABSTRACT)/txs_part.lef
+TOP_PART_LIB := $(firstword $(wildcard $(TOP_PART_ABSTRACT)/txs_part*[sS][sS]*.lib))
+TOP_PART_VIEWS :=
+else
+TOP_PART_LEF := $(TOP)/provisional/txs_part.lef
+TOP_PART_LIB := $(TOP)/provisional/txs_part_SS.lib
+TOP_PART_VIEWS := $(TOP_PART_LEF) $(TOP_PART_LIB)
+endif
+TOP_PART_WIDTH ?= 184.032
+TOP_PART_HEIGHT ?= 156.06
+
+export TOP_MACROS := fakeregfile_128x64
+TOP_MACRO_LEF := $(foreach macro,$(TOP_MACROS),$(KIT_DIR)/lef/$(macro).lef) $(TOP_PART_LEF)
+TOP_MACRO_LIB := $(foreach macro,$(TOP_MACROS),$(KIT_DIR)/lib/NLDM/$(macro).lib) $(TOP_PART_LIB)
+TOP_CHECK_LEF := $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(TOP_MACRO_LEF)
+
+# Floorplan
+# A spine of top logic runs between two columns of partitions and is sized for
+# 52% utilization over its whole height. The margins and the channel stay
+# under 12 um.
+export TOP_PART_MASTER := txs_part
+export TOP_PART_ORDER := u_part0 u_part1 u_part2 u_part3
+export TOP_UTILIZATION := 0.52
+export TOP_ASPECT := 1.2
+export TOP_MARGIN := 6.0
+export TOP_CHANNEL := 10.0
+export TOP_PART_HALO := 1.08
+export TOP_MACRO_HALO := 1.08
+export TOP_TAP_CELL := TAPCELL_ASAP7_75t_R
+export TOP_TAP_DISTANCE := 25
+export TOP_SCAN_ENABLE := scan_en
+export TOP_PIN_LAYER := M5
+export TOP_PIN_TRACKS := 2
+export TOP_PIN_ORDER := dec_valid dec_ready dec_data cpl_valid cpl_data \
+  db0_valid db1_valid db0_ready db1_ready db0_data db1_data \
+  reg_req reg_ack reg_write reg_addr reg_wdata reg_rdata \
+  clk rst_n reg_clk reg_rst_n scan_en test_mode scan_in scan_out
+export TOP_PIN_CENTRE := clk
+export TOP_FOOT := u_dec_out.* u_cpl_lookup.port_data* u_db_intake.lane* u_reg_port.* u_*_sync.*
+export TOP_STATIONS := u_outbound u_return
+export TOP_REGION_UTILIZATION := 0.60
+export TOP_MIN_FREE_WIDTH := 4.0
+TOP_FLOORPLAN_SETTINGS := TOP_PART_MASTER TOP_PART_ORDER TOP_UTILIZATION TOP_ASPECT TOP_MARGIN \
+  TOP_CHANNEL TOP_PART_HALO TOP_MACRO_HALO TOP_TAP_CELL TOP_TAP_DISTANCE TOP_SCAN_ENABLE \
+  TOP_PIN_LAYER TOP_PIN_TRACKS TOP_PIN_ORDER TOP_PIN_CENTRE TOP_FOOT TOP_STATIONS \
+  TOP_REGION_UTILIZATION TOP_MIN_FREE_WIDTH
+
+# Routing layers
+# The top routes M1 to M7, signals from M2 up. M8 and M9 carry power.
+export TOP_MIN_LAYER := M1
+export TOP_MAX_LAYER := M7
+export TOP_MIN_SIGNAL_LAYER := M2
+TOP_LAYER_SETTINGS := TOP_MIN_LAYER TOP_MAX_LAYER TOP_MIN_SIGNAL_LAYER
+
+# Power grid
+# Rails and M5 straps cover the spine, and M8 and M9 straps the whole die. The
+# M8 straps reach the partitions' M5 supply pins through stacked vias.
+export TOP_STRAP_M5 := 0.12 5.4 0.3
+export TOP_STRAP_MACRO_M5 := 0.12 1.08 0.3
+export TOP_STRAP_M8 := 1.6 10.8 2.7
+export TOP_STRAP_M9 := 1.6 21.6 2.7
+export TOP_CUT_PITCH_M6_M7 := 0.34 0.08
+export TOP_CUT_PITCH_M8_M9 := 0.114
+export TOP_RES_M8 := 8.4e-3
+export TOP_RES_M9 := 8.9e-3
+TOP_PDN_SETTINGS := TOP_MACROS TOP_STRAP_M5 TOP_STRAP_MACRO_M5 TOP_STRAP_M8 TOP_STRAP_M9 TOP_CUT_PITCH_M6_M7 \
+  TOP_CUT_PITCH_M8_M9 TOP_RES_M8 TOP_RES_M9
+
+# Placement, scan and repair
+# Three chains on clk and one on reg_clk, on the top's own scan ports.
+export TOP_DENSITY := 0.60
+export TOP_SCAN_CHAINS := {scan_in[16] scan_out[16] clk} {scan_in[17] scan_out[17] clk} \
+  {scan_in[18] scan_out[18] clk} {scan_in[19] scan_out[19] reg_clk}
+export TOP_SCAN_AVOID_LAST := *stage1*
+export TOP_SEED := 1
+export TOP_SETUP_MARGIN := 0
+export TOP_WORST_PATHS := 10
+TOP_PLACE_SETTINGS := TOP_DENSITY TOP_SCAN_CHAINS TOP_SCAN_AVOID_LAST TOP_SEED \
+  TOP_SETUP_MARGIN TOP_WORST_PATHS $(TOP_LAYER_SETTINGS)
+
+top_env = FLOW_DESIGN=txs_top FLOW_OUT=$(TOP) FLOW_SDC=$(TOP_SDC) \
+  FLOW_MACRO_LEF='$(TOP_MACRO_LEF)' FLOW_MACRO_LIB='$(TOP_MACRO_LIB)'
+
+# Run one layout stage, and note its run time
+define top_stage
+@mkdir -p $(TOP)/logs $(TOP)/reports
+@echo "$(1): txs_top"
+@start=$$(date +%s); \
+  $(top_env) $(call run_pnr,flow/top/$(1).tcl) > $(TOP)/logs/$(1).log 2>&1; \
+  echo "$(1) $$(( $$(date +%s) - start )) s" > $(TOP)/reports/$(1).time
+endef
+
+TOP_PNR_INPUTS = $(COMMON_TCL) $(TOP_SDC) flow/top/top.mk
+
+.PHONY: top synth-top floorplan-top pdn-top place-top image-top check-top check-part \
+  check-cases clean-top
+
+top: place-top image-top check-top
+synth-top: $(TOP)/synth.v
+floorplan-top: $(TOP)/floorplan.odb
+pdn-top: $(TOP)/pdn.odb
+place-top: $(TOP)/place.odb
+image-top: $(TOP)/images/place.png
+check-top: $(TOP)/reports/floorplan_check.rpt
+
+# Write the provisional partition abstract
+$(TOP)/provisional/txs_part.lef $(TOP)/provisional/txs_part_SS.lib &: rtl/txs_part.sv flow/top/provisional.tcl
+	tclsh flow/top/provisional.tcl rtl/txs_part.sv $(TOP_PART_WIDTH) $(TOP_PART_HEIGHT) $(TOP)/provisional
+
+# Synthesize with the partition and the register files as black boxes
+$(TOP)/stamps/synth: $(TOP_PART_VIEWS) FORCE
+	$(call stamp,$(TOP_RTL) $(SYNTH_SCRIPT) $(TOP_SDC) $(TOP_PART_LEF) $(TOP_PART_LIB),SYNTH_VERSION KIT_VTS TOP_DONT_USE)
+
+$(TOP)/synth.v: KIT_DONT_USE := $(TOP_DONT_USE)
+$(TOP)/synth.v: $(TOP)/stamps/synth
+	@mkdir -p $(TOP)/logs $(TOP)/reports
+	@echo "synth: txs_top"
+	@start=$$(date +%s); \
+	  $(call run_synth,txs_top,$(TOP)/synth,$(TOP_RTL),$(TOP_SDC),rst_n,$(KIT_LIB_SS) $(TOP_MACRO_LIB),$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(TOP_MACRO_LEF)) \
+	    > $(TOP)/logs/synth.log 2>&1; \
+	  echo "synth $$(( $$(date +%s) - start )) s" > $(TOP)/reports/synth.time
+	cp $(TOP)/synth/synth.v $@
+
+# Restart each layout stage when the content of its inputs changes
+$(TOP)/stamps/floorplan: $(TOP)/synth.v FORCE
+	$(call stamp,$(filter-out FORCE,$^) flow/top/floorplan.tcl $(TOP_PNR_INPUTS) $(TOP_MACRO_LEF),PNR_VERSION $(TOP_FLOORPLAN_SETTINGS))
+
+$(TOP)/floorplan.odb: $(TOP)/stamps/floorplan
+	$(call top_stage,floorplan)
+
+$(TOP)/stamps/pdn: $(TOP)/floorplan.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) flow/top/pdn.tcl $(TOP_PNR_INPUTS),PNR_VERSION $(TOP_PDN_SETTINGS))
+
+$(TOP)/pdn.odb: $(TOP)/stamps/pdn
+	$(call top_stage,pdn)
+
+$(TOP)/stamps/place: $(TOP)/pdn.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) flow/top/place.tcl $(TOP_PNR_INPUTS),PNR_VERSION $(TOP_PLACE_SETTINGS))
+
+$(TOP)/place.odb: $(TOP)/stamps/place
+	$(call top_stage,place)
+
+# Draw the placed top with OpenROAD from the DEF
+$(TOP)/images/place.png: $(TOP)/place.odb flow/top/image.tcl
+	@mkdir -p $(dir $@)
+	@echo "image: txs_top"
+	FLOW_DEF=$(TOP)/place.def FLOW_IMAGE=$@ FLOW_LEF='$(TOP_CHECK_LEF)' \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/top/image.tcl > $(TOP)/logs/image.log 2>&1
+
+# Check the floorplan and scan of the placed top, of the placed partition as
+# its own flow left it, and of the bad cases, which must be rejected
+$(TOP)/reports/floorplan_check.rpt: $(TOP)/place.odb flow/check/floorplan_check.py flow/top/top.mk
+	@mkdir -p $(dir $@)
+	python3 flow/check/floorplan_check.py top --def $(TOP)/place.def --floorplan $(TOP)/floorplan.def \
+	  --lef $(TOP_CHECK_LEF) --settings flow/top/top.mk > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+	@cat $@
+
+check-part:
+	python3 flow/check/floorplan_check.py part --def $(PART)/place.def --floorplan $(PART)/floorplan.def \
+	  --lef $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(PART_MACRO_LEF) --settings flow/part/settings.mk
+
+check-cases: $(TOP)/place.odb
+	flow/check/cases.sh $(TOP)/place.def $(TOP)/floorplan.def $(TOP_CHECK_LEF) $(PART_MACRO_LEF)
+
+clean-top:
+	rm -rf $(TOP)/synth $(TOP)/stamps $(TOP)/logs $(TOP)/reports $(TOP)/images \
+	  $(TOP)/provisional $(TOP)/*.odb $(TOP)/*.def $(TOP)/*.v
