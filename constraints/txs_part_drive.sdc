@@ -1,0 +1,4 @@
+# Partition input drivers
+
+# Drive every input, clk too, as the top's last repeater does
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

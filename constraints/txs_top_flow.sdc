@@ -1,0 +1,25 @@
+# Menkent-TXS top, layout flow
+
+set sdc_folder [file dirname [info script]]
+
+# Define the core clock
+set clk_period 1119.8
+create_clock -name clk -period $clk_period [get_ports clk]
+
+# Define the register port clock, asynchronous to clk
+set reg_clk_period 10000
+create_clock -name reg_clk -period $reg_clk_period [get_ports reg_clk]
+
+# Set the uncertainty of both clocks
+set_clock_uncertainty -setup 35 [get_clocks {clk reg_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk reg_clk}]
+
+# Budget the ports. scan_en and test_mode stay free, so that the scan paths
+# are timed at the core clock and get hold repair.
+source [file join $sdc_folder txs_top_drive.sdc]
+source [file join $sdc_folder txs_top_ports.sdc]
+source [file join $sdc_folder txs_top_scan.sdc]
+
+# Bound the crossings and derate
+source [file join $sdc_folder txs_top_crossings.sdc]
+source [file join $sdc_folder txs_top_derate.sdc]

@@ -1,0 +1,60 @@
+# Menkent-TXS partition, as built
+include = "signoff/txs_part.limits.toml"
+design = "designs/txs_part.json"
+
+[files]
+synth = "build/txs_part/synth.v"
+def = "build/txs_part/final.def"
+gds = "build/txs_part/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/txs_part_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/txs_part_shift.sdc"]
+
+# Port budgets (Menkent-TXS partition budgets). The scan pins carry the top's
+# scan budget plus 310 ps of wire and skew.
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["shift"]
+input_ns = [0.0, 4.31]
+output_ns = [0.0, 4.31]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.757]
+
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+# Memories, with the project's models
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+# The top's register file, which the bench compiles around this partition
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched into chains after global placement"

@@ -1,0 +1,100 @@
+# Menkent-TXS top level, as built
+include = "signoff/txs_top.limits.toml"
+design = "design.json"
+
+# The partition's timing views; an early run can point this at views of a
+# placed partition with -D part_views=FOLDER
+[vars]
+part_views = "build/txs_part/abstract"
+
+[files]
+synth = "build/txs_top/synth.v"
+def = "build/txs_top/final.def"
+gds = "build/txs_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/txs_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/txs_top_shift.sdc"]
+
+# Scan outputs carry no functional data. They keep the shift mode's share of
+# the period, so that the last stage of every chain stays timed.
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_pct = [0.0, 40.0]
+
+# Memories, with the project's models
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+# The hardened partition, placed four times
+[[macro]]
+name = "txs_part"
+lef = "$part_views/txs_part.lef"
+gds = "build/txs_part/final.gds"
+lib = { slow = "$part_views/txs_part_ss.lib", typical = "$part_views/txs_part_tt.lib", fast = "$part_views/txs_part_ff.lib" }
+model = ["rtl/txs_pkg.sv", "rtl/part_pkg.sv", "rtl/part_*[!g].sv", "rtl/txs_clock_gate.sv", "rtl/txs_sram_*.sv", "rtl/txs_rf_64x64.sv", "rtl/txs_part.sv"]
+
+# Register port crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.pending"]
+reason = "the register request, held high by the four-phase handshake until the acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.alive"]
+reason = "the register port's reset, which the core takes as an abort"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_engine.done"]
+reason = "the core's completion of an access, held high until the request falls"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.hold_write", "u_reg_port.hold_addr", "u_reg_port.hold_wdata"]
+reason = "the request's fields, stable from before the request until the acknowledge, sampled when the synchronized request starts an access"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_engine.rdata"]
+reason = "read data, stable while done is high, captured when the synchronized done finishes the access"
+
+# Resets, asserted asynchronously and released through txs_reset_sync. Test
+# mode bypasses the synchronizers, but the shift mode is not searched, since
+# it holds every scan enable at 1.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "outside pin, asynchronous to clk, released through u_core_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+modes = ["func"]
+reason = "outside pin, asynchronous to reg_clk, released through u_port_reset_sync"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched into chains after global placement"
