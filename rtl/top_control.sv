@@ -12,10 +12,16 @@ module top_control
 
   logic [8:0] init_count;
   logic       reg_reset_seen;
+  logic       rst_last;
 
   // register the synchronized core reset
   always_ff @(posedge clk) begin
     rst <= !core_rst_n;
+  end
+
+  // keep the last cycle's reset to find its release
+  always_ff @(posedge clk) begin
+    rst_last <= rst;
   end
 
   // count the init walk
@@ -31,12 +37,13 @@ module top_control
 
   // The epoch survives a core reset, so it has no reset of its own. It is
   // cleared while both resets are asserted and advances when the core reset
-  // is released without a register-port reset during it.
+  // is released without a register-port reset during it. Only the reset
+  // register reads the synchronizer, so the raw reset reaches no other flop.
   always_ff @(posedge clk) begin
     if (rst && !port_alive) begin
       epoch <= '0;
       reg_reset_seen <= 1'b1;
-    end else if (rst && core_rst_n) begin
+    end else if (rst_last && !rst) begin
       if (!reg_reset_seen)
         epoch <= epoch + 9'd1;
       reg_reset_seen <= 1'b0;

@@ -85,7 +85,8 @@ reason = "read data, stable while done is high, captured when the synchronized d
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "outside pin, asynchronous to clk, released through u_core_reset_sync"
+stages = 3
+reason = "outside pin, asynchronous to clk, released through u_core_reset_sync and the reset register in u_control"
 
 [[crossing]]
 scheme = "reset"
