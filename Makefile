@@ -1,0 +1,169 @@
+# Menkent-TXS build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DEFAULT_GOAL := part
+.DELETE_ON_ERROR:
+
+export THREADS ?= 4
+
+# Sources of a design, in the order of its description
+design_files = $(shell python3 -c 'import glob, json, sys; \
+  print(" ".join(f for p in json.load(open(sys.argv[1]))["files"] for f in (sorted(glob.glob(p)) or [p])))' $(1))
+
+# Kit views
+export KIT_DIR := $(FLOW_HOME)/platforms/asap7
+export KIT_VTS ?= LVT SLVT
+export KIT_TECH_LEF := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef
+export KIT_CELL_LEF := $(foreach vt,L SL R,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+kit_libs = $(foreach vt,$(KIT_VTS),$(addprefix $(KIT_DIR)/lib/NLDM/asap7sc7p5t_, \
+  AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  SEQ_$(vt)_$(1)_nldm_220123.lib))
+export KIT_LIB_SS := $(call kit_libs,SS)
+export KIT_LIB_FF := $(call kit_libs,FF)
+export KIT_RC := $(KIT_DIR)/setRC.tcl
+export KIT_TRACKS := $(KIT_DIR)/openRoad/make_tracks.tcl
+export KIT_SITE := asap7sc7p5t
+SYNTH_LEF := $(KIT_TECH_LEF) $(filter-out %_R_1x_220121a.lef,$(KIT_CELL_LEF))
+
+# Cells that no step may use: sub-unit sizes, scan and gate cells (placed on purpose
+# only) and flops without a scan twin
+export KIT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1*
+
+# Partition
+PART ?= build/txs_part
+export PART_SDC ?= constraints/txs_part_flow.sdc
+export PART_VIEWS_SDC ?= constraints/txs_part_views.sdc
+export PART_MACROS := fakeram_256x128 fakeregfile_64x64 fakeram7_256x32
+export PART_MACRO_LEF := $(foreach macro,$(PART_MACROS),$(KIT_DIR)/lef/$(macro).lef)
+export PART_MACRO_LIB := $(foreach macro,$(PART_MACROS),$(KIT_DIR)/lib/NLDM/$(macro).lib)
+PART_RTL ?= $(call design_files,designs/txs_part.json)
+
+include tools/tools.mk
+include flow/part/settings.mk
+-include flow/top/top.mk
+
+export $(LAYER_SETTINGS) $(FLOORPLAN_SETTINGS) $(PDN_SETTINGS) $(GLOBAL_SETTINGS) $(PLACE_SETTINGS) \
+  $(REPORT_SETTINGS)
+
+# Write a content stamp of files and settings; its date moves only with its content
+define stamp
+@mkdir -p $(dir $@)
+@{ md5sum $(1); $(foreach name,$(2),echo '$(name)=$($(name))';) } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
+endef
+
+COMMON_TCL := $(filter-out flow/common/image.tcl,$(sort $(wildcard flow/common/*.tcl)))
+
+# An SDC with the files that it sources from its own folder, to any depth
+sdc_tree = $(1) $(foreach file,$(filter-out $(1),$(addprefix $(dir $(1)), \
+  $(shell grep -ho '[A-Za-z0-9_]*\.sdc' $(1) 2>/dev/null))),$(call sdc_tree,$(file)))
+PART_SDC_FILES := $(sort $(call sdc_tree,$(PART_SDC)))
+
+# A stage's script with the shared scripts that it sources, and the constraints
+part_scripts = flow/part/$(1).tcl $(shell grep -o 'flow/common/[a-z_]*\.tcl' flow/part/$(1).tcl) $(PART_SDC_FILES)
+
+.PHONY: part part-synth part-floorplan part-pdn part-global part-place part-report \
+  part-image part-abstract part-equiv ci-flow ci-equiv clean-part FORCE
+
+part: part-report part-image part-abstract
+part-synth: $(PART)/synth.v
+part-floorplan: $(PART)/floorplan.odb
+part-pdn: $(PART)/pdn.odb
+part-global: $(PART)/global.odb
+part-place: $(PART)/place.odb
+part-report: $(PART)/reports/summary.rpt
+part-image: $(PART)/images/place.png
+part-abstract: $(PART)/abstract/txs_part.lef
+
+# Synthesis
+$(PART)/stamps/synth: FORCE
+	$(call stamp,$(PART_RTL) $(SYNTH_SCRIPT) $(PART_SDC_FILES),SYNTH_VERSION KIT_VTS KIT_DONT_USE)
+
+$(PART)/synth.v: $(PART)/stamps/synth
+	@mkdir -p $(PART)/logs
+	@echo "synth: txs_part"
+	@$(call run_synth,txs_part,$(PART)/synth,$(PART_RTL),$(PART_SDC),rst,$(KIT_LIB_SS) $(PART_MACRO_LIB),$(SYNTH_LEF)) \
+	  > $(PART)/logs/synth.log 2>&1 && echo "synth: $$SECONDS s" | tee -a $(PART)/logs/times.log
+	@cp $(PART)/synth/synth.v $@
+
+# Layout stages; each restarts when the content of its inputs changes
+part_env = FLOW_DESIGN=txs_part FLOW_OUT=$(PART) FLOW_SDC=$(PART_SDC) \
+  FLOW_MACRO_LEF='$(PART_MACRO_LEF)' FLOW_MACRO_LIB='$(PART_MACRO_LIB)'
+layout_stage = mkdir -p $(PART)/logs && $(part_env) $(call run_pnr,flow/part/$(1).tcl) > $(PART)/logs/$(1).log 2>&1 && \
+  echo "$(1): $$SECONDS s" | tee -a $(PART)/logs/times.log
+
+$(PART)/stamps/floorplan: $(PART)/synth.v FORCE
+	$(call stamp,$< $(call part_scripts,floorplan),PNR_VERSION $(FLOORPLAN_SETTINGS))
+
+$(PART)/floorplan.odb: $(PART)/stamps/floorplan
+	@echo "floorplan: txs_part"
+	@$(call layout_stage,floorplan)
+
+$(PART)/stamps/pdn: $(PART)/floorplan.odb FORCE
+	$(call stamp,$< $(call part_scripts,pdn),PNR_VERSION $(PDN_SETTINGS))
+
+$(PART)/pdn.odb: $(PART)/stamps/pdn
+	@echo "pdn: txs_part"
+	@$(call layout_stage,pdn)
+
+$(PART)/stamps/global: $(PART)/pdn.odb FORCE
+	$(call stamp,$< $(call part_scripts,global),PNR_VERSION $(GLOBAL_SETTINGS))
+
+$(PART)/global.odb: $(PART)/stamps/global
+	@echo "global: txs_part"
+	@$(call layout_stage,global)
+
+$(PART)/stamps/place: $(PART)/global.odb FORCE
+	$(call stamp,$< $(call part_scripts,place),PNR_VERSION $(PLACE_SETTINGS))
+
+$(PART)/place.odb: $(PART)/stamps/place
+	@echo "place: txs_part"
+	@$(call layout_stage,place)
+
+$(PART)/stamps/report: $(PART)/place.odb FORCE
+	$(call stamp,$< $(call part_scripts,report),PNR_VERSION $(REPORT_SETTINGS))
+
+$(PART)/reports/summary.rpt: $(PART)/stamps/report
+	@echo "report: txs_part"
+	@$(call layout_stage,report)
+	@cat $@
+
+# Picture of the placed partition, drawn by OpenROAD from the DEF
+$(PART)/images/place.png: $(PART)/place.odb flow/common/image.tcl
+	@mkdir -p $(dir $@)
+	@echo "image: txs_part"
+	@$(part_env) FLOW_DEF=$(PART)/place.def FLOW_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/common/image.tcl > $(PART)/logs/image.log 2>&1
+
+# Early abstract for the top: one LEF, and one Liberty view a corner, each
+# corner in a session of its own
+$(PART)/abstract/txs_part.lef: $(PART)/place.odb $(call part_scripts,abstract) $(call sdc_tree,$(PART_VIEWS_SDC))
+	@echo "abstract: txs_part"
+	@FLOW_CORNER=SS FLOW_VIEWS_SDC=$(PART_VIEWS_SDC) $(part_env) $(call run_pnr,flow/part/abstract.tcl) \
+	  > $(PART)/logs/abstract_ss.log 2>&1
+	@FLOW_CORNER=FF FLOW_VIEWS_SDC=$(PART_VIEWS_SDC) $(part_env) $(call run_pnr,flow/part/abstract.tcl) \
+	  > $(PART)/logs/abstract_ff.log 2>&1
+
+# Continuous integration: the partition through global placement with its
+# checks, and the equivalence of that netlist with the RTL
+$(PART)/reports/checks.rpt: $(PART)/global.odb $(call part_scripts,checks)
+	@echo "checks: txs_part"
+	@{ $(call layout_stage,checks); } || { grep "^check" $(PART)/logs/checks.log; exit 1; }
+	@cat $@
+
+ci-flow: $(PART)/reports/checks.rpt
+
+ci-equiv: $(PART)/global.v
+	@$(call run_equiv,txs_part,$(PART_RTL),$(PART)/global.v,$(PART)/synth/stages,$(PART)/equiv,$(KIT_LIB_SS) $(PART_MACRO_LIB))
+
+$(PART)/global.v: $(PART)/global.odb
+
+# Equivalence of the placed and repaired netlist
+part-equiv: $(PART)/place.odb
+	@$(call run_equiv,txs_part,$(PART_RTL),$(PART)/place.v,$(PART)/synth/stages,$(PART)/equiv_place,$(KIT_LIB_SS) $(PART_MACRO_LIB))
+
+clean-part:
+	rm -rf $(PART)/synth $(PART)/stamps $(PART)/logs $(PART)/reports $(PART)/images \
+	  $(PART)/abstract $(PART)/equiv $(PART)/equiv_place $(PART)/*.odb $(PART)/*.def $(PART)/*.v
