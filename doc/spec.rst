@@ -472,7 +472,7 @@ register stage each way.
    * - ``upd_credit``
      - out
      - 1
-     - one update has left the partition's update queue (depth 4)
+     - one update has left the partition's update queue (depth 8)
    * - ``cand_valid``, ``cand_node``, ``cand_queue``
      - out
      - 1, 6, 6

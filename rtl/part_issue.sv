@@ -12,15 +12,17 @@ module part_issue
   input  logic        follow_valid,
   input  logic        follow_bank,
   input  logic        follow_room,
+  input  logic        follow_late_free,
   output logic        follow_take,
+  output logic        follow_late,
 
-  // completion update
+  // first two completion updates
   input  logic        complete_valid,
-  input  logic [5:0]  complete_node,
-  input  logic [5:0]  complete_queue,
-  input  logic [15:0] complete_bytes,
-  input  logic        complete_empty,
+  input  logic [28:0] complete_word,
   output logic        complete_take,
+  input  logic        second_valid,
+  input  logic [28:0] second_word,
+  output logic        second_take,
 
   // refresh of a stale node
   input  logic        refresh_valid,
@@ -52,22 +54,27 @@ module part_issue
   plan_t reserved;
 
   op_t   complete_op;
+  op_t   second_op;
   op_t   refresh_op;
   op_t   doorbell_op;
   op_t   access_op;
   plan_t complete_plan;
+  plan_t second_plan;
   plan_t refresh_plan;
   plan_t doorbell_plan;
   plan_t access_plan;
   plan_t issue_plan;
 
   logic complete_ready;
+  logic second_ready;
   logic refresh_ready;
   logic doorbell_ready;
   logic access_ready;
 
   plan_t follow_plan;
+  plan_t late_plan;
   logic  follow_ready;
+  logic  late_ready;
   logic  refresh_starved;
   logic  doorbell_starved;
   logic [4:0] refresh_wait;
@@ -82,33 +89,54 @@ module part_issue
   endfunction
 
   // read the winning group's rows, then search its queues
-  always_comb begin
-    follow_plan = '0;
-    follow_plan[AT_FOLLOW_READ][RES_TAG + 2 * 32'(follow_bank)] = 1'b1;
-    follow_plan[AT_FOLLOW_READ][RES_TAG + 2 * 32'(follow_bank) + 1] = 1'b1;
-    follow_plan[AT_FOLLOW_READ][RES_FLAG + 32'(follow_bank)] = 1'b1;
-    follow_plan[AT_FOLLOW_SEARCH][RES_SEARCH] = 1'b1;
-  end
+  // The late plan reads three cycles after the issue and searches in the slot that a completion
+  // issued in the same cycle would have taken. It serves when earlier completions hold the prompt
+  // slot, which they do in every cycle of a steady stream.
+  function automatic plan_t follow_read_plan(input int read_row, input int search_row, input logic bank);
+    plan_t plan;
+    plan = '0;
+    plan[read_row][RES_TAG + 2 * 32'(bank)] = 1'b1;
+    plan[read_row][RES_TAG + 2 * 32'(bank) + 1] = 1'b1;
+    plan[read_row][RES_FLAG + 32'(bank)] = 1'b1;
+    plan[search_row][RES_SEARCH] = 1'b1;
+    return plan;
+  endfunction
 
-  // build the completion
-  always_comb begin
-    complete_op = '0;
-    complete_op.kind = OP_COMPLETE;
-    complete_op.locks = 1'b1;
-    complete_op.node = complete_node;
-    complete_op.group = complete_queue[5:3];
-    complete_op.queue_index = complete_queue[2:0];
-    complete_op.bytes = complete_bytes;
-    complete_op.empty = complete_empty;
+  assign follow_plan = follow_read_plan(AT_FOLLOW_READ, AT_FOLLOW_SEARCH, follow_bank);
+  assign late_plan = follow_read_plan(AT_LATE_READ, AT_LATE_SEARCH, follow_bank);
 
-    complete_plan = search_plan();
-    complete_plan[AT_FLAG_READ][RES_FLAG + 32'(complete_op.group[0])] = 1'b1;
-    complete_plan[AT_FLAG_READ][RES_GROUP_WEIGHT] = 1'b1;
-    complete_plan[AT_TAG_READ][RES_TAG + 2 * 32'(complete_op.group[0])] = 1'b1;
-    complete_plan[AT_TAG_READ][RES_TAG + 2 * 32'(complete_op.group[0]) + 1] = 1'b1;
-    complete_plan[AT_TAG_WRITE][RES_TAG + 32'({complete_op.group[0], complete_op.queue_index[2]})] = 1'b1;
-    complete_plan[AT_WRITE][RES_FLAG + 32'(complete_op.group[0])] = 1'b1;
-  end
+  // build a completion from its update word {node, queue bits, bytes, empty}
+  function automatic op_t completion_op(input logic [28:0] word);
+    op_t op;
+    op = '0;
+    op.kind = OP_COMPLETE;
+    op.locks = 1'b1;
+    op.node = word[28:23];
+    op.group = word[22:20];
+    op.queue_index = word[19:17];
+    op.bytes = word[16:1];
+    op.empty = word[0];
+    return op;
+  endfunction
+
+  // Only an empty completion can clear a flag, so only it takes the flag write.
+  function automatic plan_t completion_plan(input logic bank, input logic half, input logic empty);
+    plan_t plan;
+    plan = search_plan();
+    plan[AT_FLAG_READ][RES_FLAG + 32'(bank)] = 1'b1;
+    plan[AT_FLAG_READ][RES_GROUP_WEIGHT] = 1'b1;
+    plan[AT_TAG_READ][RES_TAG + 2 * 32'(bank)] = 1'b1;
+    plan[AT_TAG_READ][RES_TAG + 2 * 32'(bank) + 1] = 1'b1;
+    plan[AT_TAG_WRITE][RES_TAG + 32'({bank, half})] = 1'b1;
+    plan[AT_WRITE][RES_FLAG + 32'(bank)] = empty;
+    return plan;
+  endfunction
+
+  // build both completions
+  assign complete_op = completion_op(complete_word);
+  assign complete_plan = completion_plan(complete_op.group[0], complete_op.queue_index[2], complete_op.empty);
+  assign second_op = completion_op(second_word);
+  assign second_plan = completion_plan(second_op.group[0], second_op.queue_index[2], second_op.empty);
 
   // build the refresh
   always_comb begin
@@ -196,9 +224,12 @@ module part_issue
   end
 
   // check each candidate against the table and the node interlock
-  assign follow_ready = follow_valid && (follow_plan & reserved) == '0;
+  // Follow-on reads wait while a late one is pending, so that nodes finish their searches in order.
+  assign follow_ready = follow_valid && follow_late_free && (follow_plan & reserved) == '0;
+  assign late_ready = follow_valid && follow_late_free && (late_plan & reserved) == '0;
   assign complete_ready = complete_valid && follow_room && (complete_plan & reserved) == '0
                        && !busy[complete_op.node];
+  assign second_ready = second_valid && follow_room && (second_plan & reserved) == '0 && !busy[second_op.node];
   assign refresh_ready = refresh_valid && follow_room && (refresh_plan & reserved) == '0 && !busy[refresh_op.node];
   assign doorbell_ready = doorbell_valid && (doorbell_plan & reserved) == '0 && !busy[doorbell_op.node];
   assign access_ready = access_valid && (access_plan & reserved) == '0
@@ -228,10 +259,14 @@ module part_issue
   // pick by priority
   // Follow-on reads go first because their search is already under way. A register access that has
   // waited four cycles, or a refresh or doorbell that has waited sixteen, then takes the pipeline
-  // alone, so that a steady stream of completions cannot hold it off.
+  // alone, so that a steady stream of completions cannot hold it off. The second completion passes a
+  // first one that its macros or its node hold back, which keeps both bank pairs busy when completions
+  // of one pair come in a row.
   always_comb begin
     follow_take = 1'b0;
+    follow_late = 1'b0;
     complete_take = 1'b0;
+    second_take = 1'b0;
     refresh_take = 1'b0;
     doorbell_take = 1'b0;
     access_take = 1'b0;
@@ -239,7 +274,10 @@ module part_issue
     if (init_done) begin
       if (follow_ready)
         follow_take = 1'b1;
-      else if (access_urgent)
+      else if (late_ready) begin
+        follow_take = 1'b1;
+        follow_late = 1'b1;
+      end else if (access_urgent)
         access_take = access_ready;
       else if (refresh_starved)
         refresh_take = refresh_ready;
@@ -247,6 +285,8 @@ module part_issue
         doorbell_take = doorbell_ready;
       else if (complete_ready)
         complete_take = 1'b1;
+      else if (second_ready)
+        second_take = 1'b1;
       else if (refresh_ready)
         refresh_take = 1'b1;
       else if (doorbell_ready)
@@ -256,15 +296,18 @@ module part_issue
     end
   end
 
-  assign issue = complete_take || refresh_take || doorbell_take || access_take;
+  assign issue = complete_take || second_take || refresh_take || doorbell_take || access_take;
 
   always_comb begin
     if (follow_take) begin
       issue_op = '0;
-      issue_plan = follow_plan;
+      issue_plan = follow_late ? late_plan : follow_plan;
     end else if (complete_take) begin
       issue_op = complete_op;
       issue_plan = complete_plan;
+    end else if (second_take) begin
+      issue_op = second_op;
+      issue_plan = second_plan;
     end else if (refresh_take) begin
       issue_op = refresh_op;
       issue_plan = refresh_plan;

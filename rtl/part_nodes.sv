@@ -108,8 +108,42 @@ module part_nodes
   logic [7:0][11:0]  branch_weight;
   logic [7:0]        branch_backlogged;
 
+  // pull idle nodes and branches up to V - L, one node and one branch a cycle
+  // A lift writes only the start tag and yields to the pipeline's own write. A busy node is skipped,
+  // because an operation on it may have read the start tag and not written it back yet.
+  logic [5:0]  lift_pointer;
+  logic [2:0]  lift_branch_index;
+  logic [15:0] lift_floor;
+  logic [15:0] node_lag;
+  logic [15:0] branch_lag;
+  logic        lift_node;
+  logic        lift_branch;
+  logic [23:0] node_start_data;
+  logic [23:0] branch_start_data;
+
+  function automatic logic lags_beyond_bound(input logic [15:0] lag);
+    return lag[15:14] == 2'b01 && lag[13:0] != '0;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      lift_pointer <= '0;
+    else
+      lift_pointer <= lift_pointer + 1'b1;
+  end
+
+  assign lift_branch_index = lift_pointer[2:0];
+  assign lift_floor = vt - 16'(LAG_BOUND);
+  assign node_lag = vt - node_start[lift_pointer][23:8];
+  assign branch_lag = vt - branch_start_full[lift_branch_index][23:8];
+  assign lift_node = !tag_write && !node_backlogged[lift_pointer] && !busy[lift_pointer] && lags_beyond_bound(node_lag);
+  assign lift_branch = !branch_tag_write && !branch_backlogged[lift_branch_index] && lags_beyond_bound(branch_lag);
+  assign node_start_data = tag_write ? tag_start : {lift_floor, 8'd0};
+  assign branch_start_data = branch_tag_write ? branch_tag_start : {lift_floor, 8'd0};
+
   for (genvar node = 0; node < NODES_PER_PART; node++) begin : g_node
-    logic        tag_clk;
+    logic        start_clk;
+    logic        finish_clk;
     logic        weight_clk;
     logic        winner_clk;
     logic [23:0] start_q;
@@ -129,11 +163,18 @@ module part_nodes
     logic        woken;
 
     // gate each field group on its own write port
-    txs_clock_gate u_tag_gate (
+    txs_clock_gate u_start_gate (
+      .clk(clk),
+      .enable((tag_write && tag_node == 6'(node)) || (lift_node && lift_pointer == 6'(node))),
+      .scan_en(scan_en),
+      .gated_clk(start_clk)
+    );
+
+    txs_clock_gate u_finish_gate (
       .clk(clk),
       .enable(tag_write && tag_node == 6'(node)),
       .scan_en(scan_en),
-      .gated_clk(tag_clk)
+      .gated_clk(finish_clk)
     );
 
     txs_clock_gate u_weight_gate (
@@ -150,8 +191,11 @@ module part_nodes
       .gated_clk(winner_clk)
     );
 
-    always_ff @(posedge tag_clk) begin
-      start_q <= tag_start;
+    always_ff @(posedge start_clk) begin
+      start_q <= node_start_data;
+    end
+
+    always_ff @(posedge finish_clk) begin
       finish_q <= tag_finish;
     end
 
@@ -230,17 +274,25 @@ module part_nodes
   end
 
   for (genvar index = 0; index < BRANCHES_PER_PART; index++) begin : g_branch
-    logic        tag_clk;
+    logic        start_clk;
+    logic        finish_clk;
     logic        weight_clk;
     logic [23:0] start_q;
     logic [15:0] finish_q;
     logic [11:0] weight_q;
 
-    txs_clock_gate u_tag_gate (
+    txs_clock_gate u_start_gate (
+      .clk(clk),
+      .enable((branch_tag_write && branch_tag_index == 3'(index)) || (lift_branch && lift_branch_index == 3'(index))),
+      .scan_en(scan_en),
+      .gated_clk(start_clk)
+    );
+
+    txs_clock_gate u_finish_gate (
       .clk(clk),
       .enable(branch_tag_write && branch_tag_index == 3'(index)),
       .scan_en(scan_en),
-      .gated_clk(tag_clk)
+      .gated_clk(finish_clk)
     );
 
     txs_clock_gate u_weight_gate (
@@ -250,8 +302,11 @@ module part_nodes
       .gated_clk(weight_clk)
     );
 
-    always_ff @(posedge tag_clk) begin
-      start_q <= branch_tag_start;
+    always_ff @(posedge start_clk) begin
+      start_q <= branch_start_data;
+    end
+
+    always_ff @(posedge finish_clk) begin
       finish_q <= branch_tag_finish;
     end
 
@@ -286,8 +341,8 @@ module part_nodes
   assign backlogged = node_backlogged != '0;
 
   // a node is never claimed while claimed, nor written from two stages at once
-  assert property (@(posedge clk) disable iff (rst) lock |-> !busy[lock_node]);
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) lock |-> !busy[lock_node]);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
                    (finish_state_write && update_state_write) |-> finish_node != update_node);
 
 endmodule

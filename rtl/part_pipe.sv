@@ -15,7 +15,9 @@ module part_pipe
   output logic        follow_valid,
   output logic        follow_bank,
   input  logic        follow_take,
+  input  logic        follow_late,
   output logic        follow_room,
+  output logic        follow_late_free,
 
   // weights for the multiply stage
   output logic [5:0]  weight_read_node,
@@ -583,7 +585,9 @@ module part_pipe
 
   assign own_search = s5_valid && s5_found && s5_kind == OP_COMPLETE && s5_winner == s5_group;
   assign follow = s5_valid && s5_found && !own_search;
-  assign path_base = tag_max(s5_node_start, s5_winner_start);
+  // The lead bits were taken against V a stage or two earlier. A tag that V has reached since then is
+  // still counted, which leaves the path within a few tags of V and changes no comparison.
+  assign path_base = path_extend(s5_node_eligible ? vt : s5_node_start, s5_winner_start, !s5_winner_eligible);
   assign eligible_base = s5_node_eligible && s5_winner_eligible;
 
   // queue follow-on reads until the issue logic finds their slot
@@ -591,8 +595,6 @@ module part_pipe
   localparam int FOLLOW_DEPTH = 6;
 
   logic [FOLLOW_BITS-1:0] follow_word;
-  logic [5:0]             follow_node;
-  logic [2:0]             follow_group;
   logic [2:0]             follow_count;
   logic [2:0]             parents_in_flight;
 
@@ -610,9 +612,8 @@ module part_pipe
     .head_data(follow_word)
   );
 
-  assign follow_node = follow_word[FOLLOW_BITS-1 -: 6];
-  assign follow_group = follow_word[FOLLOW_BITS-7 -: 3];
-  assign follow_bank = follow_group[0];
+  // take the bank pair from the low bit of the group
+  assign follow_bank = follow_word[FOLLOW_BITS-9];
 
   // count queued follow-on reads and the searches that may still add one
   always_ff @(posedge clk) begin
@@ -627,6 +628,43 @@ module part_pipe
                            + 3'(s4_valid) + 3'(s5_valid)
                            + 3'(s3_valid && (s3_op.kind == OP_COMPLETE || s3_op.kind == OP_REFRESH));
   assign follow_room = 4'(follow_count) + 4'(parents_in_flight) < 4'(FOLLOW_DEPTH);
+
+  // hold one late follow-on read for the three cycles to its memory read
+  logic                   late_valid;
+  logic [2:0]             late_wait;
+  logic [FOLLOW_BITS-1:0] late_word;
+  logic                   late_clk;
+  logic                   read_follow;
+  logic [FOLLOW_BITS-1:0] read_word;
+  logic [5:0]             read_follow_node;
+  logic [2:0]             read_follow_group;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      late_wait <= '0;
+    else
+      late_wait <= {late_wait[1:0], follow_take && follow_late};
+  end
+
+  txs_clock_gate u_late_gate (
+    .clk(clk),
+    .enable(follow_take && follow_late),
+    .scan_en(scan_en),
+    .gated_clk(late_clk)
+  );
+
+  always_ff @(posedge late_clk) begin
+    late_word <= follow_word;
+  end
+
+  assign late_valid = late_wait[2];
+  assign follow_late_free = late_wait[1:0] == '0;
+
+  // The reservation table keeps a prompt read from landing in the cycle of a late one.
+  assign read_follow = (follow_take && !follow_late) || late_valid;
+  assign read_word = late_valid ? late_word : follow_word;
+  assign read_follow_node = read_word[FOLLOW_BITS-1 -: 6];
+  assign read_follow_group = read_word[FOLLOW_BITS-7 -: 3];
 
   // carry the follow-on read to the queue search
   logic        f1_valid;
@@ -652,13 +690,13 @@ module part_pipe
       f1_valid <= 1'b0;
       f2_valid <= 1'b0;
     end else begin
-      f1_valid <= follow_take;
+      f1_valid <= read_follow;
       f2_valid <= f1_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    {f1_node, f1_group, f1_mask, f1_path_base, f1_eligible_base, f1_wake_valid, f1_wake} <= follow_word;
+    {f1_node, f1_group, f1_mask, f1_path_base, f1_eligible_base, f1_wake_valid, f1_wake} <= read_word;
     f2_node <= f1_node;
     f2_group <= f1_group;
     f2_mask <= f1_mask;
@@ -835,7 +873,7 @@ module part_pipe
   assign winner_queue = init_active ? '0 : {done_group, done_queue};
   assign winner_start = init_active ? '0 : done_queue_tags[15:0];
   assign winner_finish = init_active ? '0 : done_queue_tags[31:16];
-  assign winner_path = init_active ? '0 : tag_max(done_path_base, done_queue_tags[15:0]);
+  assign winner_path = init_active ? '0 : path_extend(done_path_base, done_queue_tags[15:0], !done_queue_eligible);
   assign winner_eligible = !init_active && done_eligible_base && done_queue_eligible;
   assign winner_wake_valid = !init_active && finish_wake_valid;
   assign winner_wake = init_active ? '0 : finish_wake;
@@ -879,7 +917,7 @@ module part_pipe
     tag_pending_row <= s3_row;
     tag_pending_data <= tag_row_new[128 * s3_op.queue_index[2] +: 128];
   end
-  assign follow_row = {follow_node, follow_group[2:1]};
+  assign follow_row = {read_follow_node, read_follow_group[2:1]};
 
   // decide which operation reaches each macro this cycle
   assign flag_read = issue && (issue_op.kind == OP_COMPLETE || issue_op.kind == OP_DOORBELL
@@ -899,7 +937,7 @@ module part_pipe
     assign tag_issue[index] = (tag_read_pair && s1_op.group[0] == 1'(index / 2))
                            || (tag_read_one && {s1_op.group[0], s1_op.queue_index[2]} == 2'(index));
     assign tag_update[index] = tag_pending && tag_pending_index == 2'(index);
-    assign tag_follow[index] = follow_take && follow_bank == 1'(index / 2);
+    assign tag_follow[index] = read_follow && read_follow_group[0] == 1'(index / 2);
 
     assign tag_enable[index] = init_active || tag_issue[index] || tag_update[index] || tag_follow[index];
     assign tag_store_enable[index] = init_active || tag_update[index];
@@ -908,14 +946,14 @@ module part_pipe
                               : tag_follow[index] ? follow_row : s1_row;
     assign tag_wdata[index] = init_active ? '0 : tag_pending_data;
 
-    assert property (@(posedge clk) disable iff (rst)
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
                      $onehot0({init_active, tag_issue[index], tag_update[index], tag_follow[index]}));
   end
 
   for (genvar index = 0; index < 2; index++) begin : g_flag_access
     assign flag_issue[index] = flag_read && issue_op.group[0] == 1'(index);
     assign flag_update[index] = flag_store && s3_op.group[0] == 1'(index);
-    assign flag_follow[index] = follow_take && follow_bank == 1'(index);
+    assign flag_follow[index] = read_follow && read_follow_group[0] == 1'(index);
 
     assign flag_enable[index] = init_active || flag_issue[index] || flag_update[index] || flag_follow[index];
     assign flag_store_enable[index] = init_active || flag_update[index];
@@ -924,7 +962,7 @@ module part_pipe
                                : flag_follow[index] ? follow_row : issue_row;
     assign flag_wdata[index] = init_active ? {8{QUEUE_WORD_INIT}} : flag_row_new;
 
-    assert property (@(posedge clk) disable iff (rst)
+    assert property (@(posedge clk) disable iff (rst !== 1'b0)
                      $onehot0({init_active, flag_issue[index], flag_update[index], flag_follow[index]}));
   end
 
@@ -933,7 +971,7 @@ module part_pipe
   assign weight_address = init_active ? init_row : weight_store ? s3_row : issue_row;
   assign weight_wdata = init_active ? {2{GROUP_WORD_INIT}} : group_weights_new;
 
-  assert property (@(posedge clk) disable iff (rst) $onehot0({init_active, weight_read, weight_store}));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0({init_active, weight_read, weight_store}));
 
   for (genvar index = 0; index < 4; index++) begin : g_group_access
     assign group_store_enable[index] = init_active || (group_store && s3_op.group[2:1] == 2'(index));
@@ -988,7 +1026,8 @@ module part_pipe
     );
   end
 
-  // the finish stage takes one search at a time
-  assert property (@(posedge clk) disable iff (rst) !(f2_valid && s5_valid && !follow));
+  // the finish stage takes one search at a time, and the memories one follow-on read
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(f2_valid && s5_valid && !follow));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(follow_take && !follow_late && late_valid));
 
 endmodule

@@ -36,6 +36,8 @@ package part_pkg;
   localparam int AT_OWN_SEARCH = 5;
   localparam int AT_FOLLOW_READ = 0;
   localparam int AT_FOLLOW_SEARCH = 2;
+  localparam int AT_LATE_READ = 3;
+  localparam int AT_LATE_SEARCH = 5;
   localparam int HORIZON = 6;
 
   // two-bit node states

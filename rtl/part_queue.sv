@@ -67,6 +67,6 @@ module part_queue #(
   end
 
   // an entry arriving at a full queue would be lost
-  assert property (@(posedge clk) disable iff (rst) !(store && !pop && count == (POINTER_BITS+1)'(DEPTH)));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(store && !pop && count == (POINTER_BITS+1)'(DEPTH)));
 
 endmodule

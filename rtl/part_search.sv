@@ -85,7 +85,8 @@ module part_search
 
       logic [COUNT-1:0]              entry_valid;
       logic [COUNT-1:0]              entry_eligible;
-      logic [COUNT-1:0][15:0]        entry_key;
+      logic [COUNT-1:0][15:0]        entry_finish;
+      logic [COUNT-1:0][15:0]        entry_start;
       logic [COUNT-1:0][LEVELS-1:0]  entry_index;
       logic [COUNT-1:0][PAYLOAD-1:0] entry_payload;
       logic [COUNT-1:0]              entry_wake_valid;
@@ -96,7 +97,8 @@ module part_search
           // order eligible entries by F and waiting ones by S
           assign entry_valid[entry] = valid[entry];
           assign entry_eligible[entry] = eligible[entry];
-          assign entry_key[entry] = eligible[entry] ? finish[entry] : start[entry];
+          assign entry_finish[entry] = finish[entry];
+          assign entry_start[entry] = start[entry];
           assign entry_index[entry] = LEVELS'(entry);
           assign entry_payload[entry] = payload[entry];
           assign entry_wake_valid[entry] = valid[entry] && !eligible[entry];
@@ -111,25 +113,28 @@ module part_search
           logic upper_valid;
           logic lower_eligible;
           logic upper_eligible;
-          logic [15:0] lower_key;
-          logic [15:0] upper_key;
+          logic upper_first;
           logic take_upper;
 
           assign lower_valid = g_level[level-1].entry_valid[LOWER];
           assign upper_valid = g_level[level-1].entry_valid[UPPER];
           assign lower_eligible = g_level[level-1].entry_eligible[LOWER];
           assign upper_eligible = g_level[level-1].entry_eligible[UPPER];
-          assign lower_key = g_level[level-1].entry_key[LOWER];
-          assign upper_key = g_level[level-1].entry_key[UPPER];
+
+          // Compare by F and by S side by side and let eligibility pick, so that a late eligible bit
+          // adds no comparator to the path. Searches that key both orders alike share the two.
+          assign upper_first = upper_eligible ? tag_before(g_level[level-1].entry_finish[UPPER], g_level[level-1].entry_finish[LOWER])
+                                              : tag_before(g_level[level-1].entry_start[UPPER], g_level[level-1].entry_start[LOWER]);
 
           // take the upper entry only when strictly better, so ties go to the lower index
           assign take_upper = !lower_valid
                            || (upper_valid && ((upper_eligible && !lower_eligible)
-                           || (upper_eligible == lower_eligible && tag_before(upper_key, lower_key))));
+                           || (upper_eligible == lower_eligible && upper_first)));
 
           assign entry_valid[pair] = lower_valid || upper_valid;
           assign entry_eligible[pair] = take_upper ? upper_eligible : lower_eligible;
-          assign entry_key[pair] = take_upper ? upper_key : lower_key;
+          assign entry_finish[pair] = take_upper ? g_level[level-1].entry_finish[UPPER] : g_level[level-1].entry_finish[LOWER];
+          assign entry_start[pair] = take_upper ? g_level[level-1].entry_start[UPPER] : g_level[level-1].entry_start[LOWER];
           assign entry_index[pair] = take_upper ? g_level[level-1].entry_index[UPPER]
                                                 : g_level[level-1].entry_index[LOWER];
           assign entry_payload[pair] = take_upper ? g_level[level-1].entry_payload[UPPER]
@@ -162,7 +167,7 @@ module part_search
     end
 
     logic unused_tree;
-    assign unused_tree = ^{g_level[LEVELS].entry_key, finish_swap, start_swap};
+    assign unused_tree = ^{g_level[LEVELS].entry_finish, g_level[LEVELS].entry_start, finish_swap, start_swap};
 
     assign found = g_level[LEVELS].entry_valid[0];
     assign found_eligible = found && g_level[LEVELS].entry_eligible[0];

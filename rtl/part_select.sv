@@ -38,7 +38,6 @@ module part_select
   localparam int B_PAYLOAD = 3 + 6 + 16 + 16 + 16;
 
   logic [7:0]       a_found;
-  logic [7:0]       a_eligible;
   logic [7:0][2:0]  a_index;
   logic [7:0][15:0] a_time;
   logic [7:0][5:0]  a_queue;
@@ -118,6 +117,7 @@ module part_select
     logic [2:0]          index;
     logic [A_PAYLOAD-1:0] chosen;
     logic [15:0]         chosen_path;
+    logic                branch_ahead;
     logic                unused_wake_found;
     logic [15:0]         unused_wake;
 
@@ -156,10 +156,11 @@ module part_select
         a_found[branch] <= found;
     end
 
+    assign branch_ahead = !tag_le(branch_start[branch], vt);
+
     always_ff @(posedge clk) begin
-      a_eligible[branch] <= found_eligible && tag_le(branch_start[branch], vt);
       a_index[branch] <= index;
-      a_time[branch] <= tag_max(branch_start[branch], chosen_path);
+      a_time[branch] <= path_extend(branch_ahead ? branch_start[branch] : vt, chosen_path, !found_eligible);
       a_queue[branch] <= chosen[37:32];
       a_start[branch] <= chosen[31:16];
       a_finish[branch] <= chosen[15:0];
@@ -167,6 +168,7 @@ module part_select
   end
 
   logic [7:0]                  b_valid;
+  logic [7:0]                  b_path_eligible;
   logic [7:0][B_PAYLOAD-1:0]   b_payload;
   logic                        b_found;
   logic                        b_eligible;
@@ -176,7 +178,10 @@ module part_select
   logic [15:0]                 unused_wake;
 
   // drop choices whose node has left ready, and the branch offered last cycle (level B)
+  // Eligibility is taken from the path time against the V of this cycle, so that a node whose wake
+  // time is its path time is offered in the cycle V reaches it, before it turns stale.
   for (genvar branch = 0; branch < BRANCHES_PER_PART; branch++) begin : g_level_b
+    assign b_path_eligible[branch] = tag_le(a_time[branch], vt);
     assign b_valid[branch] = a_found[branch]
                           && offerable[{3'(branch), a_index[branch]}]
                           && !(masked_valid && masked_branch == 3'(branch));
@@ -188,7 +193,7 @@ module part_select
     .PAYLOAD(B_PAYLOAD)
   ) u_level_b (
     .valid(b_valid),
-    .eligible(a_eligible),
+    .eligible(b_path_eligible),
     .finish(branch_finish),
     .start(a_time),
     .finish_swap('0),
@@ -229,6 +234,6 @@ module part_select
   end
 
   // the top never returns more credits than it was given
-  assert property (@(posedge clk) disable iff (rst) credits <= 3'(CREDITS));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) credits <= 3'(CREDITS));
 
 endmodule

@@ -18,7 +18,7 @@ module top_cpl_route
   output logic [3:0]  upd_empty
 );
 
-  logic [2:0]   credits [4];
+  logic [3:0]   credits [4];
   logic [6:0]   file_count [4];
   logic [3:0]   direct_ok;
   logic [3:0]   direct;
@@ -50,7 +50,7 @@ module top_cpl_route
   // send directly while the partition has credit and nothing waits for it
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      direct_ok[p] = (credits[p] != 3'd0) && (file_count[p] == 7'd0);
+      direct_ok[p] = (credits[p] != 4'd0) && (file_count[p] == 7'd0);
       direct[p] = accept && (tag[7:6] == 2'(p)) && direct_ok[p];
       to_file[p] = accept && (tag[7:6] == 2'(p)) && !direct_ok[p];
     end
@@ -101,7 +101,7 @@ module top_cpl_route
         if (waiting[64 * p + n])
           first_waiting[p] = 6'(n);
       end
-      can_draw[p] = (|waiting[64 * p +: 64]) && (credits[p] != 3'd0);
+      can_draw[p] = (|waiting[64 * p +: 64]) && (credits[p] != 4'd0);
     end
   end
 
@@ -155,10 +155,10 @@ module top_cpl_route
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
       if (rst) begin
-        credits[p] <= 3'(UPD_CREDITS);
+        credits[p] <= 4'(UPD_CREDITS);
         file_count[p] <= '0;
       end else begin
-        credits[p] <= credits[p] + 3'(upd_credit[p]) - 3'(direct[p] || draw_taken[p]);
+        credits[p] <= credits[p] + 4'(upd_credit[p]) - 4'(direct[p] || draw_taken[p]);
         file_count[p] <= file_count[p] + 7'(to_file[p]) - 7'(drawn[p]);
       end
     end
@@ -166,7 +166,7 @@ module top_cpl_route
 
   // check the credits and the waiting counts
   for (genvar p = 0; p < 4; p++) begin : g_check
-    assert property (@(posedge clk) disable iff (rst !== 1'b0) credits[p] <= 3'(UPD_CREDITS));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) credits[p] <= 4'(UPD_CREDITS));
     assert property (@(posedge clk) disable iff (rst !== 1'b0) !(drawn[p] && file_count[p] == 7'd0));
   end
 

@@ -1,11 +1,17 @@
 // Menkent-TXS top constants
 package top_pkg;
 
+  // partition node and V tags, restart bound and reset weights
+  localparam int TOP_FRAC_BITS = 12;
+  localparam int RESTART_PART = 64 * txs_pkg::CHARGE_CAP;
+  localparam logic [11:0] PART_WEIGHT_INIT = 12'd512;
+  localparam logic [11:0] VTIME_WEIGHT_INIT = 12'd128;
+
   // queue depths and partition credits
   localparam int CAND_DEPTH = 6;
   localparam int DB_DEPTH = 8;
-  localparam int UPD_CREDITS = 4;
-  localparam int DB_CREDITS = 4;
+  localparam int UPD_CREDITS = txs_pkg::UPDATE_DEPTH;
+  localparam int DB_CREDITS = txs_pkg::DOORBELL_DEPTH;
 
   // The partition leaves reset two cycles after the top (outbound station and
   // partition input register), so init is held for the walk plus those two.

@@ -52,12 +52,7 @@ module top_root
       start_ahead[p] = !tag_le(part_start[16 * p +: 16], vtime);
       time_ahead[p] = !tag_le(head_time[16 * p +: 16], vtime);
       eligible[p] = head_valid[p] && !start_ahead[p] && !time_ahead[p];
-      if (start_ahead[p] && time_ahead[p])
-        path[p] = tag_max(part_start[16 * p +: 16], head_time[16 * p +: 16]);
-      else if (start_ahead[p])
-        path[p] = part_start[16 * p +: 16];
-      else
-        path[p] = head_time[16 * p +: 16];
+      path[p] = tag_max_ref(part_start[16 * p +: 16], head_time[16 * p +: 16], vtime);
     end
   end
 

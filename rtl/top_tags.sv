@@ -1,6 +1,7 @@
 // Virtual time and partition node tags
 module top_tags
   import txs_pkg::*;
+  import top_pkg::*;
 (
   input  logic        clk,
   input  logic        rst,
@@ -78,8 +79,8 @@ module top_tags
   assign double_charge = WIDTH'({pcharge, 1'b0});
   assign charge_whole_part = 16'(pcharge[15:FRACTION]);
 
-  // clamp floor, V less the lag bound without its fraction
-  assign floor = {vtime_tag - 16'(LAG_BOUND), FRACTION'(0)};
+  // clamp floor, V less the lag bound
+  assign floor = {vtime_tag - 16'(LAG_BOUND), vtime[FRACTION-1:0]};
   assign floor_finish = floor + charge;
 
   // charge, restart and pull up each partition node

@@ -95,27 +95,33 @@ module txs_part
   logic        complete_valid;
   logic [28:0] complete_word;
   logic        complete_take;
+  logic        second_valid;
+  logic [28:0] second_word;
+  logic        second_take;
   logic        doorbell_valid;
   logic [13:0] doorbell_word;
   logic        doorbell_take;
 
-  part_queue #(
+  part_lookahead_queue #(
     .WIDTH(29),
-    .DEPTH(4)
+    .DEPTH(UPDATE_DEPTH)
   ) u_update_queue (
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
     .push(upd_valid_q),
     .push_data({upd_node_q, upd_queue_q, upd_bytes_q, upd_empty_q}),
-    .take(complete_take),
-    .head_valid(complete_valid),
-    .head_data(complete_word)
+    .take_first(complete_take),
+    .take_second(second_take),
+    .first_valid(complete_valid),
+    .first_data(complete_word),
+    .second_valid(second_valid),
+    .second_data(second_word)
   );
 
   part_queue #(
     .WIDTH(14),
-    .DEPTH(4)
+    .DEPTH(DOORBELL_DEPTH)
   ) u_doorbell_queue (
     .clk(clk),
     .rst(rst),
@@ -175,7 +181,9 @@ module txs_part
   logic        follow_valid;
   logic        follow_bank;
   logic        follow_room;
+  logic        follow_late_free;
   logic        follow_take;
+  logic        follow_late;
 
   logic [5:0]  weight_read_node;
   logic [11:0] node_weight;
@@ -336,13 +344,15 @@ module txs_part
     .follow_valid(follow_valid),
     .follow_bank(follow_bank),
     .follow_room(follow_room),
+    .follow_late_free(follow_late_free),
     .follow_take(follow_take),
+    .follow_late(follow_late),
     .complete_valid(complete_valid),
-    .complete_node(complete_word[28:23]),
-    .complete_queue(complete_word[22:17]),
-    .complete_bytes(complete_word[16:1]),
-    .complete_empty(complete_word[0]),
+    .complete_word(complete_word),
     .complete_take(complete_take),
+    .second_valid(second_valid),
+    .second_word(second_word),
+    .second_take(second_take),
     .refresh_valid(refresh_valid),
     .refresh_node(refresh_node),
     .refresh_take(refresh_take),
@@ -373,7 +383,9 @@ module txs_part
     .follow_valid(follow_valid),
     .follow_bank(follow_bank),
     .follow_take(follow_take),
+    .follow_late(follow_late),
     .follow_room(follow_room),
+    .follow_late_free(follow_late_free),
     .weight_read_node(weight_read_node),
     .node_weight(node_weight),
     .branch_weight(branch_weight),
@@ -467,7 +479,7 @@ module txs_part
       db_credit <= 1'b0;
       cand_busy <= 1'b0;
     end else begin
-      upd_credit <= complete_take;
+      upd_credit <= complete_take || second_take;
       db_credit <= doorbell_take;
       cand_busy <= backlogged;
     end

@@ -6,6 +6,7 @@ rtl/txs_sram_256x32.sv
 rtl/txs_rf_64x64.sv
 rtl/part_search.sv
 rtl/part_queue.sv
+rtl/part_lookahead_queue.sv
 rtl/part_nodes.sv
 rtl/part_refresh.sv
 rtl/part_issue.sv

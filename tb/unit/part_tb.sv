@@ -84,8 +84,8 @@ module part_tb;
   candidate_t received[$];
   int         cycle = 0;
   int         held = 0;
-  int         update_credits = 4;
-  int         doorbell_credits = 4;
+  int         update_credits = txs_pkg::UPDATE_DEPTH;
+  int         doorbell_credits = txs_pkg::DOORBELL_DEPTH;
   int         failures = 0;
 
   // judge outputs only once reset has acted
@@ -211,6 +211,12 @@ module part_tb;
     cand_credit = 1'b0;
   endtask
 
+  // An eligible candidate's time only has to be not ahead of V, because the root reads nothing more
+  // from it. The partition gives V or a tag that V has just reached.
+  function automatic logic same_time(input logic [15:0] got, input logic [15:0] expected);
+    return got === expected || (not_ahead(got, vt) && not_ahead(expected, vt));
+  endfunction
+
   task automatic expect_candidate(input string what, input logic [5:0] node, input logic [5:0] queue,
                                   input logic [15:0] start, input logic [15:0] finish, input logic [15:0] time_,
                                   output int seen_cycle);
@@ -229,7 +235,7 @@ module part_tb;
       got = received.pop_front();
       seen_cycle = got.cycle;
       if (got.node !== node || got.queue_bits !== queue || got.start !== start || got.finish !== finish
-          || got.time_ !== time_) begin
+          || !same_time(got.time_, time_)) begin
         $error("%s: candidate node %0d queue 0x%02h S %0d F %0d time %0d, expected %0d 0x%02h %0d %0d %0d",
                what, got.node, got.queue_bits, got.start, got.finish, got.time_, node, queue, start, finish, time_);
         failures++;
@@ -269,6 +275,17 @@ module part_tb;
 
   function automatic logic [15:0] later(input logic [15:0] a, input logic [15:0] b);
     return earlier(a, b) ? b : a;
+  endfunction
+
+  // the later of two path tags with V as the reference: only tags ahead of V count, and none gives V
+  function automatic logic [15:0] path_later(input logic [15:0] a, input logic [15:0] b, input logic [15:0] reference);
+    if (!not_ahead(a, reference) && !not_ahead(b, reference))
+      return later(a, b);
+    if (!not_ahead(a, reference))
+      return a;
+    if (!not_ahead(b, reference))
+      return b;
+    return reference;
   endfunction
 
   // pick eligible entries by F and the others by S, with ties to the lower index
@@ -486,7 +503,7 @@ module part_tb;
                  (best << 3) | best_queue);
           failures++;
         end
-        node_path[slot] = later(node_start[slot], later(group_start[best], queue_start[best_queue]));
+        node_path[slot] = path_later(node_start[slot], path_later(group_start[best], queue_start[best_queue], vt), vt);
         winner_start[slot] = queue_start[best_queue];
         winner_finish[slot] = queue_finish[best_queue];
       end else if (node_state[slot] != 3'd0 && node_state[slot] != 3'd3) begin
@@ -524,7 +541,7 @@ module part_tb;
         access(1'b0, space(8, branch), '0, value);
         branch_start = value[15:0];
         branch_finish = value[31:16];
-        time_ = later(branch_start, path_keys[local_best]);
+        time_ = path_later(branch_start, path_keys[local_best], vt);
         branch_eligible = not_ahead(time_, vt);
         if (chosen < 0 || (branch_eligible && !best_eligible)
             || (branch_eligible == best_eligible
@@ -563,7 +580,7 @@ module part_tb;
       candidates_checked++;
       for (int slot = 0; slot < ACTIVE_NODES; slot++) begin
         if (NODE_SET[slot] == chosen && (got.node !== 6'(chosen) || got.queue_bits !== node_winner[slot]
-            || got.start !== winner_start[slot] || got.finish !== winner_finish[slot] || got.time_ !== chosen_time)) begin
+            || got.start !== winner_start[slot] || got.finish !== winner_finish[slot] || !same_time(got.time_, chosen_time))) begin
           $error("round %0d: candidate node %0d queue 0x%02h time %0d, rules give node %0d queue 0x%02h time %0d",
                  round, got.node, got.queue_bits, got.time_, chosen, node_winner[slot], chosen_time);
           failures++;
@@ -717,7 +734,8 @@ module part_tb;
     vt = 16'd120;
     expect_none("group eligible, queue not", 30);
     vt = 16'd230;
-    expect_candidate("node 3 eligible", 6'd3, 6'h00, 16'd228, 16'd356, 16'd228, seen);
+    // no tag on the path is ahead of V, so the path time is V or a tag not ahead of it
+    expect_candidate("node 3 eligible", 6'd3, 6'h00, 16'd228, 16'd356, 16'd230, seen);
 
     $display("part_tb: weight writes");
     write(space(0, 'h0C0), 32'd1024);
