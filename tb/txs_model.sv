@@ -1,0 +1,915 @@
+// Menkent-TXS reference model
+`timescale 1ns/1ps
+
+package txs_model_pkg;
+
+  localparam int QUEUES = 16384;
+  localparam int GROUPS = 2048;
+  localparam int NODES = 256;
+  localparam int BRANCHES = 32;
+  localparam int PARTS = 4;
+  localparam int CHARGE_CAP = 256;
+  localparam int LAG_BOUND = 16384;
+  localparam int CAND_DEPTH = 6;
+  localparam logic [31:0] ID_VALUE = 32'h5458_5301;
+
+  localparam int NODE_IDLE = 0;
+  localparam int NODE_STALE = 1;
+  localparam int NODE_READY = 2;
+  localparam int NODE_BUSY = 3;
+
+  typedef struct packed {
+    logic [7:0]  node;
+    logic [5:0]  queue;
+    logic [15:0] start;
+    logic [15:0] finish;
+    logic [15:0] path;
+  } cand_t;
+
+  // compare tags with wraparound
+  function automatic bit ahead(logic [15:0] a, logic [15:0] b);
+    logic [15:0] diff;
+    diff = a - b;
+    return diff != 16'd0 && !diff[15];
+  endfunction
+
+  function automatic bit earlier(logic [15:0] a, logic [15:0] b);
+    return ahead(b, a);
+  endfunction
+
+  function automatic logic [15:0] later(logic [15:0] a, logic [15:0] b);
+    return ahead(a, b) ? a : b;
+  endfunction
+
+  function automatic int unsigned charge_whole(int unsigned bytes, int unsigned weight);
+    int unsigned amount;
+    amount = (bytes * weight) >> 12;
+    return amount > CHARGE_CAP ? CHARGE_CAP : amount;
+  endfunction
+
+  // node, branch, partition node and V charges, in units of their fraction
+  function automatic int unsigned charge_fine(int unsigned bytes, int unsigned weight);
+    return (bytes * weight) >> 12;
+  endfunction
+
+  // the larger of two path tags, taken with V as the reference
+  function automatic logic [15:0] path_max(logic [15:0] a, logic [15:0] b, logic [15:0] vtime);
+    if (ahead(a, vtime) && ahead(b, vtime))
+      return later(a, b);
+    if (ahead(a, vtime))
+      return a;
+    if (ahead(b, vtime))
+      return b;
+    return vtime;
+  endfunction
+
+  // keep a start tag ahead of V by at most the bound, else take V
+  function automatic bit keeps_start(logic [15:0] start, logic [15:0] vtime, int bound);
+    logic [15:0] diff;
+    diff = start - vtime;
+    return !diff[15] && diff != 16'd0 && int'(diff) <= bound;
+  endfunction
+
+  function automatic bit lags_too_far(logic [15:0] start, logic [15:0] vtime);
+    logic [15:0] lag;
+    lag = vtime - start;
+    return !lag[15] && int'(lag) > LAG_BOUND;
+  endfunction
+
+  function automatic logic [63:0] decision_word(cand_t cand, logic [8:0] epoch);
+    logic [63:0] word;
+    word[7:0] = cand.node;
+    word[21:8] = {cand.node, cand.queue};
+    word[37:22] = cand.start;
+    word[53:38] = cand.finish;
+    word[62:54] = epoch;
+    word[63] = ^word[62:0];
+    return word;
+  endfunction
+
+  class txs_model;
+
+
+    logic [15:0] q_start[QUEUES];
+    logic [15:0] q_finish[QUEUES];
+    logic [11:0] q_weight[QUEUES];
+    bit          q_flag[QUEUES];
+
+    logic [15:0] g_start[GROUPS];
+    logic [15:0] g_finish[GROUPS];
+    logic [11:0] g_weight[GROUPS];
+    int          g_count[GROUPS];
+
+    logic [23:0] n_start[NODES];
+    logic [23:0] n_finish[NODES];
+    logic [11:0] n_weight[NODES];
+    int          n_count[NODES];
+    int          n_state[NODES];
+    bit          n_rung[NODES];
+    bit          n_rung_unsure[NODES];
+    logic [5:0]  n_winner[NODES];
+    logic [15:0] n_elig[NODES];
+    bit          n_wake_valid[NODES];
+    logic [15:0] n_wake[NODES];
+    int          n_reason[NODES];
+    bit          n_out[NODES];
+    logic [5:0]  n_out_queue[NODES];
+
+    logic [23:0] b_start[BRANCHES];
+    logic [23:0] b_finish[BRANCHES];
+    logic [11:0] b_weight[BRANCHES];
+    int          b_count[BRANCHES];
+
+    logic [27:0] p_start[PARTS];
+    logic [27:0] p_finish[PARTS];
+    logic [11:0] p_weight[PARTS];
+    int          p_count[PARTS];
+
+    logic [27:0] vtime;
+    logic [11:0] vweight;
+
+    cand_t       cands[PARTS][$];
+    int          hold_depth;
+    bit          trace;
+    bit          lag_pick;
+    bit          lag_pending;
+    logic [15:0] lag_vtime;
+    cand_t       held[$];
+    int          held_part[$];
+
+    logic [8:0]  epoch;
+    int unsigned drops;
+    int unsigned decisions;
+    int unsigned wake_changes;
+    int unsigned bell_changes;
+
+    // decisions the design may issue ahead of the DMA's request
+    function new(int hold_depth = 1);
+      this.hold_depth = hold_depth;
+      power_up();
+    endfunction
+
+    function txs_model copy();
+      txs_model twin;
+      twin = new this;
+      return twin;
+    endfunction
+
+    // Resets
+
+    function void power_up();
+      epoch = 0;
+      clear_core();
+    endfunction
+
+    function void core_reset();
+      epoch = epoch + 9'd1;
+      clear_core();
+    endfunction
+
+    function void clear_core();
+      for (int q = 0; q < QUEUES; q++) begin
+        q_start[q] = 0;
+        q_finish[q] = 0;
+        q_weight[q] = 12'd512;
+        q_flag[q] = 0;
+      end
+      for (int g = 0; g < GROUPS; g++) begin
+        g_start[g] = 0;
+        g_finish[g] = 0;
+        g_weight[g] = 12'd64;
+        g_count[g] = 0;
+      end
+      for (int n = 0; n < NODES; n++) begin
+        n_start[n] = 0;
+        n_finish[n] = 0;
+        n_weight[n] = 12'd2048;
+        n_count[n] = 0;
+        n_state[n] = NODE_IDLE;
+        n_rung[n] = 0;
+        n_rung_unsure[n] = 0;
+        n_winner[n] = 0;
+        n_elig[n] = 0;
+        n_wake_valid[n] = 0;
+        n_wake[n] = 0;
+        n_out[n] = 0;
+        n_out_queue[n] = 0;
+        n_reason[n] = 0;
+      end
+      for (int b = 0; b < BRANCHES; b++) begin
+        b_start[b] = 0;
+        b_finish[b] = 0;
+        b_weight[b] = 12'd256;
+        b_count[b] = 0;
+      end
+      for (int p = 0; p < PARTS; p++) begin
+        p_start[p] = 0;
+        p_finish[p] = 0;
+        p_weight[p] = 12'd512;
+        p_count[p] = 0;
+        cands[p].delete();
+      end
+      vtime = 0;
+      vweight = 12'd128;
+      lag_pick = 0;
+      lag_pending = 0;
+      lag_vtime = 0;
+      held.delete();
+      held_part.delete();
+      drops = 0;
+      decisions = 0;
+      wake_changes = 0;
+      bell_changes = 0;
+    endfunction
+
+    // Backlog counts
+
+    function void set_flag(int queue, bit value);
+      int group;
+      int node;
+      int branch;
+      int part;
+      if (q_flag[queue] == value)
+        return;
+      group = queue >> 3;
+      node = queue >> 6;
+      branch = queue >> 9;
+      part = queue >> 12;
+      q_flag[queue] = value;
+      if (value) begin
+        g_count[group]++;
+        if (g_count[group] != 1)
+          return;
+        n_count[node]++;
+        if (n_count[node] != 1)
+          return;
+        b_count[branch]++;
+        if (b_count[branch] != 1)
+          return;
+        p_count[part]++;
+      end else begin
+        g_count[group]--;
+        if (g_count[group] != 0)
+          return;
+        n_count[node]--;
+        if (n_count[node] != 0)
+          return;
+        b_count[branch]--;
+        if (b_count[branch] != 0)
+          return;
+        p_count[part]--;
+      end
+    endfunction
+
+    function void mark_stale(int node, int reason = 0);
+      if (n_state[node] == NODE_READY)
+        n_reason[node] = reason;
+      if (n_state[node] != NODE_BUSY)
+        n_state[node] = NODE_STALE;
+    endfunction
+
+    function void vtime_moved();
+      logic [15:0] vt;
+      vt = vtime[27:12];
+      for (int n = 0; n < NODES; n++)
+        if (n_state[n] == NODE_READY && n_wake_valid[n] && !ahead(n_wake[n], vt))
+          mark_stale(n, 1);
+
+      // pull idle tags up behind V
+      for (int n = 0; n < NODES; n++)
+        if (n_count[n] == 0 && lags_too_far(n_start[n][23:8], vt))
+          n_start[n] = {vt - 16'(LAG_BOUND), 8'h00};
+      for (int b = 0; b < BRANCHES; b++)
+        if (b_count[b] == 0 && lags_too_far(b_start[b][23:8], vt))
+          b_start[b] = {vt - 16'(LAG_BOUND), 8'h00};
+      for (int p = 0; p < PARTS; p++)
+        if (p_count[p] == 0 && lags_too_far(p_start[p][27:12], vt))
+          p_start[p] = vtime - (28'(LAG_BOUND) << 12);
+    endfunction
+
+    // Doorbells
+
+    function void doorbell(int queue, bit restart, bit stop);
+      int group;
+      int node;
+      int branch;
+      int part;
+      logic [15:0] vt;
+      group = queue >> 3;
+      node = queue >> 6;
+      branch = queue >> 9;
+      part = queue >> 12;
+      vt = vtime[27:12];
+
+      if (stop) begin
+        set_flag(queue, 0);
+        mark_stale(node);
+        settle();
+        return;
+      end
+
+      // ring a busy node
+      if (n_state[node] == NODE_BUSY) begin
+        if (q_flag[queue])
+          n_rung[node] = 1;
+        else
+          n_rung_unsure[node] = 1;
+      end
+
+      if (q_flag[queue]) begin
+        if (restart) begin
+          q_start[queue] = vt;
+          q_finish[queue] = vt;
+        end
+        mark_stale(node);
+        settle();
+        return;
+      end
+
+      // restart every level that wakes up
+      if (restart || !keeps_start(q_start[queue], vt, CHARGE_CAP))
+        q_start[queue] = vt;
+      q_finish[queue] = q_start[queue];
+      if (g_count[group] == 0) begin
+        if (!keeps_start(g_start[group], vt, CHARGE_CAP))
+          g_start[group] = vt;
+        g_finish[group] = g_start[group];
+      end
+      if (n_count[node] == 0) begin
+        if (!keeps_start(n_start[node][23:8], vt, CHARGE_CAP))
+          n_start[node] = {vt, 8'h00};
+        n_finish[node] = n_start[node];
+      end
+      if (b_count[branch] == 0) begin
+        if (!keeps_start(b_start[branch][23:8], vt, 8 * CHARGE_CAP))
+          b_start[branch] = {vt, 8'h00};
+        b_finish[branch] = b_start[branch];
+      end
+      if (p_count[part] == 0) begin
+        if (!keeps_start(p_start[part][27:12], vtime[27:12], 64 * CHARGE_CAP))
+          p_start[part] = vtime;
+        p_finish[part] = p_start[part];
+      end
+      set_flag(queue, 1);
+      mark_stale(node, 2);
+      settle();
+    endfunction
+
+    // Completions
+
+    function bit completion(logic [39:0] word);
+      int tag;
+      int unsigned bytes;
+      bit empty;
+      int queue;
+      int group;
+      int branch;
+      int part;
+      int unsigned amount;
+      logic [15:0] vt;
+      logic [15:0] start;
+      logic [23:0] fine;
+      logic [27:0] top_fine;
+
+      tag = word[7:0];
+      bytes = word[23:8];
+      empty = word[24];
+      if (!n_out[tag] || n_out_queue[tag] != word[30:25] || word[39:31] != epoch) begin
+        if (drops < 65535)
+          drops++;
+        return 0;
+      end
+      queue = {tag[7:0], word[30:25]};
+      group = queue >> 3;
+      branch = queue >> 9;
+      part = queue >> 12;
+      n_out[tag] = 0;
+
+      // charge the partition node and V at the top
+      amount = charge_fine(bytes, p_weight[part]);
+      top_fine = p_start[part] + amount;
+      if (lags_too_far(top_fine[27:12], vtime[27:12]))
+        top_fine = vtime - (28'(LAG_BOUND) << 12);
+      p_start[part] = top_fine;
+      p_finish[part] = top_fine + amount;
+      lag_vtime = vtime[27:12];
+      vtime = vtime + charge_fine(bytes, vweight);
+      vtime_moved();
+      lag_pending = lag_vtime != vtime[27:12];
+      settle();
+
+      // charge queue, group, node and branch in the partition
+      vt = vtime[27:12];
+      amount = charge_whole(bytes, q_weight[queue]);
+      start = q_start[queue] + 16'(amount);
+      if (lags_too_far(start, vt))
+        start = vt - 16'(LAG_BOUND);
+      q_start[queue] = start;
+      q_finish[queue] = start + 16'(amount);
+
+      amount = charge_whole(bytes, g_weight[group]);
+      start = g_start[group] + 16'(amount);
+      if (lags_too_far(start, vt))
+        start = vt - 16'(LAG_BOUND);
+      g_start[group] = start;
+      g_finish[group] = start + 16'(amount);
+
+      amount = charge_fine(bytes, n_weight[tag]);
+      fine = n_start[tag] + amount;
+      if (lags_too_far(fine[23:8], vt))
+        fine = {vt - 16'(LAG_BOUND), 8'h00};
+      n_start[tag] = fine;
+      n_finish[tag] = fine + amount;
+
+      amount = charge_fine(bytes, b_weight[branch]);
+      fine = b_start[branch] + amount;
+      if (lags_too_far(fine[23:8], vt))
+        fine = {vt - 16'(LAG_BOUND), 8'h00};
+      b_start[branch] = fine;
+      b_finish[branch] = fine + amount;
+
+      if (empty && !n_rung[tag])
+        set_flag(queue, 0);
+      n_rung[tag] = 0;
+      n_rung_unsure[tag] = 0;
+      n_state[tag] = NODE_STALE;
+      settle();
+      return 1;
+    endfunction
+
+    // Selection
+
+    function void search_node(int node);
+      logic [15:0] vt;
+      int best_group;
+      bit best_elig;
+      int best_queue;
+      bit elig;
+      int member;
+      logic [15:0] wake_diff;
+      logic [15:0] diff;
+
+      vt = vtime[27:12];
+      n_wake_valid[node] = 0;
+      if (n_count[node] == 0) begin
+        n_state[node] = NODE_IDLE;
+        return;
+      end
+
+      // pick the group
+      best_group = -1;
+      best_elig = 0;
+      for (int i = 0; i < 8; i++) begin
+        member = node * 8 + i;
+        if (g_count[member] == 0)
+          continue;
+        elig = !ahead(g_start[member], vt);
+        if (best_group < 0 || (elig && !best_elig))
+          best_group = member;
+        else if (elig == best_elig) begin
+          if (elig ? earlier(g_finish[member], g_finish[best_group])
+                   : earlier(g_start[member], g_start[best_group]))
+            best_group = member;
+        end
+        best_elig = !ahead(g_start[best_group], vt);
+      end
+
+      // pick the queue within it
+      best_queue = -1;
+      best_elig = 0;
+      for (int i = 0; i < 8; i++) begin
+        member = best_group * 8 + i;
+        if (!q_flag[member])
+          continue;
+        elig = !ahead(q_start[member], vt);
+        if (best_queue < 0 || (elig && !best_elig))
+          best_queue = member;
+        else if (elig == best_elig) begin
+          if (elig ? earlier(q_finish[member], q_finish[best_queue])
+                   : earlier(q_start[member], q_start[best_queue]))
+            best_queue = member;
+        end
+        best_elig = !ahead(q_start[best_queue], vt);
+      end
+
+      // find the wake time
+      wake_diff = 16'hffff;
+      for (int i = 0; i < 8; i++) begin
+        member = node * 8 + i;
+        if (g_count[member] != 0 && ahead(g_start[member], vt)) begin
+          diff = g_start[member] - vt;
+          if (!n_wake_valid[node] || diff < wake_diff) begin
+            wake_diff = diff;
+            n_wake_valid[node] = 1;
+            n_wake[node] = g_start[member];
+          end
+        end
+        member = best_group * 8 + i;
+        if (q_flag[member] && ahead(q_start[member], vt)) begin
+          diff = q_start[member] - vt;
+          if (!n_wake_valid[node] || diff < wake_diff) begin
+            wake_diff = diff;
+            n_wake_valid[node] = 1;
+            n_wake[node] = q_start[member];
+          end
+        end
+      end
+
+      if (n_reason[node] == 1 && n_winner[node] != best_queue[5:0])
+        wake_changes++;
+      if (n_reason[node] == 2 && n_winner[node] != best_queue[5:0])
+        bell_changes++;
+      n_reason[node] = 0;
+      n_winner[node] = best_queue[5:0];
+      n_elig[node] = path_max(g_start[best_group], q_start[best_queue], vt);
+      n_state[node] = NODE_READY;
+    endfunction
+
+    function logic [15:0] node_path(int node, logic [15:0] vt);
+      return path_max(n_start[node][23:8], n_elig[node], vt);
+    endfunction
+
+    // level A
+    function bit pick_in_branch(int branch, output int node, output logic [15:0] path, output bit elig);
+      logic [15:0] vt;
+      logic [15:0] candidate_path;
+      bit candidate_elig;
+      int member;
+      bit found;
+      vt = lag_pick ? lag_vtime : vtime[27:12];
+      found = 0;
+      node = 0;
+      path = 0;
+      elig = 0;
+      for (int i = 0; i < 8; i++) begin
+        member = branch * 8 + i;
+        if (n_state[member] != NODE_READY && !(lag_pick && n_state[member] == NODE_STALE && n_reason[member] == 1))
+          continue;
+        candidate_path = node_path(member, vt);
+        candidate_elig = !ahead(candidate_path, vt);
+        if (!found || (candidate_elig && !elig)
+            || (candidate_elig == elig
+                && (elig ? earlier(n_finish[member][23:8], n_finish[node][23:8])
+                         : earlier(candidate_path, path)))) begin
+          found = 1;
+          node = member;
+          path = candidate_path;
+          elig = candidate_elig;
+        end
+      end
+      return found;
+    endfunction
+
+    // level B
+    function bit pick_in_part(int part, int masked, output int node, output logic [15:0] path, output bit elig);
+      logic [15:0] vt;
+      int member_node;
+      logic [15:0] member_path;
+      bit member_elig;
+      int best_branch;
+      bit found;
+      vt = vtime[27:12];
+      found = 0;
+      node = 0;
+      path = 0;
+      elig = 0;
+      best_branch = 0;
+      for (int i = 0; i < 8; i++) begin
+        int branch;
+        branch = part * 8 + i;
+        if (branch == masked || !pick_in_branch(branch, member_node, member_path, member_elig))
+          continue;
+        member_path = path_max(b_start[branch][23:8], member_path, vt);
+        member_elig = !ahead(member_path, vt);
+        if (!found || (member_elig && !elig)
+            || (member_elig == elig
+                && (elig ? earlier(b_finish[branch][23:8], b_finish[best_branch][23:8])
+                         : earlier(member_path, path)))) begin
+          found = 1;
+          best_branch = branch;
+          node = member_node;
+          path = member_path;
+          elig = member_elig;
+        end
+      end
+      return found;
+    endfunction
+
+    // level B picks one node a cycle; the branch it took sits out the next cycle
+    function bit offer_one(int part, int masked, output int branch);
+      int node;
+      logic [15:0] path;
+      bit elig;
+      cand_t cand;
+      int queue;
+      branch = -1;
+      if (cands[part].size() >= CAND_DEPTH)
+        return 0;
+      if (!pick_in_part(part, masked, node, path, elig))
+        return 0;
+      if (!elig && cands[part].size() != 0)
+        return 0;
+      queue = node * 64 + n_winner[node];
+      cand.node = node[7:0];
+      cand.queue = n_winner[node];
+      cand.start = q_start[queue];
+      cand.finish = q_finish[queue];
+      cand.path = path;
+      cands[part].push_back(cand);
+      n_state[node] = NODE_BUSY;
+      branch = node >> 3;
+      if (trace)
+        $display("  model: partition %0d offers node %02h queue %04h S=%04h F=%04h path %04h%s, V=%04h",
+                 part, node, {cand.node, cand.queue}, cand.start, cand.finish, path, elig ? "" : " (waiting)",
+                 vtime[27:12]);
+      return 1;
+    endfunction
+
+    function void fill(int part);
+      int masked;
+      int branch;
+      masked = -1;
+      while (cands[part].size() < CAND_DEPTH) begin
+        if (offer_one(part, masked, branch)) begin
+          masked = branch;
+        end else if (masked >= 0) begin
+          masked = -1;
+          if (!offer_one(part, -1, branch))
+            break;
+          masked = branch;
+        end else begin
+          break;
+        end
+      end
+    endfunction
+
+    function bit root_pick(output int part, output bit raise, output logic [15:0] target);
+      logic [15:0] vi;
+      logic [15:0] when;
+      int best_elig;
+      int best_wait;
+      logic [15:0] wait_when;
+      vi = vtime[27:12];
+      best_elig = -1;
+      best_wait = -1;
+      wait_when = 0;
+      part = 0;
+      raise = 0;
+      target = 0;
+      for (int p = 0; p < PARTS; p++) begin
+        if (cands[p].size() == 0)
+          continue;
+        when = path_max(p_start[p][27:12], cands[p][0].path, vi);
+        if (!ahead(when, vi)) begin
+          if (best_elig < 0 || earlier(p_finish[p][27:12], p_finish[best_elig][27:12]))
+            best_elig = p;
+        end else begin
+          if (best_wait < 0 || earlier(when, wait_when)) begin
+            best_wait = p;
+            wait_when = when;
+          end
+        end
+      end
+      if (best_elig >= 0) begin
+        part = best_elig;
+        return 1;
+      end
+      if (best_wait >= 0) begin
+        part = best_wait;
+        raise = 1;
+        target = wait_when;
+        return 1;
+      end
+      return 0;
+    endfunction
+
+    function void issue();
+      int part;
+      bit raise;
+      logic [15:0] target;
+      int branch;
+      if (!root_pick(part, raise, target))
+        return;
+      held.push_back(cands[part].pop_front());
+      held_part.push_back(part);
+      if (trace)
+        $display("  model: root issues node %02h from partition %0d%s, V=%04h", held[$].node, part,
+                 raise ? $sformatf(" after a raise to %04h", target) : "", vtime[27:12]);
+
+      // the freed credit reaches the partition before the raised V does
+      void'(offer_one(part, -1, branch));
+      if (raise) begin
+        lag_vtime = vtime[27:12];
+        vtime = {target, 12'h000};
+        vtime_moved();
+        lag_pending = 1;
+      end
+      decisions++;
+    endfunction
+
+    function void settle();
+      bit changed;
+      int before_size;
+      do begin
+        changed = 0;
+
+        // level A still works from the old V in the first cycle after V moves
+        if (lag_pending) begin
+          lag_pick = 1;
+          for (int p = 0; p < PARTS; p++) begin
+            int branch;
+            if (offer_one(p, -1, branch))
+              changed = 1;
+          end
+          lag_pick = 0;
+          lag_pending = 0;
+        end
+
+        for (int n = 0; n < NODES; n++)
+          if (n_state[n] == NODE_STALE) begin
+            search_node(n);
+            changed = 1;
+          end
+        for (int p = 0; p < PARTS; p++) begin
+          before_size = cands[p].size();
+          fill(p);
+          if (cands[p].size() != before_size)
+            changed = 1;
+        end
+        if (held.size() < hold_depth) begin
+          before_size = held.size();
+          issue();
+          if (held.size() != before_size)
+            changed = 1;
+        end
+      end while (changed);
+    endfunction
+
+    // the decision the design offers next, if any
+    function bit peek(output cand_t cand);
+      txs_model twin;
+      cand = '0;
+      if (held.size() != 0) begin
+        cand = held[0];
+        return 1;
+      end
+      if (hold_depth != 0)
+        return 0;
+      twin = copy();
+      twin.issue();
+      if (twin.held.size() == 0)
+        return 0;
+      cand = twin.held[0];
+      return 1;
+    endfunction
+
+    // take the next decision as the design should give it
+    function bit take(output cand_t cand);
+      cand = '0;
+      if (held.size() == 0)
+        issue();
+      if (held.size() == 0)
+        return 0;
+      cand = held.pop_front();
+      void'(held_part.pop_front());
+      n_out[cand.node] = 1;
+      n_out_queue[cand.node] = cand.queue;
+      settle();
+      return 1;
+    endfunction
+
+    // follow a decision the design gave, right or not
+    function void follow(logic [63:0] word);
+      int node;
+      int part;
+      int index;
+      node = word[7:0];
+      part = node >> 6;
+      index = -1;
+      foreach (held[i])
+        if (held[i].node == node[7:0])
+          index = i;
+      if (index >= 0) begin
+        held.delete(index);
+        held_part.delete(index);
+      end else begin
+        for (int i = 0; i < cands[part].size(); i++)
+          if (cands[part][i].node == node[7:0])
+            index = i;
+        if (index >= 0)
+          cands[part].delete(index);
+      end
+      if (ahead(word[37:22], vtime[27:12]))
+        vtime = {word[37:22], 12'h000};
+      n_state[node] = NODE_BUSY;
+      n_out[node] = 1;
+      n_out_queue[node] = word[13:8];
+      settle();
+    endfunction
+
+    function bit is_offered(int node);
+      return n_state[node] == NODE_BUSY && !n_out[node];
+    endfunction
+
+    // Registers
+
+    function logic [31:0] reg_read(logic [15:0] addr, output logic [31:0] mask);
+      int index;
+      logic [31:0] value;
+      mask = 32'hffff_ffff;
+      value = 0;
+      if (addr < 16'h4000) begin
+        index = addr;
+        value = {q_flag[index], 19'd0, q_weight[index]};
+      end else if (addr < 16'h8000) begin
+        index = addr - 16'h4000;
+        value = {q_finish[index], q_start[index]};
+      end else if (addr < 16'h8800) begin
+        index = addr - 16'h8000;
+        value = {20'd0, g_weight[index]};
+      end else if (addr < 16'h9000) begin
+        index = addr - 16'h8800;
+        value = {g_finish[index], g_start[index]};
+      end else if (addr < 16'h9100) begin
+        index = addr - 16'h9000;
+        value = {20'd0, n_weight[index]};
+      end else if (addr < 16'h9200) begin
+        index = addr - 16'h9100;
+        value = {n_finish[index][23:8], n_start[index][23:8]};
+      end else if (addr < 16'h9300) begin
+        logic [7:0] groups;
+        logic [5:0] winner;
+        index = addr - 16'h9200;
+        for (int i = 0; i < 8; i++)
+          groups[i] = g_count[index * 8 + i] != 0;
+        winner = n_winner[index];
+        if (n_out[index])
+          winner = n_out_queue[index];
+        foreach (held[i])
+          if (held[i].node == index[7:0])
+            winner = held[i].queue;
+        for (int i = 0; i < cands[index >> 6].size(); i++)
+          if (cands[index >> 6][i].node == index[7:0])
+            winner = cands[index >> 6][i].queue;
+        value = {14'd0, winner, n_rung[index], groups, 3'(n_state[index])};
+        // the winner of an idle node is not defined, and an offered or outstanding node may show a newer search
+        if (n_state[index] == NODE_IDLE || n_state[index] == NODE_BUSY)
+          mask[17:12] = 0;
+        if (n_rung_unsure[index])
+          mask[11] = 0;
+      end else if (addr < 16'h9320) begin
+        index = addr - 16'h9300;
+        value = {20'd0, b_weight[index]};
+      end else if (addr < 16'h9340) begin
+        index = addr - 16'h9320;
+        value = {b_finish[index][23:8], b_start[index][23:8]};
+      end else if (addr == 16'hf000) begin
+        value = ID_VALUE;
+      end else if (addr == 16'hf001) begin
+        value = {7'd0, epoch, 14'd0, 1'b0, 1'b1};
+      end else if (addr == 16'hf002) begin
+        value = {16'd0, vtime[27:12]};
+      end else if (addr == 16'hf003) begin
+        value = {20'd0, vweight};
+      end else if (addr == 16'hf004) begin
+        value = {16'd0, drops[15:0]};
+      end else if (addr == 16'hf005) begin
+        value = decisions;
+      end else if (addr >= 16'hf008 && addr < 16'hf00c) begin
+        value = {20'd0, p_weight[addr - 16'hf008]};
+      end else if (addr >= 16'hf00c && addr < 16'hf010) begin
+        index = addr - 16'hf00c;
+        value = {p_finish[index][27:12], p_start[index][27:12]};
+      end
+      return value;
+    endfunction
+
+    function void reg_write(logic [15:0] addr, logic [31:0] data);
+      int index;
+      if (addr < 16'h4000) begin
+        index = addr;
+        q_weight[index] = data[11:0];
+        mark_stale(index >> 6);
+      end else if (addr >= 16'h8000 && addr < 16'h8800) begin
+        index = addr - 16'h8000;
+        g_weight[index] = data[11:0];
+        mark_stale(index >> 3);
+      end else if (addr >= 16'h9000 && addr < 16'h9100) begin
+        index = addr - 16'h9000;
+        n_weight[index] = data[11:0];
+        mark_stale(index);
+      end else if (addr >= 16'h9300 && addr < 16'h9320) begin
+        b_weight[addr - 16'h9300] = data[11:0];
+      end else if (addr == 16'hf003) begin
+        vweight = data[11:0];
+      end else if (addr == 16'hf004) begin
+        drops = 0;
+      end else if (addr >= 16'hf008 && addr < 16'hf00c) begin
+        p_weight[addr - 16'hf008] = data[11:0];
+      end
+      settle();
+    endfunction
+
+  endclass
+
+endpackage
