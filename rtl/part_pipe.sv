@@ -366,8 +366,12 @@ module part_pipe
     update_release = 1'b0;
 
     if (is_complete) begin
-      tag_row_new[32 * s3_op.queue_index +: 32] = queue_tags_charged;
-      flag_row_new[16 * s3_op.queue_index + 15] = flag_new;
+      for (int entry = 0; entry < 8; entry++) begin
+        if (s3_op.queue_index == 3'(entry)) begin
+          tag_row_new[32 * entry +: 32] = queue_tags_charged;
+          flag_row_new[16 * entry + 15] = flag_new;
+        end
+      end
       tag_store = 1'b1;
       flag_store = flag_new != flag_old;
       group_store = 1'b1;
@@ -381,8 +385,12 @@ module part_pipe
     end
 
     if (is_doorbell) begin
-      tag_row_new[32 * s3_op.queue_index +: 32] = {queue_start_restarted, queue_start_restarted};
-      flag_row_new[16 * s3_op.queue_index + 15] = flag_new;
+      for (int entry = 0; entry < 8; entry++) begin
+        if (s3_op.queue_index == 3'(entry)) begin
+          tag_row_new[32 * entry +: 32] = {queue_start_restarted, queue_start_restarted};
+          flag_row_new[16 * entry + 15] = flag_new;
+        end
+      end
       group_tags_new = {group_start_restarted, group_start_restarted};
       tag_store = s3_op.restart || (flag_new && !flag_old);
       flag_store = flag_new != flag_old;
@@ -407,11 +415,17 @@ module part_pipe
     if (is_write) begin
       case (s3_op.space)
         SPACE_QUEUE_WEIGHT: begin
-          flag_row_new[16 * s3_op.queue_index +: 12] = s3_op.data;
+          for (int entry = 0; entry < 8; entry++) begin
+            if (s3_op.queue_index == 3'(entry))
+              flag_row_new[16 * entry +: 12] = s3_op.data;
+          end
           flag_store = 1'b1;
         end
         SPACE_GROUP_WEIGHT: begin
-          group_weights_new[16 * s3_op.group[0] +: 16] = {4'd0, s3_op.data};
+          if (s3_op.group[0])
+            group_weights_new[31:16] = {4'd0, s3_op.data};
+          else
+            group_weights_new[15:0] = {4'd0, s3_op.data};
           weight_store = 1'b1;
         end
         SPACE_NODE_WEIGHT: node_weight_store = 1'b1;

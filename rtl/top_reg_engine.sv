@@ -176,8 +176,10 @@ module top_reg_engine
     end else begin
       if (access_addr[3:0] == REG_VWEIGHT)
         vweight <= access_wdata[11:0];
-      if (access_addr[3:2] == 2'b10)
-        part_weight[12 * access_addr[1:0] +: 12] <= access_wdata[11:0];
+      for (int part = 0; part < 4; part++) begin
+        if (access_addr[3:2] == 2'b10 && access_addr[1:0] == 2'(part))
+          part_weight[12 * part +: 12] <= access_wdata[11:0];
+      end
     end
   end
 
