@@ -16,7 +16,7 @@ files+=(models/*.sv sim/asap7_cells.sv tests/reset_x/txs_reset_x_tb.sv)
 # simulate; extra arguments go to the bench, and +no_reset must make the check fail
 echo "reset_x: simulating ${#files[@]} files in four states"
 log=$(mktemp)
-poppy sim "${files[@]}" --top txs_reset_x_tb --seed 1 --threads 4 "$@" 2>&1 | tee "$log"
+tools/sim.sh txs_reset_x_tb 1 "${files[@]}" "$@" 2>&1 | tee "$log"
 status=${PIPESTATUS[0]}
 
 # pass only on a clean exit with the bench's own verdict

@@ -41,7 +41,7 @@ open(f"{out}/cells.v", "w").write("\n".join(parts))
 PY
 
 echo "scan: simulating ${netlists[*]}"
-poppy sim -nospecify -notimingchecks --timescale 1ns/1ps --top txs_${level}_scan_tb \
+SIM_GATES=1 tools/sim.sh txs_${level}_scan_tb 1 \
   "$cells" models/*.sv "${netlists[@]}" \
   tests/scan_shift/txs_scan_checker.sv tests/scan_shift/txs_${level}_scan_tb.sv | tee "$out/scan.log"
 grep -q '^SCAN PASS' "$out/scan.log"
