@@ -21,7 +21,11 @@ kit_libs = $(foreach vt,$(KIT_VTS),$(addprefix $(KIT_DIR)/lib/NLDM/asap7sc7p5t_,
   OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
   SEQ_$(vt)_$(1)_nldm_220123.lib))
 export KIT_LIB_SS := $(call kit_libs,SS)
+export KIT_LIB_TT := $(call kit_libs,TT)
 export KIT_LIB_FF := $(call kit_libs,FF)
+export KIT_GDS := $(foreach vt,L SL R,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+export KIT_LAYER_TECH := $(KIT_DIR)/KLayout/asap7.lyt
+export KIT_RCX := $(KIT_DIR)/rcx_patterns.rules
 export KIT_RC := $(KIT_DIR)/setRC.tcl
 export KIT_TRACKS := $(KIT_DIR)/openRoad/make_tracks.tcl
 export KIT_SITE := asap7sc7p5t
@@ -30,6 +34,15 @@ SYNTH_LEF := $(KIT_TECH_LEF) $(filter-out %_R_1x_220121a.lef,$(KIT_CELL_LEF))
 # Cells that no step may use: sub-unit sizes, scan and gate cells (placed on purpose
 # only) and flops without a scan twin
 export KIT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1*
+
+# The one exception to that list. The reset synchronizers (txs_reset_sync) need an
+# asynchronous clear, and DFFASRHQNx1, the kit's only flop with one, has no scan
+# twin. Synthesis of the top may use it, and the scan swap leaves it in these
+# instances alone, which test mode bypasses and no chain takes. Any other
+# instance of it stops the floorplan.
+export ASYNC_FLOP := DFFASRHQNx1*
+export ASYNC_FLOP_INSTS := u_core_reset_sync.* u_port_reset_sync.*
+KIT_DONT_USE_ASYNC := $(filter-out $(ASYNC_FLOP),$(KIT_DONT_USE))
 
 # Partition
 PART ?= build/txs_part
@@ -45,7 +58,7 @@ include flow/part/settings.mk
 -include flow/top/top.mk
 
 export $(LAYER_SETTINGS) $(FLOORPLAN_SETTINGS) $(PDN_SETTINGS) $(GLOBAL_SETTINGS) $(PLACE_SETTINGS) \
-  $(REPORT_SETTINGS)
+  $(CTS_SETTINGS) $(GROUTE_SETTINGS) $(ROUTE_SETTINGS) $(FINAL_SETTINGS) $(REPORT_SETTINGS)
 
 # Write a content stamp of files and settings; its date moves only with its content
 define stamp
@@ -55,27 +68,38 @@ define stamp
 endef
 
 COMMON_TCL := $(filter-out flow/common/image.tcl,$(sort $(wildcard flow/common/*.tcl)))
+SDC_HELPER := /opt/signoff/sdc.tcl
 
 # An SDC with the files that it sources from its own folder, to any depth
 sdc_tree = $(1) $(foreach file,$(filter-out $(1),$(addprefix $(dir $(1)), \
   $(shell grep -ho '[A-Za-z0-9_]*\.sdc' $(1) 2>/dev/null))),$(call sdc_tree,$(file)))
 PART_SDC_FILES := $(sort $(call sdc_tree,$(PART_SDC)))
 
-# A stage's script with the shared scripts that it sources, and the constraints
-part_scripts = flow/part/$(1).tcl $(shell grep -o 'flow/common/[a-z_]*\.tcl' flow/part/$(1).tcl) $(PART_SDC_FILES)
+# A stage's script with the shared scripts that it sources, its tool hooks and the constraints
+part_scripts = flow/part/$(1).tcl $(shell grep -o 'flow/common/[a-z_]*\.tcl' flow/part/$(1).tcl) \
+  $(wildcard $(FLOW_HOOKS)/$(1)_*.tcl) $(PART_SDC_FILES)
 
-.PHONY: part part-synth part-floorplan part-pdn part-global part-place part-report \
-  part-image part-abstract part-equiv ci-flow ci-equiv clean-part FORCE
+PART_STAGES := place cts groute route final
+PART_VIEWS := $(PART)/views
 
-part: part-report part-image part-abstract
+.PHONY: part part-synth part-floorplan part-pdn part-global part-place part-cts part-groute \
+  part-route part-final part-gds part-report part-reports part-image part-abstract part-views \
+  part-signoff part-equiv ci-flow ci-equiv clean-part FORCE
+
+part: part-reports part-image part-gds part-abstract part-views
 part-synth: $(PART)/synth.v
 part-floorplan: $(PART)/floorplan.odb
 part-pdn: $(PART)/pdn.odb
 part-global: $(PART)/global.odb
 part-place: $(PART)/place.odb
-part-report: $(PART)/reports/summary.rpt
+part-cts: $(PART)/cts.odb
+part-groute: $(PART)/groute.odb
+part-route: $(PART)/route.odb
+part-final: $(PART)/final.odb
+part-gds: $(PART)/final.gds
 part-image: $(PART)/images/place.png
 part-abstract: $(PART)/abstract/txs_part.lef
+part-views: $(PART_VIEWS)/txs_part.v
 
 # Synthesis
 $(PART)/stamps/synth: FORCE
@@ -89,7 +113,7 @@ $(PART)/synth.v: $(PART)/stamps/synth
 	@cp $(PART)/synth/synth.v $@
 
 # Layout stages; each restarts when the content of its inputs changes
-part_env = FLOW_DESIGN=txs_part FLOW_OUT=$(PART) FLOW_SDC=$(PART_SDC) \
+part_env = FLOW_DESIGN=txs_part FLOW_OUT=$(PART) FLOW_SDC=$(PART_SDC) FLOW_CLOCK_LAYER=$(PART_CLOCK_LAYER) \
   FLOW_MACRO_LEF='$(PART_MACRO_LEF)' FLOW_MACRO_LIB='$(PART_MACRO_LIB)'
 layout_stage = mkdir -p $(PART)/logs && $(part_env) $(call run_pnr,flow/part/$(1).tcl) > $(PART)/logs/$(1).log 2>&1 && \
   echo "$(1): $$SECONDS s" | tee -a $(PART)/logs/times.log
@@ -122,13 +146,67 @@ $(PART)/place.odb: $(PART)/stamps/place
 	@echo "place: txs_part"
 	@$(call layout_stage,place)
 
-$(PART)/stamps/report: $(PART)/place.odb FORCE
+$(PART)/stamps/cts: $(PART)/place.odb FORCE
+	$(call stamp,$< $(call part_scripts,cts),PNR_VERSION $(CTS_SETTINGS))
+
+$(PART)/cts.odb: $(PART)/stamps/cts
+	@echo "cts: txs_part"
+	@$(call layout_stage,cts)
+
+$(PART)/stamps/groute: $(PART)/cts.odb FORCE
+	$(call stamp,$< $(call part_scripts,groute),PNR_VERSION $(GROUTE_SETTINGS))
+
+$(PART)/groute.odb: $(PART)/stamps/groute
+	@echo "groute: txs_part"
+	@$(call layout_stage,groute)
+
+$(PART)/stamps/route: $(PART)/groute.odb FORCE
+	$(call stamp,$< $(call part_scripts,route),PNR_VERSION $(ROUTE_SETTINGS))
+
+$(PART)/route.odb: $(PART)/stamps/route
+	@echo "route: txs_part"
+	@$(call layout_stage,route)
+
+$(PART)/stamps/final: $(PART)/route.odb FORCE
+	$(call stamp,$< $(call part_scripts,final),PNR_VERSION $(FINAL_SETTINGS))
+
+$(PART)/final.odb: $(PART)/stamps/final
+	@echo "final: txs_part"
+	@$(call layout_stage,final)
+
+$(PART)/final.def $(PART)/final.v: $(PART)/final.odb
+
+# Report each stage: timing at the slow and fast corners, size, overflow or
+# router markers, hold buffers and the clock tree
+.PRECIOUS: $(PART)/stamps/report_%
+$(PART)/stamps/report_%: $(PART)/%.odb FORCE
 	$(call stamp,$< $(call part_scripts,report),PNR_VERSION $(REPORT_SETTINGS))
 
-$(PART)/reports/summary.rpt: $(PART)/stamps/report
-	@echo "report: txs_part"
-	@$(call layout_stage,report)
+$(PART)/reports/%.rpt: $(PART)/stamps/report_%
+	@echo "report: txs_part after $*"
+	@mkdir -p $(PART)/logs
+	@FLOW_STAGE=$* $(part_env) $(call run_pnr,flow/part/report.tcl) > $(PART)/logs/report_$*.log 2>&1
 	@cat $@
+
+# Fail where a stage leaves more SLVT cells than the limit allows
+slvt_check = for report in $(1); do if grep -q "^SLVT share.*OVER" $$report; then \
+  echo "report: $$report: SLVT share over $(PART_SLVT_LIMIT) %"; exit 1; fi; done
+
+part-report: $(PART)/reports/place.rpt
+	@$(call slvt_check,$^)
+
+part-reports: $(foreach stage,$(PART_STAGES),$(PART)/reports/$(stage).rpt)
+	@$(call slvt_check,$^)
+
+# GDS of the routed partition, streamed by KLayout from the DEF with the kit's
+# cells merged in; the memories have no layout and stay empty cells
+$(PART)/final.gds: $(PART)/final.def flow/common/gds.py
+	@echo "gds: txs_part"
+	@QT_QPA_PLATFORM=offscreen klayout -zz -rd layout=$< -rd out=$@ -rd tech=$(KIT_LAYER_TECH) \
+	  -rd lef='$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(PART_MACRO_LEF)' -rd gds='$(KIT_GDS)' \
+	  -rd allow_empty='$(PART_GDS_EMPTY)' -r flow/common/gds.py > $(PART)/logs/gds.log 2>&1 \
+	  || { tail -5 $(PART)/logs/gds.log; exit 1; }
+	@tail -3 $(PART)/logs/gds.log
 
 # Picture of the placed partition, drawn by OpenROAD from the DEF
 $(PART)/images/place.png: $(PART)/place.odb flow/common/image.tcl
@@ -137,14 +215,28 @@ $(PART)/images/place.png: $(PART)/place.odb flow/common/image.tcl
 	@$(part_env) FLOW_DEF=$(PART)/place.def FLOW_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/common/image.tcl > $(PART)/logs/image.log 2>&1
 
-# Early abstract for the top: one LEF, and one Liberty view a corner, each
-# corner in a session of its own
-$(PART)/abstract/txs_part.lef: $(PART)/place.odb $(call part_scripts,abstract) $(call sdc_tree,$(PART_VIEWS_SDC))
-	@echo "abstract: txs_part"
-	@FLOW_CORNER=SS FLOW_VIEWS_SDC=$(PART_VIEWS_SDC) $(part_env) $(call run_pnr,flow/part/abstract.tcl) \
-	  > $(PART)/logs/abstract_ss.log 2>&1
-	@FLOW_CORNER=FF FLOW_VIEWS_SDC=$(PART_VIEWS_SDC) $(part_env) $(call run_pnr,flow/part/abstract.tcl) \
-	  > $(PART)/logs/abstract_ff.log 2>&1
+# Abstract and hand-off views of the routed partition: the LEF once, and for
+# each corner, in a session of its own, the Liberty view and the SPEF
+PART_ABSTRACT_STAGE ?= final
+views_env = FLOW_VIEWS_SDC=$(PART_VIEWS_SDC) FLOW_VIEWS_STAGE=$(PART_ABSTRACT_STAGE) FLOW_VIEWS=$(PART_VIEWS) $(part_env)
+$(PART)/abstract/txs_part.lef: $(PART)/$(PART_ABSTRACT_STAGE).odb $(call part_scripts,abstract) \
+  $(call sdc_tree,$(PART_VIEWS_SDC)) $(SDC_HELPER)
+	@mkdir -p $(PART)/logs
+	@for corner in SS TT FF; do \
+	  echo "abstract: txs_part at $$corner"; \
+	  FLOW_CORNER=$$corner $(views_env) $(call run_pnr,flow/part/abstract.tcl) \
+	    > $(PART)/logs/abstract_$$corner.log 2>&1 || { tail -5 $(PART)/logs/abstract_$$corner.log; exit 1; }; \
+	done
+
+# The netlist beside the SPEF files and constraints that the abstract wrote
+$(PART_VIEWS)/txs_part.v: $(PART)/abstract/txs_part.lef $(PART)/final.v
+	@mkdir -p $(dir $@)
+	@cp $(PART)/final.v $@
+	@ls $(PART_VIEWS)
+
+# Sign-off of the routed partition's timing, clocks and limits
+part-signoff: $(PART)/final.gds
+	signoff run signoff/txs_part.toml --only slack,electrical,clocks --out build/signoff/part_slack
 
 # Continuous integration: the partition through global placement with its
 # checks, and the equivalence of that netlist with the RTL
@@ -166,4 +258,5 @@ part-equiv: $(PART)/place.odb
 
 clean-part:
 	rm -rf $(PART)/synth $(PART)/stamps $(PART)/logs $(PART)/reports $(PART)/images \
-	  $(PART)/abstract $(PART)/equiv $(PART)/equiv_place $(PART)/*.odb $(PART)/*.def $(PART)/*.v
+	  $(PART)/abstract $(PART)/views $(PART)/equiv $(PART)/equiv_place $(PART)/*.odb $(PART)/*.def \
+	  $(PART)/*.v $(PART)/*.gds

@@ -68,6 +68,12 @@ proc site_size {site_name} {
   error "no site $site_name"
 }
 
+# Tell whether a database box lies inside {x1 y1 x2 y2} in database units
+proc box_inside {box bounds} {
+  lassign $bounds x1 y1 x2 y2
+  return [expr {[$box xMin] >= $x1 && [$box yMin] >= $y1 && [$box xMax] <= $x2 && [$box yMax] <= $y2}]
+}
+
 proc snap_up {value step} {
   return [expr {ceil($value / $step - 1e-9) * $step}]
 }

@@ -57,8 +57,9 @@ proc track_pattern {layer_name} {
 }
 
 # Place the groups along an edge (left, right, bottom or top), from one
-# coordinate towards another in microns, on the layer's tracks
-proc place_pin_groups {edge layer from to pitch group_gap prefixes} {
+# coordinate towards another in microns, on the layer's tracks. A centre pin,
+# if named, lands at the middle of the span; otherwise the groups are centred.
+proc place_pin_groups {edge layer from to pitch group_gap prefixes {centre ""}} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
   set groups [pin_groups $prefixes]
@@ -72,9 +73,10 @@ proc place_pin_groups {edge layer from to pitch group_gap prefixes} {
 
   # Shrink the pitch if the groups do not fit
   set span [expr {abs($to - $from)}]
-  set needed [expr {($count - 1) * $pitch + ([llength $groups] - 1) * $group_gap}]
+  set gaps [expr {[llength $groups] - 1}]
+  set needed [expr {($count - 1 - $gaps) * $pitch + $gaps * $group_gap}]
   if {$needed > $span} {
-    set pitch [expr {($span - ([llength $groups] - 1) * $group_gap) / ($count - 1)}]
+    set pitch [expr {($span - $gaps * $group_gap) / max($count - 1 - $gaps, 1)}]
     set needed $span
     puts [format "pins: pitch cut to %.3f um to fit %d pins" $pitch $count]
   }
@@ -84,9 +86,26 @@ proc place_pin_groups {edge layer from to pitch group_gap prefixes} {
     error "pins: $count pins do not fit in [format %.1f $span] um"
   }
 
-  # Centre the groups on the span
+  # Find the centre pin's distance from the first pin
+  set lead [expr {$needed / 2.0}]
+  if {$centre ne ""} {
+    set before 0
+    set groups_before 0
+    foreach group $groups {
+      set index [lsearch -exact $group $centre]
+      if {$index >= 0} {
+        set lead [expr {($before + $index) * $pitch + $groups_before * ($group_gap - $pitch)}]
+        break
+      }
+      incr before [llength $group]
+      incr groups_before
+    }
+    set lead [expr {min(max($lead, $needed - $span / 2.0), $span / 2.0)}]
+  }
+
+  # Start so that the centre falls at the middle of the span
   set sign [expr {$to >= $from ? 1 : -1}]
-  set position [expr {($from + $to) / 2.0 - $sign * $needed / 2.0}]
+  set position [expr {($from + $to) / 2.0 - $sign * $lead}]
   set used {}
   foreach group $groups {
     foreach name $group {
@@ -103,6 +122,10 @@ proc place_pin_groups {edge layer from to pitch group_gap prefixes} {
         top { set location [list $along [microns [$die yMax]]] }
       }
       place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+      if {$name eq $centre} {
+        puts [format "pins: %s at %.3f um on the %s edge, the span's middle is %.3f um" \
+          $name $along $edge [expr {($from + $to) / 2.0}]]
+      }
       set position [expr {$position + $sign * $pitch}]
     }
     set position [expr {$position - $sign * $pitch + $sign * $group_gap}]

@@ -31,18 +31,41 @@ proc port_net {name} {
   return $net
 }
 
-# Replace each flop by its scan twin under the same name, with SE on the enable
+# Tell whether an instance holds the asynchronous flop, and whether it is
+# one of the instances that may (ASYNC_FLOP and ASYNC_FLOP_INSTS in the Makefile)
+proc async_flop {inst} {
+  if {![info exists ::env(ASYNC_FLOP)]} {
+    return ""
+  }
+  if {![name_matches [[$inst getMaster] getName] $::env(ASYNC_FLOP)]} {
+    return ""
+  }
+  return [expr {[name_matches [$inst getName] $::env(ASYNC_FLOP_INSTS)] ? "allowed" : "barred"}]
+}
+
+# Replace each flop by its scan twin under the same name, with SE on the enable.
+# The reset synchronizers' asynchronous flops stay as they are, off the chains.
 proc scan_swap {scan_enable} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set enable_net [port_net $scan_enable]
   set swapped 0
   set kept {}
+  set synchronizers 0
 
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [is_scan_flop $inst]} {
       continue
+    }
+    switch [async_flop $inst] {
+      allowed {
+        incr synchronizers
+        continue
+      }
+      barred {
+        error "scan: [$inst getName] is a [$master getName], which only $::env(ASYNC_FLOP_INSTS) may hold"
+      }
     }
     set twin_name [scan_twin [$master getName]]
     if {$twin_name eq ""} {
@@ -76,6 +99,9 @@ proc scan_swap {scan_enable} {
   }
 
   puts "scan: $swapped flops swapped for scan flops"
+  if {$synchronizers > 0} {
+    puts "scan: $synchronizers reset synchronizer flops stay off the chains"
+  }
   foreach name $kept {
     puts "scan: warning: $name has no scan twin and stays off the chains"
   }

@@ -6,21 +6,26 @@ TOP_RTL ?= rtl/txs_pkg.sv rtl/top_pkg.sv $(filter-out rtl/top_pkg.sv,$(sort $(wi
   rtl/txs_top.sv rtl/txs_clock_gate.sv rtl/txs_reset_sync.sv rtl/txs_sync.sv rtl/txs_rf_128x64.sv
 
 # Free the kit's asynchronous flop, which the reset synchronizers need
-TOP_DONT_USE := $(filter-out DFFASRHQNx1%,$(KIT_DONT_USE))
+TOP_DONT_USE := $(KIT_DONT_USE_ASYNC)
 
 # Take the partition's own abstract once its flow has written one, and a
 # provisional abstract of the planned outline until then. The top never
 # builds the partition's views itself, so only the provisional ones are
 # prerequisites, and the stamps follow the content of either. TOP_PROVISIONAL=1
 # keeps the provisional abstract, to compare a layout with the planned outline.
+# A corner that the partition has no view of is timed with its slow view.
 TOP_PART_ABSTRACT := $(PART)/abstract
 ifneq ($(if $(TOP_PROVISIONAL),,$(wildcard $(TOP_PART_ABSTRACT)/txs_part.lef)),)
 TOP_PART_LEF := $(TOP_PART_ABSTRACT)/txs_part.lef
 TOP_PART_LIB := $(firstword $(wildcard $(TOP_PART_ABSTRACT)/txs_part*[sS][sS]*.lib))
+TOP_PART_LIB_FF := $(firstword $(wildcard $(TOP_PART_ABSTRACT)/txs_part*[fF][fF]*.lib) $(TOP_PART_LIB))
+TOP_PART_LIB_TT := $(firstword $(wildcard $(TOP_PART_ABSTRACT)/txs_part*[tT][tT]*.lib) $(TOP_PART_LIB))
 TOP_PART_VIEWS :=
 else
 TOP_PART_LEF := $(TOP)/provisional/txs_part.lef
 TOP_PART_LIB := $(TOP)/provisional/txs_part_SS.lib
+TOP_PART_LIB_FF := $(TOP_PART_LIB)
+TOP_PART_LIB_TT := $(TOP_PART_LIB)
 TOP_PART_VIEWS := $(TOP_PART_LEF) $(TOP_PART_LIB)
 endif
 TOP_PART_WIDTH ?= 184.032
@@ -29,6 +34,13 @@ TOP_PART_HEIGHT ?= 156.06
 export TOP_MACROS := fakeregfile_128x64
 TOP_MACRO_LEF := $(foreach macro,$(TOP_MACROS),$(KIT_DIR)/lef/$(macro).lef) $(TOP_PART_LEF)
 TOP_MACRO_LIB := $(foreach macro,$(TOP_MACROS),$(KIT_DIR)/lib/NLDM/$(macro).lib) $(TOP_PART_LIB)
+TOP_MACRO_LIB_TT := $(foreach macro,$(TOP_MACROS),$(KIT_DIR)/lib/NLDM/$(macro).lib) $(TOP_PART_LIB_TT)
+TOP_MACRO_LIB_FF := $(foreach macro,$(TOP_MACROS),$(KIT_DIR)/lib/NLDM/$(macro).lib) $(TOP_PART_LIB_FF)
+KIT_LIB_TT ?= $(call kit_libs,TT)
+TOP_CORNER_LIBS := $(TOP_PART_LIB_TT) $(TOP_PART_LIB_FF)
+KIT_GDS ?= $(foreach vt,L SL R,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KIT_LAYER_TECH ?= $(KIT_DIR)/KLayout/asap7.lyt
+export KIT_RCX ?= $(KIT_DIR)/rcx_patterns.rules
 TOP_CHECK_LEF := $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(TOP_MACRO_LEF)
 
 # Floorplan
@@ -95,8 +107,54 @@ export TOP_WORST_PATHS := 10
 TOP_PLACE_SETTINGS := TOP_DENSITY TOP_SCAN_CHAINS TOP_SCAN_AVOID_LAST TOP_SEED \
   TOP_SETUP_MARGIN TOP_WORST_PATHS $(TOP_LAYER_SETTINGS)
 
-top_env = FLOW_DESIGN=txs_top FLOW_OUT=$(TOP) FLOW_SDC=$(TOP_SDC) \
-  FLOW_MACRO_LEF='$(TOP_MACRO_LEF)' FLOW_MACRO_LIB='$(TOP_MACRO_LIB)'
+# Clock trees
+# The H-tree has one buffer cell at every level and wide wires, and a trunk
+# longer than a segment gets repeaters. The top's own tree below its tap is
+# held to its skew and balanced to the partition's insertion by delay cells.
+# Each register file hangs on a copy of a leaf buffer, of the listed cell
+# that matches the registers best. Clock wires are estimated on M5.
+export TOP_CLOCK := clk
+export TOP_HTREE_PREFIX := htree
+export TOP_HTREE_CELL := BUFx12f_ASAP7_75t_SL
+export TOP_HTREE_SEGMENT := 200
+export TOP_HTREE_WIDTH := 0.16
+export TOP_HTREE_SPACING := 0.072
+export TOP_TREE_MAX_SKEW := 40
+TOP_CLOCK_WIRE_LAYER := M5
+export TOP_DELAY_CELL := BUFx4_ASAP7_75t_L
+export TOP_MACRO_CLOCK_CELLS := $(foreach size,6f 10 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)
+export TOP_BALANCE_TOLERANCE := 15
+TOP_CLOCK_SETTINGS := TOP_CLOCK TOP_HTREE_PREFIX TOP_HTREE_CELL TOP_HTREE_SEGMENT TOP_HTREE_WIDTH \
+  TOP_HTREE_SPACING TOP_TREE_MAX_SKEW TOP_CLOCK_WIRE_LAYER TOP_DELAY_CELL TOP_MACRO_CLOCK_CELLS \
+  TOP_BALANCE_TOLERANCE
+
+# Repair and routing
+# Hold is repaired at every corner with a margin for the wires. Clock trunks
+# route on M6 and M7. The detailed router stops after its time limit, with
+# whatever markers are left.
+export TOP_HOLD_MARGIN := 15
+export TOP_CLOCK_LAYERS := M6-M7
+export TOP_ROUTE_ADJUSTMENT := 0.10
+export TOP_ROUTE_ITERATIONS := 64
+export TOP_ROUTE_TIME_LIMIT := 900
+TOP_ROUTE_SETTINGS := TOP_SETUP_MARGIN TOP_HOLD_MARGIN TOP_CLOCK_LAYERS TOP_ROUTE_ADJUSTMENT \
+  TOP_ROUTE_ITERATIONS TOP_ROUTE_TIME_LIMIT $(TOP_LAYER_SETTINGS)
+
+# Fill and GDS. The memories have no layout, so their cells stay empty.
+export TOP_FILLERS := $(foreach vt,L SL R,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+TOP_GDS_EMPTY := fake.*
+TOP_PART_GDS := $(PART)/final.gds
+
+# Clock limits of the specification, and the plan's budget to the taps
+export TOP_TAP_SPREAD_LIMIT := 15
+export TOP_INSERTION_LIMIT := 600
+export TOP_SKEW_LIMIT := 100
+export TOP_TAP_BUDGET := 250
+
+top_env = FLOW_DESIGN=txs_top FLOW_OUT=$(TOP) FLOW_SDC=$(TOP_SDC) FLOW_CLOCK_LAYER=$(TOP_CLOCK_WIRE_LAYER) \
+  FLOW_MACRO_LEF='$(TOP_MACRO_LEF)' FLOW_MACRO_LIB='$(TOP_MACRO_LIB)' \
+  FLOW_MACRO_LIB_SS='$(TOP_MACRO_LIB)' FLOW_MACRO_LIB_TT='$(TOP_MACRO_LIB_TT)' \
+  FLOW_MACRO_LIB_FF='$(TOP_MACRO_LIB_FF)' KIT_LIB_TT='$(KIT_LIB_TT)'
 
 # Run one layout stage, and note its run time
 define top_stage
@@ -109,14 +167,22 @@ endef
 
 TOP_PNR_INPUTS = $(COMMON_TCL) $(TOP_SDC) flow/top/top.mk
 
-.PHONY: top synth-top floorplan-top pdn-top place-top image-top check-top check-part \
+.PHONY: top synth-top floorplan-top pdn-top place-top htree-top groute-top route-top final-top \
+  gds-top clock-top final-image-top image-top check-top check-part \
   check-cases clean-top
 
-top: place-top image-top check-top
+top: place-top image-top check-top final-top clock-top final-image-top
 synth-top: $(TOP)/synth.v
 floorplan-top: $(TOP)/floorplan.odb
 pdn-top: $(TOP)/pdn.odb
 place-top: $(TOP)/place.odb
+htree-top: $(TOP)/htree.odb
+groute-top: $(TOP)/groute.odb
+route-top: $(TOP)/route.odb
+final-top: $(TOP)/final.odb
+gds-top: $(TOP)/final.gds
+clock-top: $(TOP)/reports/clock_final.rpt
+final-image-top: $(TOP)/images/final.png
 image-top: $(TOP)/images/place.png
 check-top: $(TOP)/reports/floorplan_check.rpt
 
@@ -157,12 +223,67 @@ $(TOP)/stamps/place: $(TOP)/pdn.odb FORCE
 $(TOP)/place.odb: $(TOP)/stamps/place
 	$(call top_stage,place)
 
+$(TOP)/stamps/htree: $(TOP)/place.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) flow/top/htree.tcl flow/top/timing.tcl $(TOP_PNR_INPUTS) $(TOP_CORNER_LIBS),PNR_VERSION \
+	  $(TOP_CLOCK_SETTINGS) TOP_SETUP_MARGIN TOP_HOLD_MARGIN TOP_CLOCK_LAYERS $(TOP_LAYER_SETTINGS))
+
+$(TOP)/htree.odb: $(TOP)/stamps/htree
+	$(call top_stage,htree)
+
+$(TOP)/stamps/groute: $(TOP)/htree.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) flow/top/groute.tcl flow/top/timing.tcl $(TOP_PNR_INPUTS) $(TOP_CORNER_LIBS),PNR_VERSION \
+	  $(TOP_ROUTE_SETTINGS))
+
+$(TOP)/groute.odb: $(TOP)/stamps/groute
+	$(call top_stage,groute)
+
+$(TOP)/stamps/route: $(TOP)/groute.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) flow/top/route.tcl flow/top/timing.tcl $(TOP_PNR_INPUTS) $(TOP_CORNER_LIBS),PNR_VERSION \
+	  $(TOP_ROUTE_SETTINGS))
+
+$(TOP)/route.odb: $(TOP)/stamps/route
+	$(call top_stage,route)
+
+$(TOP)/stamps/final: $(TOP)/route.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) flow/top/final.tcl $(TOP_PNR_INPUTS),PNR_VERSION TOP_FILLERS)
+
+$(TOP)/final.odb: $(TOP)/stamps/final
+	$(call top_stage,final)
+
+$(TOP)/final.def $(TOP)/final.v: $(TOP)/final.odb
+
+# Measure the clock at the taps and the top's registers after a stage
+$(TOP)/reports/clock_%.rpt: $(TOP)/%.odb flow/top/clock_report.tcl flow/top/timing.tcl
+	@echo "clock report: txs_top after $*"
+	@FLOW_STAGE=$* $(top_env) $(call run_pnr,flow/top/clock_report.tcl) > $(TOP)/logs/clock_$*.log 2>&1 \
+	  || { sed -n '/^clock report/,$$p' $(TOP)/logs/clock_$*.log; exit 1; }
+	@cat $@
+
+# GDS of the routed top, streamed by KLayout from the DEF with the kit's cells
+# and the routed partition merged in. The top does not build the partition's
+# layout itself.
+$(TOP)/final.gds: $(TOP)/final.def flow/common/gds.py $(wildcard $(TOP_PART_GDS))
+	@test -f $(TOP_PART_GDS) || { echo "gds: no $(TOP_PART_GDS) yet; build the partition first"; exit 1; }
+	@echo "gds: txs_top"
+	@QT_QPA_PLATFORM=offscreen klayout -zz -rd layout=$< -rd out=$@ -rd tech=$(KIT_LAYER_TECH) \
+	  -rd lef='$(TOP_CHECK_LEF)' -rd gds='$(KIT_GDS) $(TOP_PART_GDS)' \
+	  -rd allow_empty='$(TOP_GDS_EMPTY)' -r flow/common/gds.py > $(TOP)/logs/gds.log 2>&1 \
+	  && test -f $@ || { tail -5 $(TOP)/logs/gds.log; echo "gds: no $@ written"; exit 1; }
+	@tail -3 $(TOP)/logs/gds.log
+
 # Draw the placed top with OpenROAD from the DEF
 $(TOP)/images/place.png: $(TOP)/place.odb flow/top/image.tcl
 	@mkdir -p $(dir $@)
 	@echo "image: txs_top"
 	FLOW_DEF=$(TOP)/place.def FLOW_IMAGE=$@ FLOW_LEF='$(TOP_CHECK_LEF)' \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/top/image.tcl > $(TOP)/logs/image.log 2>&1
+
+# Draw the routed top
+$(TOP)/images/final.png: $(TOP)/final.odb flow/top/image.tcl
+	@mkdir -p $(dir $@)
+	@echo "image: txs_top, routed"
+	@FLOW_DEF=$(TOP)/final.def FLOW_IMAGE=$@ FLOW_LEF='$(TOP_CHECK_LEF)' \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/top/image.tcl > $(TOP)/logs/image_final.log 2>&1
 
 # Check the floorplan and scan of the placed top, of the placed partition as
 # its own flow left it, and of the bad cases, which must be rejected
@@ -182,4 +303,4 @@ check-cases: $(TOP)/place.odb
 
 clean-top:
 	rm -rf $(TOP)/synth $(TOP)/stamps $(TOP)/logs $(TOP)/reports $(TOP)/images \
-	  $(TOP)/provisional $(TOP)/*.odb $(TOP)/*.def $(TOP)/*.v
+	  $(TOP)/provisional $(TOP)/*.odb $(TOP)/*.def $(TOP)/*.v $(TOP)/*.gds
