@@ -260,3 +260,14 @@ clean-part:
 	rm -rf $(PART)/synth $(PART)/stamps $(PART)/logs $(PART)/reports $(PART)/images \
 	  $(PART)/abstract $(PART)/views $(PART)/equiv $(PART)/equiv_place $(PART)/*.odb $(PART)/*.def \
 	  $(PART)/*.v $(PART)/*.gds
+
+# Whole sign-off: every level to GDS, the sign-off command at each level, and
+# the project's own checks of what it does not measure
+.PHONY: signoff
+signoff: part top gds-top
+	signoff run signoff/txs_part.toml --out build/signoff/txs_part
+	signoff run signoff/txs_top.toml --out build/signoff/txs_top
+	bash tests/scan_shift/run.sh part $(PART)/final.v
+	bash tests/scan_shift/run.sh top $(TOP)/final.v $(PART)/final.v
+	bash tests/reset_x/run.sh
+	$(MAKE) check-part check-top
