@@ -35,7 +35,7 @@ and top. The placement runs are those of the layout flow at the slow corner.
      - ``+test=review``: an assertion that no tag issues while offered or
        outstanding, and a run with one backlogged queue that expects exactly
        one decision per completion.
-     - not yet run
+     - passes (commit c7163c5)
    * - R2
      - A doorbell is lost against a completion. A doorbell finds the flag of
        queue q set and an empty completion for q then clears it, in either
@@ -54,7 +54,7 @@ and top. The placement runs are those of the layout flow at the slow corner.
        of -20 to +20 cycles, on the same queue and on a sibling, with the
        pipeline idle and with a burst waiting in the completion file. Every
        rung queue must be served.
-     - not yet run
+     - passes (commit c7163c5)
    * - R3
      - V stalls. After init one queue is backlogged. Its first completion
        puts its finish tag well ahead of V, the restart makes that the start
@@ -66,7 +66,7 @@ and top. The placement runs are those of the layout flow at the slow corner.
      - ``+test=review``: this case expects the second decision, and an
        assertion checks that a backlogged scheduler with ``dec_ready`` high
        issues a decision.
-     - not yet run
+     - passes (commit c7163c5)
    * - R4
      - Tags leave the wraparound window. A 9,000-byte completion at inverse
        weight 4 moves F by 36,000, which compares as behind the siblings. An
@@ -80,7 +80,7 @@ and top. The placement runs are those of the layout flow at the slow corner.
        and idles in which V advances 0x8100 and 0xF000, after which the
        queue must be served within its share. The reference model keeps
        32-bit tags beside the 16-bit ones.
-     - not yet run
+     - passes (commit c7163c5)
    * - R5
      - The in-flight table's write port caps the rate. Decisions and
        completions both wrote one register file and decisions yielded, so at
@@ -93,7 +93,7 @@ and top. The placement runs are those of the layout flow at the slow corner.
      - ``+test=workload``: ``decisions_per_kcycle`` at least 666.6, and a
        count of cycles in which the root had an eligible head but issued
        none.
-     - not yet run
+     - 1,000.0 decisions a kilocycle, 0 missed cycles (commit c7163c5)
    * - R6
      - The six 256x128 SRAMs (16.72 x 84 um, pins on one long edge, M1 to
        M4 blocked) do not fit a 3 x 2 block in a 160 um partition, and turned
@@ -106,7 +106,7 @@ and top. The placement runs are those of the layout flow at the slow corner.
        orientations R0 and MY only), no global-route overflow in the pin
        channels, and the slack of the winner read and search at the slow
        corner in the placement runs.
-     - not yet run
+     - floorplan check passes; the top routed with 0 overflow (run r04); partition routing not run
    * - R7
      - A combinational doorbell ready misses its budget. 615 ps outside on
        the data and 615 ps outside on the ready make 1,230 ps, more than the
@@ -118,7 +118,7 @@ and top. The placement runs are those of the layout flow at the slow corner.
      - ``+test=review``: lane 0 aimed at a full queue while lane 1 targets
        another, and both lanes at a queue with one free entry. The placement
        runs show no timing path from a doorbell input to a ready.
-     - not yet run
+     - passes (commit c7163c5)
    * - R8
      - The group search cannot tell idle groups. Under a node only g5 is
        backlogged and the idle groups keep tags behind V. The search picks
@@ -129,7 +129,7 @@ and top. The placement runs are those of the layout flow at the slow corner.
        doorbells and cleared when a group's last flag clears, and the search
        looks only at those groups (specification, Selection).
      - ``+test=review``: this case expects the queues of g5 to be served.
-     - not yet run
+     - passes (commit c7163c5)
    * - R9
      - A reset of one domain leaves the other live. A ``reg_rst_n`` during a
        read that waits in a busy partition lets the late acknowledge answer
@@ -144,7 +144,7 @@ and top. The placement runs are those of the layout flow at the slow corner.
        cycle of a register transfer and in mid-traffic, then a read-back of
        the written register, and an assertion of at most one decision per
        tag.
-     - not yet run
+     - passes (commit c7163c5)
    * - R10
      - Two single-port bank pairs cannot take one completion per cycle. A
        completion reads its pair, writes it back and may read the winner's
@@ -158,7 +158,7 @@ and top. The placement runs are those of the layout flow at the slow corner.
      - ``+test=review``: an assertion of at most one access per macro per
        cycle, and a burst of 64 completions into one partition, alternating
        bank pairs, all applied within 96 cycles.
-     - not yet run
+     - passes: decided again within 105 cycles (commit c7163c5)
    * - R11
      - The top cannot start at 52%. Four 180 x 160 um partitions leave
        13,500 um2 of a 390 x 330 um die, and the top's 3,744 um2 of content
@@ -168,7 +168,7 @@ and top. The placement runs are those of the layout flow at the slow corner.
        and margins carry hard placement blockages, and the spine is sized
        from it at about 22 um (specification, Floorplan).
      - CI floorplan check: each level's starting utilization at 52 +/- 1%.
-     - not yet run
+     - partition 52.0%, top 51.9% at the floorplan (runs r05, r02)
    * - S1
      - Raising V to the smallest waiting start tag can hang. Ready nodes at
        140 sit under a branch at 180. V is raised to 140, the branch is still
@@ -180,7 +180,7 @@ and top. The placement runs are those of the layout flow at the slow corner.
        defines it issues at once (specification, Selection).
      - ``+test=corner_cases``, and ``+test=quiescent`` for the selection
        rule against the reference model.
-     - not yet run
+     - passes (commit c7163c5)
    * - S2
      - One outstanding decision per node caps a heavier node's share, to
        about 60% of what a node of weight 2 asks at full load. Its start tag
@@ -191,7 +191,7 @@ and top. The placement runs are those of the layout flow at the slow corner.
        stated as a property of the design (specification, Outstanding
        decisions). Open in part.
      - ``+test=corner_cases``
-     - not yet run
+     - the wrap is prevented and the run passes (commit c7163c5); the share cap stays open
    * - S3
      - The 18-cycle latency is missed when V must be raised. The partition
        offered only eligible candidates, and the raise took 21 cycles from
@@ -202,7 +202,7 @@ and top. The placement runs are those of the layout flow at the slow corner.
        raises V and issues that candidate in the same cycle (specification,
        Selection).
      - ``+test=corner_cases``
-     - not yet run
+     - passes (commit c7163c5)
    * - S4
      - A ready node keeps a winner chosen with an older V. When V reaches a
        queue with a smaller finish tag, that queue is passed over, because a
@@ -214,7 +214,7 @@ and top. The placement runs are those of the layout flow at the slow corner.
        below it (specification, Selection).
      - ``+test=corner_cases``, and ``+test=quiescent`` for the selection
        rule against the reference model.
-     - not yet run
+     - passes (commit c7163c5)
    * - S5
      - A one-bit epoch returns to its old value after two core resets. A
        completion of a decision made before both resets then passes the
@@ -224,7 +224,7 @@ and top. The placement runs are those of the layout flow at the slow corner.
        which frees room for a 9-bit epoch, the core reset count, in both
        words (interface, Decision word and Completion word).
      - ``+test=corner_cases``
-     - not yet run
+     - passes (commit c7163c5)
    * - S6
      - The restart rule erases debt. A partition node 12 C ahead of V after
        several completions goes idle and restarts, and the bound of C sets it
@@ -234,7 +234,7 @@ and top. The placement runs are those of the layout flow at the slow corner.
        branches and 64 C for partition nodes, with C = 256 so that 64 C
        stays below 2^15 (specification, Restart).
      - ``+test=corner_cases``
-     - not yet run
+     - passes (commit c7163c5)
 
 The reviews also recomputed the following and found them sound: the macro
 count and area (46 macros, 9,714 um2 a partition), the row mappings for 512

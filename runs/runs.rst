@@ -1,0 +1,81 @@
+Runs
+====
+
+Each row is a run that decided something. Setup figures are at SS
+(0.63 V, 100 C) with 5% OCV and 35 ps uncertainty, hold at FF unless the
+row says otherwise, both from the flow's own timer, not from sign-off.
+Area is standard-cell area without taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC markers
+     - cell area (um2)
+     - record
+   * - r01
+     - partition
+     - placement
+     - +29.4
+     - 0
+     - not run
+     - 0
+     - not routed
+     - 8,196
+     - ``r01_partition_first_placement.rst``
+   * - r02a
+     - top, 135 x 254 um partitions
+     - placement
+     - -120.0
+     - -6,236
+     - not run
+     - not run
+     - not routed
+     - not recorded
+     - ``r02_top_first_placement.rst``
+   * - r02b
+     - top, 184 x 156 um partitions
+     - placement
+     - +97.7
+     - 0
+     - not run
+     - not run
+     - not routed
+     - not recorded
+     - ``r02_top_first_placement.rst``
+   * - r03
+     - both
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not routed
+     - not recorded
+     - ``r03_cell_count.rst``
+   * - r04
+     - top, early partition abstract
+     - detailed route
+     - +45.8
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - not recorded
+     - ``r04_top_htree_route.rst``
+   * - r05
+     - partition, 202.5 x 171.7 um
+     - clock tree
+     - +34.5
+     - 0
+     - +10.0
+     - 0 (estimate)
+     - not routed
+     - 9,470
+     - ``r05_partition_clock_tree.rst``
