@@ -42,6 +42,7 @@ signed off yet: no level has reached SIGNOFF PASS.
 | outline | about 1.2:1 | 440.5 x 369.9 um (1.19:1) | r04 |
 | static IR drop | 2.5% per rail (partition 1.0%, top 1.5%) | not run | open |
 | cells | partition 26,000, top 16,000 (planned) | partition 43,239, top 14,930 at synthesis | r03 |
+| mutants | 85% of 30 drawn, 70% of 20 in control logic | 66.7% (20 of 30) and the control draw passed | CI, signoff/pending |
 | sign-off | SIGNOFF PASS at every level | lock, design and bench pass; no whole run yet | CI |
 
 ## Status
@@ -69,7 +70,12 @@ Open, with the reason:
 * The reset synchronizers use the kit's flop with an asynchronous clear,
   which has no scan twin, so their four flops are not on scan chains; test
   mode bypasses them.
+* The testbench catches 20 of 30 drawn mutants, below the bar of 85%.
+  The survivors (listed in `signoff/pending`) need better tests.
 * Coverage is not yet measured in CI (it starts at RTL freeze).
+* Items of the project's own checks that fail are listed in
+  `signoff/pending` under keys without a colon; CI runs them and reports
+  them as listed misses.
 
 ## Using the repository
 
