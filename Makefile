@@ -259,7 +259,7 @@ part-equiv: $(PART)/place.odb
 clean-part:
 	rm -rf $(PART)/synth $(PART)/stamps $(PART)/logs $(PART)/reports $(PART)/images \
 	  $(PART)/abstract $(PART)/views $(PART)/equiv $(PART)/equiv_place $(PART)/*.odb $(PART)/*.def \
-	  $(PART)/*.v $(PART)/*.gds
+	  $(PART)/*.v $(PART)/*.spef $(PART)/*.gds
 
 # Whole sign-off: every level to GDS, the sign-off command at each level, and
 # the project's own checks of what it does not measure

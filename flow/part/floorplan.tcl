@@ -113,8 +113,8 @@ set core_bottom $margin
 set core_top [expr {$margin + $core_height}]
 set blockages {}
 
-# Place the SRAM row along the north edge, a corridor below it: each pair
-# faces across its channel
+# Place the SRAM row along the north edge, under a corridor for wires: each
+# pair faces across its channel
 set x $core_left
 set y [expr {$core_top - [flow_setting PART_SRAM_ROW_CORRIDOR] - $sram_height}]
 set sram_row_bottom $core_top
