@@ -79,3 +79,13 @@ Area is standard-cell area without taps.
      - not routed
      - 9,470
      - ``r05_partition_clock_tree.rst``
+   * - r06
+     - partition, routed
+     - detailed route, sign-off timing checks
+     - +46.0 (sign-off)
+     - 0
+     - +5.05 (sign-off)
+     - 0
+     - 0
+     - 9,705
+     - ``r06_partition_routed.rst``

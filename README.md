@@ -20,23 +20,24 @@ south edge.
 Each figure names the run that made it (records in `runs/`). Bench figures
 come from the sign-off command's bench check on commit c7163c5. Layout
 figures come from the flow's own timer during development of the flow in
-the commits after 27b0897 and are not from a sign-off run. Nothing here is
+the commits after 27b0897, except those marked sign-off, which come from
+the sign-off command's timing checks on the routed partition (r06). Nothing here is
 signed off yet: no level has reached SIGNOFF PASS.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput, all queues backlogged | 666.6 decisions a kilocycle | 1,000.0 | bench `+test=workload` |
 | completion to decision, no contention | 18 cycles | within 18, checked | bench `+test=corner_cases` (case 3) |
-| setup at SS, 0.63 V, 100 C, 5% OCV | met | partition +34.5 ps after the clock tree; top +45.8 ps after detailed routing | r05, r04 |
-| hold at SS and FF | met | partition +15.3 / +10.0 ps; top +20.6 / +5.0 ps | r05, r04 |
+| setup at SS, 0.63 V, 100 C, 5% OCV | met | partition +46.0 ps routed (sign-off slack check); top +45.8 ps after detailed routing (flow timer) | r06, r04 |
+| hold at SS and FF | met | partition +19.9 / +5.05 ps routed (sign-off); top +20.6 / +5.0 ps (flow timer) | r06, r04 |
 | port budgets (completions 560 ps, doorbells 615 ps, decisions 505 ps, register port 4 ns) | in the constraints, from the mean clock | constrained; early sign-off passes at both levels | CI |
 | partition budgets | written and used | 50% of the period at each side of a station | `doc/budgets.rst` |
 | flat timing with extracted parasitics | met at SS and FF | not run | open |
-| SLVT share | at most 35% of cells | partition 5.5% | r05 |
+| SLVT share | at most 35% of cells | partition 11.4% routed | r06 |
 | H-tree tap arrivals | within 15 ps | 2.2 / 2.0 / 1.9 ps at SS / TT / FF | r04 |
-| clock insertion | at most 600 ps | top registers 398 to 459 ps at SS; partition tree 273 to 312 ps below its pin; not measured flat | r04, r05 |
-| clock skew across the hierarchy | at most 100 ps | top registers 61 ps; not measured flat | r04 |
-| hold buffers | under 10% of cell area | partition 5.8% | r05 |
+| clock insertion | at most 600 ps | top registers 398 to 459 ps at SS; partition 263.8 ps below its pin (sign-off); not measured flat | r04, r06 |
+| clock skew across the hierarchy | at most 100 ps | top registers 61 ps; partition 42.4 ps (sign-off); not measured flat | r04, r06 |
+| hold buffers | under 10% of cell area | partition 7.7% routed | r06 |
 | starting utilization | 52% | partition 52.0%, top spine 51.9% | r05, r02 |
 | plain channels | at most 12 um | 10.03 um | r04, floorplan check |
 | outline | about 1.2:1 | 440.5 x 369.9 um (1.19:1) | r04 |
@@ -48,15 +49,16 @@ signed off yet: no level has reached SIGNOFF PASS.
 ## Status
 
 The RTL of both levels is complete at full size, and the testbench passes
-all nine runs. Both levels have been placed at 893 MHz within the target,
-the partition has its clock tree, and the top has been routed on an early
-partition abstract. The RTL is not frozen and the outline is not fixed yet.
+all nine runs. Both levels have been placed at 893 MHz within the target.
+The partition is routed with its GDS and views, and passes the sign-off
+command's slack, electrical and clock checks. The top has been routed on an
+early partition abstract. The RTL is not frozen and the outline is not fixed yet.
 
 Open, with the reason:
 
-* Partition routing, its GDS and views from the routed partition, then the
-  top on those views, the GDS merge and a whole sign-off run of each level
-  (`make signoff`). Not reached in the first session.
+* The top on the routed partition's views, the GDS merge and a whole
+  sign-off run of each level (`make signoff`). Not reached in the first
+  session.
 * Flat timing across both levels at SS and FF, flat insertion and skew, and
   static IR drop. They need the routed partition.
 * The cell count misses the plan by 57% and the rule calls for a trial at
