@@ -134,10 +134,11 @@ In functional mode ``scan_en``, ``test_mode`` and ``scan_in`` are held at 0 by
 case analysis, and ``scan_out`` keeps the same rule at the functional period,
 so that the last stage of every chain stays timed.
 
-The layout flow times the scan pins at the functional period too, which
-leaves the partition 327 ps from the pin. That is the tightest share in the
-partition, and ``scan_en`` must reach every flop and clock gate within it. In
-the first placement its buffer tree took 243 ps.
+The layout flow gives ``scan_en`` and ``test_mode`` an input delay of 0 at the
+functional period, because they are static in functional mode and shift
+runs at 10 ns. A budget of half the period built a tree of 2,449 buffers for
+``scan_en``; with the whole period the tree took 404 after the clock tree
+(run r05). The other scan pins keep the rule above.
 
 Hold
 ----
@@ -155,8 +156,8 @@ Constraint files
 ----------------
 
 Sign-off reads one file for each mode, and the layout flow reads a file
-that leaves ``scan_en`` and ``test_mode`` free, so that the scan paths are
-timed at the core clock and get hold repair. All of them take the budgets
+that leaves ``scan_en`` and ``test_mode`` free with a zero input delay, so
+that the scan paths are timed at the core clock and get hold repair. All of them take the budgets
 above from the same shared files.
 
 .. list-table::
