@@ -88,7 +88,7 @@ which is the project's sign-off.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: bench and design checks at both levels, the partition flow through global placement with equivalence, scan shift, early sign-off, the top through placement and the floorplan checks |
+| `bash .ci/run` | the test command: bench, design and mutant checks, the partition flow through global placement with equivalence, scan shift, early sign-off at both levels, the top through placement and the floorplan checks (about 36 minutes on 15 cores, with an empty HOME) |
 | `make part` | partition from synthesis to placement, reports and abstract |
 | `make top` | top from synthesis to placement against the partition abstract |
 | `make signoff` | every level to GDS and the whole sign-off (outside CI) |
