@@ -132,6 +132,7 @@ foreach pair $sram_pairs {
   set sram_row_bottom [expr {min($sram_row_bottom, [lindex $west 1], [lindex $east 1])}]
   set x [expr {$x + 2 * $sram_width + $channel}]
 }
+set sram_row_east $x
 
 # Place the register-file row under the SRAM row from the west, pins facing
 # east, each macro's pins facing the next one across a gap. Most wires of the
@@ -145,9 +146,33 @@ foreach inst $mid_macros {
   set x [expr {[lindex $box 2] + [flow_setting PART_MID_ROW_SPACING]}]
 }
 
+# Cut the corridor over the SRAM row out of the rows before the taps go in.
+# It carries the wires from one pin channel to the next, the tree's among
+# them, which would detour through the channel mouths if cells crowded it.
+# Rows that tapcell left there kept cells but lost their taps over the SRAMs.
+set halo [flow_setting PART_MACRO_HALO]
+set sram_top [tcl::mathfunc::max {*}[lmap inst $srams {microns [[$inst getBBox] yMax]}]]
+set corridor_east [snap_up [expr {$sram_row_east + $halo}] $site_width]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[microns [$box yMin]] < $sram_top} {
+    continue
+  }
+  set site [$row getSite]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set spacing [$row getSpacing]
+  set row_y [$box yMin]
+  set east_end [$box xMax]
+  odb::dbRow_destroy $row
+  set sites [expr {($east_end - [dbu $corridor_east]) / $spacing}]
+  if {$sites * $spacing >= [dbu [flow_setting PART_ROW_MIN_WIDTH]]} {
+    odb::dbRow_create $block $name $site [dbu $corridor_east] $row_y $orient HORIZONTAL $sites $spacing
+  }
+}
+
 # Cut the rows around the macros and insert taps; row pieces too short for a
 # tap of their own are dropped
-set halo [flow_setting PART_MACRO_HALO]
 tapcell -tapcell_master [flow_setting PART_TAP_CELL] -endcap_master [flow_setting PART_TAP_CELL] \
   -distance [flow_setting PART_TAP_DISTANCE] -halo_width_x $halo -halo_width_y $halo \
   -row_min_width [flow_setting PART_ROW_MIN_WIDTH]
@@ -174,27 +199,6 @@ foreach box $blockages {
   create_blockage -region [list $x1 [expr {$y2 - $open_top}] $x2 $y2] -soft
 }
 puts "floorplan: $dropped rows dropped from the pin channels"
-
-# Drop the rows of the corridor over the SRAMs, with their taps. It carries
-# the wires from one pin channel to the next, the tree's among them, which
-# would detour through the channel mouths if cells crowded it.
-if {[llength $srams] > 0} {
-  set sram_top [tcl::mathfunc::max {*}[lmap inst $srams {[$inst getBBox] yMax}]]
-  foreach inst $srams {
-    set box [$inst getBBox]
-    set corridor [list [$box xMin] $sram_top [$box xMax] [[$block getCoreArea] yMax]]
-    foreach tap [$block getInsts] {
-      if {[[$tap getMaster] getType] eq "CORE_WELLTAP" && [box_inside [$tap getBBox] $corridor]} {
-        odb::dbInst_destroy $tap
-      }
-    }
-    foreach row [$block getRows] {
-      if {[box_inside [$row getBBox] $corridor]} {
-        odb::dbRow_destroy $row
-      }
-    }
-  }
-}
 
 # Place the pins on the east edge, north to south, with clk at the middle
 place_pin_groups right [flow_setting PART_PIN_LAYER] [expr {$core_top - 2.0}] [expr {$core_bottom + 2.0}] \
