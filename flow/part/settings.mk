@@ -12,7 +12,8 @@ LAYER_SETTINGS = PART_MIN_LAYER PART_MAX_LAYER PART_MIN_SIGNAL_LAYER
 # The core holds the standard cells and the eleven macros at 52% utilization.
 # Its width makes the top about 1.2:1 with the top's planned spine (22 um
 # with its halos), channel (10 um) and margins (6 um) around the 2 x 2 array.
-# Set PART_CORE_SIZE to "WIDTH HEIGHT" in um to fix the outline at RTL freeze.
+# PART_CORE_SIZE fixes the outline at RTL freeze, at the size that the rule
+# gave from the synthesized cell area. Empty, the rule applies again.
 # The 256x128 SRAMs form one row along the north edge, in facing pairs around
 # an 11 um pin channel, 3 um below the core's edge so that wires can pass over
 # the row from one channel to the next. The 256x32 SRAM and the register files
@@ -21,7 +22,7 @@ LAYER_SETTINGS = PART_MIN_LAYER PART_MAX_LAYER PART_MIN_SIGNAL_LAYER
 # SRAM channels spread out there; with 12 um or less they crowded the mouths.
 PART_UTILIZATION = 0.52
 PART_CORE_MARGIN = 1.08
-PART_CORE_SIZE =
+PART_CORE_SIZE = 202.5 171.72
 PART_TOP_ASPECT = 1.2
 PART_TOP_SPINE = 22.0
 PART_TOP_CHANNEL = 10.0

@@ -60,6 +60,12 @@ set halo [flow_setting TOP_PART_HALO]
 set row_inset [expr {2 * $row_height}]
 set spine_height [expr {$die_height - 2 * $row_inset}]
 set spine_width [snap_up [expr {($cell_area + $macro_area) / ($utilization * $spine_height)}] $site_width]
+set fixed_width [flow_setting TOP_SPINE_WIDTH]
+if {$fixed_width ne ""} {
+  puts [format "floorplan: spine fixed at RTL freeze at %.3f um, where the cells ask for %.3f um" \
+    $fixed_width $spine_width]
+  set spine_width $fixed_width
+}
 set spine_left [snap_up [expr {$margin + $part_width + $halo}] $site_width]
 set spine_right [expr {$spine_left + $spine_width}]
 set die_width [expr {$spine_right + $halo + $part_width + $margin}]

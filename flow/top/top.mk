@@ -68,11 +68,14 @@ export TOP_PIN_CENTRE := clk
 export TOP_FOOT := u_dec_out.* u_cpl_lookup.port_data* u_db_intake.lane* u_reg_port.* u_*_sync.*
 export TOP_STATIONS := u_outbound u_return
 export TOP_REGION_UTILIZATION := 0.60
+# The spine's width, and with it the die (440.484 x 369.9 um), fixed at RTL
+# freeze at the size that the rule gave from the synthesized cell area
+export TOP_SPINE_WIDTH := 16.956
 export TOP_MIN_FREE_WIDTH := 4.0
 TOP_FLOORPLAN_SETTINGS := TOP_PART_MASTER TOP_PART_ORDER TOP_UTILIZATION TOP_ASPECT TOP_MARGIN \
   TOP_CHANNEL TOP_PART_HALO TOP_MACRO_HALO TOP_TAP_CELL TOP_TAP_DISTANCE TOP_SCAN_ENABLE \
   TOP_PIN_LAYER TOP_PIN_TRACKS TOP_PIN_ORDER TOP_PIN_CENTRE TOP_FOOT TOP_STATIONS \
-  TOP_REGION_UTILIZATION TOP_MIN_FREE_WIDTH
+  TOP_REGION_UTILIZATION TOP_MIN_FREE_WIDTH TOP_SPINE_WIDTH
 
 # Routing layers
 # The top routes M1 to M7, signals from M2 up. M8 and M9 carry power.
