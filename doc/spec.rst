@@ -504,8 +504,9 @@ register stage each way.
      - one doorbell has left the partition's doorbell queue (depth 4)
    * - ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
      - in
-     - 1, 1, 16, 32
-     - a register access, one at a time
+     - 1, 1, 16, 12
+     - a register access, one at a time; every writable register of a
+       partition is a 12-bit weight
    * - ``cfg_ack``, ``cfg_rdata``
      - out
      - 1, 32

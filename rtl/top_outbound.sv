@@ -16,7 +16,7 @@ module top_outbound (
   input  logic        cfg_valid_in,
   input  logic        cfg_write_in,
   input  logic [15:0] cfg_addr_in,
-  input  logic [31:0] cfg_wdata_in,
+  input  logic [11:0] cfg_wdata_in,
   input  logic        cand_credit_in,
   output logic        part_rst,
   output logic [15:0] vt,
@@ -32,7 +32,7 @@ module top_outbound (
   output logic        cfg_valid,
   output logic        cfg_write,
   output logic [15:0] cfg_addr,
-  output logic [31:0] cfg_wdata,
+  output logic [11:0] cfg_wdata,
   output logic        cand_credit
 );
 

@@ -26,7 +26,7 @@ module top_reg_engine
   output logic [3:0]   cfg_valid,
   output logic         cfg_write,
   output logic [15:0]  cfg_addr,
-  output logic [31:0]  cfg_wdata,
+  output logic [11:0]  cfg_wdata,
   input  logic [3:0]   cfg_ack,
   input  logic [127:0] cfg_rdata
 );
@@ -191,7 +191,7 @@ module top_reg_engine
 
   assign cfg_write = access_write;
   assign cfg_addr = {space, index};
-  assign cfg_wdata = access_wdata;
+  assign cfg_wdata = access_wdata[11:0];
   assign remote_ack = cfg_ack[remote_part];
   assign remote_rdata = cfg_rdata[32 * remote_part +: 32];
 

@@ -32,7 +32,7 @@ module txs_part
   input  logic        cfg_valid,
   input  logic        cfg_write,
   input  logic [15:0] cfg_addr,
-  input  logic [31:0] cfg_wdata,
+  input  logic [11:0] cfg_wdata,
   output logic        cfg_ack,
   output logic [31:0] cfg_rdata
 );
@@ -41,7 +41,7 @@ module txs_part
   assign scan_out = '0;
 
   logic unused_inputs;
-  assign unused_inputs = ^{test_mode, scan_in, cfg_wdata[31:12]};
+  assign unused_inputs = ^{test_mode, scan_in};
 
   // register inputs
   logic [15:0] vt_q;
@@ -88,7 +88,7 @@ module txs_part
     db_stop_q <= db_stop;
     cfg_write_q <= cfg_write;
     cfg_addr_q <= cfg_addr;
-    cfg_wdata_q <= cfg_wdata[11:0];
+    cfg_wdata_q <= cfg_wdata;
   end
 
   // queue updates and doorbells

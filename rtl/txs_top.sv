@@ -98,7 +98,7 @@ module txs_top (
   logic [3:0]   cfg_valid;
   logic         cfg_write;
   logic [15:0]  cfg_addr;
-  logic [31:0]  cfg_wdata;
+  logic [11:0]  cfg_wdata;
 
   // core side of the return stations
   logic [3:0]   ret_cand_valid;
@@ -138,7 +138,7 @@ module txs_top (
   logic         part_cfg_valid [4];
   logic         part_cfg_write [4];
   logic [15:0]  part_cfg_addr [4];
-  logic [31:0]  part_cfg_wdata [4];
+  logic [11:0]  part_cfg_wdata [4];
   logic         part_cfg_ack [4];
   logic [31:0]  part_cfg_rdata [4];
 

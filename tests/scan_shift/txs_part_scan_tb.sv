@@ -40,7 +40,7 @@ module txs_part_scan_tb;
     .cfg_valid(1'b0),
     .cfg_write(1'b0),
     .cfg_addr(16'd0),
-    .cfg_wdata(32'd0),
+    .cfg_wdata(12'd0),
     .cfg_ack(),
     .cfg_rdata()
   );
