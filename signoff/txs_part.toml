@@ -58,3 +58,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched into chains after global placement"
+
+# The plan gives every partition the test port set of the top. Nothing in the
+# partition is bypassed in test mode (it has no synchronizer), so test_mode
+# is a pin without a load.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test port of the plan's partition pin set; the partition has no synchronizer for it to bypass"

@@ -158,6 +158,15 @@ module txs_tb;
   always @(posedge clk)
     cycle <= cycle + 1;
 
+  // Hold off the design's own assertions until the first core reset has
+  // reached its registers. A netlist starts from random state, and the
+  // reset register takes the asserted reset only at the first edges.
+  initial begin
+    $assertoff(0, dut);
+    repeat (4) @(posedge clk);
+    $asserton(0, dut);
+  end
+
   always @(posedge reg_clk)
     reg_cycle <= reg_cycle + 1;
 
