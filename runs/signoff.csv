@@ -1,0 +1,20 @@
+name,figure,value
+txs_part,bench_burst64_next_decisions_cycles,105
+txs_part,bench_completion_to_decision_max,637
+txs_part,bench_completion_to_decision_mean,82
+txs_part,bench_cycles,56052
+txs_part,bench_decisions_per_kcycle,1000
+txs_part,bench_doorbells_per_kcycle,648.3
+txs_part,bench_missed_decision_cycles,0
+txs_part,cell_area_um2,9635.88
+txs_part,core_area_um2,34773.3
+txs_part,die_area_um2,35586.3
+txs_part,excepted_endpoints,0
+txs_part,exceptions,5
+txs_part,hold_slack_ns,0.007569
+txs_part,period_ns,1.1198
+txs_part,power_mw,70.7551
+txs_part,setup_slack_ns,0.049423
+txs_part,synth_cells,43225
+txs_part,timed_endpoints,58600
+txs_part,wire_length_um,586813
