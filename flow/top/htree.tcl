@@ -145,7 +145,7 @@ foreach entry [lindex $rows 1] {
 [$load findITerm A] connect $level2_north
 
 # Hang the top's sinks on the tap, the register files later
-set tap_net [add_tree_net ${prefix}_tap]
+set tap_net [add_tree_net ${prefix}_tap_out]
 [$tap findITerm Y] connect $tap_net
 set macro_pins {}
 foreach iterm $top_pins {

@@ -12,7 +12,9 @@ global_placement -timing_driven -density [flow_setting TOP_DENSITY] -random_seed
 # Stitch the top's own chains by location
 set chains [scan_stitch [flow_setting TOP_SCAN_CHAINS] [flow_setting TOP_SCAN_AVOID_LAST]]
 
-# Repair slew, load and fanout, then legalize
+# Buffer the ports, so that no port meets logic or a partition pin directly,
+# then repair slew, load and fanout and legalize
+buffer_ports
 estimate_parasitics -placement
 repair_design
 detailed_placement
