@@ -504,6 +504,7 @@ def main():
     parser.add_argument("--floorplan", help="design at the floorplan, for the utilization")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--only", help="run only the checks of this name, such as utilization")
     args = parser.parse_args()
 
     report = Report()
@@ -531,6 +532,10 @@ def main():
         ("scan chains", lambda: check_scan(report, design, macros, args.level)),
         ("layers", lambda: check_layers(report, args.settings, args.level)),
     ]
+    if args.only:
+        checks = [(name, check) for name, check in checks if name == args.only]
+        if not checks:
+            report.item(False, "inputs", f"no check is named {args.only}")
     for name, check in checks:
         try:
             check()

@@ -1,0 +1,102 @@
+# Project checks of the routed levels
+
+CHECK_OUT ?= build/checks
+CHECK_PNR = $(call run_pnr,)
+
+# Limits of the specification
+CHECK_SLVT_LIMIT := 35
+CHECK_HOLD_LIMIT := 10
+CHECK_HOLD_NAMES := ^hold[0-9]+$$
+
+# Stage logs whose hold repair names the buffers
+PART_HOLD_LOGS ?= $(PART)/logs/cts.log $(PART)/logs/groute.log
+TOP_HOLD_LOGS ?= $(TOP)/logs/htree.log $(TOP)/logs/groute.log
+
+# Views of a flat run. The partition's abstract stays out, so that its
+# instances link to its netlist.
+CHECK_MACRO_LIB := $(PART_MACRO_LIB) $(foreach macro,$(TOP_MACROS),$(KIT_DIR)/lib/NLDM/$(macro).lib)
+CHECK_LEF := $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(PART_MACRO_LEF) $(foreach macro,$(TOP_MACROS),$(KIT_DIR)/lef/$(macro).lef)
+CHECK_SDC ?= constraints/txs_top_func.sdc
+CHECK_PATHS ?= 10
+
+# The kit has one set of extraction rules, so one SPEF of the top serves
+# every corner. It is extracted here unless the top's flow wrote one.
+TOP_SPEF ?= $(firstword $(wildcard $(TOP)/final.spef) $(CHECK_OUT)/txs_top/txs_top.spef)
+part_spef = $(PART)/views/txs_part_$(shell echo $(1) | tr A-Z a-z).spef
+
+export CHECK_PNR CHECK_SLVT_LIMIT CHECK_HOLD_LIMIT CHECK_HOLD_NAMES
+flat_env = CHECK_CORNER=$(1) CHECK_LIBS='$(KIT_LIB_$(1)) $(CHECK_MACRO_LIB)' CHECK_LEF='$(CHECK_LEF)' \
+  CHECK_TOP=txs_top CHECK_PART=txs_part CHECK_PART_INSTS='$(TOP_PART_ORDER)' \
+  CHECK_TOP_NETLIST=$(TOP)/final.v CHECK_PART_NETLIST=$(PART)/final.v \
+  CHECK_TOP_SPEF=$(TOP_SPEF) CHECK_PART_SPEF=$(call part_spef,$(1)) CHECK_SDC=$(CHECK_SDC) \
+  CHECK_PATHS=$(CHECK_PATHS) CHECK_OUT=$(CHECK_OUT)/flat CHECK_CLOCK=$(TOP_CLOCK) \
+  CHECK_TOP_TAP=$(TOP_HTREE_PREFIX)_tap/A CHECK_MACROS='fakeram* fakeregfile*' \
+  CHECK_TAP_SPREAD_LIMIT=$(TOP_TAP_SPREAD_LIMIT) CHECK_INSERTION_LIMIT=$(TOP_INSERTION_LIMIT) \
+  CHECK_SKEW_LIMIT=$(TOP_SKEW_LIMIT)
+
+.PHONY: checks check-slvt check-hold-area check-util check-flat check-clock-flat check-bad-cases check-top-spef
+
+checks: check-slvt check-hold-area check-util check-flat check-clock-flat
+
+# Run one check script, print its progress and keep it as a report: report,
+# settings, script
+check_run = { mkdir -p $(dir $(1)) && echo "check: $(3) -> $(1)" && \
+  $(2) $(CHECK_PNR) flow/check/$(3).tcl 2>&1 | grep -v '^\[INFO\|^read .*generated-by' | tee $(1); }
+
+check-slvt:
+	@status=0; \
+	$(call check_run,$(CHECK_OUT)/txs_part/slvt.rpt,CHECK_LAYOUT=$(PART)/final.odb,slvt_check) || status=1; \
+	$(call check_run,$(CHECK_OUT)/txs_top/slvt.rpt,CHECK_LAYOUT=$(TOP)/final.odb,slvt_check) || status=1; \
+	exit $$status
+
+check-hold-area:
+	@status=0; \
+	$(call check_run,$(CHECK_OUT)/txs_part/hold_area.rpt,CHECK_LAYOUT=$(PART)/final.odb CHECK_HOLD_LOGS='$(PART_HOLD_LOGS)',hold_area_check) || status=1; \
+	$(call check_run,$(CHECK_OUT)/txs_top/hold_area.rpt,CHECK_LAYOUT=$(TOP)/final.odb CHECK_HOLD_LOGS='$(TOP_HOLD_LOGS)',hold_area_check) || status=1; \
+	exit $$status
+
+# Starting utilization, measured at each level's floorplan
+check-util:
+	@mkdir -p $(CHECK_OUT)/txs_part $(CHECK_OUT)/txs_top
+	@status=0; \
+	python3 flow/check/floorplan_check.py part --only utilization --def $(PART)/place.def \
+	  --floorplan $(PART)/floorplan.def --lef $(KIT_TECH_LEF) $(KIT_CELL_LEF) $(PART_MACRO_LEF) \
+	  --settings flow/part/settings.mk | tee $(CHECK_OUT)/txs_part/utilization.rpt || status=1; \
+	python3 flow/check/floorplan_check.py top --only utilization --def $(TOP)/place.def \
+	  --floorplan $(TOP)/floorplan.def --lef $(TOP_CHECK_LEF) \
+	  --settings flow/top/top.mk | tee $(CHECK_OUT)/txs_top/utilization.rpt || status=1; \
+	exit $$status
+
+# Extract the top when its database is newer than the SPEF. The checks never
+# name a flow file as a prerequisite, so that they never start a flow stage,
+# and a missing input fails the check instead.
+check-top-spef:
+	@if [[ "$(TOP_SPEF)" == $(CHECK_OUT)/* && ! "$(TOP_SPEF)" -nt $(TOP)/final.odb ]]; then \
+	  mkdir -p $(dir $(TOP_SPEF)); echo "check: extracting txs_top from $(TOP)/final.odb"; \
+	  CHECK_LAYOUT=$(TOP)/final.odb CHECK_SPEF=$(TOP_SPEF) CHECK_RCX=$(KIT_RCX) $(CHECK_PNR) flow/check/extract.tcl \
+	    > $(dir $(TOP_SPEF))extract.log 2>&1 || { tail -5 $(dir $(TOP_SPEF))extract.log; exit 1; }; \
+	fi
+
+# Flat timing at the slow and fast corners, and the clock at every corner,
+# each corner in a session of its own. Every corner runs, and the target
+# fails after the last if any one failed.
+check-flat: check-top-spef
+	@status=0; \
+	$(call check_run,$(CHECK_OUT)/flat/flat_timing_SS.log,$(call flat_env,SS),flat_timing) || status=1; \
+	$(call check_run,$(CHECK_OUT)/flat/flat_timing_FF.log,$(call flat_env,FF),flat_timing) || status=1; \
+	exit $$status
+
+check-clock-flat: check-top-spef
+	@status=0; \
+	$(call check_run,$(CHECK_OUT)/flat/flat_clock_SS.log,$(call flat_env,SS),flat_clock) || status=1; \
+	$(call check_run,$(CHECK_OUT)/flat/flat_clock_TT.log,$(call flat_env,TT),flat_clock) || status=1; \
+	$(call check_run,$(CHECK_OUT)/flat/flat_clock_FF.log,$(call flat_env,FF),flat_clock) || status=1; \
+	exit $$status
+
+# Bad inputs, each of which its check must reject for the named reason. The
+# flat cases run on the routed levels with one input swapped.
+check-bad-cases: check-top-spef
+	@mkdir -p $(CHECK_OUT)/cases
+	CHECK_LEF='$(CHECK_LEF)' CHECK_OUT=$(CHECK_OUT)/cases \
+	  CHECK_FLAT_SS="$(call flat_env,SS) CHECK_OUT=$(CHECK_OUT)/cases" \
+	  bash flow/check/bad_cases.sh
