@@ -26,6 +26,8 @@ check_run flat_clock {
 
   # Find the five taps. A partition's tap is the first cell pin inside the
   # instance on its clock net, since a pin of the hierarchy has no arrival.
+  # That pin is later than the partition's clock pin by the partition's own
+  # wire to its root buffer, which the spread therefore includes.
   set taps {}
   foreach instance [check_env CHECK_PART_INSTS] {
     set net [get_nets -quiet $instance/$clock]
