@@ -56,6 +56,7 @@ PART_RTL ?= $(call design_files,designs/txs_part.json)
 include tools/tools.mk
 include flow/part/settings.mk
 -include flow/top/top.mk
+include flow/check/checks.mk
 
 export $(LAYER_SETTINGS) $(FLOORPLAN_SETTINGS) $(PDN_SETTINGS) $(GLOBAL_SETTINGS) $(PLACE_SETTINGS) \
   $(CTS_SETTINGS) $(GROUTE_SETTINGS) $(ROUTE_SETTINGS) $(FINAL_SETTINGS) $(REPORT_SETTINGS)
@@ -270,4 +271,4 @@ signoff: part top gds-top
 	bash tests/scan_shift/run.sh part $(PART)/final.v
 	bash tests/scan_shift/run.sh top $(TOP)/final.v $(PART)/final.v
 	bash tests/reset_x/run.sh
-	$(MAKE) check-part check-top
+	$(MAKE) check-part check-top checks
