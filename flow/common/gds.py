@@ -37,6 +37,46 @@ for cell in layout.each_cell():
         emptied += 1
 print(f"gds: {emptied} macro cells emptied")
 
+# Place the block macros again from the DEF. The DEF reader leaves a mirrored
+# block at its DEF location instead of shifting it by the block's width, so an
+# east partition (FN) landed on the spine.
+blocks = {}
+for path in lef_files:
+    with open(path) as handle:
+        for name, body in re.findall(r"^\s*MACRO\s+(\S+)(.*?)^\s*END\s+\1\b", handle.read(), re.M | re.S):
+            size = re.search(r"^\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)", body, re.M)
+            if re.search(r"^\s*CLASS\s+BLOCK\b", body, re.M) and size:
+                blocks[name] = (float(size.group(1)), float(size.group(2)))
+with open(settings["layout"]) as handle:
+    def_text = handle.read()
+units = float(re.search(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", def_text, re.M).group(1))
+components = re.search(r"^COMPONENTS\s+\d+\s*;(.*?)^END COMPONENTS", def_text, re.M | re.S).group(1)
+orientations = {
+    "N": (pya.Trans.R0, 0, 0), "S": (pya.Trans.R180, 1, 1),
+    "FN": (pya.Trans.M90, 1, 0), "FS": (pya.Trans.M0, 0, 1),
+}
+placed = []
+for name, master, x, y, orient in re.findall(
+        r"-\s+(\S+)\s+(\S+)[^;]*?\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", components):
+    if master not in blocks:
+        continue
+    if orient not in orientations:
+        sys.exit(f"gds: {name} ({master}) has orientation {orient}, which this script does not place")
+    width, height = blocks[master]
+    rotation, shift_x, shift_y = orientations[orient]
+    left = float(x) / units + shift_x * width
+    bottom = float(y) / units + shift_y * height
+    shift = pya.Trans(pya.Vector(round(left / layout.dbu), round(bottom / layout.dbu)))
+    placed.append((master, shift * pya.Trans(rotation), name))
+for master in sorted({entry[0] for entry in placed}):
+    cell = layout.cell(master)
+    removed = [inst for inst in top.each_inst() if inst.cell_index == cell.cell_index()]
+    for inst in removed:
+        inst.delete()
+    for entry in [entry for entry in placed if entry[0] == master]:
+        top.insert(pya.CellInstArray(cell.cell_index(), entry[1]))
+    print(f"gds: {master} placed {len([e for e in placed if e[0] == master])} times from the DEF, {len(removed)} read")
+
 # Merge the cell layouts, which join the cells of the same name
 for path in gds_files:
     layout.read(path)
