@@ -84,7 +84,7 @@ PART_VIEWS := $(PART)/views
 
 .PHONY: part part-synth part-floorplan part-pdn part-global part-place part-cts part-groute \
   part-route part-final part-gds part-report part-reports part-image part-abstract part-views \
-  part-signoff part-equiv ci-flow ci-equiv clean-part FORCE
+  part-signoff part-equiv part-equiv-case ci-flow ci-equiv clean-part FORCE
 
 part: part-reports part-image part-gds part-abstract part-views
 part-synth: $(PART)/synth.v
@@ -256,9 +256,13 @@ $(PART)/global.v: $(PART)/global.odb
 part-equiv: $(PART)/place.odb
 	@$(call run_equiv,txs_part,$(PART_RTL),$(PART)/place.v,$(PART)/synth/stages,$(PART)/equiv_place,$(KIT_LIB_SS) $(PART_MACRO_LIB))
 
+# Equivalence of another netlist, for the bad case in tests/cases
+part-equiv-case:
+	@$(call run_equiv,txs_part,$(PART_RTL),$(EQUIV_NETLIST),$(PART)/synth/stages,$(PART)/equiv_case,$(KIT_LIB_SS) $(PART_MACRO_LIB))
+
 clean-part:
 	rm -rf $(PART)/synth $(PART)/stamps $(PART)/logs $(PART)/reports $(PART)/images \
-	  $(PART)/abstract $(PART)/views $(PART)/equiv $(PART)/equiv_place $(PART)/*.odb $(PART)/*.def \
+	  $(PART)/abstract $(PART)/views $(PART)/equiv $(PART)/equiv_place $(PART)/equiv_case $(PART)/equiv_bad $(PART)/*.odb $(PART)/*.def \
 	  $(PART)/*.v $(PART)/*.spef $(PART)/*.gds
 
 # Whole sign-off: every level to GDS, the sign-off command at each level, and
