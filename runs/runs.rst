@@ -89,3 +89,33 @@ Area is standard-cell area without taps.
      - 0
      - 9,705
      - ``r06_partition_routed.rst``
+   * - r07
+     - partition, taps fixed, whole sign-off
+     - GDS, whole sign-off
+     - +40.4 (flow); +49.4 (sign-off)
+     - 0
+     - +7.8 (flow); +7.6 (sign-off)
+     - 0
+     - 0
+     - 9,636
+     - ``r07_partition_first_signoff.rst``
+   * - r08
+     - top on the routed partition, flat
+     - GDS, whole sign-off, flat timing
+     - +60.6 (flow); +40.4 (flat)
+     - 0
+     - +7.0 (flow); +7.0 (flat)
+     - 0
+     - 0
+     - not recorded
+     - ``r08_top_on_routed_partition.rst``
+   * - r09
+     - both, fanout 4 trial
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not routed
+     - not recorded
+     - ``r09_fanout_trial.rst``
