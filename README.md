@@ -11,73 +11,90 @@ flop-held nodes.
 
 ![Routed top](runs/images/top_routed.png)
 
-The picture is the routed top of run r04: the four partitions as abstracts
-in a 2 x 2 array, the spine of top logic between them, and the pins on the
-south edge.
+The picture is the routed top of run r08: the four partitions as abstracts
+in a 2 x 2 array (the east ones mirrored), the spine of top logic between
+them, and the pins on the south edge.
 
 ## Targets and results
 
-Each figure names the run that made it (records in `runs/`). Bench figures
-come from the sign-off command's bench check on commit c7163c5. Layout
-figures come from the flow's own timer during development of the flow in
-the commits after 27b0897, except those marked sign-off, which come from
-the sign-off command's timing checks on the routed partition (r06). Nothing here is
-signed off yet: no level has reached SIGNOFF PASS.
+Each figure names the run that made it (records in `runs/`). Sign-off
+figures come from the sign-off command on commit f3c2340 and later (the
+whole runs of r07 and r08, and the top's timing checks after its grid
+change); flat figures come from the project's own checks (`make checks`),
+and flow figures from the flow's own timer. No level has reached SIGNOFF
+PASS yet, so nothing is signed off.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, all queues backlogged | 666.6 decisions a kilocycle | 1,000.0 | bench `+test=workload` |
-| completion to decision, no contention | 18 cycles | within 18, checked | bench `+test=corner_cases` (case 3) |
-| setup at SS, 0.63 V, 100 C, 5% OCV | met | partition +46.0 ps routed (sign-off slack check); top +45.8 ps after detailed routing (flow timer) | r06, r04 |
-| hold at SS and FF | met | partition +19.9 / +5.05 ps routed (sign-off); top +20.6 / +5.0 ps (flow timer) | r06, r04 |
-| port budgets (completions 560 ps, doorbells 615 ps, decisions 505 ps, register port 4 ns) | in the constraints, from the mean clock | constrained; early sign-off passes at both levels | CI |
+| throughput, all queues backlogged | 666.6 decisions a kilocycle | 1,000.0 | bench `+test=workload`, sign-off bench check |
+| completion to decision, no contention | 18 cycles | 16 at most, checked | bench `+test=corner_cases` (case 3) |
+| setup at SS, 0.63 V, 100 C, 5% OCV | met | partition +49.4 ps, top +38.6 ps (sign-off); flat +29.8 ps | r07, r08 |
+| hold at SS and FF | met | partition +7.6 ps, top +2.0 ps at FF (sign-off); flat +2.2 ps at FF, +17.8 ps at SS | r07, r08 |
+| port budgets (completions 560 ps, doorbells 615 ps, decisions 505 ps, register port 4 ns) | in the constraints, from the mean clock | sdc, constrained and exceptions pass at both levels (sign-off) | r07, r08 |
 | partition budgets | written and used | 50% of the period at each side of a station | `doc/budgets.rst` |
-| flat timing with extracted parasitics | met at SS and FF | not run | open |
-| SLVT share | at most 35% of cells | partition 11.4% routed | r06 |
-| H-tree tap arrivals | within 15 ps | 2.2 / 2.0 / 1.9 ps at SS / TT / FF | r04 |
-| clock insertion | at most 600 ps | top registers 398 to 459 ps at SS; partition 263.8 ps below its pin (sign-off); not measured flat | r04, r06 |
-| clock skew across the hierarchy | at most 100 ps | top registers 61 ps; partition 42.4 ps (sign-off); not measured flat | r04, r06 |
-| hold buffers | under 10% of cell area | partition 7.7% routed | r06 |
-| starting utilization | 52% | partition 52.0%, top spine 51.9% | r05, r02 |
-| plain channels | at most 12 um | 10.03 um | r04, floorplan check |
-| outline | about 1.2:1 | 440.5 x 369.9 um (1.19:1) | r04 |
-| static IR drop | 2.5% per rail (partition 1.0%, top 1.5%) | not run | open |
-| cells | partition 26,000, top 16,000 (planned) | partition 43,239, top 14,930 at synthesis | r03 |
-| mutants | 85% of 30 drawn, 70% of 20 in control logic | 66.7% (20 of 30) and the control draw passed | CI, signoff/pending |
-| sign-off | SIGNOFF PASS at every level | lock, design and bench pass; no whole run yet | CI |
+| flat timing with extracted parasitics | met at SS and FF | met: 0 unannotated nets, setup +29.8 ps at SS, hold +2.2 ps at FF | r08, `make checks` |
+| SLVT share | at most 35% of cells | partition 11.7%, top 18.9% | `make checks` |
+| H-tree tap arrivals | within 15 ps | 14.4 / 14.2 / 14.3 ps flat at SS / TT / FF, taken at each partition's first clock cell (0.4 ps at the pins) | r08 |
+| clock insertion | at most 600 ps | 424.7 ps flat at SS | r08 |
+| clock skew across the hierarchy | at most 100 ps | 56.1 ps flat at SS over every register and SRAM clock pin | r08 |
+| hold buffers | under 10% of cell area | partition 7.3%, top 9.6% | `make checks` |
+| starting utilization | 52% | partition 52.0%, top spine 51.2% | `make checks` |
+| plain channels | at most 12 um | 10.0 um channel, 6.0 um margins | floorplan check |
+| outline | about 1.2:1, fixed at RTL freeze | 440.484 x 369.9 um (1.19:1), partition 204.66 x 173.88 um | `doc/spec.rst` |
+| static IR drop | 2.5% per rail (partition 1.0%, top 1.5%) | partition 0.83% (sign-off); top 2.13% on VSS at 10.8 um M8 pitch (sign-off), 0.43% by the flow's estimate at 5.4 um | r07, r08 |
+| cells | partition 26,000, top 16,000 (planned) | partition 43,225, top 14,930 at synthesis; fanout 4 tried and rejected | r03, r09 |
+| mutants | 85% of 30 drawn, 70% of 20 in control logic | partition draw 19 of 30 and 12 of 20; top draw 20 of 30, control passes | r07, CI |
+| coverage | 90% of lines and branches | top 98.7% lines, 96.9% branches; partition passes | sign-off coverage check |
+| sign-off | SIGNOFF PASS at every level | partition fails only the mutant bars; top failed DRC and LVS through a GDS merge fault (fixed, re-run pending), IR and levels | r07, r08 |
 
 ## Status
 
-The RTL of both levels is complete at full size, and the testbench passes
-all nine runs. Both levels have been placed at 893 MHz within the target.
-The partition is routed with its GDS and views, and passes the sign-off
-command's slack, electrical and clock checks. The top has been routed on an
-early partition abstract. The RTL is not frozen and the outline is not fixed yet.
+The RTL of both levels is complete at full size and frozen at commit
+f3c2340 (see RTL freeze below). Both levels are routed to GDS, the
+partition's GDS is merged into the top's, and make builds the hand-off views.
+Flat timing across both levels meets setup and hold at SS and FF, with the
+clock inside every limit.
 
 Open, with the reason:
 
-* The top on the routed partition's views, the GDS merge and a whole
-  sign-off run of each level (`make signoff`). Not reached in the first
-  session.
-* Flat timing across both levels at SS and FF, flat insertion and skew, and
-  static IR drop. They need the routed partition.
-* The cell count misses the plan by 57% and the rule calls for a trial at
-  the next node fanout, which was not run (r03).
-* A node's share is capped by the one-outstanding rule at about 1/213 of the
-  decisions at full load (specification, Outstanding decisions), so a node
-  whose weight asks for more is served at the cap (review case S2).
+* The bench catches too few mutants: 19 of 30 (partition draw) and 20 of 30
+  (top draw) against 26. The survivors are listed in `signoff/pending`.
+* The top's whole run found the east partitions out of place in the GDS,
+  which also gave the DRC errors in the spine. The GDS merge now places every
+  mirrored block from the DEF, and the re-run of DRC and LVS on the new GDS
+  is recorded in `runs/` only once it has finished.
+* The top's ground dropped 2.13% at the partitions, over its 1.5% share. The
+  M8 straps are now twice as dense, which the flow's own analysis puts at
+  0.43%; the sign-off figure on the new grid is in r08 once run.
+* The `levels` check of the top needs a partition run that passes or is
+  open; the partition's mutant misses make it fail.
+* Equivalence of the partition's placed netlist with the RTL is undecided
+  within its budget (`signoff/pending`, ci_equiv). The sign-off command's own
+  equiv and rtl checks pass at both levels.
+* Hold at FF is thin at the top (+2.0 ps by sign-off), and the flat tap spread
+  (14.4 ps) is near its limit, because it includes each partition's own wire
+  to its first clock cell.
+* The cell count misses the plan by 57%. Fanout 4 came nearer the plan (r09)
+  but breaks the throughput, the latency bound and the macro count, so
+  fanout 8 is kept.
 * The locked `cells` limits are twice the planned counts, and the size
   check allows 1.5 times a limit, so they bound the design at three times
   the plan rather than at the plan. They are kept as locked.
+* A node's share is capped by the one-outstanding rule at about 1/213 of the
+  decisions at full load (specification, Outstanding decisions).
 * The reset synchronizers use the kit's flop with an asynchronous clear,
   which has no scan twin, so their four flops are not on scan chains; test
   mode bypasses them.
-* The testbench catches 20 of 30 drawn mutants, below the bar of 85%.
-  The survivors (listed in `signoff/pending`) need better tests.
-* Coverage is not yet measured in CI (it starts at RTL freeze).
 * Items of the project's own checks that fail are listed in
   `signoff/pending` under keys without a colon; CI runs them and reports
   them as listed misses.
+
+## RTL freeze
+
+The RTL is frozen at commit f3c2340, with the partition outline (core
+202.5 x 171.72 um) and the top's spine (16.956 um) fixed in the flow
+settings and recorded in the specification (Floorplan). A later change of
+the RTL needs a reason from a report, a review or a failing test.
 
 ## Using the repository
 
