@@ -50,7 +50,7 @@ PASS yet, so nothing is signed off.
 ## Status
 
 The RTL of both levels is complete at full size and frozen at commit
-f3c2340 (see RTL freeze below). Both levels are routed to GDS, the
+a456a04, its last change (see RTL freeze below). Both levels are routed to GDS, the
 partition's GDS is merged into the top's, and make builds the hand-off views.
 Flat timing across both levels meets setup and hold at SS and FF, with the
 clock inside every limit.
@@ -91,7 +91,7 @@ Open, with the reason:
 
 ## RTL freeze
 
-The RTL is frozen at commit f3c2340, with the partition outline (core
+The RTL is frozen at commit a456a04, with the partition outline (core
 202.5 x 171.72 um) and the top's spine (16.956 um) fixed in the flow
 settings and recorded in the specification (Floorplan). A later change of
 the RTL needs a reason from a report, a review or a failing test.
@@ -105,7 +105,7 @@ which is the project's sign-off.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: bench, design and mutant checks, the partition flow through global placement with equivalence, scan shift, early sign-off at both levels, the top through placement and the floorplan checks (about 36 minutes on 15 cores, with an empty HOME) |
+| `bash .ci/run` | the test command: bench, design and mutant checks, the partition flow through global placement with equivalence, scan shift, early sign-off at both levels, the top through placement and the floorplan checks |
 | `make part` | partition from synthesis to placement, reports and abstract |
 | `make top` | top from synthesis to placement against the partition abstract |
 | `make signoff` | every level to GDS and the whole sign-off (outside CI) |
