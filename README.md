@@ -109,6 +109,7 @@ which is the project's sign-off.
 | `make part` | partition from synthesis to placement, reports and abstract |
 | `make top` | top from synthesis to placement against the partition abstract |
 | `make signoff` | every level to GDS and the whole sign-off (outside CI) |
+| `make checks` | the project's own checks of the routed levels: SLVT share, hold-buffer area, starting utilization, flat timing at SS and FF, flat clock at every corner |
 
 `build/` holds everything that is built; nothing built is committed.
 The documents are in `doc/`: the specification (`doc/spec.rst`), the
