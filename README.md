@@ -41,7 +41,7 @@ PASS yet, so nothing is signed off.
 | starting utilization | 52% | partition 52.0%, top spine 51.2% | `make checks` |
 | plain channels | at most 12 um | 10.0 um channel, 6.0 um margins | floorplan check |
 | outline | about 1.2:1, fixed at RTL freeze | 440.484 x 369.9 um (1.19:1), partition 204.66 x 173.88 um | `doc/spec.rst` |
-| static IR drop | 2.5% per rail (partition 1.0%, top 1.5%) | partition 0.83% (sign-off); top 2.13% on VSS at 10.8 um M8 pitch (sign-off), 0.43% by the flow's estimate at 5.4 um | r07, r08 |
+| static IR drop | 2.5% per rail (partition 1.0%, top 1.5%) | partition 0.83%, top 1.09% on VDD and 0.45% on VSS (sign-off; 2.13% on VSS before the M8 straps were doubled) | r07, r08 |
 | cells | partition 26,000, top 16,000 (planned) | partition 43,225, top 14,930 at synthesis; fanout 4 tried and rejected | r03, r09 |
 | mutants | 85% of 30 drawn, 70% of 20 in control logic | partition draw 19 of 30 and 12 of 20; top draw 20 of 30, control passes | r07, CI |
 | coverage | 90% of lines and branches | top 98.7% lines, 96.9% branches; partition passes | sign-off coverage check |
@@ -61,11 +61,8 @@ Open, with the reason:
   (top draw) against 26. The survivors are listed in `signoff/pending`.
 * The top's whole run found the east partitions out of place in the GDS,
   which also gave the DRC errors in the spine. The GDS merge now places every
-  mirrored block from the DEF, and the re-run of DRC and LVS on the new GDS
-  is recorded in `runs/` only once it has finished.
-* The top's ground dropped 2.13% at the partitions, over its 1.5% share. The
-  M8 straps are now twice as dense, which the flow's own analysis puts at
-  0.43%; the sign-off figure on the new grid is in r08 once run.
+  mirrored block from the DEF, and LVS passes on the new GDS; the top's DRC
+  on it is in r08.
 * The `levels` check of the top needs a partition run that passes or is
   open; the partition's mutant misses make it fail.
 * Equivalence of the partition's placed netlist with the RTL is undecided
