@@ -90,3 +90,52 @@ within the limit with that included.
 
 The flat setup miss-free margin at SS (+40.4 ps) is the partition's own
 worst path; the flat hold minimum at FF (+7.0 ps) is the top's.
+
+Second pass: GDS merge and power grid
+-------------------------------------
+
+The first whole run of the top with port buffers passed 24 checks, among
+them slack, clocks, electrical, gatesim, equiv, rtl and crossings, and
+failed these:
+
+.. code-block:: text
+
+   FAIL  lvs   fail gds/cells: u_part1 (txs_part) is not at its place in the GDS, u_part3 ...
+               only the GDS has a txs_part at 229.824 189.888 um, ... at 229.824 6.000 um
+   FAIL  drc   ACTIVE.AUX.3: 11710, ACTIVE.FIN.EX.1: 32934, FIN.AUX.1: 3890, ... at x 219 to 223 um
+   FAIL  ir    drop/VSS: 2.1323 % (at most 1.5), 14.9 mV at u_part3 (333.204, 276.828)
+   FAIL  levels  txs_part: build/signoff/txs_part/report.json says FAIL
+
+The GDS stream left each mirrored (FN) partition at its DEF location
+instead of shifting it by its width, so the east partitions lay over the
+west ones and the spine; every DRC error was in the spine where the
+partitions' cells overlapped the top's. The stream now places each block
+macro again from the DEF's components and the LEF's size.
+
+Every partition showed the same drop at its supply node (VDD 9 mV, VSS
+14.5 to 14.9 mV), so the path from the M9 pins down to the partitions' M5
+pins, not any one place, set the figure. With M8 pairs every 5.4 um in
+place of 10.8 um there are twice as many stacks into each partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - M8 every 10.8 um
+     - M8 every 5.4 um
+   * - IR drop VDD / VSS (sign-off)
+     - 1.29% / 2.13%
+     - 1.09% / 0.45%
+   * - setup at SS (sign-off)
+     - +63.8 ps
+     - +38.6 ps
+   * - hold at FF (sign-off)
+     - +8.0 ps
+     - +2.0 ps
+   * - LVS
+     - cells out of place
+     - 7 of 7 items pass
+
+The new grid changed placement and the tree below the top's tap, which is
+where the setup and hold changes come from; both still pass at sign-off
+and in flat timing.
