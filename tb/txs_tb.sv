@@ -287,6 +287,7 @@ module txs_tb;
   longint      cpl_sent = 0;
   longint      strays_sent = 0;
 
+  longint      node_bytes[NODES];
   bit          dma_auto = 0;
   bit          dma_drain = 0;
   int          dma_min_delay = 2;
@@ -319,6 +320,8 @@ module txs_tb;
     bytes = dma_fixed_bytes >= 0 ? dma_fixed_bytes : between(dma_min_bytes, dma_max_bytes);
     if (empty && chance(50))
       bytes = 0;
+    if (latency_on)
+      node_bytes[word[7:0]] += bytes;
     send_completion(completion_word(word, bytes, empty), cycle + between(dma_min_delay, dma_max_delay));
   endfunction
 
@@ -378,6 +381,7 @@ module txs_tb;
   logic [15:0] lane1[$];
   int          lane_gap_percent = 0;
   bit          lane_guard = 0;
+  bit          lanes_withdrawn = 0;
   longint      bells_taken = 0;
   longint      bell_pairs = 0;
   longint      node_bell_at[NODES];
@@ -404,17 +408,24 @@ module txs_tb;
     if (lane_guard && !(db1_valid && !took1))
       while (lane1.size() != 0 && !board.may_ring(cycle, lane1[0][13:0], lane1[0][14], lane1[0][15]))
         void'(lane1.pop_front());
-    if (db0_valid && !took0)
-      db0_valid <= 1;
-    else begin
-      db0_valid <= lane0.size() != 0 && !chance(lane_gap_percent);
-      db0_data <= lane0.size() != 0 ? lane0[0] : 16'h0;
-    end
-    if (db1_valid && !took1)
-      db1_valid <= 1;
-    else begin
-      db1_valid <= lane1.size() != 0 && !chance(lane_gap_percent);
-      db1_data <= lane1.size() != 0 ? lane1[0] : 16'h0;
+    if (lanes_withdrawn) begin
+      lane0.delete();
+      lane1.delete();
+      db0_valid <= 0;
+      db1_valid <= 0;
+    end else begin
+      if (db0_valid && !took0)
+        db0_valid <= 1;
+      else begin
+        db0_valid <= lane0.size() != 0 && !chance(lane_gap_percent);
+        db0_data <= lane0.size() != 0 ? lane0[0] : 16'h0;
+      end
+      if (db1_valid && !took1)
+        db1_valid <= 1;
+      else begin
+        db1_valid <= lane1.size() != 0 && !chance(lane_gap_percent);
+        db1_data <= lane1.size() != 0 ? lane1[0] : 16'h0;
+      end
     end
   end
 
@@ -1095,6 +1106,46 @@ module txs_tb;
 
   // Run: all queues backlogged
 
+  // compare the bytes served at each level with the equal shares of the reset weights
+  task automatic check_shares(real tolerance[3]);
+    int size;
+    real total;
+    real mean;
+    real share;
+    real worst;
+    int worst_index;
+    string names[3];
+    names = '{"node", "branch", "partition"};
+    for (int level = 0; level < 3; level++) begin
+      real sums[$];
+      size = NODES >> (3 * level);
+      for (int i = 0; i < size; i++)
+        sums.push_back(0.0);
+      total = 0.0;
+      for (int n = 0; n < NODES; n++) begin
+        sums[n >> (3 * level)] += real'(node_bytes[n]);
+        total += real'(node_bytes[n]);
+      end
+      mean = total / real'(size);
+      worst = 0.0;
+      worst_index = 0;
+      foreach (sums[i]) begin
+        share = sums[i] / mean - 1.0;
+        if (share < 0.0)
+          share = -share;
+        if (share > worst) begin
+          worst = share;
+          worst_index = i;
+        end
+      end
+      note($sformatf("%s shares: %0.0f bytes each on average, the furthest (%s %0d) off by %0.1f%%",
+                     names[level], mean, names[level], worst_index, 100.0 * worst));
+      if (worst > tolerance[level])
+        fail($sformatf("%s %0d served %0.0f bytes against an equal share of %0.0f", names[level], worst_index,
+                       sums[worst_index], mean));
+    end
+  endtask
+
   task automatic run_workload();
     longint start_count;
     longint start_cycle;
@@ -1135,6 +1186,7 @@ module txs_tb;
         for (int n = 0; n < NODES; n++) begin
           node_cpl_at[n] = -1;
           node_dec_at[n] = cycle;
+          node_bytes[n] = 0;
         end
         latency_on = 1;
         for (int part = 0; part < 6; part++) begin
@@ -1167,6 +1219,7 @@ module txs_tb;
     end
     if (rate < 666.6)
       fail($sformatf("%0.1f decisions per 1000 cycles with every queue backlogged, below 666.6", rate));
+    check_shares('{0.25, 0.06, 0.03});
     expect_reg(ADDR_DROPS, 0);
     expect_reg(ADDR_STATUS, {7'd0, epoch_now, 16'h0001});
   endtask
@@ -1331,6 +1384,13 @@ module txs_tb;
   endtask
   // Step tasks
 
+  task automatic step_take_none();
+    bit taken;
+    step_take(taken);
+    if (taken)
+      fail("a decision came where the model offers none");
+  endtask
+
   task automatic step_decide(output logic [63:0] word, input int quiet = 64);
     bit taken;
     step_take(taken, quiet);
@@ -1422,14 +1482,10 @@ module txs_tb;
       endcase
       step_write(addr, between(1, 4095));
       step_complete(word, between(1000, 65535), 1);
-      case (level)
-        0: step_read(16'h4000 + 16'(queue));
-        1: step_read(16'h8800 + 16'(queue >> 3));
-        2: step_read(16'h9100 + 16'(queue >> 6));
-        3: step_read(16'h9320 + 16'(queue >> 9));
-        4: step_read(ADDR_PART_TAGS + 16'(queue >> 12));
-        default: step_read(ADDR_VTIME);
-      endcase
+      // read every level on the path, each charged and one with the new weight
+      for (int which = 0; which < 5; which++)
+        step_path_reads(queue, which);
+      step_read(ADDR_VTIME);
     end
 
     note("tag reads during traffic");
@@ -1538,6 +1594,60 @@ module txs_tb;
       @(posedge reg_clk);
     if (core)
       check_epoch();
+  endtask
+
+  // offer a doorbell on each lane through a core reset and withdraw it before init ends
+  task automatic reset_withdrawn_bell();
+    int queue;
+    bit taken;
+    longint bells_before;
+    note("doorbells offered only while the core is in reset are never taken");
+    start_steps();
+    bells_before = bells_taken;
+    queue = below(QUEUES);
+    core_reset_assert();
+    forget_traffic();
+    cycles(4);
+    ring(queue, 0, 0, 0);
+    ring(queue ^ 1, 0, 0, 1);
+    cycles(12);
+    core_reset_release();
+    epoch_now = epoch_now + 9'd1;
+    reset_checkers(0);
+    cycles(24);
+    lanes_withdrawn = 1;
+    cycles(2);
+    lanes_withdrawn = 0;
+    wait_init();
+    check_epoch();
+    if (bells_taken != bells_before)
+      fail($sformatf("%0d doorbells taken that were withdrawn during the reset", bells_taken - bells_before));
+    step_take(taken);
+    step_read(16'(queue));
+    step_read(16'(queue ^ 1));
+    step_read(16'h9200 + 16'(queue >> 6));
+  endtask
+
+  // reset and decide in test mode, with the reset synchronizers bypassed
+  task automatic reset_test_mode();
+    logic [63:0] word;
+    int queue;
+    note("a core reset and one decision in test mode");
+    start_steps();
+    @(negedge clk);
+    test_mode = 1;
+    core_reset(16);
+    queue = below(QUEUES);
+    step_ring(queue);
+    step_decide(word);
+    step_read(16'h9200 + 16'(queue >> 6));
+    step_complete(word, between(64, 9000), 1);
+    step_read(16'h4000 + 16'(queue));
+    step_read(ADDR_VTIME);
+    step_read(ADDR_DECISIONS);
+    @(negedge clk);
+    test_mode = 0;
+    core_reset(16);
   endtask
 
   task automatic run_resets();
@@ -1661,6 +1771,9 @@ module txs_tb;
     traffic_burst(500, 10);
     traffic_drain();
     traffic_final(6);
+
+    reset_withdrawn_bell();
+    reset_test_mode();
   endtask
   // Run: fairness
 
@@ -2117,15 +2230,34 @@ module txs_tb;
     step_read(16'h4000 + 16'(queue));
   endtask
 
-  task automatic review_r10();
+  // read registers of one partition while completions fill its pipeline
+  bit burst_running = 0;
+
+  task automatic burst_registers(int part);
+    logic [31:0] value;
+    int queue;
+    while (burst_running) begin
+      queue = part * 4096 + below(4096);
+      reg_read(16'(queue), value);
+      if (value[30:0] != {19'd0, board.weight[queue]})
+        fail($sformatf("QUEUE_WEIGHT[%04h] reads %h during a completion burst, weight %03h",
+                       queue, value, board.weight[queue]));
+      reg_read(16'h9000 + 16'(part * 64 + below(64)), value);
+      if (value != 32'd2048)
+        fail($sformatf("NODE_WEIGHT reads %h during a completion burst", value));
+    end
+  endtask
+
+  task automatic review_r10(int part);
     int queues[$];
     longint start;
     longint last;
-    int seen;
-    note("R10: a burst of 64 completions into one partition");
+    note($sformatf("R10: a burst of 64 completions into partition %0d", part));
     start_traffic();
+    dma_auto = 0;
+    ready_mode = READY_LOW;
     for (int n = 0; n < 64; n++) begin
-      queues.push_back(3 * 4096 + n * 64 + (n % 2) * 8 + below(8));
+      queues.push_back(part * 4096 + n * 64 + (n % 2) * 8 + below(8));
       ring(queues[n], 0, 0, n % 2);
       add_active(queues[n]);
     end
@@ -2140,27 +2272,35 @@ module txs_tb;
       @(posedge clk);
     ready_mode = READY_LOW;
     cycles(30);
-    start = cycle + 1;
-    foreach (taken_words[k])
-      send_completion(completion_word(taken_words[k], 1000, 0), start + k);
-    taken_words.delete();
-    taken_times.delete();
-    ready_mode = READY_HIGH;
-    while (taken_words.size() < 64 && cycle - start < 400)
-      @(posedge clk);
-    last = taken_words.size() == 64 ? taken_times[63] : cycle;
-    note($sformatf("R10: 64 completions from cycle %0d, the 64th next decision at +%0d", start, last - start));
-    $display("FIGURE burst64_next_decisions_cycles %0d", last - start);
-    if (taken_words.size() < 64 || last - start > 96 + 18 + 24)
-      fail($sformatf("R10: %0d of 64 nodes decided again by %0d cycles after the burst started",
-                     taken_words.size(), last - start));
-    keep_taken = 0;
-    foreach (taken_words[k])
-      send_completion(completion_word(taken_words[k], 0, 1), cycle + 2 + k);
-    dma_auto = 1;
-    dma_drain = 1;
-    traffic_drain(4000);
-    dma_drain = 0;
+    burst_running = 1;
+    fork
+      burst_registers(part);
+      begin
+        start = cycle + 1;
+        foreach (taken_words[k])
+          send_completion(completion_word(taken_words[k], 1000, 0), start + k);
+        taken_words.delete();
+        taken_times.delete();
+        ready_mode = READY_HIGH;
+        while (taken_words.size() < 64 && cycle - start < 400)
+          @(posedge clk);
+        last = taken_words.size() == 64 ? taken_times[63] : cycle;
+        note($sformatf("R10: 64 completions from cycle %0d, the 64th next decision at +%0d", start, last - start));
+        if (part == 3)
+          $display("FIGURE burst64_next_decisions_cycles %0d", last - start);
+        if (taken_words.size() < 64 || last - start > 96 + 18 + 24)
+          fail($sformatf("R10: %0d of 64 nodes decided again by %0d cycles after the burst started",
+                         taken_words.size(), last - start));
+        keep_taken = 0;
+        foreach (taken_words[k])
+          send_completion(completion_word(taken_words[k], 0, 1), cycle + 2 + k);
+        dma_auto = 1;
+        dma_drain = 1;
+        traffic_drain(4000);
+        dma_drain = 0;
+        burst_running = 0;
+      end
+    join
   endtask
 
   task automatic run_review();
@@ -2188,7 +2328,8 @@ module txs_tb;
       review_r9();
     if (only == "" || only == "r10") begin
       step_fresh();
-      review_r10();
+      for (int part = 0; part < PARTS; part++)
+        review_r10((part + 3) % PARTS);
     end
   endtask
 
@@ -2413,6 +2554,60 @@ module txs_tb;
     step_complete(word, 0, 1);
   endtask
 
+  // land V one or two below the wake time of a ready node whose winner is eligible
+  task automatic corner_wake_landing();
+    logic [63:0] word;
+    int node;
+    int early;
+    int late;
+    int wake;
+    int landing;
+    int first;
+    int queue_early;
+    int queue_late;
+    note("corner 7: a ready node with V just below its wake time is offered");
+    step_fresh();
+    start_steps();
+    for (int part = 0; part < PARTS; part++) begin
+      node = part * 64 + below(64);
+      early = below(4);
+      late = 4 + below(2) + 2 * (part % 2);
+      // put the wake time at 2 or 3 modulo 4 from where V stands, so that a lost low bit shows
+      wake = (int'(hyps[0].vtime[27:12]) + 4 * between(5, 40)) / 4 * 4 + 2 + below(2) - int'(hyps[0].vtime[27:12]);
+      landing = wake - 1 - below(2);
+      first = between(1, landing - 2);
+      queue_early = node * 64 + early * 8 + below(8);
+      queue_late = node * 64 + late * 8 + below(8);
+
+      // charge whole tags at the group level alone, so that group start tags set the path times
+      step_write(16'h8000 + 16'(queue_early >> 3), 4095);
+      step_write(16'h8000 + 16'(queue_late >> 3), 4095);
+      step_ring(queue_early);
+      step_ring(queue_late);
+
+      // end the early group at the landing point and the late one at the wake time
+      step_decide(word);
+      step_complete(word, first + 1, 0);
+      step_decide(word);
+      step_complete(word, wake + 1, 0);
+      step_decide(word);
+      step_complete(word, landing - first + 1, 0);
+      step_decide(word);
+      step_complete(word, 0, 0);
+      step_read(ADDR_VTIME);
+      step_read(16'h8800 + 16'(queue_late >> 3));
+      step_read(16'h9200 + 16'(node));
+
+      // offer the early group again while the late group still waits
+      step_decide(word);
+      step_ring(queue_late, 0, 1);
+      step_complete(word, 0, 1);
+      step_take_none();
+      step_write(16'h8000 + 16'(queue_early >> 3), 64);
+      step_write(16'h8000 + 16'(queue_late >> 3), 64);
+    end
+  endtask
+
   task automatic run_corner_cases();
     corner_raise_hang();
     corner_clamp();
@@ -2420,6 +2615,7 @@ module txs_tb;
     corner_stale_winner();
     corner_epoch();
     corner_debt();
+    corner_wake_landing();
   endtask
 
   initial begin
