@@ -119,3 +119,13 @@ Area is standard-cell area without taps.
      - not routed
      - not recorded
      - ``r09_fanout_trial.rst``
+   * - r10
+     - both, sign-off excerpts
+     - whole sign-off and re-runs
+     - +49.4 / +38.6 (sign-off)
+     - 0
+     - +7.6 / +2.0 (sign-off)
+     - 0
+     - 0
+     - 9,636 / 3,382
+     - ``r10_signoff_excerpts.rst``

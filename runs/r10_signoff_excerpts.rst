@@ -1,0 +1,58 @@
+Sign-off report excerpts
+========================
+
+Short excerpts of the sign-off command's reports at the end of this pass,
+with the commit that each ran on. Full reports stay in the build folder.
+
+Partition, whole run
+--------------------
+
+Third whole run, on the files of commit f3c2340 (GDS placed from the DEF, 12-bit
+register write data, assertions held off for the first edges), both modes
+and every corner, 55 minutes on a loaded machine:
+
+.. code-block:: text
+
+   PASS  lock, size, structure (7 of 7), placement, design, bench (12 of 12), crossings,
+         grid, macros, equiv, coverage, electrical, parasitics, corners, slack (36 of 36),
+         lvs, rtl, routing, exceptions, constrained, clocks, sdc, gatesim (18 of 18), drc,
+         power
+   OPEN  mutants      fail all: 63.333 % (at least 85), 19 of 30 caught
+                      fail control: 60 % (at least 70), 12 of 20 caught
+   figures: setup_slack_ns=0.049423 hold_slack_ns=0.007569 power_mw=70.755
+            cell_area_um2=9635.9 synth_cells=43225 bench_decisions_per_kcycle=1000
+
+The mutant figures are from the bench before the cases of commit 3e1ab60.
+
+Top, whole run
+--------------
+
+Whole run on commit 0eaff2c (port buffers, M8 pairs every 10.8 um):
+
+.. code-block:: text
+
+   PASS  24 checks, among them slack (42 of 42), clocks (16 of 16), electrical, gatesim
+         (18 of 18), equiv, rtl, crossings (9 of 9), structure, coverage, bench, power
+   FAIL  lvs     gds/cells: u_part1 (txs_part) is not at its place in the GDS, ...
+   FAIL  ir      drop/VSS: 2.1323 % (at most 1.5), 14.9 mV at u_part3
+   FAIL  drc     ACTIVE.AUX.3: 11710, ACTIVE.FIN.EX.1: 32934, ... in the spine (x 219 to 223 um)
+   FAIL  levels  txs_part: build/signoff/txs_part/report.json says FAIL
+   OPEN  mutants all: 66.667 % (at least 85), 20 of 30 caught
+
+Top, checks run again after the fixes
+-------------------------------------
+
+On commit f3c2340 (GDS merge places mirrored blocks from the DEF, M8 pairs
+every 5.4 um), with ``--only``:
+
+.. code-block:: text
+
+   PASS  power   4 of 4 items passed
+   PASS  ir      2 of 2 items passed    (VDD 1.09 %, VSS 0.45 %)
+   PASS  lvs     7 of 7 items passed
+   PASS  slack 42 of 42, clocks 16 of 16, electrical 13 of 13, parasitics, placement, routing
+   figures: setup_slack_ns=0.03864 hold_slack_ns=0.002013 cell_area_um2=3381.9
+
+With the bench of commit 3e1ab60, ``--only mutants`` on the top gave 26 of
+30 (86.7%, bar 85%) and 17 of 20 in control logic (bar 70%), with one more
+proved equivalent.
