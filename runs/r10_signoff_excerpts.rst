@@ -19,8 +19,8 @@ and every corner, 55 minutes on a loaded machine:
          power
    OPEN  mutants      fail all: 63.333 % (at least 85), 19 of 30 caught
                       fail control: 60 % (at least 70), 12 of 20 caught
-   figures: setup_slack_ns=0.049423 hold_slack_ns=0.007569 power_mw=70.755
-            cell_area_um2=9635.9 synth_cells=43225 bench_decisions_per_kcycle=1000
+   PASS  ir           2 of 2 items passed
+   SIGNOFF OPEN txs_part (not signed off): 26 passed; open: mutants
 
 The mutant figures are from the bench before the cases of commit 3e1ab60.
 

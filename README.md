@@ -45,7 +45,7 @@ PASS yet, so nothing is signed off.
 | cells | partition 26,000, top 16,000 (planned) | partition 43,225, top 14,930 at synthesis; fanout 4 tried and rejected | r03, r09 |
 | mutants | 85% of 30 drawn, 70% of 20 in control logic | top draw 26 of 30 (86.7%) and 17 of 20 (85%); partition draw 19 of 30 and 12 of 20 before the new bench cases | r10, r07 |
 | coverage | 90% of lines and branches | top 98.7% lines, 96.9% branches; partition passes | sign-off coverage check |
-| sign-off | SIGNOFF PASS at every level | partition fails only the mutant bars; top failed DRC and LVS through a GDS merge fault (fixed, re-run pending), IR and levels | r07, r08 |
+| sign-off | SIGNOFF PASS at every level | partition SIGNOFF OPEN, 26 checks pass and only the mutant bars are open; top's whole run failed DRC, LVS and IR (LVS and IR pass after the fixes) and levels | r10 |
 
 ## Status
 
