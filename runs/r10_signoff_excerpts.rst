@@ -56,3 +56,6 @@ every 5.4 um), with ``--only``:
 With the bench of commit 3e1ab60, ``--only mutants`` on the top gave 26 of
 30 (86.7%, bar 85%) and 17 of 20 in control logic (bar 70%), with one more
 proved equivalent.
+
+With the same bench, ``--only mutants`` on the partition gave 20 of 30
+(66.7%, bar 85%) and passed the control draw.

@@ -43,7 +43,7 @@ PASS yet, so nothing is signed off.
 | outline | about 1.2:1, fixed at RTL freeze | 440.484 x 369.9 um (1.19:1), partition 204.66 x 173.88 um | `doc/spec.rst` |
 | static IR drop | 2.5% per rail (partition 1.0%, top 1.5%) | partition 0.83%, top 1.09% on VDD and 0.45% on VSS (sign-off; 2.13% on VSS before the M8 straps were doubled) | r07, r08 |
 | cells | partition 26,000, top 16,000 (planned) | partition 43,225, top 14,930 at synthesis; fanout 4 tried and rejected | r03, r09 |
-| mutants | 85% of 30 drawn, 70% of 20 in control logic | top draw 26 of 30 (86.7%) and 17 of 20 (85%); partition draw 19 of 30 and 12 of 20 before the new bench cases | r10, r07 |
+| mutants | 85% of 30 drawn, 70% of 20 in control logic | top draw 26 of 30 (86.7%) and 17 of 20 (85%); partition draw 20 of 30 (66.7%), control passes | r10 |
 | coverage | 90% of lines and branches | top 98.7% lines, 96.9% branches; partition passes | sign-off coverage check |
 | sign-off | SIGNOFF PASS at every level | partition SIGNOFF OPEN, 26 checks pass and only the mutant bars are open; top's whole run failed DRC, LVS and IR (LVS and IR pass after the fixes) and levels | r10 |
 
@@ -57,10 +57,10 @@ clock inside every limit.
 
 Open, with the reason:
 
-* The partition's mutant draw was caught at 19 of 30 and 12 of 20 before
-  the bench's new cases, which lifted the top's draw from 20 to 26 of 30.
-  Its survivors, mostly in level A's pairwise orders, are listed in
-  `signoff/pending`.
+* The partition's mutant draw is caught at 20 of 30 (bar 26), though its
+  control draw now passes. The bench's new cases lifted the top's draw from
+  20 to 26 of 30. The partition's survivors, mostly in level A's pairwise
+  orders, are listed in `signoff/pending`.
 * The top's whole run found the east partitions out of place in the GDS,
   which also gave the DRC errors in the spine. The GDS merge now places every
   mirrored block from the DEF, and LVS passes on the new GDS; the top's DRC
