@@ -51,6 +51,10 @@ every 5.4 um), with ``--only``:
    PASS  ir      2 of 2 items passed    (VDD 1.09 %, VSS 0.45 %)
    PASS  lvs     7 of 7 items passed
    PASS  slack 42 of 42, clocks 16 of 16, electrical 13 of 13, parasitics, placement, routing
+   FAIL  drc     3 of 4 items passed
+           fail rule/M6.W.2: 2305 of 'Max. vertical width of M6 : 640nm' at (220.19, 270.00),
+           (217.49, 272.70), (222.89, 272.70) and 2302 more; stock blocks have none
+           note: the deck ran on 333 of the die's 1665 windows
    figures: setup_slack_ns=0.03864 hold_slack_ns=0.002013 cell_area_um2=3381.9
 
 With the bench of commit 3e1ab60, ``--only mutants`` on the top gave 26 of
@@ -59,3 +63,10 @@ proved equivalent.
 
 With the same bench, ``--only mutants`` on the partition gave 20 of 30
 (66.7%, bar 85%) and passed the control draw.
+
+The top's DRC no longer finds the partitions out of place or any FIN or
+ACTIVE error in the spine. What is left are the M6 landings of the stacked
+vias from the spine's M5 straps to the 1.6 um M8 straps, which are as tall
+as the M8 strap and break M6's 640 nm limit. They need via arrays no taller
+than the rule (or narrower M8 straps in the spine); this was not done in
+this pass.

@@ -45,7 +45,7 @@ PASS yet, so nothing is signed off.
 | cells | partition 26,000, top 16,000 (planned) | partition 43,225, top 14,930 at synthesis; fanout 4 tried and rejected | r03, r09 |
 | mutants | 85% of 30 drawn, 70% of 20 in control logic | top draw 26 of 30 (86.7%) and 17 of 20 (85%); partition draw 20 of 30 (66.7%), control passes | r10 |
 | coverage | 90% of lines and branches | top 98.7% lines, 96.9% branches; partition passes | sign-off coverage check |
-| sign-off | SIGNOFF PASS at every level | partition SIGNOFF OPEN, 26 checks pass and only the mutant bars are open; top's whole run failed DRC, LVS and IR (LVS and IR pass after the fixes) and levels | r10 |
+| sign-off | SIGNOFF PASS at every level | partition SIGNOFF OPEN, 26 checks pass and only the mutant bars are open; top's whole run failed DRC, LVS and IR; LVS and IR pass after the fixes, DRC still fails on M6.W.2 at the power grid's via stacks | r10 |
 
 ## Status
 
@@ -63,8 +63,9 @@ Open, with the reason:
   orders, are listed in `signoff/pending`.
 * The top's whole run found the east partitions out of place in the GDS,
   which also gave the DRC errors in the spine. The GDS merge now places every
-  mirrored block from the DEF, and LVS passes on the new GDS; the top's DRC
-  on it is in r08.
+  mirrored block from the DEF, and LVS passes on the new GDS. The top's DRC
+  still finds 2,305 markers of M6.W.2 on the M6 landings of the stacked vias
+  from the spine's M5 straps to the M8 straps (r10), not yet fixed.
 * The `levels` check of the top needs a partition run that passes or is
   open; the partition's mutant misses make it fail.
 * Equivalence of the partition's placed netlist with the RTL is undecided
