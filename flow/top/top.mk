@@ -28,8 +28,10 @@ TOP_PART_LIB_FF := $(TOP_PART_LIB)
 TOP_PART_LIB_TT := $(TOP_PART_LIB)
 TOP_PART_VIEWS := $(TOP_PART_LEF) $(TOP_PART_LIB)
 endif
-TOP_PART_WIDTH ?= 184.032
-TOP_PART_HEIGHT ?= 156.06
+# The provisional outline is the partition's die: its fixed core size with
+# the core margin on each side.
+TOP_PART_WIDTH ?= $(shell python3 -c 'print(round($(word 1,$(PART_CORE_SIZE)) + 2 * $(PART_CORE_MARGIN), 3))')
+TOP_PART_HEIGHT ?= $(shell python3 -c 'print(round($(word 2,$(PART_CORE_SIZE)) + 2 * $(PART_CORE_MARGIN), 3))')
 
 export TOP_MACROS := fakeregfile_128x64
 TOP_MACRO_LEF := $(foreach macro,$(TOP_MACROS),$(KIT_DIR)/lef/$(macro).lef) $(TOP_PART_LEF)
