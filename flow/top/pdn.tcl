@@ -33,12 +33,14 @@ add_pdn_stripe -grid spine -layer M9 -width $m9_width -spacing [expr {$m9_pitch 
   -pitch $m9_pitch -offset $m9_offset -extend_to_boundary
 add_pdn_connect -grid spine -layers {M1 M2}
 add_pdn_connect -grid spine -layers {M2 M5}
-add_pdn_connect -grid spine -layers {M5 M8} -cut_pitch [flow_setting TOP_CUT_PITCH_M6_M7]
+add_pdn_connect -grid spine -layers {M5 M8} -cut_pitch [flow_setting TOP_CUT_PITCH_M6_M7] \
+  -max_rows [flow_setting TOP_PDN_MAX_ROWS]
 add_pdn_connect -grid spine -layers {M8 M9} -cut_pitch [flow_setting TOP_CUT_PITCH_M8_M9]
 
 # Drop stacked vias from the M8 straps to the partitions' M5 pins
 define_pdn_grid -name partitions -macro -instances [flow_setting TOP_PART_ORDER] -halo 0
-add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch [flow_setting TOP_CUT_PITCH_M6_M7]
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch [flow_setting TOP_CUT_PITCH_M6_M7] \
+  -max_rows [flow_setting TOP_PDN_MAX_ROWS]
 
 # Join the register files' M4 pins to dense M5 straps of their own, which
 # reach the M8 straps through stacked vias
@@ -47,7 +49,8 @@ define_pdn_grid -name macros -macro -cells [flow_setting TOP_MACROS] -halo [flow
 add_pdn_stripe -grid macros -layer M5 -width $macro_width -spacing [expr {$macro_pitch / 2.0 - $macro_width}] \
   -pitch $macro_pitch -offset $macro_offset
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch [flow_setting TOP_CUT_PITCH_M6_M7]
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch [flow_setting TOP_CUT_PITCH_M6_M7] \
+  -max_rows [flow_setting TOP_PDN_MAX_ROWS]
 
 pdngen
 check_power_grid -net VDD

@@ -96,10 +96,15 @@ export TOP_STRAP_M8 := 1.6 5.4 2.7
 export TOP_STRAP_M9 := 1.6 21.6 2.7
 export TOP_CUT_PITCH_M6_M7 := 0.34 0.08
 export TOP_CUT_PITCH_M8_M9 := 0.114
+# A stack from M5 to M8 under a 1.6 um M8 strap took 20 rows of cuts, and its
+# M6 landings, drawn across M6's direction, stood 1.57 um tall against the
+# deck's 0.64 (M6.W.2, run r10). Seven rows at the 0.08 um pitch give
+# landings of 0.53 um.
+export TOP_PDN_MAX_ROWS := 7
 export TOP_RES_M8 := 8.4e-3
 export TOP_RES_M9 := 8.9e-3
 TOP_PDN_SETTINGS := TOP_MACROS TOP_STRAP_M5 TOP_STRAP_MACRO_M5 TOP_STRAP_M8 TOP_STRAP_M9 TOP_CUT_PITCH_M6_M7 \
-  TOP_CUT_PITCH_M8_M9 TOP_RES_M8 TOP_RES_M9
+  TOP_CUT_PITCH_M8_M9 TOP_PDN_MAX_ROWS TOP_RES_M8 TOP_RES_M9
 
 # Placement, scan and repair
 # Three chains on clk and one on reg_clk, on the top's own scan ports.
