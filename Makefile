@@ -268,8 +268,10 @@ clean-part:
 
 # Whole sign-off: every level to GDS, the sign-off command at each level, and
 # the project's own checks of what it does not measure
-.PHONY: signoff
-signoff: part top gds-top
+.PHONY: signoff views
+views: part-abstract part-views part-gds views-top
+
+signoff: part top gds-top views-top
 	signoff run signoff/txs_part.toml --out build/signoff/txs_part
 	signoff run signoff/txs_top.toml --out build/signoff/txs_top
 	bash tests/scan_shift/run.sh part $(PART)/final.v

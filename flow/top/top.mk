@@ -1,6 +1,8 @@
 # Top level flow
 
 TOP := build/txs_top
+TOP_VIEWS := $(TOP)/views
+TOP_VIEWS_SDC := constraints/txs_top_views.sdc
 export TOP_SDC ?= constraints/txs_top_flow.sdc
 TOP_RTL ?= rtl/txs_pkg.sv rtl/top_pkg.sv $(filter-out rtl/top_pkg.sv,$(sort $(wildcard rtl/top_*.sv))) \
   rtl/txs_top.sv rtl/txs_clock_gate.sv rtl/txs_reset_sync.sv rtl/txs_sync.sv rtl/txs_rf_128x64.sv
@@ -180,9 +182,10 @@ TOP_PNR_INPUTS = $(COMMON_TCL) $(TOP_SDC) flow/top/top.mk
 
 .PHONY: top synth-top floorplan-top pdn-top place-top htree-top groute-top route-top final-top \
   gds-top clock-top final-image-top image-top check-top check-part \
-  check-cases clean-top
+  check-cases clean-top views-top
 
 top: place-top image-top check-top final-top clock-top final-image-top
+views-top: $(TOP_VIEWS)/txs_top.v
 synth-top: $(TOP)/synth.v
 floorplan-top: $(TOP)/floorplan.odb
 pdn-top: $(TOP)/pdn.odb
@@ -282,6 +285,23 @@ $(TOP)/final.gds: $(TOP)/final.def flow/common/gds.py $(wildcard $(TOP_PART_GDS)
 	  && test -f $@ || { tail -5 $(TOP)/logs/gds.log; echo "gds: no $@ written"; exit 1; }
 	@tail -3 $(TOP)/logs/gds.log
 
+# Hand-off views of the routed top: for each corner, in a session of its own,
+# the Liberty view and the SPEF, then the LEF, constraints, netlist and GDS
+$(TOP_VIEWS)/txs_top.lef: $(TOP)/final.odb flow/top/views.tcl $(call sdc_tree,$(TOP_VIEWS_SDC)) $(SDC_HELPER) \
+  $(TOP_MACRO_LIB) $(TOP_CORNER_LIBS)
+	@mkdir -p $(TOP)/logs
+	@for corner in SS TT FF; do \
+	  echo "views: txs_top at $$corner"; \
+	  FLOW_CORNER=$$corner FLOW_VIEWS=$(TOP_VIEWS) FLOW_VIEWS_SDC=$(TOP_VIEWS_SDC) $(top_env) \
+	    $(call run_pnr,flow/top/views.tcl) > $(TOP)/logs/views_$$corner.log 2>&1 \
+	    || { tail -5 $(TOP)/logs/views_$$corner.log; exit 1; }; \
+	done
+
+$(TOP_VIEWS)/txs_top.v: $(TOP_VIEWS)/txs_top.lef $(TOP)/final.v $(TOP)/final.gds
+	@cp $(TOP)/final.v $@
+	@cp $(TOP)/final.gds $(TOP_VIEWS)/txs_top.gds
+	@ls $(TOP_VIEWS)
+
 # Draw the placed top with OpenROAD from the DEF
 $(TOP)/images/place.png: $(TOP)/place.odb flow/top/image.tcl
 	@mkdir -p $(dir $@)
@@ -314,4 +334,4 @@ check-cases: $(TOP)/place.odb
 
 clean-top:
 	rm -rf $(TOP)/synth $(TOP)/stamps $(TOP)/logs $(TOP)/reports $(TOP)/images \
-	  $(TOP)/provisional $(TOP)/*.odb $(TOP)/*.def $(TOP)/*.v $(TOP)/*.gds
+	  $(TOP)/provisional $(TOP)/views $(TOP)/*.odb $(TOP)/*.def $(TOP)/*.v $(TOP)/*.gds
