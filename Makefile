@@ -271,10 +271,16 @@ clean-part:
 .PHONY: signoff views
 views: part-abstract part-views part-gds views-top
 
+# Every step runs whatever the one before gave, and the target fails at the
+# end if any did. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: part top gds-top views-top
-	signoff run signoff/txs_part.toml --out build/signoff/txs_part
-	signoff run signoff/txs_top.toml --out build/signoff/txs_top
-	bash tests/scan_shift/run.sh part $(PART)/final.v
-	bash tests/scan_shift/run.sh top $(TOP)/final.v $(PART)/final.v
-	bash tests/reset_x/run.sh
-	$(MAKE) check-part check-top checks
+	@failed=""; \
+	  signoff run signoff/txs_part.toml $(SIGNOFF_FLAGS) --out build/signoff/txs_part || failed="$$failed txs_part"; \
+	  signoff run signoff/txs_top.toml $(SIGNOFF_FLAGS) --out build/signoff/txs_top || failed="$$failed txs_top"; \
+	  bash tests/scan_shift/run.sh part $(PART)/final.v || failed="$$failed scan_part"; \
+	  bash tests/scan_shift/run.sh top $(TOP)/final.v $(PART)/final.v || failed="$$failed scan_top"; \
+	  bash tests/reset_x/run.sh || failed="$$failed reset_x"; \
+	  $(MAKE) check-part check-top checks || failed="$$failed checks"; \
+	  if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	  echo "signoff: every step ended without failure"
