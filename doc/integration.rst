@@ -4,15 +4,19 @@ Menkent-TXS integration
 You place Menkent-TXS as one hard block, ``txs_top``, with its south edge
 facing the transmit DMA. It holds four instances of the hardened partition
 ``txs_part`` and 46 memory macros, and runs at 893 MHz in ASAP7. The
-planned outline is 402 x 334 um, and it is fixed at RTL freeze from the
-measured cell areas (Menkent-TXS specification, Floorplan). Every pin is on
+outline is 440.484 x 369.9 um, fixed at RTL freeze from the measured cell
+areas (Menkent-TXS specification, Floorplan). Every pin is on
 the south edge, and the supply pins are on M9.
 
 Views
 -----
 
-The project's Makefile builds each view from a clean checkout. Netlists,
-layouts and parasitics are built, not kept in the repository.
+The project's Makefile builds each view from a clean checkout with
+``make views``. Netlists, layouts and parasitics are built, not kept in the
+repository. The top's views land in ``build/txs_top/views``, and the
+partition's in ``build/txs_part/abstract`` (LEF and Liberty),
+``build/txs_part/views`` (netlist, SPEF and SDC) and
+``build/txs_part/final.gds``.
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +46,9 @@ layouts and parasitics are built, not kept in the repository.
      - one file each corner
      - flat timing
    * - SDC
-     - one file each mode (func, shift)
+     - the block's budgets in functional mode, without uncertainty or
+       input drivers; the flow's files of each mode (func, shift) are in
+       ``constraints/``
      - the partition's budgets
      - timing
 
