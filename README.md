@@ -55,6 +55,15 @@ partition's GDS is merged into the top's, and make builds the hand-off views.
 Flat timing across both levels meets setup and hold at SS and FF, with the
 clock inside every limit.
 
+CI proves the partition's netlist after global placement, with its scan
+chains stitched and held off, equivalent to the RTL in about 30 s. The proof
+lets any value pass where the RTL leaves one open (the read past the end of
+the six-entry follow queue, and default arms of choices), so it says nothing
+of those places. A netlist with one inverted gate is still found not
+equivalent (`tests/cases/equiv_bad.sh`). `tools/README.rst` gives the
+settings. The sign-off command's own equiv and rtl checks pass at both
+levels.
+
 Open, with the reason:
 
 * The partition's mutant draw is caught at 20 of 30 (bar 26), though its
@@ -68,9 +77,6 @@ Open, with the reason:
   from the spine's M5 straps to the M8 straps (r10), not yet fixed.
 * The `levels` check of the top needs a partition run that passes or is
   open; the partition's mutant misses make it fail.
-* Equivalence of the partition's placed netlist with the RTL is undecided
-  within its budget (`signoff/pending`, ci_equiv). The sign-off command's own
-  equiv and rtl checks pass at both levels.
 * Hold at FF is thin at the top (+2.0 ps by sign-off), and the flat tap spread
   (14.4 ps) is near its limit, because it includes each partition's own wire
   to its first clock cell.
