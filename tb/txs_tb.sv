@@ -1419,6 +1419,7 @@ module txs_tb;
     logic [15:0] addr;
     logic [15:0] reset_list[$];
     logic [15:0] unmapped[$];
+    int neighbours[$];
     longint requested;
     longint acknowledged;
     int queue;
@@ -1520,6 +1521,16 @@ module txs_tb;
     watched_queue = -1;
     cycles(400);
     step_read(ADDR_DECISIONS);
+
+    // Keep the row checks in partition 0, the instance that the partition's mutant runs change.
+    note("group weights one index bit apart in partition 0");
+    neighbours = '{below(512)};
+    for (int b = 0; b < 9; b++)
+      neighbours.push_back(neighbours[0] ^ (1 << b));
+    foreach (neighbours[i])
+      step_write(16'h8000 + 16'(neighbours[i]), 100 + i);
+    foreach (neighbours[i])
+      step_read(16'h8000 + 16'(neighbours[i]));
   endtask
 
   // Run: resets
