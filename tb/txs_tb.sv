@@ -2619,6 +2619,78 @@ module txs_tb;
     end
   endtask
 
+  // hold one completion while V runs more than L past its queue
+  task automatic corner_late_clamp();
+    logic [63:0] held;
+    logic [31:0] value;
+    logic [15:0] start_v;
+    logic [15:0] floor;
+    longint count;
+    longint since;
+    int late;
+    int busy;
+    int rounds;
+    note("corner 8: a completion that finds its queue more than L behind V clamps every level to V - L");
+    step_fresh();
+    start_traffic();
+    dma_auto = 0;
+    late = below(4096);
+    busy = 4096 + below(4096);
+    reg_write_word(16'(busy), 4095);
+    board.set_weight(busy, 4095);
+
+    // take the late queue's decision and keep its completion back
+    count = taken_count;
+    since = cycle;
+    ring(late);
+    ready_mode = READY_HIGH;
+    while (taken_count == count && cycle - since < 400)
+      @(posedge clk);
+    ready_mode = READY_LOW;
+    held = last_word;
+    if (taken_count == count || held[21:8] != late[13:0]) begin
+      fail($sformatf("corner 8: queue %04h not decided after its doorbell", late));
+      return;
+    end
+    reg_read(ADDR_VTIME, value);
+    start_v = value[15:0];
+
+    // move V with the largest charges of another queue, V raised to it after each one
+    dma_auto = 1;
+    dma_drain = 0;
+    dma_empty_percent = 0;
+    dma_fixed_bytes = 65535;
+    dma_min_delay = 1;
+    dma_max_delay = 2;
+    ready_mode = READY_HIGH;
+    ring(busy);
+    rounds = 0;
+    do begin
+      cycles(200);
+      reg_read(ADDR_VTIME, value);
+      rounds++;
+    end while (16'(value[15:0] - start_v) < 16'h4800 && rounds < 40);
+    ring(busy, 0, 1);
+    cycles(200);
+    dma_auto = 0;
+    dma_fixed_bytes = -1;
+    ready_mode = READY_LOW;
+
+    // complete with no bytes, which leaves V as read
+    reg_read(ADDR_VTIME, value);
+    floor = value[15:0] - 16'(LAG_BOUND);
+    note($sformatf("corner 8: V moved from %04h to %04h with queue %04h outstanding", start_v, value[15:0], late));
+    if (16'(value[15:0] - start_v) < 16'h4800 || 16'(value[15:0] - start_v) >= 16'h7000)
+      fail($sformatf("corner 8: V moved by %0d, outside the range the case needs", 16'(value[15:0] - start_v)));
+    send_completion(completion_word(held, 0, 1), cycle + 1);
+    cycles(40);
+    expect_reg(16'h4000 + 16'(late), {floor, floor});
+    expect_reg(16'h8800 + 16'(late >> 3), {floor, floor});
+    expect_reg(16'h9100 + 16'(late >> 6), {floor, floor});
+    expect_reg(16'h9320 + 16'(late >> 9), {floor, floor});
+    expect_reg(ADDR_PART_TAGS + 16'(late >> 12), {floor, floor});
+  endtask
+
   task automatic run_corner_cases();
     corner_raise_hang();
     corner_clamp();
@@ -2627,6 +2699,7 @@ module txs_tb;
     corner_epoch();
     corner_debt();
     corner_wake_landing();
+    corner_late_clamp();
   endtask
 
   initial begin
