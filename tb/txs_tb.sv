@@ -1372,6 +1372,42 @@ module txs_tb;
     end
   endtask
 
+  // Selection orders in partition 0, the instance that the partition's mutant runs change, with one
+  // branch for each rule. Seven eligible candidates of other nodes fill the decision register and take
+  // every candidate credit first, so that the nodes under test are ready together when the credits
+  // come back. At the reset weights a queue is charged one tag for every 8 bytes, and that charge
+  // sets the node's path time.
+  task automatic orders_waiting();
+    logic [63:0] word;
+    logic [63:0] words[int];
+    int charged[$];
+    int paths[$];
+    note("orders 1: waiting nodes by path time, and an eligible node beside a waiting one");
+
+    // search 62 before 63 and 19 before 22, each upper node later and with the larger path
+    // Charges below 8 tags leave the group and node tags at V, so that no wake time searches a pair
+    // again before it is offered.
+    charged = '{41, 32, 24, 19, 22, 62, 63};
+    paths = '{6, 7, 32, 4, 5, 2, 3};
+    foreach (charged[i])
+      step_ring(charged[i] * 64 + below(64), 0, 0, 20);
+    foreach (charged[i]) begin
+      step_decide(word);
+      words[int'(word[7:0])] = word;
+    end
+    for (int node = 0; node < 7; node++)
+      step_ring(node * 64 + below(64), 0, 0, 20);
+
+    // charge them in order, and ring node 46 eligible while node 41 of its branch waits
+    foreach (charged[i]) begin
+      step_complete(words[charged[i]], 8 * paths[i], 0, 20);
+      if (charged[i] == 41)
+        step_ring(46 * 64 + below(64), 0, 0, 20);
+    end
+    for (int i = 0; i < 15; i++)
+      step_decide(word);
+  endtask
+
   task automatic run_quiescent();
     int steps;
     steps = 48;
@@ -1380,6 +1416,11 @@ module txs_tb;
     quiescent_setup();
     quiescent_steps(steps);
     step_read(ADDR_DECISIONS);
+    step_read(ADDR_VTIME);
+
+    step_fresh();
+    start_steps();
+    orders_waiting();
     step_read(ADDR_VTIME);
   endtask
   // Step tasks
