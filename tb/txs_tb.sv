@@ -1408,6 +1408,39 @@ module txs_tb;
       step_decide(word);
   endtask
 
+  task automatic orders_finish();
+    logic [63:0] word;
+    logic [63:0] words[int];
+    int pacer;
+    int blockers[$];
+    int rung[$];
+    note("orders 2: eligible nodes by finish tag, after restarts and a charge");
+
+    // charge node 55 about 192 tags after V has moved 256, so that S55 < F51 < F55
+    blockers = '{7, 8, 9, 10, 11, 14, 15};
+    step_write(16'h9000 + 16'd55, 4095);
+    pacer = 4096 + below(4096);
+    step_ring(55 * 64 + below(64), 0, 0, 20);
+    step_ring(pacer, 0, 0, 20);
+    for (int i = 0; i < 2; i++) begin
+      step_decide(word);
+      words[int'(word[7:0])] = word;
+    end
+    step_complete(words[pacer >> 6], 65535, 0, 20);
+    step_decide(word);
+    foreach (blockers[i])
+      step_ring(blockers[i] * 64 + below(64), 0, 0, 20);
+    step_complete(words[55], 49152, 0, 20);
+
+    // restart the pairs at one V, each lower node first and node 31 last
+    rung = '{51, 33, 38, 29, 31};
+    foreach (rung[i])
+      step_ring(rung[i] * 64 + below(64), 0, 0, 20);
+    step_read(16'h9100 + 16'd55);
+    for (int i = 0; i < 13; i++)
+      step_decide(word);
+  endtask
+
   task automatic run_quiescent();
     int steps;
     steps = 48;
@@ -1421,6 +1454,7 @@ module txs_tb;
     step_fresh();
     start_steps();
     orders_waiting();
+    orders_finish();
     step_read(ADDR_VTIME);
   endtask
   // Step tasks
