@@ -1441,6 +1441,44 @@ module txs_tb;
       step_decide(word);
   endtask
 
+  task automatic orders_queues();
+    logic [63:0] word;
+    logic [63:0] words[int];
+    int first;
+    int second;
+    int charge;
+    int lead;
+    note("orders 3: waiting queues of one group by start tag");
+
+    // node 12 takes queues 0 and 2 of a group, node 13 queues 4 and 5
+    first = 12 * 64 + below(8) * 8;
+    second = 13 * 64 + below(8) * 8 + 4;
+    step_ring(first, 0, 0, 20);
+    step_ring(first + 2, 0, 0, 20);
+    step_ring(second, 0, 0, 20);
+    step_ring(second + 1, 0, 0, 20);
+
+    // place S of queue 5 with bit 4 clear and queue 4 eight tags later
+    charge = 64;
+    while ((hyps[0].q_start[second + 1] + 16'(charge)) & 16'h0010)
+      charge++;
+    lead = int'(16'(hyps[0].q_start[second + 1] + 16'(charge + 8) - hyps[0].q_start[second]));
+    for (int i = 0; i < 2; i++) begin
+      step_decide(word);
+      words[int'(word[7:0])] = word;
+    end
+    step_complete(words[12], 8 * 100, 0, 20);
+    step_complete(words[13], 8 * lead, 0, 20);
+    for (int i = 0; i < 2; i++) begin
+      step_decide(word);
+      words[int'(word[7:0])] = word;
+    end
+    step_complete(words[12], 8 * 60, 0, 20);
+    step_complete(words[13], 8 * charge, 0, 20);
+    for (int i = 0; i < 2; i++)
+      step_decide(word);
+  endtask
+
   task automatic run_quiescent();
     int steps;
     steps = 48;
@@ -1455,6 +1493,7 @@ module txs_tb;
     start_steps();
     orders_waiting();
     orders_finish();
+    orders_queues();
     step_read(ADDR_VTIME);
   endtask
   // Step tasks
