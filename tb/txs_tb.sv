@@ -1372,6 +1372,113 @@ module txs_tb;
     end
   endtask
 
+  // Selection orders in partition 0, the instance that the partition's mutant runs change, with one
+  // branch for each rule. Seven eligible candidates of other nodes fill the decision register and take
+  // every candidate credit first, so that the nodes under test are ready together when the credits
+  // come back. At the reset weights a queue is charged one tag for every 8 bytes, and that charge
+  // sets the node's path time.
+  task automatic orders_waiting();
+    logic [63:0] word;
+    logic [63:0] words[int];
+    int charged[$];
+    int paths[$];
+    note("orders 1: waiting nodes by path time, and an eligible node beside a waiting one");
+
+    // search 62 before 63 and 19 before 22, each upper node later and with the larger path
+    // Charges below 8 tags leave the group and node tags at V, so that no wake time searches a pair
+    // again before it is offered.
+    charged = '{41, 32, 24, 19, 22, 62, 63};
+    paths = '{6, 7, 32, 4, 5, 2, 3};
+    foreach (charged[i])
+      step_ring(charged[i] * 64 + below(64), 0, 0, 20);
+    foreach (charged[i]) begin
+      step_decide(word);
+      words[int'(word[7:0])] = word;
+    end
+    for (int node = 0; node < 7; node++)
+      step_ring(node * 64 + below(64), 0, 0, 20);
+
+    // charge them in order, and ring node 46 eligible while node 41 of its branch waits
+    foreach (charged[i]) begin
+      step_complete(words[charged[i]], 8 * paths[i], 0, 20);
+      if (charged[i] == 41)
+        step_ring(46 * 64 + below(64), 0, 0, 20);
+    end
+    for (int i = 0; i < 15; i++)
+      step_decide(word);
+  endtask
+
+  task automatic orders_finish();
+    logic [63:0] word;
+    logic [63:0] words[int];
+    int pacer;
+    int blockers[$];
+    int rung[$];
+    note("orders 2: eligible nodes by finish tag, after restarts and a charge");
+
+    // charge node 55 about 192 tags after V has moved 256, so that S55 < F51 < F55
+    blockers = '{7, 8, 9, 10, 11, 14, 15};
+    step_write(16'h9000 + 16'd55, 4095);
+    pacer = 4096 + below(4096);
+    step_ring(55 * 64 + below(64), 0, 0, 20);
+    step_ring(pacer, 0, 0, 20);
+    for (int i = 0; i < 2; i++) begin
+      step_decide(word);
+      words[int'(word[7:0])] = word;
+    end
+    step_complete(words[pacer >> 6], 65535, 0, 20);
+    step_decide(word);
+    foreach (blockers[i])
+      step_ring(blockers[i] * 64 + below(64), 0, 0, 20);
+    step_complete(words[55], 49152, 0, 20);
+
+    // restart the pairs at one V, each lower node first and node 31 last
+    rung = '{51, 33, 38, 29, 31};
+    foreach (rung[i])
+      step_ring(rung[i] * 64 + below(64), 0, 0, 20);
+    step_read(16'h9100 + 16'd55);
+    for (int i = 0; i < 13; i++)
+      step_decide(word);
+  endtask
+
+  task automatic orders_queues();
+    logic [63:0] word;
+    logic [63:0] words[int];
+    int first;
+    int second;
+    int charge;
+    int lead;
+    note("orders 3: waiting queues of one group by start tag");
+
+    // node 12 takes queues 0 and 2 of a group, node 13 queues 4 and 5
+    first = 12 * 64 + below(8) * 8;
+    second = 13 * 64 + below(8) * 8 + 4;
+    step_ring(first, 0, 0, 20);
+    step_ring(first + 2, 0, 0, 20);
+    step_ring(second, 0, 0, 20);
+    step_ring(second + 1, 0, 0, 20);
+
+    // place S of queue 5 with bit 4 clear and queue 4 eight tags later
+    charge = 64;
+    while ((hyps[0].q_start[second + 1] + 16'(charge)) & 16'h0010)
+      charge++;
+    lead = int'(16'(hyps[0].q_start[second + 1] + 16'(charge + 8) - hyps[0].q_start[second]));
+    for (int i = 0; i < 2; i++) begin
+      step_decide(word);
+      words[int'(word[7:0])] = word;
+    end
+    step_complete(words[12], 8 * 100, 0, 20);
+    step_complete(words[13], 8 * lead, 0, 20);
+    for (int i = 0; i < 2; i++) begin
+      step_decide(word);
+      words[int'(word[7:0])] = word;
+    end
+    step_complete(words[12], 8 * 60, 0, 20);
+    step_complete(words[13], 8 * charge, 0, 20);
+    for (int i = 0; i < 2; i++)
+      step_decide(word);
+  endtask
+
   task automatic run_quiescent();
     int steps;
     steps = 48;
@@ -1380,6 +1487,13 @@ module txs_tb;
     quiescent_setup();
     quiescent_steps(steps);
     step_read(ADDR_DECISIONS);
+    step_read(ADDR_VTIME);
+
+    step_fresh();
+    start_steps();
+    orders_waiting();
+    orders_finish();
+    orders_queues();
     step_read(ADDR_VTIME);
   endtask
   // Step tasks
@@ -1419,6 +1533,7 @@ module txs_tb;
     logic [15:0] addr;
     logic [15:0] reset_list[$];
     logic [15:0] unmapped[$];
+    int neighbours[$];
     longint requested;
     longint acknowledged;
     int queue;
@@ -1520,6 +1635,16 @@ module txs_tb;
     watched_queue = -1;
     cycles(400);
     step_read(ADDR_DECISIONS);
+
+    // Keep the row checks in partition 0, the instance that the partition's mutant runs change.
+    note("group weights one index bit apart in partition 0");
+    neighbours = '{below(512)};
+    for (int b = 0; b < 9; b++)
+      neighbours.push_back(neighbours[0] ^ (1 << b));
+    foreach (neighbours[i])
+      step_write(16'h8000 + 16'(neighbours[i]), 100 + i);
+    foreach (neighbours[i])
+      step_read(16'h8000 + 16'(neighbours[i]));
   endtask
 
   // Run: resets
@@ -2608,6 +2733,78 @@ module txs_tb;
     end
   endtask
 
+  // hold one completion while V runs more than L past its queue
+  task automatic corner_late_clamp();
+    logic [63:0] held;
+    logic [31:0] value;
+    logic [15:0] start_v;
+    logic [15:0] floor;
+    longint count;
+    longint since;
+    int late;
+    int busy;
+    int rounds;
+    note("corner 8: a completion that finds its queue more than L behind V clamps every level to V - L");
+    step_fresh();
+    start_traffic();
+    dma_auto = 0;
+    late = below(4096);
+    busy = 4096 + below(4096);
+    reg_write_word(16'(busy), 4095);
+    board.set_weight(busy, 4095);
+
+    // take the late queue's decision and keep its completion back
+    count = taken_count;
+    since = cycle;
+    ring(late);
+    ready_mode = READY_HIGH;
+    while (taken_count == count && cycle - since < 400)
+      @(posedge clk);
+    ready_mode = READY_LOW;
+    held = last_word;
+    if (taken_count == count || held[21:8] != late[13:0]) begin
+      fail($sformatf("corner 8: queue %04h not decided after its doorbell", late));
+      return;
+    end
+    reg_read(ADDR_VTIME, value);
+    start_v = value[15:0];
+
+    // move V with the largest charges of another queue, V raised to it after each one
+    dma_auto = 1;
+    dma_drain = 0;
+    dma_empty_percent = 0;
+    dma_fixed_bytes = 65535;
+    dma_min_delay = 1;
+    dma_max_delay = 2;
+    ready_mode = READY_HIGH;
+    ring(busy);
+    rounds = 0;
+    do begin
+      cycles(200);
+      reg_read(ADDR_VTIME, value);
+      rounds++;
+    end while (16'(value[15:0] - start_v) < 16'h4800 && rounds < 40);
+    ring(busy, 0, 1);
+    cycles(200);
+    dma_auto = 0;
+    dma_fixed_bytes = -1;
+    ready_mode = READY_LOW;
+
+    // complete with no bytes, which leaves V as read
+    reg_read(ADDR_VTIME, value);
+    floor = value[15:0] - 16'(LAG_BOUND);
+    note($sformatf("corner 8: V moved from %04h to %04h with queue %04h outstanding", start_v, value[15:0], late));
+    if (16'(value[15:0] - start_v) < 16'h4800 || 16'(value[15:0] - start_v) >= 16'h7000)
+      fail($sformatf("corner 8: V moved by %0d, outside the range the case needs", 16'(value[15:0] - start_v)));
+    send_completion(completion_word(held, 0, 1), cycle + 1);
+    cycles(40);
+    expect_reg(16'h4000 + 16'(late), {floor, floor});
+    expect_reg(16'h8800 + 16'(late >> 3), {floor, floor});
+    expect_reg(16'h9100 + 16'(late >> 6), {floor, floor});
+    expect_reg(16'h9320 + 16'(late >> 9), {floor, floor});
+    expect_reg(ADDR_PART_TAGS + 16'(late >> 12), {floor, floor});
+  endtask
+
   task automatic run_corner_cases();
     corner_raise_hang();
     corner_clamp();
@@ -2616,6 +2813,7 @@ module txs_tb;
     corner_epoch();
     corner_debt();
     corner_wake_landing();
+    corner_late_clamp();
   endtask
 
   initial begin
