@@ -129,3 +129,13 @@ Area is standard-cell area without taps.
      - 0
      - 9,636 / 3,382
      - ``r10_signoff_excerpts.rst``
+   * - r11
+     - top, via stacks of seven rows
+     - GDS, sign-off DRC, grid, power, IR and LVS
+     - +50.5 (flow); +40.4 (flat)
+     - 0
+     - +3.6 (flow); +3.6 (flat)
+     - 0
+     - 0 (sign-off, 333 windows)
+     - 3,394
+     - ``r11_top_grid_vias.rst``
