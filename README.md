@@ -43,7 +43,7 @@ PASS yet, so nothing is signed off.
 | outline | about 1.2:1, fixed at RTL freeze | 440.484 x 369.9 um (1.19:1), partition 204.66 x 173.88 um | `doc/spec.rst` |
 | static IR drop | 2.5% per rail (partition 1.0%, top 1.5%) | partition 0.83%, top 1.09% on VDD and 0.45% on VSS (sign-off; 2.13% on VSS before the M8 straps were doubled) | r07, r08 |
 | cells | partition 26,000, top 16,000 (planned) | partition 43,225, top 14,930 at synthesis; fanout 4 tried and rejected | r03, r09 |
-| mutants | 85% of 30 drawn, 70% of 20 in control logic | top draw 26 of 30 (86.7%) and 17 of 20 (85%); partition draw 20 of 30 (66.7%), control passes | r10 |
+| mutants | 85% of 30 drawn, 70% of 20 in control logic | top draw 26 of 30 (86.7%) and 17 of 20 (85%); partition draw 29 of 30 (96.7%) and 18 of 20 (90%) | sign-off mutants check |
 | coverage | 90% of lines and branches | top 98.7% lines, 96.9% branches; partition passes | sign-off coverage check |
 | sign-off | SIGNOFF PASS at every level | partition SIGNOFF OPEN, 26 checks pass and only the mutant bars are open; top's whole run failed DRC, LVS and IR; LVS and IR pass after the fixes, DRC still fails on M6.W.2 at the power grid's via stacks | r10 |
 
@@ -57,17 +57,19 @@ clock inside every limit.
 
 Open, with the reason:
 
-* The partition's mutant draw is caught at 20 of 30 (bar 26), though its
-  control draw now passes. The bench's new cases lifted the top's draw from
-  20 to 26 of 30. The partition's survivors, mostly in level A's pairwise
-  orders, are listed in `signoff/pending`.
+* The partition's mutant survivors are 3 and 96, which only add reads of
+  the queue-tag SRAM or the group-tag file whose data no stage uses, and 94
+  (node 35 never woken by its wake time), which has no test yet. Both of the
+  partition's mutant bars pass (29 of 30 and 18 of 20), and the top's draw
+  stays at 26 of 30 and 17 of 20.
 * The top's whole run found the east partitions out of place in the GDS,
   which also gave the DRC errors in the spine. The GDS merge now places every
   mirrored block from the DEF, and LVS passes on the new GDS. The top's DRC
   still finds 2,305 markers of M6.W.2 on the M6 landings of the stacked vias
   from the spine's M5 straps to the M8 straps (r10), not yet fixed.
 * The `levels` check of the top needs a partition run that passes or is
-  open; the partition's mutant misses make it fail.
+  open. The partition's last whole run (r10) predates the bench that passes
+  its mutant bars and has not been repeated.
 * Equivalence of the partition's placed netlist with the RTL is undecided
   within its budget (`signoff/pending`, ci_equiv). The sign-off command's own
   equiv and rtl checks pass at both levels.
