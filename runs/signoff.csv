@@ -1,5 +1,5 @@
 name,figure,value
-txs_part,bench_burst64_next_decisions_cycles,105
+txs_part,bench_burst64_next_decisions_cycles,110
 txs_part,bench_completion_to_decision_max,637
 txs_part,bench_completion_to_decision_mean,82
 txs_part,bench_cycles,56052
