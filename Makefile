@@ -269,12 +269,18 @@ clean-part:
 # Whole sign-off: every level to GDS, the sign-off command at each level, and
 # the project's own checks of what it does not measure
 .PHONY: signoff views
-views: part-abstract part-views part-gds views-top
+# The top's targets run in a make of their own once the partition is built,
+# because this make chose the partition's views (the abstract or the
+# provisional ones) when it read the top's settings, before the abstract
+# existed on a clean checkout.
+views: part-abstract part-views part-gds
+	$(MAKE) views-top
 
 # Every step runs whatever the one before gave, and the target fails at the
 # end if any did. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff: part top gds-top views-top
+signoff: part part-abstract part-views part-gds
+	$(MAKE) top gds-top views-top
 	@failed=""; \
 	  signoff run signoff/txs_part.toml $(SIGNOFF_FLAGS) --out build/signoff/txs_part || failed="$$failed txs_part"; \
 	  signoff run signoff/txs_top.toml $(SIGNOFF_FLAGS) --out build/signoff/txs_top || failed="$$failed txs_top"; \
