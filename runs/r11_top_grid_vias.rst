@@ -81,4 +81,7 @@ session of its own from constraints without input drivers, the LEF, the
 constraints, the netlist and the GDS. The fast view's clock-to-output on
 ``dec_valid`` starts at 322.8 ps against 539.5 ps in the slow view.
 
-Fewer cuts raise the via resistance of the grid. @IR@
+Fewer cuts raise the via resistance of the grid. The sign-off IR check
+(``--only grid,ir,lvs,power``, without the partition's whole run beside it,
+so with no partition power) read 1.33% on VDD and 0.73% on VSS against 1.5%;
+the whole run r13, with each partition's power, read 1.45% and 1.39%.

@@ -139,3 +139,23 @@ Area is standard-cell area without taps.
      - 0 (sign-off, 333 windows)
      - 3,394
      - ``r11_top_grid_vias.rst``
+   * - r12
+     - partition, mutant cases, whole sign-off
+     - whole sign-off, SIGNOFF PASS
+     - +49.4 (sign-off)
+     - 0
+     - +7.6 (sign-off)
+     - 0
+     - 0
+     - 9,636
+     - ``r12_partition_mutants_signoff.rst``
+   * - r13
+     - top, whole sign-off
+     - whole sign-off, SIGNOFF PASS
+     - +53.4 (sign-off)
+     - 0
+     - +4.9 (sign-off)
+     - 0
+     - 0 (333 windows)
+     - 3,394
+     - ``r13_top_whole_signoff.rst``
