@@ -159,3 +159,13 @@ Area is standard-cell area without taps.
      - 0 (333 windows)
      - 3,394
      - ``r13_top_whole_signoff.rst``
+   * - r14
+     - both, ``make signoff`` from a clean checkout
+     - whole sign-off, SIGNOFF PASS at both levels
+     - +49.4 / +53.4 (sign-off)
+     - 0
+     - +7.6 / +4.9 (sign-off)
+     - 0
+     - 0 / 0 (333 windows)
+     - 9,636 / 3,394
+     - ``r14_make_signoff_clean.rst``

@@ -20,11 +20,12 @@ them, and the pins on the south edge.
 Each figure names the run that made it (records in `runs/`). Sign-off
 figures come from the sign-off command's whole runs of r12 (partition) and
 r13 (top), on the files of commits cfad274 and 0bf3f2a, which differ
-only in the run records; flat figures come from the
-project's own checks (`make checks`) on the same layouts, and flow figures
-from the flow's own timer. The partition is signed off (SIGNOFF PASS).
-The top is signed off too (SIGNOFF PASS), its `levels` check reading
-the partition's passing run.
+only in the run records. Run r14, `make signoff` as one command from a
+clean checkout of commit 0645ebd, rebuilt both layouts to the same DEF and
+repeated every figure: SIGNOFF PASS at both levels, and the project's own
+scripts passed. Flat figures come from the project's own checks
+(`make checks`) on the same layouts, and flow figures from the flow's own
+timer. The top's `levels` check reads the partition's passing run.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -50,7 +51,7 @@ the partition's passing run.
 | mutants | 85% of 30 drawn, 70% of 20 in control logic | partition 29 of 30 (96.7%) and 18 of 20 (90%); top 26 of 30 (86.7%) and 17 of 20 (85%) | r12, r13 |
 | coverage | 90% of lines and branches | partition 99.4% lines, 98.8% branches; top passes | sign-off coverage check |
 | equivalence, placed partition netlist against the RTL | proved | equivalent in about 30 s (CI) | `make ci-equiv` |
-| sign-off | SIGNOFF PASS at every level | partition SIGNOFF PASS (27 checks); top SIGNOFF PASS (29 checks) | r12, r13 |
+| sign-off | SIGNOFF PASS at every level, from a clean checkout | partition SIGNOFF PASS (27 checks); top SIGNOFF PASS (29 checks); scan shift, reset and own checks pass | r12, r13, r14 (`make signoff`, 57 minutes) |
 
 ## Status
 
@@ -60,10 +61,9 @@ GDS, the partition's GDS is merged into the top's, and `make views` builds
 the hand-off views of both levels (GDS, LEF, a Liberty view and a SPEF for
 each corner, netlist and SDC). Flat timing across both levels meets setup
 and hold at SS and FF, with the clock inside every limit. From a clean
-checkout, `make views` rebuilt both levels to the same DEF as the runs
-above (the same checksums): the partition on commit 0bf3f2a, and the top on
-commit f7dde32, which builds it in a make of its own once the partition's
-abstract exists (6 minutes on 4 threads).
+checkout of commit 0645ebd, `make signoff` rebuilt both levels to the same
+DEF as the runs above (the same checksums) and signed both off in
+57 minutes on 15 cores (r14).
 
 CI proves the partition's netlist after global placement, with its scan
 chains stitched and held off, equivalent to the RTL in about 30 s. The proof
@@ -78,16 +78,18 @@ Open, with the reason:
 
 * The top's IR drop passes with little to spare: 1.45% on VDD and 1.39%
   on VSS against 1.5%, up from 1.09% once the via stacks to M8 were held to
-  seven rows of cuts for the M6 width rule (r11, r13).
-* `make signoff` has not run end to end from a clean checkout. Its parts
-  have: `make views` rebuilt both levels from a clean checkout to the same
-  layouts, and `make checks`, the scan shift of every chain and the
-  four-state reset test passed there; the sign-off command's whole runs
-  (r12, r13) ran on those same layouts in the working build.
+  seven rows of cuts for the M6 width rule (r11, r13). The worst points are
+  the partition instances, whose load the analysis feeds into the top's
+  grid in three bands across each partition rather than over its area
+  (r14).
 * The partition's mutant survivors are 3 and 96, which only add reads of
   the queue-tag SRAM or the group-tag file whose data no stage uses, and 94
   (node 35 never woken by its wake time), which has no test yet. The
   sign-off command's search for equivalent mutants did not settle 3 and 96.
+* The top's mutant check keeps seven survivors, all in the partitions'
+  logic as the top's draw reaches it in each of the four instances: 0, 5,
+  7 and 8 of the full draw and 100, 105 and 107 of the control draw (r14). They have
+  no test that sees them yet; the bars (85% and 70%) pass.
 * The top's DRC ran, as every run does, on a fifth of the die's windows
   (333 of 1,665); the rest are unchecked.
 * Hold at FF is thin at the top (+3.6 ps flat), the top's hold buffers are
