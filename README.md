@@ -46,7 +46,7 @@ timer. The top's `levels` check reads the partition's passing run.
 | outline | about 1.2:1, fixed at RTL freeze | 440.484 x 369.9 um (1.19:1), partition 204.66 x 173.88 um | `doc/spec.rst` |
 | static IR drop | 2.5% per rail (partition 1.0%, top 1.5%) | partition 0.83% on VDD, 0.66% on VSS; top 1.45% on VDD, 1.39% on VSS (sign-off) | r12, r13 |
 | power, workload at TT | none | partition 70.76 mW; top 299.8 mW with each partition's own figure | r12, r13 |
-| DRC, LVS | clean | partition clean; top clean (0 judged markers on 333 of 1,665 windows) | r12, r13 |
+| DRC, LVS | clean | partition clean (0 judged markers on 76 of 378 windows); top clean (0 judged markers on 333 of 1,665 windows) | r12, r13 |
 | cells | partition 26,000, top 16,000 (planned) | partition 43,225, top 14,930 at synthesis; fanout 4 tried and rejected | r03, r09 |
 | mutants | 85% of 30 drawn, 70% of 20 in control logic | partition 29 of 30 (96.7%) and 18 of 20 (90%); top 26 of 30 (86.7%) and 17 of 20 (85%) | r12, r13 |
 | coverage | 90% of lines and branches | partition 99.4% lines, 98.8% branches; top passes | sign-off coverage check |
@@ -90,8 +90,14 @@ Open, with the reason:
   logic as the top's draw reaches it in each of the four instances: 0, 5,
   7 and 8 of the full draw and 100, 105 and 107 of the control draw (r14). They have
   no test that sees them yet; the bars (85% and 70%) pass.
-* The top's DRC ran, as every run does, on a fifth of the die's windows
-  (333 of 1,665); the rest are unchecked.
+* DRC ran, as every run does, on a fifth of each die's windows (76 of 378
+  at the partition, 333 of 1,665 at the top); the rest are unchecked.
+* The sign-off command's comparison of the final netlists with the RTL
+  rests 50 of the partition's 42,779 compare points (the branch charge
+  products) and 32 of the top's 13,188 (the partition charge products) on
+  20,000 random cycles rather than on a proof. The equivalence proof in CI
+  covers the partition's multipliers, on its netlist after global
+  placement.
 * Hold at FF is thin at the top (+3.6 ps flat), the top's hold buffers are
   9.7% of its cell area against a limit of 10%, and the flat tap spread
   (13.8 ps) is near its 15 ps limit, because it includes each partition's
