@@ -35,7 +35,8 @@
       "+test=review",
       "+test=corner_cases",
       "+test=registers",
-      "+test=quiescent"
+      "+test=quiescent",
+      "+test=partitions"
     ]
   },
   "spec": "doc/spec.rst",

@@ -2816,6 +2816,239 @@ module txs_tb;
     corner_late_clamp();
   endtask
 
+  // Run: every partition alike
+
+  int          partitions_queue[NODES];
+  logic [63:0] partitions_words[NODES];
+
+  // take one decision as soon as it is offered
+  task automatic partitions_take(output logic [63:0] word, output bit taken, input int limit = 300);
+    longint count;
+    int waited;
+    count = taken_count;
+    waited = 0;
+    ready_mode = READY_ONE;
+    ready_shot = 1;
+    while (taken_count == count && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    ready_shot = 0;
+    ready_mode = READY_LOW;
+    word = last_word;
+    taken = taken_count != count;
+    if (!taken)
+      fail($sformatf("no decision within %0d cycles; the model offers %s", limit, step_expects() ? "one" : "none"));
+  endtask
+
+  task automatic partitions_take_all(int count);
+    logic [63:0] word;
+    bit taken;
+    for (int i = 0; i < count; i++) begin
+      partitions_take(word, taken);
+      if (!taken)
+        return;
+      partitions_words[word[7:0]] = word;
+    end
+  endtask
+
+  // complete the listed nodes in list order
+  task automatic partitions_burst(int nodes[$], int bytes[$], bit empty, int spacing = 1, int settle = 120);
+    longint start;
+    start = cycle + 1;
+    foreach (nodes[i])
+      send_completion(completion_word(partitions_words[nodes[i]], bytes[i], empty), start + spacing * i);
+    cycles(spacing * nodes.size() + settle);
+  endtask
+
+  // ring one queue of every node, partitions in turn
+  task automatic partitions_ring();
+    for (int node = 0; node < 64; node++)
+      for (int part = 0; part < PARTS; part++)
+        ring(partitions_queue[part * 64 + node], 0, 0, part % 2);
+    lanes_wait();
+    cycles(40);
+  endtask
+
+  // Step 1: leave every node idle after one charge of 32 to 64 kB. Its start tag ends 64 to 128
+  // above the restart, and its group's 256 above.
+  task automatic partitions_idle();
+    int nodes[$];
+    int bytes[$];
+    note("partitions 1: every node charged once and left idle");
+    for (int node = 0; node < NODES; node++) begin
+      partitions_queue[node] = node * 64 + below(64);
+      nodes.push_back(node);
+      bytes.push_back(between(32768, 65535));
+    end
+    partitions_ring();
+    partitions_take_all(NODES);
+
+    // one completion a cycle, 64 to a partition in a row
+    partitions_burst(nodes, bytes, 1);
+  endtask
+
+  // Step 2: serve one queue until V has moved 2^16 - 228 past the highest idle node. A node that
+  // missed its lift then looks 164 to 228 ahead of V, within the restart bound, while every group
+  // rung in step 1 looks more than 256 ahead.
+  task automatic partitions_lap();
+    logic [15:0] high;
+    logic [15:0] target;
+    logic [15:0] gap;
+    int mover;
+    int group;
+    longint since;
+    high = hyps[0].n_start[0][23:8];
+    for (int node = 1; node < NODES; node++)
+      if (ahead(hyps[0].n_start[node][23:8], high))
+        high = hyps[0].n_start[node][23:8];
+    target = high - 16'd228;
+
+    // check that no group of step 1 keeps its tag
+    for (int node = 0; node < NODES; node++) begin
+      logic [15:0] lead;
+      lead = hyps[0].g_start[partitions_queue[node] >> 3] - target;
+      if (lead != 0 && lead <= 16'(CHARGE_CAP))
+        fail($sformatf("partitions 2: group %03h would keep its start tag %04h at V=%04h", partitions_queue[node] >> 3,
+                       hyps[0].g_start[partitions_queue[node] >> 3], target));
+    end
+
+    // pick a queue in a fresh group, so that queue and group tags move together
+    mover = partitions_queue[below(NODES)];
+    do
+      group = below(8);
+    while (group == (mover >> 3) % 8);
+    mover = (mover >> 6) * 64 + group * 8 + below(8);
+    note($sformatf("partitions 2: queue %04h moves V from %04h to %04h", mover, hyps[0].vtime[27:12], target));
+
+    // complete each decision at once, the last charge cut to land on the target
+    dma_auto = 1;
+    dma_drain = 0;
+    dma_min_delay = 1;
+    dma_max_delay = 1;
+    dma_empty_percent = 0;
+    dma_fixed_bytes = 65535;
+    ready_mode = READY_HIGH;
+    ring(mover, 1);
+    since = cycle;
+    while (cycle - since < 8000 && (hyps[0].vtime[27:12] != target || hyps[0].q_flag[mover] || cpl_due.size() != 0)) begin
+      @(posedge clk);
+      gap = target - hyps[0].q_start[mover];
+      if (gap == 0) begin
+        dma_fixed_bytes = 0;
+        dma_empty_percent = 100;
+      end else begin
+        dma_fixed_bytes = gap > 16'(CHARGE_CAP) ? 65535 : 8 * int'(gap);
+      end
+      if ((cycle - since) % 1024 == 0)
+        note($sformatf("partitions 2: V=%04h", hyps[0].vtime[27:12]));
+    end
+    ready_mode = READY_LOW;
+    dma_auto = 0;
+    dma_fixed_bytes = -1;
+    dma_empty_percent = 25;
+    cycles(40);
+    step_read(ADDR_VTIME);
+    if (hyps[0].vtime[27:12] != target)
+      fail($sformatf("partitions 2: V reached %04h in %0d cycles, not %04h", hyps[0].vtime[27:12], cycle - since, target));
+  endtask
+
+  // Step 3: restart every node, each of which must take V
+  task automatic partitions_restart();
+    int nodes[$];
+    int bytes[$];
+    note("partitions 3: every node restarts after V lapped its idle start tag");
+    for (int node = 0; node < NODES; node++) begin
+      nodes.push_back(node);
+      bytes.push_back(0);
+    end
+    partitions_ring();
+    partitions_take_all(NODES);
+    partitions_burst(nodes, bytes, 1);
+  endtask
+
+  // raise V to the next multiple of 256 with a queue whose group is not ahead of V
+  task automatic partitions_pace(int part);
+    logic [63:0] word;
+    logic [15:0] gap;
+    bit taken;
+    int queue;
+    gap = 16'd256 - {8'd0, hyps[0].vtime[19:12]};
+    if (gap == 16'd256)
+      return;
+    queue = partitions_queue[part * 64 + below(64)];
+    step_ring(queue, 1, 0, 20);
+    partitions_take(word, taken);
+    if (taken)
+      send_completion(completion_word(word, 8 * int'(gap), 0), cycle + 1);
+    partitions_take(word, taken);
+    if (taken)
+      send_completion(completion_word(word, 0, 1), cycle + 1);
+    cycles(30);
+  endtask
+
+  // Step 4: every node of one partition waits on its group's start tag, 32 to 223 ahead of V, and
+  // each decision raises V to the smallest path time left. The group's other queue, restarted at V,
+  // is the winner, and the charged queue stays 256 ahead, so that no node is searched again before
+  // its turn. Path times fall from node 0 to node 7 of a branch while the charges go from node 7
+  // down, so that each pairwise order of a branch changes at the later charge of its lower node.
+  task automatic partitions_order(int part);
+    int path[64];
+    int queue;
+    int group;
+    int first;
+    int blocks[8];
+    int nodes[$];
+    int bytes[$];
+    logic [63:0] word;
+    bit taken;
+    partitions_pace(part);
+    note($sformatf("partitions 4: path times of partition %0d from V=%04h", part, hyps[0].vtime[27:12]));
+
+    // ring two queues of a group other than step 1's in every node
+    for (int node = 0; node < 64; node++) begin
+      do
+        group = below(8);
+      while (group == (partitions_queue[part * 64 + node] >> 3) % 8);
+      first = below(7);
+      queue = (part * 64 + node) * 64 + group * 8 + first;
+      ring(queue, 1, 0, 0);
+      ring(queue + between(1, 7 - first), 1, 0, 1);
+    end
+    lanes_wait();
+    cycles(60);
+    partitions_take_all(64);
+
+    // give branch 0 the smallest path times, then branches 7 down to 1
+    blocks = '{0, 7, 6, 5, 4, 3, 2, 1};
+    foreach (blocks[i])
+      for (int k = 0; k < 8; k++)
+        path[blocks[i] * 8 + 7 - k] = 32 + 3 * (8 * i + k) + below(3);
+
+    // charge one node every third cycle, node 7 first in each branch
+    for (int branch = 0; branch < 8; branch++)
+      for (int node = 7; node >= 0; node--) begin
+        nodes.push_back(part * 64 + branch * 8 + node);
+        bytes.push_back(64 * path[branch * 8 + node]);
+      end
+    partitions_burst(nodes, bytes, 0, 3, 60);
+
+    // take them back
+    taken = 1;
+    for (int k = 0; k < 64 && taken; k++)
+      partitions_take(word, taken);
+  endtask
+
+  task automatic run_partitions();
+    start_steps();
+    partitions_idle();
+    partitions_lap();
+    partitions_restart();
+    for (int part = 0; part < PARTS; part++)
+      partitions_order(part);
+    step_read(ADDR_VTIME);
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -2839,6 +3072,7 @@ module txs_tb;
       "corner_cases": run_corner_cases();
       "registers": run_registers();
       "quiescent": run_quiescent();
+      "partitions": run_partitions();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
