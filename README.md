@@ -86,10 +86,22 @@ Open, with the reason:
   the queue-tag SRAM or the group-tag file whose data no stage uses, and 94
   (node 35 never woken by its wake time), which has no test yet. The
   sign-off command's search for equivalent mutants did not settle 3 and 96.
-* The top's mutant check keeps seven survivors, all in the partitions'
-  logic as the top's draw reaches it in each of the four instances: 0, 5,
-  7 and 8 of the full draw and 100, 105 and 107 of the control draw (r14). They have
-  no test that sees them yet; the bars (85% and 70%) pass.
+* The top's mutant check kept seven survivors in r14, all in the
+  partitions' logic as the top's draw reaches it in the four instances.
+  The bench's `partitions` run, which treats the four partitions alike,
+  catches 5, 8, 105 and 107 (top 28 of 30 and 19 of 20, `--only mutants`
+  on commit 4c0cbd3). Three stay: 0 (the idle-lift walk visits the nodes
+  in another order, which the specification leaves free), 100 (an extra
+  queue-tag read whose data no stage takes) and 7 (the update queue always
+  takes its single-entry path). Survivor 7 changes only the order and rate
+  at which queued updates of different nodes apply; a probe of the review
+  run's burst of 64 into `u_part1` took 90 cycles against 71 unchanged and
+  96 allowed, and no burst pattern was searched that might pass 96.
+* The reference model applies branch charges in the order completions
+  arrive, and the partition applies them in its own order, so a branch's
+  finish tag can differ from the model's after a burst (5 to 8 of 32
+  branches in one probe) while every decision still matches. The
+  specification does not yet say which order holds inside a partition.
 * DRC ran, as every run does, on a fifth of each die's windows (76 of 378
   at the partition, 333 of 1,665 at the top); the rest are unchecked.
 * The sign-off command's comparison of the final netlists with the RTL
