@@ -2805,6 +2805,131 @@ module txs_tb;
     expect_reg(ADDR_PART_TAGS + 16'(late >> 12), {floor, floor});
   endtask
 
+  // move V by about 16 tags with one pacer's completion
+  task automatic wake_push(logic [63:0] pacer);
+    step_write(ADDR_VWEIGHT, 4095);
+    step_complete(pacer, 65535, 1, 20);
+    step_write(ADDR_VWEIGHT, 0);
+  endtask
+
+  // Each tested node holds two queues of one group in partition 0. The first queue is charged past
+  // V, and the second restarts later, so that it has the larger start tag and the smaller finish
+  // tag. One pacer's completion then moves V past both start tags while the nodes are ready.
+  // Blockers of partition 0 fill its six candidate slots first, because a node that the partition
+  // offers in the cycle after V moves keeps its old winner. Seven are needed, so that the slots are
+  // still full in the model that lets the root issue two decisions ahead.
+  task automatic wake_round(int tested[$], int blockers[$]);
+    logic [63:0] word;
+    logic [63:0] pacers[2];
+    logic [63:0] held[int];
+    int first_queue[int];
+    int second_queue[int];
+    int group;
+    int index;
+    int lead;
+    int node;
+    int steps;
+    int changes;
+    logic [15:0] start_v;
+
+    step_fresh();
+    start_steps();
+
+    // hold V still with VWEIGHT at 0, so that only the pacers' completions move it
+    step_write(ADDR_VWEIGHT, 0);
+
+    // take a pacer decision in partitions 1 and 2
+    for (int i = 0; i < 2; i++) begin
+      step_ring((i + 1) * 4096 + below(4096), 0, 0, 20);
+      step_decide(pacers[i]);
+    end
+
+    // ring the first queue of every tested node
+    foreach (tested[i]) begin
+      group = tested[i] * 8 + below(8);
+      index = below(8);
+      first_queue[tested[i]] = group * 8 + index;
+      second_queue[tested[i]] = group * 8 + (index + 1 + below(7)) % 8;
+      ring(first_queue[tested[i]], 0, 0, i % 2);
+    end
+    lanes_wait();
+    cycles(4 * tested.size());
+    start_v = hyps[0].vtime[27:12];
+
+    // move V, then ring the second queues
+    wake_push(pacers[0]);
+    lead = int'(16'(hyps[0].vtime[27:12] - start_v));
+    foreach (tested[i])
+      ring(second_queue[tested[i]], 0, 0, i % 2);
+    lanes_wait();
+    cycles(4 * tested.size());
+
+    // charge each first queue 4 tags past V and keep the second queue's decision outstanding
+    steps = 0;
+    while (held.size() < tested.size() && steps < 2 * tested.size() + 8) begin
+      step_decide(word, 24);
+      steps++;
+      if (word == '0)
+        break;
+      node = int'(word[7:0]);
+      if (first_queue.exists(node) && int'(word[21:8]) == first_queue[node])
+        step_complete(word, 8 * (lead + 4), 0, 20);
+      else if (second_queue.exists(node) && int'(word[21:8]) == second_queue[node])
+        held[node] = word;
+    end
+    if (held.size() < tested.size()) begin
+      fail($sformatf("corner 9: %0d of %0d second queues decided", held.size(), tested.size()));
+      return;
+    end
+
+    // hold a decision of partition 3 at the port and fill partition 0's candidate queue
+    step_ring(3 * 4096 + below(4096), 0, 0, 20);
+    foreach (blockers[i])
+      ring(blockers[i] * 64 + below(64), 0, 0, i % 2);
+    lanes_wait();
+    cycles(40);
+
+    // charge each second queue 8 tags
+    foreach (tested[i])
+      send_completion(completion_word(held[tested[i]], 64, 0), cycle + 1 + i);
+    cycles(5 * tested.size());
+
+    // move V past both start tags and take every decision
+    changes = hyps[0].wake_changes;
+    wake_push(pacers[1]);
+
+    // let the partition search every woken node again, about two cycles a node
+    cycles(4 * tested.size());
+    note($sformatf("corner 9: %0d nodes ready, V moved from %04h to %04h", tested.size(),
+                   16'(start_v + 16'(lead)), hyps[0].vtime[27:12]));
+    if (hyps[0].wake_changes - changes != tested.size())
+      fail($sformatf("corner 9: %0d winners changed at the wake time, expected %0d",
+                     hyps[0].wake_changes - changes, tested.size()));
+    for (int i = 0; i <= tested.size() + blockers.size(); i++)
+      step_decide(word, 24);
+    step_take_none();
+  endtask
+
+  // test every node but seven blockers, then those seven
+  task automatic corner_wake_sweep();
+    int tested[$];
+    int blockers[$];
+    int first;
+    note("corner 9: every node of partition 0 follows V past its wake time");
+    first = below(64);
+    for (int node = 0; node < 64; node++)
+      if (((node - first) & 63) < 7)
+        blockers.push_back(node);
+      else
+        tested.push_back(node);
+    wake_round(tested, blockers);
+    tested = blockers;
+    blockers.delete();
+    for (int i = 7; i < 14; i++)
+      blockers.push_back((first + i) % 64);
+    wake_round(tested, blockers);
+  endtask
+
   task automatic run_corner_cases();
     corner_raise_hang();
     corner_clamp();
@@ -2814,6 +2939,7 @@ module txs_tb;
     corner_debt();
     corner_wake_landing();
     corner_late_clamp();
+    corner_wake_sweep();
   endtask
 
   initial begin
