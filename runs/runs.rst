@@ -159,3 +159,13 @@ Area is standard-cell area without taps.
      - 0 (333 windows)
      - 3,394
      - ``r13_top_whole_signoff.rst``
+   * - r14
+     - partition, bench case for mutant 94
+     - bench and mutant checks at both levels
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - ``r14_mutant_94.rst``

@@ -22,7 +22,10 @@ figures come from the sign-off command's whole runs of r12 (partition) and
 r13 (top), on the files of commits cfad274 and 0bf3f2a, which differ
 only in the run records; flat figures come from the
 project's own checks (`make checks`) on the same layouts, and flow figures
-from the flow's own timer. The partition is signed off (SIGNOFF PASS).
+from the flow's own timer. The mutant figures come from the sign-off
+command's mutant checks alone (`--only mutants`) at both levels on the files
+of commit a52dcde (r14), which adds a bench case. The partition is signed
+off (SIGNOFF PASS).
 The top is signed off too (SIGNOFF PASS), its `levels` check reading
 the partition's passing run.
 
@@ -47,7 +50,7 @@ the partition's passing run.
 | power, workload at TT | none | partition 70.76 mW; top 299.8 mW with each partition's own figure | r12, r13 |
 | DRC, LVS | clean | partition clean; top clean (0 judged markers on 333 of 1,665 windows) | r12, r13 |
 | cells | partition 26,000, top 16,000 (planned) | partition 43,225, top 14,930 at synthesis; fanout 4 tried and rejected | r03, r09 |
-| mutants | 85% of 30 drawn, 70% of 20 in control logic | partition 29 of 30 (96.7%) and 18 of 20 (90%); top 26 of 30 (86.7%) and 17 of 20 (85%) | r12, r13 |
+| mutants | 85% of 30 drawn, 70% of 20 in control logic | partition 29 of 30 (96.7%) and 19 of 20 (95%); top 26 of 30 (86.7%) and 17 of 20 (85%) | r14 |
 | coverage | 90% of lines and branches | partition 99.4% lines, 98.8% branches; top passes | sign-off coverage check |
 | equivalence, placed partition netlist against the RTL | proved | equivalent in about 30 s (CI) | `make ci-equiv` |
 | sign-off | SIGNOFF PASS at every level | partition SIGNOFF PASS (27 checks); top SIGNOFF PASS (29 checks) | r12, r13 |
@@ -85,9 +88,12 @@ Open, with the reason:
   four-state reset test passed there; the sign-off command's whole runs
   (r12, r13) ran on those same layouts in the working build.
 * The partition's mutant survivors are 3 and 96, which only add reads of
-  the queue-tag SRAM or the group-tag file whose data no stage uses, and 94
-  (node 35 never woken by its wake time), which has no test yet. The
-  sign-off command's search for equivalent mutants did not settle 3 and 96.
+  the queue-tag SRAM or the group-tag file whose data no stage uses. The
+  sign-off command's search for equivalent mutants did not settle them.
+  Survivor 94 of r12 (node 35 never woken by its wake time) is caught by
+  corner 9 of the bench's `corner_cases` run since commit a52dcde (r14).
+* `corner_cases` with seed 12, which the bench does not run, fails in
+  corner 4 on the unchanged RTL (r14). It has not been investigated.
 * The top's DRC ran, as every run does, on a fifth of the die's windows
   (333 of 1,665); the rest are unchecked.
 * Hold at FF is thin at the top (+3.6 ps flat), the top's hold buffers are
