@@ -169,3 +169,13 @@ Area is standard-cell area without taps.
      - 0 / 0 (333 windows)
      - 9,636 / 3,394
      - ``r14_make_signoff_clean.rst``
+   * - r15
+     - partition, bench case for mutant 94
+     - bench and mutant checks at both levels
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - ``r15_mutant_94.rst``

@@ -48,7 +48,7 @@ timer. The top's `levels` check reads the partition's passing run.
 | power, workload at TT | none | partition 70.76 mW; top 299.8 mW with each partition's own figure | r12, r13 |
 | DRC, LVS | clean | partition clean (0 judged markers on 76 of 378 windows); top clean (0 judged markers on 333 of 1,665 windows) | r12, r13 |
 | cells | partition 26,000, top 16,000 (planned) | partition 43,225, top 14,930 at synthesis; fanout 4 tried and rejected | r03, r09 |
-| mutants | 85% of 30 drawn, 70% of 20 in control logic | partition 29 of 30 (96.7%) and 18 of 20 (90%); top 26 of 30 (86.7%) and 17 of 20 (85%) | r12, r13 |
+| mutants | 85% of 30 drawn, 70% of 20 in control logic | partition 29 of 30 (96.7%) and 19 of 20 (95%); top 28 of 30 (93.3%) and 19 of 20 (95%) | r15, `--only mutants` on 4c0cbd3 |
 | coverage | 90% of lines and branches | partition 99.4% lines, 98.8% branches; top passes | sign-off coverage check |
 | equivalence, placed partition netlist against the RTL | proved | equivalent in about 30 s (CI) | `make ci-equiv` |
 | sign-off | SIGNOFF PASS at every level, from a clean checkout | partition SIGNOFF PASS (27 checks); top SIGNOFF PASS (29 checks); scan shift, reset and own checks pass | r12, r13, r14 (`make signoff`, 57 minutes) |
@@ -83,9 +83,12 @@ Open, with the reason:
   grid in three bands across each partition rather than over its area
   (r14).
 * The partition's mutant survivors are 3 and 96, which only add reads of
-  the queue-tag SRAM or the group-tag file whose data no stage uses, and 94
-  (node 35 never woken by its wake time), which has no test yet. The
-  sign-off command's search for equivalent mutants did not settle 3 and 96.
+  the queue-tag SRAM or the group-tag file whose data no stage uses. The
+  sign-off command's search for equivalent mutants did not settle them.
+  Survivor 94 of r12 (node 35 never woken by its wake time) is caught by
+  corner 9 of the bench's `corner_cases` run since commit a52dcde (r15).
+* `corner_cases` with seed 12, which the bench does not run, fails in
+  corner 4 on the unchanged RTL (r15).
 * The top's mutant check kept seven survivors in r14, all in the
   partitions' logic as the top's draw reaches it in the four instances.
   The bench's `partitions` run, which treats the four partitions alike,
