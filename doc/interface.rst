@@ -203,7 +203,10 @@ queue of 8 entries for each partition. ``dbK_ready`` is a flop output and is
 1 only when every partition's queue has room for ``K + 1`` more doorbells
 after those already taken, so that a doorbell taken on any lane always fits.
 A doorbell for a queue whose flag is already set changes nothing, unless its
-node is offered or outstanding, when it sets the node's rung bit.
+node is offered or outstanding, when it sets the node's rung bit. A doorbell
+that sets a queue's flag while its node is offered or outstanding sets the
+rung bit too. An empty completion for the node's outstanding queue then keeps
+that queue's flag, and the queue's next decision can complete with 0 bytes.
 
 Register port
 -------------

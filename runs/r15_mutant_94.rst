@@ -109,3 +109,18 @@ Open
 * No whole sign-off run was made, so ``runs/signoff.csv`` still holds the
   figures of r12 and r13.
 * CI (``bash .ci/run``) was not run on these commits.
+
+Later seeds
+-----------
+
+A sweep of ``corner_cases`` over seeds 1 to 30 (``+seed=N``, outside the
+bench) then failed at seeds 4, 8, 12, 13, 14, 25 and 30, all in corner 4.
+Seed 12 was traced with probes on a scratch copy of the RTL: a doorbell for
+queue 1922 set its flag while node 64 was offered with queue 1920, the
+partition set the node's rung bit, and the empty completion of 1920 then kept
+its flag, as the interface's table of meeting requests states. The reference
+model had set the rung bit only for a doorbell to a queue already flagged, so
+it expected 1922. The model now sets the rung bit for both, and seed 12
+passes. The other six fail after V is raised to 0100 with several nodes
+tied on path time, where the partition offers another node than the model;
+their cause is not found.

@@ -309,10 +309,11 @@ package txs_model_pkg;
       end
 
       // ring a busy node
+      // A doorbell that starts a new backlog under an offered or outstanding node sets
+      // the rung bit too, so an empty completion of the node's queue keeps its flag.
       if (n_state[node] == NODE_BUSY) begin
-        if (q_flag[queue])
-          n_rung[node] = 1;
-        else
+        n_rung[node] = 1;
+        if (!q_flag[queue])
           n_rung_unsure[node] = 1;
       end
 

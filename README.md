@@ -87,8 +87,15 @@ Open, with the reason:
   sign-off command's search for equivalent mutants did not settle them.
   Survivor 94 of r12 (node 35 never woken by its wake time) is caught by
   corner 9 of the bench's `corner_cases` run since commit a52dcde (r15).
-* `corner_cases` with seed 12, which the bench does not run, fails in
-  corner 4 on the unchanged RTL (r15).
+* `corner_cases` at seeds other than the bench's own was run for seeds 1
+  to 30. Seed 12 failed because the reference model let a doorbell that
+  starts a new backlog under an offered node leave the rung bit clear, where
+  the interface (Doorbells) has it set; the model now sets it, and the
+  interface says so outright. Six seeds (4, 8, 13, 14, 25 and 30) still fail,
+  all in corner 4 just after V is raised to 0100 with several nodes of
+  partition 1 tied on path time: the partition offers another node than the
+  model expects. The cause, in the model or in the partition's order of
+  offers, is not found yet.
 * The top's mutant check kept seven survivors in r14, all in the
   partitions' logic as the top's draw reaches it in the four instances.
   The bench's `partitions` run, which treats the four partitions alike,
