@@ -124,3 +124,20 @@ it expected 1922. The model now sets the rung bit for both, and seed 12
 passes. The other six fail after V is raised to 0100 with several nodes
 tied on path time, where the partition offers another node than the model;
 their cause is not found.
+
+Probes on seed 8 (node states of ``u_part1`` printed from a scratch copy)
+show the cause of the other six. The raise of V to 0100 wakes the ready
+nodes 48, 4d, 69 and 6e in one cycle. The partition searches them again
+one at a time and offers each as soon as its search ends: node 69
+(finish 00ec) at about cycle 14450, node 6e at 14453, node 48 (finish 0042)
+at 14459 and node 4d at 14462. The model offers them in finish order, 48
+first, and so expects queue 123a where the design issues 1a5a. This is not
+settled: either the specification allows offers in the order the searches
+end, and the model must follow it, or the partition must hold its offers
+until the woken nodes are searched.
+
+.. code-block:: text
+
+   node 29 state 1->2 S=007672 F=00ec winner=26 path=0100 vt=0100   (cycle 14448)
+   node 29 state 2->3 ...                                            (14450, offered)
+   node 08 state 2->3 S=00214f F=0042 winner=58 path=0100 vt=0100   (14459, offered)

@@ -93,9 +93,13 @@ Open, with the reason:
   the interface (Doorbells) has it set; the model now sets it, and the
   interface says so outright. Six seeds (4, 8, 13, 14, 25 and 30) still fail,
   all in corner 4 just after V is raised to 0100 with several nodes of
-  partition 1 tied on path time: the partition offers another node than the
-  model expects. The cause, in the model or in the partition's order of
-  offers, is not found yet.
+  partition 1 tied on path time. Probes on seed 8 show the cause: the raise
+  wakes four ready nodes at once, the partition searches them again one at
+  a time and offers each as soon as its search ends, so node 69 (finish
+  00ec) went to the top before node 48 (finish 0042). The model orders all
+  four by finish tag. Whether the specification allows that order, and the
+  model must follow it, or the partition must hold its offers until the
+  woken nodes are searched, is not settled.
 * The top's mutant check kept seven survivors in r14, all in the
   partitions' logic as the top's draw reaches it in the four instances.
   The bench's `partitions` run, which treats the four partitions alike,
