@@ -131,10 +131,12 @@ nodes 48, 4d, 69 and 6e in one cycle. The partition searches them again
 one at a time and offers each as soon as its search ends: node 69
 (finish 00ec) at about cycle 14450, node 6e at 14453, node 48 (finish 0042)
 at 14459 and node 4d at 14462. The model offers them in finish order, 48
-first, and so expects queue 123a where the design issues 1a5a. This is not
-settled: either the specification allows offers in the order the searches
-end, and the model must follow it, or the partition must hold its offers
-until the woken nodes are searched.
+first, and so expects queue 123a where the design issues 1a5a. The
+specification (Selection) lets levels A and B choose only among ready nodes,
+and a woken node is stale until its search ends, which it does not time, so
+the design's order is one that the specification allows. The model makes
+the woken nodes ready at once and is stricter than the specification here;
+it has not been changed yet.
 
 .. code-block:: text
 

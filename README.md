@@ -96,10 +96,13 @@ Open, with the reason:
   partition 1 tied on path time. Probes on seed 8 show the cause: the raise
   wakes four ready nodes at once, the partition searches them again one at
   a time and offers each as soon as its search ends, so node 69 (finish
-  00ec) went to the top before node 48 (finish 0042). The model orders all
-  four by finish tag. Whether the specification allows that order, and the
-  model must follow it, or the partition must hold its offers until the
-  woken nodes are searched, is not settled.
+  00ec) went to the top before node 48 (finish 0042). The design follows
+  the specification (Selection) there: levels A and B choose among ready
+  nodes, and a woken node is stale until its search ends, which the
+  specification does not time. The model makes woken nodes ready at once,
+  so it is stricter than the specification, and these seeds stay a listed
+  miss of the bench until the model accepts every order in which the
+  searches can end.
 * The top's mutant check kept seven survivors in r14, all in the
   partitions' logic as the top's draw reaches it in the four instances.
   The bench's `partitions` run, which treats the four partitions alike,
