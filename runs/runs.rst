@@ -179,3 +179,13 @@ Area is standard-cell area without taps.
      - not run
      - not recorded
      - ``r15_mutant_94.rst``
+   * - r16
+     - both, ``make signoff`` with the new bench cases
+     - whole sign-off, SIGNOFF PASS at both levels
+     - +49.4 / +53.4 (sign-off)
+     - 0
+     - +7.6 / +4.9 (sign-off)
+     - 0
+     - 0 / 0 (333 windows)
+     - 9,636 / 3,394
+     - ``r16_make_signoff_bench.rst``

@@ -20,10 +20,11 @@ them, and the pins on the south edge.
 Each figure names the run that made it (records in `runs/`). Sign-off
 figures come from the sign-off command's whole runs of r12 (partition) and
 r13 (top), on the files of commits cfad274 and 0bf3f2a, which differ
-only in the run records. Run r14, `make signoff` as one command from a
-clean checkout of commit 0645ebd, rebuilt both layouts to the same DEF and
-repeated every figure: SIGNOFF PASS at both levels, and the project's own
-scripts passed. Flat figures come from the project's own checks
+only in the run records. Runs r14 and r16, `make signoff` as one command
+from clean checkouts of commits 0645ebd and 7da331b, rebuilt both layouts
+to the same DEF and repeated every layout figure: SIGNOFF PASS at both
+levels, and the project's own scripts passed. The mutant figures come from
+r16, whose bench has the newer cases. Flat figures come from the project's own checks
 (`make checks`) on the same layouts, and flow figures from the flow's own
 timer. The top's `levels` check reads the partition's passing run.
 
@@ -48,10 +49,10 @@ timer. The top's `levels` check reads the partition's passing run.
 | power, workload at TT | none | partition 70.76 mW; top 299.8 mW with each partition's own figure | r12, r13 |
 | DRC, LVS | clean | partition clean (0 judged markers on 76 of 378 windows); top clean (0 judged markers on 333 of 1,665 windows) | r12, r13 |
 | cells | partition 26,000, top 16,000 (planned) | partition 43,225, top 14,930 at synthesis; fanout 4 tried and rejected | r03, r09 |
-| mutants | 85% of 30 drawn, 70% of 20 in control logic | partition 29 of 30 (96.7%) and 19 of 20 (95%); top 28 of 30 (93.3%) and 19 of 20 (95%) | r15, `--only mutants` on 4c0cbd3 |
+| mutants | 85% of 30 drawn, 70% of 20 in control logic | partition 29 of 30 (96.7%) and 19 of 20 (95%); top 28 of 30 (93.3%) and 19 of 20 (95%) | r16 |
 | coverage | 90% of lines and branches | partition 99.4% lines, 98.8% branches; top passes | sign-off coverage check |
 | equivalence, placed partition netlist against the RTL | proved | equivalent in about 30 s (CI) | `make ci-equiv` |
-| sign-off | SIGNOFF PASS at every level, from a clean checkout | partition SIGNOFF PASS (27 checks); top SIGNOFF PASS (29 checks); scan shift, reset and own checks pass | r12, r13, r14 (`make signoff`, 57 minutes) |
+| sign-off | SIGNOFF PASS at every level, from a clean checkout | partition SIGNOFF PASS (27 checks); top SIGNOFF PASS (29 checks); scan shift, reset and own checks pass | r12, r13; r14 and r16 (`make signoff`, 57 and 51 minutes) |
 
 ## Status
 
@@ -61,9 +62,9 @@ GDS, the partition's GDS is merged into the top's, and `make views` builds
 the hand-off views of both levels (GDS, LEF, a Liberty view and a SPEF for
 each corner, netlist and SDC). Flat timing across both levels meets setup
 and hold at SS and FF, with the clock inside every limit. From a clean
-checkout of commit 0645ebd, `make signoff` rebuilt both levels to the same
-DEF as the runs above (the same checksums) and signed both off in
-57 minutes on 15 cores (r14).
+checkout, `make signoff` rebuilt both levels to the same DEF as the runs
+above (the same checksums) and signed both off: in 57 minutes on 15 cores
+on commit 0645ebd (r14), and in 51 minutes on commit 7da331b (r16).
 
 CI proves the partition's netlist after global placement, with its scan
 chains stitched and held off, equivalent to the RTL in about 30 s. The proof
@@ -106,8 +107,7 @@ Open, with the reason:
 * The top's mutant check kept seven survivors in r14, all in the
   partitions' logic as the top's draw reaches it in the four instances.
   The bench's `partitions` run, which treats the four partitions alike,
-  catches 5, 8, 105 and 107 (top 28 of 30 and 19 of 20, `--only mutants`
-  on commit 4c0cbd3). Three stay: 0 (the idle-lift walk visits the nodes
+  catches 5, 8, 105 and 107 (top 28 of 30 and 19 of 20, r16). Three stay: 0 (the idle-lift walk visits the nodes
   in another order, which the specification leaves free), 100 (an extra
   queue-tag read whose data no stage takes) and 7 (the update queue always
   takes its single-entry path). Survivor 7 changes only the order and rate
