@@ -19,14 +19,15 @@ them, and the pins on the south edge.
 
 Each figure names the run that made it (records in `runs/`). Sign-off
 figures come from the sign-off command's whole runs of r12 (partition) and
-r13 (top), on the files of commits cfad274 and 0bf3f2a, which differ
-only in the run records. Runs r14 and r16, `make signoff` as one command
-from clean checkouts of commits 0645ebd and 7da331b, rebuilt both layouts
-to the same DEF and repeated every layout figure: SIGNOFF PASS at both
+r13 (top), on the files of commits cfad274 and 0bf3f2a, which differ only
+in the run records. Runs r14 and r16, `make signoff` as one command from
+clean checkouts of commits 0645ebd and 7da331b, rebuilt both layouts to
+the same DEF and repeated every layout figure: SIGNOFF PASS at both
 levels, and the project's own scripts passed. The mutant figures come from
-r16, whose bench has the newer cases. Flat figures come from the project's own checks
-(`make checks`) on the same layouts, and flow figures from the flow's own
-timer. The top's `levels` check reads the partition's passing run.
+r16, whose bench has the newer cases. Flat figures come from the project's
+own checks (`make checks`) on the same layouts, and flow figures from the
+flow's own timer. The top's `levels` check reads the partition's passing
+run.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -107,13 +108,14 @@ Open, with the reason:
 * The top's mutant check kept seven survivors in r14, all in the
   partitions' logic as the top's draw reaches it in the four instances.
   The bench's `partitions` run, which treats the four partitions alike,
-  catches 5, 8, 105 and 107 (top 28 of 30 and 19 of 20, r16). Three stay: 0 (the idle-lift walk visits the nodes
-  in another order, which the specification leaves free), 100 (an extra
-  queue-tag read whose data no stage takes) and 7 (the update queue always
-  takes its single-entry path). Survivor 7 changes only the order and rate
-  at which queued updates of different nodes apply; a probe of the review
-  run's burst of 64 into `u_part1` took 90 cycles against 71 unchanged and
-  96 allowed, and no burst pattern was searched that might pass 96.
+  catches 5, 8, 105 and 107 (top 28 of 30 and 19 of 20, r16). Three
+  stay: 0 (the idle-lift walk visits the nodes in another order, which
+  the specification leaves free), 100 (an extra queue-tag read whose
+  data no stage takes) and 7 (the update queue always takes its
+  single-entry path). Survivor 7 changes only the order and rate at
+  which queued updates of different nodes apply; a probe of the review
+  run's burst of 64 into `u_part1` took 90 cycles against 71 unchanged
+  and 96 allowed, and no burst pattern was searched that might pass 96.
 * The reference model applies branch charges in the order completions
   arrive, and the partition applies them in its own order, so a branch's
   finish tag can differ from the model's after a burst (5 to 8 of 32
