@@ -73,7 +73,7 @@ lets any value pass where the RTL leaves one open (the read past the end of
 the six-entry follow queue, and default arms of choices), so it says nothing
 of those places. A netlist with one inverted gate is still found not
 equivalent (`tests/cases/equiv_bad.sh`). `tools/README.rst` gives the
-settings. CI took 14 minutes on commit a7e293c, with its three lanes
+settings. CI took 10 minutes on commit 12e199c, with its three lanes
 side by side.
 
 Open, with the reason:
