@@ -23,3 +23,7 @@ top_layer = "M5"
 
 [power]
 macro_mw = { fakeram_256x128 = 2.5, fakeram7_256x32 = 1.0, fakeregfile_64x64 = 1.5 }
+
+[[goal]]
+figure = "die_area_um2"
+max = 35586.3                  # outline fixed at RTL freeze from 52% utilization: 204.66 x 173.88 um

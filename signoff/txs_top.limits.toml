@@ -71,3 +71,7 @@ macro_mw = { fakeregfile_128x64 = 1.5 }
 [[goal]]
 figure = "bench_decisions_per_kcycle"
 min = 666.6                    # two decisions every three cycles, all queues backlogged
+
+[[goal]]
+figure = "die_area_um2"
+max = 162935.1                 # outline fixed at RTL freeze from 52% utilization: 440.484 x 369.9 um
