@@ -59,7 +59,7 @@ include flow/part/settings.mk
 include flow/check/checks.mk
 
 export $(LAYER_SETTINGS) $(FLOORPLAN_SETTINGS) $(PDN_SETTINGS) $(GLOBAL_SETTINGS) $(PLACE_SETTINGS) \
-  $(CTS_SETTINGS) $(GROUTE_SETTINGS) $(ROUTE_SETTINGS) $(FINAL_SETTINGS) $(REPORT_SETTINGS)
+  $(CTS_SETTINGS) $(GROUTE_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS) $(FINAL_SETTINGS) $(REPORT_SETTINGS)
 
 # Write a content stamp of files and settings; its date moves only with its content
 define stamp
@@ -84,7 +84,7 @@ PART_STAGES := place cts groute route final
 PART_VIEWS := $(PART)/views
 
 .PHONY: part part-synth part-floorplan part-pdn part-global part-place part-cts part-groute \
-  part-route part-final part-gds part-report part-reports part-image part-abstract part-views \
+  part-route part-eco part-final part-gds part-report part-reports part-image part-abstract part-views \
   part-signoff part-equiv part-equiv-case ci-flow ci-equiv clean-part FORCE
 
 part: part-reports part-image part-gds part-abstract part-views
@@ -96,6 +96,7 @@ part-place: $(PART)/place.odb
 part-cts: $(PART)/cts.odb
 part-groute: $(PART)/groute.odb
 part-route: $(PART)/route.odb
+part-eco: $(PART)/eco.odb
 part-final: $(PART)/final.odb
 part-gds: $(PART)/final.gds
 part-image: $(PART)/images/place.png
@@ -168,7 +169,14 @@ $(PART)/route.odb: $(PART)/stamps/route
 	@echo "route: txs_part"
 	@$(call layout_stage,route)
 
-$(PART)/stamps/final: $(PART)/route.odb FORCE
+$(PART)/stamps/eco: $(PART)/route.odb FORCE
+	$(call stamp,$< $(call part_scripts,eco),PNR_VERSION $(ECO_SETTINGS))
+
+$(PART)/eco.odb: $(PART)/stamps/eco
+	@echo "eco: txs_part"
+	@$(call layout_stage,eco)
+
+$(PART)/stamps/final: $(PART)/eco.odb FORCE
 	$(call stamp,$< $(call part_scripts,final),PNR_VERSION $(FINAL_SETTINGS))
 
 $(PART)/final.odb: $(PART)/stamps/final

@@ -9,8 +9,8 @@ CHECK_HOLD_LIMIT := 10
 CHECK_HOLD_NAMES := ^hold[0-9]+$$
 
 # Stage logs whose hold repair names the buffers
-PART_HOLD_LOGS ?= $(PART)/logs/cts.log $(PART)/logs/groute.log
-TOP_HOLD_LOGS ?= $(TOP)/logs/htree.log $(TOP)/logs/groute.log
+PART_HOLD_LOGS ?= $(PART)/logs/cts.log $(PART)/logs/groute.log $(PART)/logs/eco.log
+TOP_HOLD_LOGS ?= $(TOP)/logs/htree.log $(TOP)/logs/groute.log $(TOP)/logs/eco.log
 
 # Views of a flat run. The partition's abstract stays out, so that its
 # instances link to its netlist.

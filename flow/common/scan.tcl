@@ -187,6 +187,21 @@ proc band_order {flops column_width} {
   return $order
 }
 
+# Keep the flops of each clock net together, in the order that the first of
+# each appears. A shift from one gated branch to another crosses the skew
+# between them, which hold repair pays for with buffers.
+proc group_by_clock_net {order} {
+  set groups [dict create]
+  foreach inst $order {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set grouped {}
+  dict for {net members} $groups {
+    lappend grouped {*}$members
+  }
+  return $grouped
+}
+
 # Keep a synchronizer's first stage off the end of a chain
 proc move_off_end {chain patterns} {
   set last [lindex $chain end]
@@ -249,7 +264,7 @@ proc move_output_port {port net} {
 # Stitch the scan flops of each clock into chains of equal length, in bands by
 # location. Each chain is {scan_in scan_out clock_port}; the flow lists its
 # chains from north to south.
-proc scan_stitch {chains avoid_last {column_um 4.0}} {
+proc scan_stitch {chains avoid_last {column_um 4.0} {by_clock_net 0}} {
   set block [ord::get_db_block]
   set column_width [dbu $column_um]
 
@@ -292,7 +307,11 @@ proc scan_stitch {chains avoid_last {column_um 4.0}} {
       set start $end
 
       # Connect scan_in, each output to the next SI, and the last one to scan_out
-      set order [move_off_end [band_order $band $column_width] $avoid_last]
+      set order [band_order $band $column_width]
+      if {$by_clock_net} {
+        set order [group_by_clock_net $order]
+      }
+      set order [move_off_end $order $avoid_last]
       set previous [port_net $scan_in]
       foreach inst $order {
         [$inst findITerm SI] connect $previous

@@ -1,7 +1,7 @@
 # Partition fill and final database
 source flow/common/views.tcl
 
-load_stage route
+load_stage eco
 flow_hook final_start
 
 # Fill the rows and join the fillers' supply pins

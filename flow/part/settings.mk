@@ -105,6 +105,17 @@ GROUTE_SETTINGS = PART_ROUTE_ADJUSTMENT PART_GROUTE_ITERATIONS PART_GROUTE_SETUP
 PART_ROUTE_ITERATIONS = 64
 ROUTE_SETTINGS = PART_ROUTE_ITERATIONS $(LAYER_SETTINGS)
 
+# ECO
+# The ECO times the routed database on its extracted wires and repairs a
+# check only where its worst slack falls under the floor, aiming for the
+# margin. With every check above its floor the database passes unchanged.
+PART_ECO_SETUP_FLOOR = 0
+PART_ECO_HOLD_FLOOR = 0
+PART_ECO_SETUP_MARGIN = 10
+PART_ECO_HOLD_MARGIN = 5
+ECO_SETTINGS = PART_ECO_SETUP_FLOOR PART_ECO_HOLD_FLOOR PART_ECO_SETUP_MARGIN PART_ECO_HOLD_MARGIN \
+  PART_ROUTE_ITERATIONS $(LAYER_SETTINGS)
+
 # Fill and GDS. Each gap takes fillers of its neighbours' threshold voltage.
 # The memories have no layout, so their cells stay empty.
 PART_FILLERS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL \

@@ -9,8 +9,9 @@ set_routing_layers -signal [flow_setting TOP_MIN_SIGNAL_LAYER]-[flow_setting TOP
 # Place globally for timing
 global_placement -timing_driven -density [flow_setting TOP_DENSITY] -random_seed [flow_setting TOP_SEED]
 
-# Stitch the top's own chains by location
-set chains [scan_stitch [flow_setting TOP_SCAN_CHAINS] [flow_setting TOP_SCAN_AVOID_LAST]]
+# Stitch the top's own chains by location, each clock gate's flops together
+set chains [scan_stitch [flow_setting TOP_SCAN_CHAINS] [flow_setting TOP_SCAN_AVOID_LAST] 4.0 \
+  [flow_setting TOP_SCAN_BY_CLOCK_NET]]
 
 # Buffer the ports, so that no port meets logic or a partition pin directly,
 # then repair slew, load and fanout and legalize

@@ -114,10 +114,15 @@ export TOP_DENSITY := 0.60
 export TOP_SCAN_CHAINS := {scan_in[16] scan_out[16] clk} {scan_in[17] scan_out[17] clk} \
   {scan_in[18] scan_out[18] clk} {scan_in[19] scan_out[19] reg_clk}
 export TOP_SCAN_AVOID_LAST := *stage1*
+# Each chain keeps the flops of one clock gate together. Stitched by location
+# alone, the chains crossed between the candidate queues' gated branches,
+# 40 ps apart, at most flops, and half of the top's hold buffers sat on
+# those scan inputs (r21).
+export TOP_SCAN_BY_CLOCK_NET := 1
 export TOP_SEED := 1
 export TOP_SETUP_MARGIN := 0
 export TOP_WORST_PATHS := 10
-TOP_PLACE_SETTINGS := TOP_DENSITY TOP_SCAN_CHAINS TOP_SCAN_AVOID_LAST TOP_SEED \
+TOP_PLACE_SETTINGS := TOP_DENSITY TOP_SCAN_CHAINS TOP_SCAN_AVOID_LAST TOP_SCAN_BY_CLOCK_NET TOP_SEED \
   TOP_SETUP_MARGIN TOP_WORST_PATHS $(TOP_LAYER_SETTINGS)
 
 # Clock trees
@@ -153,6 +158,20 @@ export TOP_ROUTE_TIME_LIMIT := 900
 TOP_ROUTE_SETTINGS := TOP_SETUP_MARGIN TOP_HOLD_MARGIN TOP_CLOCK_LAYERS TOP_ROUTE_ADJUSTMENT \
   TOP_ROUTE_ITERATIONS TOP_ROUTE_TIME_LIMIT $(TOP_LAYER_SETTINGS)
 
+# ECO
+# The ECO times the routed database on its extracted wires and repairs a
+# check only where its worst slack falls under the floor, aiming for the
+# margin. With every check above its floor the database passes unchanged.
+# The hold floor leaves 10 ps at FF for integration: routed, a chain's joint
+# from the completion lookup's gated flops to a return station flop, 36 ps
+# later on the clock, kept only 3.5 ps (r21).
+export TOP_ECO_SETUP_FLOOR := 0
+export TOP_ECO_HOLD_FLOOR := 10
+export TOP_ECO_SETUP_MARGIN := 10
+export TOP_ECO_HOLD_MARGIN := 12
+TOP_ECO_SETTINGS := TOP_ECO_SETUP_FLOOR TOP_ECO_HOLD_FLOOR TOP_ECO_SETUP_MARGIN TOP_ECO_HOLD_MARGIN \
+  TOP_CLOCK_LAYERS TOP_ROUTE_ITERATIONS TOP_ROUTE_TIME_LIMIT $(TOP_LAYER_SETTINGS)
+
 # Fill and GDS. The memories have no layout, so their cells stay empty.
 export TOP_FILLERS := $(foreach vt,L SL R,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 TOP_GDS_EMPTY := fake.*
@@ -180,7 +199,7 @@ endef
 
 TOP_PNR_INPUTS = $(COMMON_TCL) $(TOP_SDC) flow/top/top.mk
 
-.PHONY: top synth-top floorplan-top pdn-top place-top htree-top groute-top route-top final-top \
+.PHONY: top synth-top floorplan-top pdn-top place-top htree-top groute-top route-top eco-top final-top \
   gds-top clock-top final-image-top image-top check-top check-part \
   check-cases clean-top views-top
 
@@ -193,6 +212,7 @@ place-top: $(TOP)/place.odb
 htree-top: $(TOP)/htree.odb
 groute-top: $(TOP)/groute.odb
 route-top: $(TOP)/route.odb
+eco-top: $(TOP)/eco.odb
 final-top: $(TOP)/final.odb
 gds-top: $(TOP)/final.gds
 clock-top: $(TOP)/reports/clock_final.rpt
@@ -258,7 +278,14 @@ $(TOP)/stamps/route: $(TOP)/groute.odb FORCE
 $(TOP)/route.odb: $(TOP)/stamps/route
 	$(call top_stage,route)
 
-$(TOP)/stamps/final: $(TOP)/route.odb FORCE
+$(TOP)/stamps/eco: $(TOP)/route.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) flow/top/eco.tcl flow/top/timing.tcl $(TOP_PNR_INPUTS) $(TOP_CORNER_LIBS),PNR_VERSION \
+	  $(TOP_ECO_SETTINGS))
+
+$(TOP)/eco.odb: $(TOP)/stamps/eco
+	$(call top_stage,eco)
+
+$(TOP)/stamps/final: $(TOP)/eco.odb FORCE
 	$(call stamp,$(filter-out FORCE,$^) flow/top/final.tcl $(TOP_PNR_INPUTS),PNR_VERSION TOP_FILLERS)
 
 $(TOP)/final.odb: $(TOP)/stamps/final
