@@ -84,7 +84,7 @@ PART_STAGES := place cts groute route final
 PART_VIEWS := $(PART)/views
 
 .PHONY: part part-synth part-floorplan part-pdn part-global part-place part-cts part-groute \
-  part-route part-eco part-final part-gds part-report part-reports part-image part-abstract part-views \
+  part-route part-eco part-final part-gds part-report part-reports part-image part-picture part-abstract part-views \
   part-signoff part-equiv part-equiv-case ci-flow ci-equiv clean-part FORCE
 
 part: part-reports part-image part-gds part-abstract part-views
@@ -100,6 +100,7 @@ part-eco: $(PART)/eco.odb
 part-final: $(PART)/final.odb
 part-gds: $(PART)/final.gds
 part-image: $(PART)/images/place.png
+part-picture: $(PART)/images/routed.png
 part-abstract: $(PART)/abstract/txs_part.lef
 part-views: $(PART_VIEWS)/txs_part.v
 
@@ -224,6 +225,13 @@ $(PART)/images/place.png: $(PART)/place.odb flow/common/image.tcl
 	@$(part_env) FLOW_DEF=$(PART)/place.def FLOW_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/common/image.tcl > $(PART)/logs/image.log 2>&1
 
+# Picture of the routed partition from its GDS, with the memories outlined
+$(PART)/images/routed.png: $(PART)/final.gds flow/common/picture.py
+	@mkdir -p $(dir $@) $(PART)/logs
+	@echo "picture: txs_part"
+	@QT_QPA_PLATFORM=offscreen klayout -zz -rd gds=$< -rd lef='$(PART_MACRO_LEF)' -rd out=$@ -rd pixels=600 \
+	  -r flow/common/picture.py > $(PART)/logs/picture.log 2>&1 || { tail -5 $(PART)/logs/picture.log; exit 1; }
+
 # Abstract and hand-off views of the routed partition: the LEF once, and for
 # each corner, in a session of its own, the Liberty view and the SPEF
 PART_ABSTRACT_STAGE ?= final
@@ -281,14 +289,14 @@ clean-part:
 # because this make chose the partition's views (the abstract or the
 # provisional ones) when it read the top's settings, before the abstract
 # existed on a clean checkout.
-views: part-abstract part-views part-gds
-	$(MAKE) views-top
+views: part-abstract part-views part-gds part-picture
+	$(MAKE) views-top picture-top
 
 # Every step runs whatever the one before gave, and the target fails at the
 # end if any did. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff: part part-abstract part-views part-gds
-	$(MAKE) top gds-top views-top
+signoff: part part-abstract part-views part-gds part-picture
+	$(MAKE) top gds-top views-top picture-top
 	@failed=""; \
 	  signoff run signoff/txs_part.toml $(SIGNOFF_FLAGS) --out build/signoff/txs_part || failed="$$failed txs_part"; \
 	  signoff run signoff/txs_top.toml $(SIGNOFF_FLAGS) --out build/signoff/txs_top || failed="$$failed txs_top"; \

@@ -200,7 +200,7 @@ endef
 TOP_PNR_INPUTS = $(COMMON_TCL) $(TOP_SDC) flow/top/top.mk
 
 .PHONY: top synth-top floorplan-top pdn-top place-top htree-top groute-top route-top eco-top final-top \
-  gds-top clock-top final-image-top image-top check-top check-part \
+  gds-top clock-top final-image-top image-top picture-top check-top check-part \
   check-cases clean-top views-top
 
 top: place-top image-top check-top final-top clock-top final-image-top
@@ -217,6 +217,7 @@ final-top: $(TOP)/final.odb
 gds-top: $(TOP)/final.gds
 clock-top: $(TOP)/reports/clock_final.rpt
 final-image-top: $(TOP)/images/final.png
+picture-top: $(TOP)/images/merged.png
 image-top: $(TOP)/images/place.png
 check-top: $(TOP)/reports/floorplan_check.rpt
 
@@ -342,6 +343,16 @@ $(TOP)/images/final.png: $(TOP)/final.odb flow/top/image.tcl
 	@echo "image: txs_top, routed"
 	@FLOW_DEF=$(TOP)/final.def FLOW_IMAGE=$@ FLOW_LEF='$(TOP_CHECK_LEF)' \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/top/image.tcl > $(TOP)/logs/image_final.log 2>&1
+
+# Picture of the routed top from its GDS with the partitions merged in, the
+# memories outlined and the H-tree drawn over it from the DEF
+$(TOP)/images/merged.png: $(TOP)/final.gds $(TOP)/final.def flow/common/picture.py
+	@mkdir -p $(dir $@) $(TOP)/logs
+	@echo "picture: txs_top"
+	@QT_QPA_PLATFORM=offscreen klayout -zz -rd gds=$(TOP)/final.gds -rd def=$(TOP)/final.def \
+	  -rd lef='$(PART_MACRO_LEF) $(foreach macro,$(TOP_MACROS),$(KIT_DIR)/lef/$(macro).lef)' \
+	  -rd clock=$(TOP_HTREE_PREFIX)_ -rd out=$@ -rd pixels=800 -r flow/common/picture.py \
+	  > $(TOP)/logs/picture.log 2>&1 || { tail -5 $(TOP)/logs/picture.log; exit 1; }
 
 # Check the floorplan and scan of the placed top, of the placed partition as
 # its own flow left it, and of the bad cases, which must be rejected
