@@ -790,9 +790,9 @@ def write_report(path, f):
         "The flat netlist has no hierarchy, so the partition was synthesized twice more with every module kept "
         f"and the flow's settings otherwise. Built module by module, it has {number(borders['total'])} cells, "
         f"{share(borders['total'] - flat, flat)} more than the flat {number(flat)}, and "
-        f"{number(borders['inverters'])} inverters against {number(part['synth']['inverters'])}. The kit's "
-        "flops give only the inverted output, so a register bit that leaves its module needs an inverter "
-        "there, which the flat run folds into the logic that reads the bit.")
+        f"{number(borders['inverters'])} inverters against {number(part['synth']['inverters'])}. The flops "
+        "that synthesis may use give only the inverted output, so a register bit that leaves its module needs "
+        "an inverter there, which the flat run folds into the logic that reads the bit.")
     out += paragraph(
         "The table gives that run's cells by module instance, unscaled. Within the node entries, the level A "
         "and B module and the pipeline, a part takes the logic that feeds only its own registers, clock gates "
