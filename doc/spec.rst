@@ -561,10 +561,10 @@ Partition
 
 The partition's core area is ``(A_cells + 9,714 um2) / 0.52``, where
 ``A_cells`` is the standard-cell area measured at the first synthesis. The
-planned 26,000 cells of about 0.2 um2 each give 5,200 um2 and a core of about
-28,700 um2, for example 184 x 156 um (52.0%). The outline is fixed at RTL
-freeze from the measured figure and rounded to the row height (0.27 um) and
-the site width (0.054 um).
+first estimate of 26,000 cells (Sizes) of about 0.2 um2 each gave 5,200 um2
+and a core of about 28,700 um2, for example 184 x 156 um (52.0%). The
+outline is fixed at RTL freeze from the measured figure and rounded to the
+row height (0.27 um) and the site width (0.054 um).
 
 At RTL freeze the scan netlist measured 8,348.0 um2 of cells, which with the
 macros gives a core of 34,735 um2. The core width that makes the top 1.2:1 is
@@ -618,7 +618,7 @@ fit in the spine cross the partitions on M6 and M7.
 
    * - size
      - rule
-     - planned
+     - from the first estimate
    * - spine width ``w_s``
      - ``(A_top + 561.8 um2) / (0.52 * H)``
      - 22 um for 16,000 cells (about 3,200 um2)
@@ -847,36 +847,151 @@ figures rest on abstract models and are estimates.
 Sizes
 -----
 
-The planned sizes are 26,000 cells for the partition and 16,000 for the
-top's own logic, so 4 x 26,000 + 16,000 = 120,000 cells with 46 macros (11
-in each partition and 2 in the top).
-
-The node fanout moves the size most. ``NODE_FANOUT`` is 8 as planned, and 4
-to 8 is accepted after trial synthesis. It stays 8 unless the measured total
-misses 120,000 cells by more than 15% (outside 102,000 to 138,000). The queue
-count stays at 16,384, so at a lower fanout the tree gets deeper and the
-macro shapes follow.
+The planned sizes are the measured cell counts of the design at
+``NODE_FANOUT`` = 8, from the build that run r20 counted, with 46 macros (11
+in each partition and 2 in the top). A count takes every standard cell,
+including the clock tree, the hold buffers and the tie cells, and leaves out
+macros, partition instances, tap cells and fillers. The routed count is
+taken after fill, with the fillers left out.
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - planned cells
      - synthesis
      - placement
      - routing
    * - ``txs_part`` (each)
-     - 26,000
-     - not measured yet
-     - not measured yet
-     - not measured yet
+     - 43,225
+     - 48,150
+     - 57,030
    * - ``txs_top`` (own logic)
-     - 16,000
-     - not measured yet
-     - not measured yet
-     - not measured yet
+     - 14,664
+     - 17,293
+     - 23,165
+   * - total (4 partitions and the top)
+     - 187,564
+     - 209,893
+     - 251,285
+
+The first estimate, made before the RTL was written, was 26,000 cells for
+the partition and 16,000 for the top's own logic, 120,000 in all.
+
+From synthesis to routing the layout adds hold buffers (8,686 in the
+partition, 3,938 in the top), the clock tree (817 and 408 cells) and repair
+and port buffers, and it removes or renames 1,150 and 481 of the
+synthesized cells.
+
+The sign-off ceilings stay at 52,000 cells for the partition and 32,000 for
+the top. They are counted on the synthesis netlist without buffers and tie
+cells, and the size check allows 1.5 times a ceiling.
+
+The node fanout moves the size most. ``NODE_FANOUT`` is 8. A trial synthesis
+at fanout 4 came to 109,983 cells in all (run r09), but it breaks three
+requirements. Its 64 nodes allow only 64 decisions in flight, about 200
+decisions a kilocycle against the required 666.6. Its three memory levels,
+read in turn after a completion, put completion to decision at about 22
+cycles against the bound of 18. The block would need 70 macros instead of 46.
+Fanout 8 is therefore the plan, and the sizes above are measured at it. The
+queue count stays at 16,384 at any fanout, so a lower fanout deepens the tree
+and changes the macro shapes.
+
+Partition by unit
+~~~~~~~~~~~~~~~~~
+
+The flat netlist has no hierarchy, so run r20 synthesized the partition
+again with every module kept. Optimised across the module borders, with each
+cell then put back into a module, that run gives the flat count, and its
+figures are the breakdown below. It folds the searches into the modules
+around them and leaves logic that it shared between modules at the
+partition's own level. Built module by module, the partition comes to 50,944
+cells instead, 17.9% more, mostly because every register bit that leaves
+its module then needs an inverter (the flops that synthesis may use give
+only the inverted output). Those figures are given beside, and neither
+column is scaled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - contents
+     - cells
+     - registers
+     - cells, module by module
+   * - node entries
+     - 64 node and 8 branch entries, their compares and write decode, the
+       pipeline's read ports
+     - 15,891
+     - 9,126
+     - 23,783
+   * - levels A and B
+     - pairwise orders, 8 level-A searches, the level-B search, choice and
+       output registers
+     - 8,029
+     - 1,003
+     - 10,266
+   * - charge multipliers
+     - 4 products of 16 x 12 bits
+     - 1,363
+     - 0
+     - 1,437
+   * - queues
+     - update, doorbell and follow-on read queues
+     - 1,038
+     - 621
+     - 1,664
+   * - pipeline control
+     - issue and refresh
+     - 682
+     - 69
+     - 1,121
+   * - rest of the pipeline
+     - group and queue searches, pipeline registers, tag arithmetic, memory
+       access, init walk, register reads
+     - 12,376
+     - 2,795
+     - 12,307
+   * - port registers and shared logic
+     - port registers, and the logic left at the partition's own level
+     - 3,846
+     - 129
+     - 366
    * - total
-     - 120,000
-     - not measured yet
-     - not measured yet
-     - not measured yet
+     -
+     - 43,225
+     - 13,743
+     - 50,944
+
+The partition has no stations, which sit in the top (1,584 cells module by
+module, 760 of them registers), and the completion file is a register-file
+macro of the top.
+
+The top's own logic is 8% under its first estimate, so the whole difference
+lies in the partitions, each 66% over its 26,000. The first estimate had no
+split by unit, so it cannot show which unit it under-counted. The breakdown
+shows where the cells go, and each large unit follows from a rule of this
+specification:
+
+* The node entries hold 64 nodes of 136 flop bits each (start tag with its
+  fraction bits, finish tag, weight, winner queue with its tags, path and
+  wake times, mask, state, rung and the busy and eligible flags), 8,704
+  registers, and 416 more in the 8 branches. At one decision outstanding per
+  node and a round trip of about 320 cycles, the required 666.6 decisions a
+  kilocycle need at least 214 nodes, so the 256 nodes of fanout 8 are the
+  smallest tree that meets it. Every node compares its wake time and its
+  path time with V in every cycle and has four clock gates with their write
+  decode, and the pipeline reads any node through 64-way multiplexers
+  (2,537 cells module by module).
+* Levels A and B keep, for each branch, the order of every pair of its 8
+  nodes by finish tag and by path time, 448 bits written from 16 sibling
+  compares of 16 bits (3,375 cells module by module). The eight level-A
+  searches then need no compares of their own and finish in one cycle,
+  ahead of the 8-entry level-B search.
+* The four charge products (the 16-bit byte count times the 12-bit inverse
+  weight of the queue, group, node and branch) take 1,363 cells, 3% of the
+  partition.
+
+The registers alone come to 13,743, more than half of the first estimate,
+and the node entries with levels A and B make up 55% of the partition. None
+of this can shrink without dropping a function that this specification asks
+for, and the node fanout, the one setting that moves it, stays at 8.
