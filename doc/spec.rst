@@ -977,8 +977,8 @@ specification:
   wake times, mask, state, rung and the busy and eligible flags), 8,704
   registers, and 416 more in the 8 branches. At one decision outstanding per
   node and a round trip of about 320 cycles, the required 666.6 decisions a
-  kilocycle need at least 214 nodes, so the 256 nodes of fanout 8 are the
-  smallest tree that meets it. Every node compares its wake time and its
+  kilocycle need at least 214 nodes, which the 256 nodes of fanout 8 give
+  and the 64 of fanout 4 do not. Every node compares its wake time and its
   path time with V in every cycle and has four clock gates with their write
   decode, and the pipeline reads any node through 64-way multiplexers
   (2,537 cells module by module).
@@ -992,6 +992,6 @@ specification:
   partition.
 
 The registers alone come to 13,743, more than half of the first estimate,
-and the node entries with levels A and B make up 55% of the partition. None
-of this can shrink without dropping a function that this specification asks
-for, and the node fanout, the one setting that moves it, stays at 8.
+and the node entries with levels A and B make up 55% of the partition. Their
+size is set by the rules above rather than by the way they are built, and the
+node fanout, the setting that moves it most, stays at 8.
