@@ -137,8 +137,8 @@ and both follow from the specification:
   and path time with V each cycle and has four clock gates with their write
   decode, and the pipeline reads any node through 64-way multiplexers
   (2,537 cells module by module). The one-outstanding rule and the required
-  666.6 decisions a kilocycle need at least 214 nodes, so 64 a partition is
-  the smallest count that meets them.
+  666.6 decisions a kilocycle need at least 214 nodes, which the 256 of
+  fanout 8 give and the 64 of fanout 4 do not.
 * Levels A and B keep 448 pairwise order bits (finish tag and path time for
   every pair of the 8 nodes of each branch), written from 16 sibling compares
   of 16 bits (3,375 cells module by module), so that the eight level-A
