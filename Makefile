@@ -290,3 +290,6 @@ signoff: part part-abstract part-views part-gds
 	  $(MAKE) check-part check-top checks || failed="$$failed checks"; \
 	  if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	  echo "signoff: every step ended without failure"
+
+# Hand-off to chip integration, after the views that it collects
+include flow/handoff/handoff.mk
