@@ -1,0 +1,110 @@
+#!/usr/bin/env bash
+# Hand-off bad cases
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+
+handoff=build/handoff
+case_dir=build/cases/handoff
+if [ ! -s "$handoff/MANIFEST.rst" ]; then
+  echo "handoff_bad: no $handoff/MANIFEST.rst; run make handoff first"
+  exit 1
+fi
+rm -rf "$case_dir"
+mkdir -p "$case_dir"
+cases=0
+failed=0
+
+# Run one case, which must fail with the expected line and leave no manifest
+expect_fail() {
+  local name=$1 expected=$2 out=$3
+  shift 3
+  cases=$((cases + 1))
+  echo "case: $name"
+  "$@" > "$case_dir/$name.log" 2>&1
+  local status=$?
+  grep -E 'FAIL|No rule|pins:' "$case_dir/$name.log" | head -3
+  if [ $status -ne 0 ] && grep -qE "$expected" "$case_dir/$name.log" && [ ! -e "$out/MANIFEST.rst" ]; then
+    echo "case: $name rejected, as it should be"
+  else
+    echo "case: $name gave exit $status without the line '$expected', or left a manifest"
+    failed=$((failed + 1))
+  fi
+}
+
+# Link a copy of the partition's views, less its typical SPEF
+views=$case_dir/part_views
+mkdir -p "$views"
+for file in txs_part.v txs_part.sdc txs_part_ss.spef txs_part_ff.spef; do
+  ln -s "$(realpath build/txs_part/views/$file)" "$views/$file"
+done
+
+# Reject a missing SPEF, and an empty one
+expect_fail missing_spef 'txs_part_tt\.spef' "$case_dir/missing_spef" \
+  make -s handoff-files HANDOFF="$case_dir/missing_spef" HANDOFF_PART_VIEWS="$views"
+: > "$views/txs_part_tt.spef"
+expect_fail empty_spef 'FAIL .*txs_part_tt\.spef is empty' "$case_dir/empty_spef" \
+  make -s handoff-files HANDOFF="$case_dir/empty_spef" HANDOFF_PART_VIEWS="$views"
+
+# Cut the top's DEF after its pins, once with two pins swapped and once with
+# the east end pin moved one track further east
+pins_def=$case_dir/pins.def
+awk '{ print } /^END PINS/ { exit }' build/txs_top/final.def > "$pins_def"
+python3 - "$pins_def" "$case_dir" <<'EOF'
+import re
+import sys
+
+text = open(sys.argv[1]).read()
+
+
+def where(name):
+    return int(re.search(r"- " + re.escape(name) + r" \+.*?\+ FIXED \( (-?\d+)", text, re.S).group(1))
+
+
+def place(name, x, source):
+    pattern = r"(- " + re.escape(name) + r" \+.*?\+ FIXED \( )-?\d+"
+    return re.sub(pattern, lambda match: match.group(1) + str(x), source, count=1, flags=re.S)
+
+
+swapped = place("dec_ready", where("dec_valid"), place("dec_valid", where("dec_ready"), text))
+open(f"{sys.argv[2]}/swapped.def", "w").write(swapped)
+open(f"{sys.argv[2]}/moved.def", "w").write(place("scan_out[19]", where("scan_out[19]") + 96, text))
+EOF
+for def in swapped moved; do
+  if cmp -s "$pins_def" "$case_dir/$def.def"; then
+    echo "handoff_bad: the $def DEF is unchanged"
+    exit 1
+  fi
+done
+expect_fail pins_swapped 'the pin order puts dec_valid there' "$case_dir/pins_swapped" \
+  make -s handoff-files HANDOFF="$case_dir/pins_swapped" HANDOFF_TOP_DEF="$case_dir/swapped.def"
+expect_fail pins_moved 'FAIL doc/south_edge_pins.rst differs' "$case_dir/pins_moved" \
+  make -s handoff-files HANDOFF="$case_dir/pins_moved" HANDOFF_TOP_DEF="$case_dir/moved.def"
+
+# Link the built hand-off and swap one file for a bad one
+link_handoff() {
+  local out=$1
+  mkdir -p "$out"
+  (cd "$handoff" && find txs_part txs_top -type f) | while read -r file; do
+    mkdir -p "$out/$(dirname "$file")"
+    ln -s "$(realpath "$handoff/$file")" "$out/$file"
+  done
+}
+
+# Reject the top's SPEF and Liberty view read as the partition's, and a GDS
+# cut short, each with only the reader that takes it
+link_handoff "$case_dir/spef_other"
+ln -sf "$(realpath "$handoff/txs_top/txs_top_tt.spef")" "$case_dir/spef_other/txs_part/txs_part_tt.spef"
+expect_fail spef_other 'FAIL .*txs_part_tt\.spef leaves [0-9]+ loaded nets without parasitics' "$case_dir/spef_other" \
+  make -s handoff-readers HANDOFF="$case_dir/spef_other" HANDOFF_READERS=txs_part_TT
+link_handoff "$case_dir/lib_other"
+ln -sf "$(realpath "$handoff/txs_top/txs_top_tt.lib")" "$case_dir/lib_other/txs_part/txs_part_tt.lib"
+expect_fail lib_other 'FAIL .*txs_part_tt\.lib holds no cell txs_part_tt/txs_part' "$case_dir/lib_other" \
+  make -s handoff-readers HANDOFF="$case_dir/lib_other" HANDOFF_READERS=txs_part_abstract
+link_handoff "$case_dir/gds_cut"
+rm "$case_dir/gds_cut/txs_part/txs_part.gds"
+head -c 1000000 "$handoff/txs_part/txs_part.gds" > "$case_dir/gds_cut/txs_part/txs_part.gds"
+expect_fail gds_cut 'FAIL .*txs_part\.gds does not read' "$case_dir/gds_cut" \
+  make -s handoff-readers HANDOFF="$case_dir/gds_cut" HANDOFF_READERS=txs_part_gds
+
+echo "handoff_bad: $((cases - failed)) passed, $failed failed"
+exit $((failed > 0))
