@@ -12,10 +12,11 @@ Views
 -----
 
 The project's Makefile builds each view from a clean checkout with
-``make views``. Netlists, layouts and parasitics are built, not kept in the
-repository. The top's views land in ``build/txs_top/views``, and the
-partition's in ``build/txs_part/abstract`` (LEF and Liberty),
-``build/txs_part/views`` (netlist, SPEF and SDC) and
+``make views``, and ``make handoff`` collects them into one folder with the
+reports and scripts that go with them (see Hand-off). Netlists, layouts and
+parasitics are built, not kept in the repository. The top's views land in
+``build/txs_top/views``, and the partition's in ``build/txs_part/abstract``
+(LEF and Liberty), ``build/txs_part/views`` (netlist, SPEF and SDC) and
 ``build/txs_part/final.gds``.
 
 .. list-table::
@@ -52,15 +53,141 @@ partition's in ``build/txs_part/abstract`` (LEF and Liberty),
      - the partition's budgets
      - timing
 
-The hand-off also carries the H-tree script and the flat timing reports of
-both corners. Each Liberty view is written in a session with its own corner
-loaded, from an SDC without driving cells on the clock ports, so that no arc
-counts a driver twice.
+Each Liberty view is written in a session with its own corner loaded, from
+an SDC without driving cells on the clock ports, so that no arc counts a
+driver twice. The views carry no clock uncertainty and no derates, so you
+apply your own at their pins.
 
 The memories are the ASAP7 platform's abstract macros. They have no layout,
 so the GDS holds an empty cell for each, and they have only a typical timing
-view. Every figure that depends on them (their timing, the macro power and
-the IR drop) is an estimate.
+view (0.7 V, 25 C). Every corner times them through that view, with their
+cell delays derated by 10% where every other cell takes the 5% on-chip
+variation (the constraints' derate files of both levels). Every figure that
+depends on them (their timing, the macro power and the IR drop) is an
+estimate.
+
+Hand-off
+--------
+
+``make handoff`` collects everything that you take into ``build/handoff``.
+It depends on the targets that build each file, so on a clean checkout it
+first builds both levels to GDS, their views and the flat checks. With both
+levels built it reruns only what is older than its sources, and then spends
+about five minutes on the reader checks below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - folder
+     - contents
+   * - ``txs_part``
+     - the partition's LEF and GDS, a Liberty view and a SPEF for each corner
+       (``txs_part_ss.lib``, ``txs_part_tt.lib``, ``txs_part_ff.lib`` and
+       the same for ``.spef``), the netlist and the SDC
+   * - ``txs_top``
+     - the block's GDS with the four partitions merged, its LEF, a Liberty
+       view and a SPEF for each corner, the netlist, the SDC, and the pin
+       table below as generated from the routed top
+   * - ``htree``
+     - the H-tree script ``flow/top/htree.tcl``, the scripts that it sources
+       and the top's settings ``flow/top/top.mk``, under their repository
+       paths
+   * - ``clock``
+     - the tap arrivals at every corner, at the partition pins from the
+       top's clock report (``clock_final.rpt``) and at each partition's first
+       clock cell from the flat clock check (``flat_clock_*.log``), with the
+       insertion and skew over every clock pin
+   * - ``budgets``
+     - the partition budgets and the partition's constraints of every mode
+   * - ``timing``
+     - the flat timing reports: setup at SS, hold at SS and FF, the worst
+       paths of each, and the drivers left without parasitics
+   * - ``doc``
+     - these notes with the pin table, the interface and the specification
+   * - ``readers``
+     - the log of each reader check
+   * - ``MANIFEST.rst``
+     - every file with its size, md5 checksum, source and commit, the
+       layouts' DEF checksums, the sign-off report that lists the file, and
+       what the views rest on
+
+The target fails, and writes no manifest, when a file that it lists is
+missing or empty, when the pin table below differs from the routed top's
+pins, or when a reader check fails. The reader checks open the LEF,
+Liberty, netlist, SPEF and SDC files in OpenROAD, which did not write them,
+and the GDS in KLayout, and require the following.
+
+* Each LEF is a block with its supply pins, and each Liberty view has exactly
+  the LEF's signal pins.
+* Each netlist links against the kit and the views below it, and its ports
+  are the LEF's pins. At every corner its SPEF annotates every net that has a
+  load, and its SDC reads and defines ``clk``.
+* Each GDS has one top cell with the LEF's outline, and only the memories are
+  empty. The block's GDS holds four partitions of the partition's outline,
+  inside the die and apart.
+
+``tests/cases/handoff_bad.sh`` runs the target on seven bad inputs (a
+missing SPEF, an empty SPEF, two pins swapped, a pin moved, the block's SPEF
+and Liberty view read as the partition's, and a GDS cut short) and passes
+only if each is rejected. It needs a built hand-off and takes about half a
+minute.
+
+What each view has passed
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Runs r12 and r13 are the sign-off command's whole runs of the partition and
+the block. Runs r14 and r16 rebuilt both levels with ``make signoff`` from
+clean checkouts to the same DEF (partition ``1828461f``, top ``56c58d52``,
+the checksums that the manifest lists) and passed the sign-off again. Run r11
+and ``make checks`` give the flat figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - passed
+     - caveats
+   * - GDS, both levels
+     - DRC and LVS of r12 (partition) and r13 (block, partitions merged)
+     - DRC ran on a fifth of each die's windows (76 of 378 and 333 of
+       1,665), and the rest are unchecked. A GDS streamed again from the
+       same DEF carries new dates in its header, so its checksum can differ
+       from the one in the sign-off report while its geometry is the same.
+   * - partition LEF and Liberty
+     - the block's layout and its sign-off (r13), which read them
+     - the memory arcs rest on typical views
+   * - block LEF and Liberty
+     - the reader checks only
+     - no check has compared the block's Liberty view with flat timing
+   * - netlists
+     - the sign-off's comparisons of the final database with the
+       synthesized netlist and of that with the RTL (r12, r13), and the
+       scan shift of every chain on the same netlists (r14, r16)
+     - the comparison with the RTL holds with ``scan_en`` at 0, and rests
+       the charge products (50 compare points in the partition, 32 in the
+       top) on random cycles rather than on a proof
+   * - partition SPEF
+     - the flat timing and clock checks, which read these files (r11,
+       ``make checks``)
+     - the kit has one set of extraction rules, so the three corners'
+       files hold the same parasitics and differ only in node order and
+       rounding
+   * - block SPEF
+     - the reader checks only
+     - the flat checks extract the block again from the same database, so
+       they did not read these files
+   * - SDC, both levels
+     - the reader checks only. The sign-off's constraint checks passed on
+       the mode files in ``constraints/`` (r12, r13), from which these are
+       written.
+     - budgets only, without uncertainty, derates or drivers
+   * - H-tree script
+     - it built the top of r11, rebuilt in r14 and r16, and the clock
+       figures below
+     - it runs inside the flow, on the placed top and its settings
+   * - flat timing and clock reports
+     - ``make checks`` on the layouts of r11, and again in r14
+     - the block's parasitics come from the checks' own extraction
 
 Ports and budgets
 -----------------
@@ -99,6 +226,23 @@ output loaded with 5 fF. ``db0_ready`` and ``db1_ready`` come straight from
 flops, so you can use them in the same cycle without a path through the
 block.
 
+In functional mode you hold ``scan_en`` and ``test_mode`` at 0 (Menkent-TXS
+specification, Clocks and modes). The views and the flat reports are timed
+with both at 0 and with every ``scan_in`` bit at 0 too, so you tie the
+scan inputs low outside test.
+
+Pin order
+---------
+
+Every signal pin is on the south edge, in the order of the interface's port
+table (Menkent-TXS interface, Ports). The table below is generated from the
+routed top's DEF by ``flow/handoff/pin_table.py`` (``make pin-table``),
+which also checks that the pins follow the flow's pin order
+(``TOP_PIN_ORDER``). ``make handoff`` fails when it no longer matches the
+routed top. x is the pin's centre, and every pin spans y = 0 to 0.084 um.
+
+.. include:: south_edge_pins.rst
+
 Clock
 -----
 
@@ -108,21 +252,45 @@ block's own trees reach every register and macro (Menkent-TXS specification,
 Clocking). ``reg_clk`` runs at 100 MHz with no phase relation to ``clk``, and
 has its own small tree. In shift mode both clocks run at 10 ns.
 
+You connect your clock tree to the ``clk`` pin at x = 220.284 um, which lies
+on the spine's centre line. The pin drives one input, that of the H-tree's
+first buffer (``htree_foot``, a ``BUFx12f_ASAP7_75t_SL``), which is placed
+in the spine's first row 10.8 um north of the pin. The figures below are
+measured flat across both levels with extracted parasitics (run r11 and
+``make checks``, reports in ``build/handoff/clock``), from the ``clk`` pin.
+The tap arrivals are taken at each partition's first clock cell, so they
+include the partition's own wire from its pin. At the partition pins
+themselves the top's clock report (``clock_final.rpt``) gives a spread of
+0.8, 0.8 and 0.7 ps, with the taps reached 142 ps after the pin at SS, 108
+ps at TT and 90 ps at FF.
+
 .. list-table::
    :header-rows: 1
 
    * - quantity
      - limit
-     - measured
+     - SS
+     - TT
+     - FF
    * - insertion delay, ``clk`` pin to any register or macro clock pin
      - 600 ps
-     - not measured yet
+     - 403.8 ps
+     - 310.6 ps
+     - 261.9 ps
    * - skew, flat across both levels
      - 100 ps
-     - not measured yet
+     - 49.9 ps
+     - 41.6 ps
+     - 42.7 ps
    * - spread of the H-tree's tap arrivals
      - 15 ps at every corner
-     - not measured yet
+     - 13.8 ps
+     - 13.6 ps
+     - 13.5 ps
+
+The Liberty views give every port arc from its clock pin (``clk`` or
+``reg_clk``), so they include the block's insertion delay, and you time the
+block's ports against them with the clock as it arrives at the pin.
 
 Resets
 ------
@@ -143,8 +311,10 @@ synchronizers. Both clocks must run while a reset is held.
      - 4 ``reg_clk`` cycles (40 ns)
      - the register port
 
-At power-up you assert both resets for at least 40 ns and release them. The
-epoch then starts at 0. After the release of ``rst_n`` the core runs its
+At power-up you assert both resets together for at least 40 ns and release
+them, in either order. The epoch then starts at 0, because it is cleared
+only while the core sees both resets asserted at once (Menkent-TXS
+interface, Resets). After the release of ``rst_n`` the core runs its
 256-cycle init walk, during which ``dec_valid``, ``db0_ready`` and
 ``db1_ready`` stay 0 and completions are dropped. ``STATUS[0]`` reads 1 once
 init is done, and a register access made earlier completes after it.
@@ -159,24 +329,43 @@ Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS``. Its supply pins are the
-M9 straps, with M8 straps below them, across the whole block. You connect the
-chip grid to the M9 straps. The static drop inside the block is at most 2.5%
-per rail from its M9 pins, 1.0% in the partitions and 1.5% in the top grid,
-so the drop of the chip grid up to those pins comes on top and is yours to
-budget. The power comes from the sustained workload on the final netlist,
-and the macros are counted at 91 mW in all as an estimate.
+M9 straps, 1.6 um wide and running the whole height of the block, one of
+each net every 21.6 um with ``VDD`` and ``VSS`` 10.8 um apart. M8 straps run
+below them, and the LEF also marks the M8 strap ends on the west and east
+edges as supply pin shapes. You connect the chip grid to the M9 straps.
+
+The static drop inside the block is at most 2.5% per rail from its M9 pins,
+1.0% in the partitions and 1.5% in the top grid (Menkent-TXS specification,
+Power). The drop of the chip grid up to those pins comes on top and is yours
+to budget. The block itself uses 2.28% of its 2.5% on ``VDD`` and 2.05% on
+``VSS`` (table below).
+
+The power comes from the sustained workload on the final netlist at TT. The
+power analysis counts each macro at the specification's fixed figure and
+adds the internal power that its abstract Liberty view gives for the
+workload, so the macro power is an estimate. In the sign-off's power report
+on the layouts of r14 and r16 a partition's macros take 59.5 mW (22 mW fixed
+and 37.5 mW from Liberty) and its cells 11.2 mW, and the top's two register
+files take 12.9 mW and its cells 3.9 mW.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - value
-   * - macro power (estimate)
-     - 91 mW
-   * - cell power, sustained workload
-     - not measured yet
-   * - static drop per rail
-     - not measured yet (limit 2.5%)
+     - run
+   * - power of one partition, sustained workload at TT
+     - 70.76 mW
+     - r12
+   * - power of the block, each partition at its own figure
+     - 299.8 mW
+     - r13
+   * - static drop, ``VDD``
+     - 2.28% (0.83% in the partition, 1.45% in the top grid)
+     - r12, r13
+   * - static drop, ``VSS``
+     - 2.05% (0.66% in the partition, 1.39% in the top grid)
+     - r12, r13
 
 The DMA
 -------
@@ -197,18 +386,23 @@ rules:
 A completion whose tag has no outstanding decision, or whose queue bits or
 epoch differ from the decision's, is dropped and counted, so a completion
 from before a core reset does no harm. The DMA can hold ``dec_ready`` low for
-any time, and decisions then wait. Bit 63 of the decision word gives it even
-parity, which the DMA can check.
+any time, and decisions then wait with ``dec_valid`` and ``dec_data`` held
+(Menkent-TXS interface, Decision word). Bit 63 of the decision word gives it
+even parity, which the DMA can check. The fields and the drop rules are
+specified in the Menkent-TXS interface, Completion word, and the path that a
+completion takes in the Menkent-TXS specification, Completion path.
 
 The decision rate of two every three cycles (666.6 per 1,000 cycles, with
-every queue backlogged) assumes that the DMA returns each completion within
-300 cycles of taking the decision. Each of the 256 nodes has at most one
-decision outstanding, so the rate is at most 256 decisions per round trip,
-and the round trip is the DMA's latency plus the 18-cycle path from
-completion to decision. Two decisions every three cycles therefore need a
-round trip of at most 384 cycles, that is a DMA latency of at most 366
-cycles. The same rule limits the queues of one node to one decision per
-round trip, and the 4,096 queues of one partition to 64.
+every queue backlogged) depends on how fast the DMA returns completions.
+Each of the 256 nodes has at most one decision outstanding (Menkent-TXS
+specification, Outstanding decisions), so the rate is at most 256 decisions
+per round trip, and the round trip is the DMA's latency plus the 18-cycle
+path from completion to decision. Two decisions every three cycles therefore
+need a round trip of at most 384 cycles, so the DMA must return each
+completion within 366 cycles of taking the decision. The specification
+plans for a round trip of about 320 cycles. The same rule limits the queues
+of one node to one decision per round trip, and the 4,096 queues of one
+partition to 64.
 
 The host
 --------
@@ -226,9 +420,12 @@ rules:
   them until ``reg_ack`` rises. For a read, take ``reg_rdata`` while
   ``reg_ack`` is 1. Then lower ``reg_req``, and start the next access only
   once ``reg_ack`` is low. A round trip takes about 10 ``reg_clk`` cycles.
-* Write ``VTIME`` only while no queue is backlogged, because a write moves
-  V outside the rules that keep the tags comparable (Menkent-TXS
-  specification, Tag window).
+* Set ``VWEIGHT`` and the weights only to values that keep the weight rule,
+  because V must move no faster than any backlogged entity's share for the
+  tags to stay comparable (Menkent-TXS specification, Tag window). The reset
+  weights keep it. ``VTIME`` can be read but not written.
 
-The registers and the outcome of requests that meet are specified in the
-Menkent-TXS interface, sections Register port and Meeting requests.
+The doorbell handshake and the lanes' ready rule are specified in the
+Menkent-TXS interface, Doorbell word. The registers and the outcome of
+requests that meet are specified in its sections Register port and Meeting
+requests.
