@@ -73,7 +73,7 @@ Hand-off
 It depends on the targets that build each file, so on a clean checkout it
 first builds both levels to GDS, their views and the flat checks. With both
 levels built it reruns only what is older than its sources, and then spends
-about five minutes on the reader checks below.
+two to five minutes, depending on the load, on the reader checks below.
 
 .. list-table::
    :header-rows: 1

@@ -173,7 +173,7 @@ def manifest(args):
             sys.exit(f"handoff: {path} is missing or empty")
 
     # Find the checkout's commit and state
-    head = git("rev-parse", "--short=12", "HEAD")
+    head = git("rev-parse", "--short", "HEAD")
     changes = git("status", "--porcelain")
     state = "with uncommitted changes" if changes else "clean"
     records = signoff_records(args.signoff)
@@ -216,9 +216,13 @@ def manifest(args):
         "----------------------",
         "",
     ]
+    corners = {}
+    for name, condition in sorted(conditions.items()):
+        corners.setdefault(condition, []).append(name)
     statements = [
         "The SRAM and register file timing views are characterized at one corner only: "
-        + ", ".join(f"{name} at {default} ({voltage} V, {temperature:g} C)" for name, (default, voltage, temperature) in sorted(conditions.items()))
+        + "; ".join(", ".join(names) + f" at {default} ({voltage} V, {temperature:g} C)"
+                    for (default, voltage, temperature), names in corners.items())
         + ". Every corner uses them, and the constraints derate their cell delays by "
         + " and ".join(sorted({derate_text(value) for value in macro.values()}))
         + f" ({', '.join(sorted(macro))}), against {derate_text(base)} for every other cell.",
