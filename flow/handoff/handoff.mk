@@ -6,7 +6,8 @@ HANDOFF_TOP_DEF ?= $(TOP)/final.def
 HANDOFF_SIGNOFF ?= build/signoff
 HANDOFF_PINS := doc/south_edge_pins.rst
 HANDOFF_CORNERS := SS TT FF
-lower = $(shell echo $(1) | tr A-Z a-z)
+# Corners as the view files name them (ss, tt, ff)
+lower = $(subst F,f,$(subst T,t,$(subst S,s,$(1))))
 
 # Views that the layout rules write beside their named targets
 $(foreach corner,$(HANDOFF_CORNERS),$(PART)/abstract/txs_part_$(call lower,$(corner)).lib \
