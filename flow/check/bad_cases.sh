@@ -52,5 +52,9 @@ expect_miss flat_bad_setup '^miss: setup at SS misses by' \
 expect_miss clock_bad_latency '^miss: insertion [0-9.]+ ps over 600 ps at SS' \
   "$CHECK_FLAT_SS" CHECK_SDC=tests/cases/flat_bad_latency.sdc "$(pnr flat_clock)"
 
+# Reject a DRC draw whose report gives no count of the windows it checked
+expect_miss drc_draws_bad '^miss: .* gives no window count' \
+  "$PYTHON_EXE flow/check/drc_draws.py tests/cases/drc_draws_bad"
+
 echo "$((cases - failed)) passed, $failed failed"
 exit $((failed > 0))

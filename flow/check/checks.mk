@@ -100,3 +100,21 @@ check-bad-cases: check-top-spef
 	CHECK_LEF='$(CHECK_LEF)' CHECK_OUT=$(CHECK_OUT)/cases \
 	  CHECK_FLAT_SS="$(call flat_env,SS) CHECK_OUT=$(CHECK_OUT)/cases" \
 	  bash flow/check/bad_cases.sh
+
+# Further draws of the sign-off command's DRC windows at both levels, each
+# in a folder of its own, and the windows that they and the whole runs
+# cover together. Run outside CI, on the layouts of a whole run.
+DRC_SEEDS ?= 1 2 3 4
+DRC_LEVELS ?= txs_part txs_top
+.PHONY: drc-draws
+drc-draws:
+	@mkdir -p build/signoff-drc; status=0; \
+	for level in $(DRC_LEVELS); do for seed in $(DRC_SEEDS); do \
+	  echo "drc draw: $$level, seed $$seed"; \
+	  signoff run signoff/$$level.toml --only drc --seed $$seed --out build/signoff-drc/$$level-$$seed \
+	    > build/signoff-drc/$$level-$$seed.log 2>&1 || status=1; \
+	  tail -1 build/signoff-drc/$$level-$$seed.log; \
+	done; done; \
+	$(PYTHON_EXE) flow/check/drc_draws.py $(wildcard $(foreach level,$(DRC_LEVELS),build/signoff/$(level))) \
+	  $(foreach level,$(DRC_LEVELS),$(foreach seed,$(DRC_SEEDS),build/signoff-drc/$(level)-$(seed))) || status=1; \
+	exit $$status
