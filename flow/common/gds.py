@@ -96,5 +96,8 @@ for name in empty:
 if missing:
     sys.exit(f"gds: {len(missing)} cells have no layout")
 
-result.write(settings["out"])
+# Write no dates, so that the same layout streams to the same bytes
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+result.write(settings["out"], save_options)
 print(f"gds: wrote {settings['out']}, {result.cells()} cells")
