@@ -66,3 +66,41 @@ reason = "flops are swapped for scan flops after the floorplan and stitched into
 what = "unread_input"
 names = ["test_mode"]
 reason = "test port of the plan's partition pin set; the partition has no synchronizer for it to bypass"
+
+# Review findings put back in the partition's RTL, one patch each
+[[fault]]
+name = "r1_offered_late"
+patch = "tests/faults/r1_offered_late.patch"
+fails = "bench:run/test=review"
+
+[[fault]]
+name = "r2_rung_ignored"
+patch = "tests/faults/r2_rung_ignored.patch"
+fails = "bench:run/test=review"
+
+[[fault]]
+name = "r2_doorbell_unheld"
+patch = "tests/faults/r2_doorbell_unheld.patch"
+fails = "bench:run/test=review"
+
+[[fault]]
+name = "r4_charge_unsaturated"
+patch = "tests/faults/r4_charge_unsaturated.patch"
+fails = "bench:run/test=review"
+
+# The review run misses this one at its seed, and the partitions run catches it
+[[fault]]
+name = "r4_restart_unbounded"
+patch = "tests/faults/r4_restart_unbounded.patch"
+fails = "bench:run/test=partitions"
+
+# No bench run reads V after corner 1's raises (listed in signoff/pending)
+[[fault]]
+name = "s1_branch_outside_path"
+patch = "tests/faults/s1_branch_outside_path.patch"
+fails = "bench:run/test=corner_cases"
+
+[[fault]]
+name = "s2_no_clamp"
+patch = "tests/faults/s2_no_clamp.patch"
+fails = "bench:run/test=corner_cases"

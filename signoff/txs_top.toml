@@ -109,3 +109,30 @@ names = ["reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "re
   "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]",
   "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "the register port's data is 32 bits wide, and every writable register is a 12-bit weight"
+
+# Review findings put back in the top's RTL, one patch each
+[[fault]]
+name = "r3_no_raise"
+patch = "tests/faults/r3_no_raise.patch"
+fails = "bench:run/test=review"
+
+[[fault]]
+name = "r5_shared_write_port"
+patch = "tests/faults/r5_shared_write_port.patch"
+fails = "bench:run/test=workload"
+
+# A timing fault, which no bench run sees (listed in signoff/pending)
+[[fault]]
+name = "r7_combinational_ready"
+patch = "tests/faults/r7_combinational_ready.patch"
+fails = "bench:run/test=review"
+
+[[fault]]
+name = "s1_partition_outside_path"
+patch = "tests/faults/s1_partition_outside_path.patch"
+fails = "bench:run/test=corner_cases"
+
+[[fault]]
+name = "s5_one_bit_epoch"
+patch = "tests/faults/s5_one_bit_epoch.patch"
+fails = "bench:run/test=corner_cases"
