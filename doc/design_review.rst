@@ -13,6 +13,14 @@ Runs of the top-level testbench are named by their plusarg (for example
 ``+test=review``). The floorplan check runs in CI on the placed partition
 and top. The placement runs are those of the layout flow at the slow corner.
 
+Every high finding whose fix lies in the RTL also has a fault, a patch under
+``tests/faults/`` that puts the failing case back into the RTL. The sign-off
+command's faults check plants each patch in a copy of the project and
+expects the named bench run to fail, and "covered by" gives the run that
+failed when the patch was simulated by hand (run r19). A fault that no run
+catches is a weakness of the bench, and it stands in the sign-off pending
+list until a run catches it.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 30 7 30 20 8
@@ -35,7 +43,13 @@ and top. The placement runs are those of the layout flow at the slow corner.
      - ``+test=review``: an assertion that no tag issues while offered or
        outstanding, and a run with one backlogged queue that expects exactly
        one decision per completion.
-     - passes (commit c7163c5)
+
+       Fault ``tests/faults/r1_offered_late.patch`` (the node turns offered a
+       cycle late, from the output register, and its branch is not masked)
+       fails ``+test=review`` in its first case. A node gets two decisions
+       with one tag, and the top's assertion of one outstanding decision per
+       node fails.
+     - passes (commit c7163c5); fault caught (run r19)
    * - R2
      - A doorbell is lost against a completion. A doorbell finds the flag of
        queue q set and an empty completion for q then clears it, in either
@@ -54,7 +68,14 @@ and top. The placement runs are those of the layout flow at the slow corner.
        of -20 to +20 cycles, on the same queue and on a sibling, with the
        pipeline idle and with a burst waiting in the completion file. Every
        rung queue must be served.
-     - passes (commit c7163c5)
+
+       Fault ``tests/faults/r2_rung_ignored.patch`` (an empty completion
+       clears the flag whatever the rung bit says) fails ``+test=review`` at
+       offset -20, where the rung queue is not served within 200 cycles.
+       Fault ``tests/faults/r2_doorbell_unheld.patch`` (a doorbell is not
+       held behind an operation on its node) fails it at offset 0 in the same
+       way, and the partition's interlock assertion fails too.
+     - passes (commit c7163c5); both faults caught (run r19)
    * - R3
      - V stalls. After init one queue is backlogged. Its first completion
        puts its finish tag well ahead of V, the restart makes that the start
@@ -66,7 +87,12 @@ and top. The placement runs are those of the layout flow at the slow corner.
      - ``+test=review``: this case expects the second decision, and an
        assertion checks that a backlogged scheduler with ``dec_ready`` high
        issues a decision.
-     - passes (commit c7163c5)
+
+       Fault ``tests/faults/r3_no_raise.patch`` (the root issues only
+       eligible heads) fails ``+test=review``. The run stalls already in its
+       R1 case, which has the same single backlogged queue, and the watchdog
+       ends it at cycle 400,000.
+     - passes (commit c7163c5); fault caught (run r19)
    * - R4
      - Tags leave the wraparound window. A 9,000-byte completion at inverse
        weight 4 moves F by 36,000, which compares as behind the siblings. An
@@ -80,7 +106,17 @@ and top. The placement runs are those of the layout flow at the slow corner.
        and idles in which V advances 0x8100 and 0xF000, after which the
        queue must be served within its share. The reference model keeps
        32-bit tags beside the 16-bit ones.
-     - passes (commit c7163c5)
+
+       Fault ``tests/faults/r4_charge_unsaturated.patch`` (queue and group
+       charges do not saturate at C) fails ``+test=review`` in its first
+       case, where the scoreboard finds a queue's tags off. Fault
+       ``tests/faults/r4_restart_unbounded.patch`` (a queue keeps any lead on
+       restart) passes ``+test=review``. The root raises V by 0x7300 to the
+       lapped tag and serves the queue at once, and nothing in the run checks
+       V there. It fails ``+test=partitions``, where queues keep S = 0100 at
+       V = ff9b.
+     - passes (commit c7163c5); both faults caught, the second only by
+       ``+test=partitions`` (run r19)
    * - R5
      - The in-flight table's write port caps the rate. Decisions and
        completions both wrote one register file and decisions yielded, so at
@@ -93,7 +129,14 @@ and top. The placement runs are those of the layout flow at the slow corner.
      - ``+test=workload``: ``decisions_per_kcycle`` at least 666.6, and a
        count of cycles in which the root had an eligible head but issued
        none.
-     - 1,000.0 decisions a kilocycle, 0 missed cycles (commit c7163c5)
+
+       The two files cannot be merged back without rewriting the in-flight
+       table, so fault ``tests/faults/r5_shared_write_port.patch`` only
+       makes a decision yield to every accepted completion. That caps the
+       rate at 1 - c, below the review's 1 - c/2. It fails ``+test=workload``
+       at 499.6 decisions a kilocycle.
+     - 1,000.0 decisions a kilocycle, 0 missed cycles (commit c7163c5); fault
+       caught (run r19)
    * - R6
      - The six 256x128 SRAMs (16.72 x 84 um, pins on one long edge, M1 to
        M4 blocked) do not fit a 3 x 2 block in a 160 um partition, and turned
@@ -106,7 +149,9 @@ and top. The placement runs are those of the layout flow at the slow corner.
        orientations R0 and MY only), no global-route overflow in the pin
        channels, and the slack of the winner read and search at the slow
        corner in the placement runs.
-     - floorplan check passes; the top routed with 0 overflow (run r04); partition routing not run
+     - floorplan check passes; the top routed with 0 overflow (run r04); partition routing not run;
+       no fault, because the fix is in the floorplan and no RTL patch reaches
+       it
    * - R7
      - A combinational doorbell ready misses its budget. 615 ps outside on
        the data and 615 ps outside on the ready make 1,230 ps, more than the
@@ -118,7 +163,12 @@ and top. The placement runs are those of the layout flow at the slow corner.
      - ``+test=review``: lane 0 aimed at a full queue while lane 1 targets
        another, and both lanes at a queue with one free entry. The placement
        runs show no timing path from a doorbell input to a ready.
-     - passes (commit c7163c5)
+
+       Fault ``tests/faults/r7_combinational_ready.patch`` (each ready
+       combinational from its lane's data) is not caught. Every bench run
+       passes, because the fault is one of timing, and the placement runs
+       that would show the path are not part of the faults check.
+     - passes (commit c7163c5); fault not caught by the bench (run r19)
    * - R8
      - The group search cannot tell idle groups. Under a node only g5 is
        backlogged and the idle groups keep tags behind V. The search picks
@@ -180,7 +230,20 @@ and top. The placement runs are those of the layout flow at the slow corner.
        defines it issues at once (specification, Selection).
      - ``+test=corner_cases``, and ``+test=quiescent`` for the selection
        rule against the reference model.
-     - passes (commit c7163c5)
+
+       The hang itself cannot come back while the root issues the head that
+       defines a raise in the same cycle (S3), so the faults show as V raised
+       short of the path time. Fault
+       ``tests/faults/s1_branch_outside_path.patch`` (a branch's path time
+       leaves out the branch's start tag) is not caught. After the twelve
+       decisions of corner 1, V is 004b where the reference model has 08ff,
+       and no run reads V there. Fault
+       ``tests/faults/s1_partition_outside_path.patch`` (the root's raise
+       leaves out the partition node's start tag) fails
+       ``+test=corner_cases`` at corner 6, where ``VTIME`` reads 0100 against
+       the model's 03ff.
+     - passes (commit c7163c5); the partition node's fault caught, the
+       branch's not caught by the bench (run r19)
    * - S2
      - One outstanding decision per node caps a heavier node's share, to
        about 60% of what a node of weight 2 asks at full load. Its start tag
@@ -191,7 +254,14 @@ and top. The placement runs are those of the layout flow at the slow corner.
        stated as a property of the design (specification, Outstanding
        decisions). Open in part.
      - ``+test=corner_cases``
-     - the wrap is prevented and the run passes (commit c7163c5); the share cap stays open
+
+       Fault ``tests/faults/s2_no_clamp.patch`` (node and branch charges are
+       not clamped) fails ``+test=corner_cases`` at corner 8, where the node
+       and branch tags are not at V - L. Corner 2 passes with it, since the
+       heavy node's lag reaches 28,930 tags in the run against a bound of
+       32,512.
+     - the wrap is prevented and the run passes (commit c7163c5); the share cap stays open;
+       fault caught (run r19)
    * - S3
      - The 18-cycle latency is missed when V must be raised. The partition
        offered only eligible candidates, and the raise took 21 cycles from
@@ -224,7 +294,11 @@ and top. The placement runs are those of the layout flow at the slow corner.
        which frees room for a 9-bit epoch, the core reset count, in both
        words (interface, Decision word and Completion word).
      - ``+test=corner_cases``
-     - passes (commit c7163c5)
+
+       Fault ``tests/faults/s5_one_bit_epoch.patch`` (the epoch is compared
+       on its low bit) fails ``+test=corner_cases`` at corner 5, where the
+       old completion is not dropped and ``DROPS`` reads 0.
+     - passes (commit c7163c5); fault caught (run r19)
    * - S6
      - The restart rule erases debt. A partition node 12 C ahead of V after
        several completions goes idle and restarts, and the bound of C sets it
