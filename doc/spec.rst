@@ -304,6 +304,34 @@ least every 16 cycles. An operation is held while an earlier one on the same
 node, or on the same SRAM row, lies between its read and its write, and is
 issued only when every macro it needs is free in each of its cycles.
 
+The partition applies a completion's charges in its write stage, against V
+as the top had it in the cycle the completion was issued into the pipeline.
+Up to eight nodes of a branch are outstanding, so several charges of one
+branch can be on their way at once, and the branch takes them in the order
+the partition issues them, which can differ from the order of arrival:
+
+* The top sends a partition its completions in arrival order while the
+  partition has update credit and none of its completions wait in the
+  completion file. Once one waits there, the later ones wait too. The file
+  gives a partition that has credit its waiting completion of the lowest
+  node, one completion a cycle, with the partitions taking turns.
+* The partition issues the first completion in its update queue when every
+  macro it needs is free and its node is not held. Otherwise the second one
+  can issue in its place, and no other completion passes the first. A
+  completion cannot issue three cycles after one of the same bank pair,
+  because that one's queue-tag write falls in the cycle of this one's read.
+
+A queue, group or node has at most one charge on its way, and V and the
+partition nodes are charged at the top in arrival order, so the order
+matters only to branches. A branch's start tag is the sum of its charges in
+any order until the clamp acts, but its finish tag is the start tag plus the
+charge applied last, so it follows the partition's order. The clamp also
+makes the start tag depend on the order, because a charge applied after the
+clamp is added to ``V - L``. A branch with a charge on its way stays
+backlogged, because the completed queue keeps its flag until the charge
+lands, so a restart or lift can meet such a charge only after a doorbell has
+stopped that queue. Tags wrap in 24 bits, which does not change the sum.
+
 Completion-to-decision latency is at most 18 cycles without contention. The
 two bank pairs let a partition apply about two completions every three
 cycles, so a burst of 64 completions into one partition, alternating bank
