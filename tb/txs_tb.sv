@@ -3012,6 +3012,13 @@ module txs_tb;
 
     // one completion a cycle, 64 to a partition in a row
     partitions_burst(nodes, bytes, 1);
+    partitions_branch_tags();
+  endtask
+
+  // read the tags of every branch
+  task automatic partitions_branch_tags();
+    for (int branch = 0; branch < BRANCHES; branch++)
+      step_read(16'h9320 + 16'(branch));
   endtask
 
   // Step 2: serve one queue until V has moved 2^16 - 228 past the highest idle node. A node that
@@ -3165,6 +3172,28 @@ module txs_tb;
       partitions_take(word, taken);
   endtask
 
+  // Step 5: from a fresh core, complete the nodes of each partition from node 63 down, one a cycle.
+  // Once a partition's update credits run out, the completion file hands it the lowest waiting node
+  // first, so that most of its branches are charged in an order other than the arrival order.
+  task automatic partitions_falling();
+    int nodes[$];
+    int bytes[$];
+    note("partitions 5: branch tags after completions in falling node order");
+    step_fresh();
+    start_steps();
+    for (int node = 0; node < NODES; node++)
+      partitions_queue[node] = node * 64 + below(64);
+    partitions_ring();
+    partitions_take_all(NODES);
+    for (int part = 0; part < PARTS; part++)
+      for (int node = 63; node >= 0; node--) begin
+        nodes.push_back(part * 64 + node);
+        bytes.push_back(between(1, 65535));
+      end
+    partitions_burst(nodes, bytes, 1);
+    partitions_branch_tags();
+  endtask
+
   task automatic run_partitions();
     start_steps();
     partitions_idle();
@@ -3173,6 +3202,7 @@ module txs_tb;
     for (int part = 0; part < PARTS; part++)
       partitions_order(part);
     step_read(ADDR_VTIME);
+    partitions_falling();
   endtask
 
   initial begin
