@@ -11,6 +11,7 @@ package txs_model_pkg;
   localparam int CHARGE_CAP = 256;
   localparam int LAG_BOUND = 16384;
   localparam int CAND_DEPTH = 6;
+  localparam int UPDATE_CREDITS = 8;
   localparam logic [31:0] ID_VALUE = 32'h5458_5301;
 
   localparam int NODE_IDLE = 0;
@@ -25,6 +26,23 @@ package txs_model_pkg;
     logic [15:0] finish;
     logic [15:0] path;
   } cand_t;
+
+  // a completion on its way from the top into its partition's pipeline
+  typedef struct {
+    longint      at;
+    int          part;
+    int          node;
+    bit          bank;
+    int          branch;
+    int unsigned charge;
+  } update_t;
+
+  // a branch charge in the order the partition applied it
+  typedef struct {
+    int          branch;
+    int unsigned charge;
+    logic [15:0] vtime;
+  } applied_t;
 
   // compare tags with wraparound
   function automatic bit ahead(logic [15:0] a, logic [15:0] b);
@@ -119,6 +137,31 @@ package txs_model_pkg;
     logic [23:0] b_finish[BRANCHES];
     logic [11:0] b_weight[BRANCHES];
     int          b_count[BRANCHES];
+    int          b_pending[BRANCHES];
+    logic [23:0] b_base[BRANCHES];
+    bit          b_touched[BRANCHES];
+    bit          b_unsure[BRANCHES];
+    applied_t    b_applied[$];
+
+    // update path, cycle by cycle
+    longint      path_now;
+    update_t     path_accepts[$];
+    update_t     path_pushes[$];
+    update_t     path_stored[$];
+    update_t     path_file[NODES];
+    bit          path_waiting[NODES];
+    int          path_waiting_count;
+    int          path_credits[PARTS];
+    int          path_file_count[PARTS];
+    int          path_pointer;
+    longint      path_credit_at[$];
+    int          path_credit_part[$];
+    longint      path_drop_at[$];
+    int          path_drop_part[$];
+    longint      path_issue_at[PARTS][4];
+    bit          path_issue_bank[PARTS][4];
+    longint      v_at[$];
+    logic [15:0] v_value[$];
 
     logic [27:0] p_start[PARTS];
     logic [27:0] p_finish[PARTS];
@@ -146,6 +189,7 @@ package txs_model_pkg;
     // decisions the design may issue ahead of the DMA's request
     function new(int hold_depth = 1);
       this.hold_depth = hold_depth;
+      path_now = 0;
       power_up();
     endfunction
 
@@ -211,6 +255,7 @@ package txs_model_pkg;
       end
       vtime = 0;
       vweight = 12'd128;
+      path_clear();
       lag_pick = 0;
       lag_pending = 0;
       lag_vtime = 0;
@@ -280,11 +325,254 @@ package txs_model_pkg;
         if (n_count[n] == 0 && lags_too_far(n_start[n][23:8], vt))
           n_start[n] = {vt - 16'(LAG_BOUND), 8'h00};
       for (int b = 0; b < BRANCHES; b++)
-        if (b_count[b] == 0 && lags_too_far(b_start[b][23:8], vt))
+        if (b_count[b] == 0 && lags_too_far(b_start[b][23:8], vt)) begin
           b_start[b] = {vt - 16'(LAG_BOUND), 8'h00};
+          if (b_pending[b] != 0)
+            b_touched[b] = 1;
+        end
       for (int p = 0; p < PARTS; p++)
         if (p_count[p] == 0 && lags_too_far(p_start[p][27:12], vt))
           p_start[p] = vtime - (28'(LAG_BOUND) << 12);
+    endfunction
+
+    // Update path
+
+    // Branch tags take the order in which each partition issues its completions, so the path is
+    // followed cycle by cycle. Only completions are followed: a refresh, doorbell or register access
+    // in the pipeline can hold a completion longer than here.
+    function void path_clear();
+      path_accepts.delete();
+      path_pushes.delete();
+      path_stored.delete();
+      path_credit_at.delete();
+      path_credit_part.delete();
+      path_drop_at.delete();
+      path_drop_part.delete();
+      b_applied.delete();
+      v_at.delete();
+      v_value.delete();
+      for (int n = 0; n < NODES; n++)
+        path_waiting[n] = 0;
+      path_waiting_count = 0;
+      for (int p = 0; p < PARTS; p++) begin
+        path_credits[p] = UPDATE_CREDITS;
+        path_file_count[p] = 0;
+        for (int k = 0; k < 4; k++)
+          path_issue_at[p][k] = -1;
+      end
+      path_pointer = 0;
+      for (int b = 0; b < BRANCHES; b++) begin
+        b_pending[b] = 0;
+        b_touched[b] = 0;
+        b_unsure[b] = 0;
+      end
+    endfunction
+
+    function bit path_busy();
+      return path_accepts.size() != 0 || path_pushes.size() != 0 || path_stored.size() != 0
+          || path_waiting_count != 0 || path_credit_at.size() != 0 || path_drop_at.size() != 0;
+    endfunction
+
+    // V as the top had it in a cycle
+    function logic [15:0] vtime_at(longint at);
+      for (int i = v_at.size() - 1; i >= 0; i--)
+        if (v_at[i] <= at)
+          return v_value[i];
+      return vtime[27:12];
+    endfunction
+
+    function void note_vtime(longint at);
+      if (v_at.size() != 0 && at < v_at[$])
+        at = v_at[$];
+      v_at.push_back(at);
+      v_value.push_back(vtime[27:12]);
+      if (v_at.size() > 1024) begin
+        void'(v_at.pop_front());
+        void'(v_value.pop_front());
+      end
+    endfunction
+
+    // the lowest node of a partition waiting in the completion file
+    function int path_lowest(int part, longint at);
+      for (int n = part * 64; n < part * 64 + 64; n++)
+        if (path_waiting[n] && path_file[n].at <= at)
+          return n;
+      return -1;
+    endfunction
+
+    // replay a branch's charges in the order they were applied
+    function void branch_replay(int branch);
+      logic [23:0] start;
+      logic [23:0] finish;
+      logic [23:0] fine;
+      applied_t    kept[$];
+      start = b_base[branch];
+      finish = b_finish[branch];
+      foreach (b_applied[i]) begin
+        if (b_applied[i].branch != branch) begin
+          kept.push_back(b_applied[i]);
+          continue;
+        end
+        fine = start + b_applied[i].charge;
+        if (lags_too_far(fine[23:8], b_applied[i].vtime))
+          fine = {b_applied[i].vtime - 16'(LAG_BOUND), 8'h00};
+        start = fine;
+        finish = fine + b_applied[i].charge;
+      end
+      b_applied = kept;
+
+      // a restart or lift while charges were on their way leaves the tags unknown
+      b_unsure[branch] = b_touched[branch];
+      if (!b_touched[branch]) begin
+        b_start[branch] = start;
+        b_finish[branch] = finish;
+      end
+    endfunction
+
+    function void path_apply(update_t update, longint at);
+      applied_t entry;
+      if (trace)
+        $display("  model: partition %0d applies node %02h at cycle %0d", update.part, update.node, at);
+      entry.branch = update.branch;
+      entry.charge = update.charge;
+      entry.vtime = vtime_at(at);
+      b_applied.push_back(entry);
+      b_pending[update.branch]--;
+      if (b_pending[update.branch] == 0)
+        branch_replay(update.branch);
+    endfunction
+
+    function void path_cycle(longint at);
+      int      taken[PARTS];
+      int      draw;
+      int      node;
+      update_t update;
+
+      // route the accepted completion
+      for (int p = 0; p < PARTS; p++)
+        taken[p] = 0;
+      while (path_accepts.size() != 0 && path_accepts[0].at <= at) begin
+        update = path_accepts.pop_front();
+        if (path_credits[update.part] > taken[update.part] && path_file_count[update.part] == 0) begin
+          update.at = at + 2;
+          path_pushes.push_back(update);
+          taken[update.part]++;
+        end else begin
+          update.at = at + 2;
+          path_file[update.node] = update;
+          path_waiting[update.node] = 1;
+          path_waiting_count++;
+          path_file_count[update.part]++;
+        end
+      end
+
+      // draw from the completion file, partitions in turn
+      draw = -1;
+      for (int step = 0; step < PARTS && draw < 0; step++) begin
+        int part;
+        part = (path_pointer + step) % PARTS;
+        if (path_credits[part] > taken[part] && path_lowest(part, at) >= 0)
+          draw = part;
+      end
+      if (draw >= 0) begin
+        node = path_lowest(draw, at);
+        update = path_file[node];
+        path_waiting[node] = 0;
+        path_waiting_count--;
+        taken[draw]++;
+        update.at = at + 3;
+        path_pushes.push_back(update);
+        path_drop_at.push_back(at + 1);
+        path_drop_part.push_back(draw);
+        path_pointer = (draw + 1) % PARTS;
+      end
+
+      // issue in each partition
+      for (int p = 0; p < PARTS; p++) begin
+        int      line[$];
+        int      arriving;
+        int      pick;
+        int      back;
+        update_t first;
+        update_t second;
+        update_t chosen;
+        foreach (path_stored[i])
+          if (path_stored[i].part == p)
+            line.push_back(i);
+        arriving = -1;
+        foreach (path_pushes[i])
+          if (arriving < 0 && path_pushes[i].part == p && path_pushes[i].at <= at)
+            arriving = i;
+
+        // a completion of the same bank pair issued three cycles before holds the tag memories
+        back = int'((at + 1) % 4);
+        pick = -1;
+        if (line.size() + (arriving >= 0 ? 1 : 0) >= 1) begin
+          first = line.size() >= 1 ? path_stored[line[0]] : path_pushes[arriving];
+          if (!(path_issue_at[p][back] == at - 3 && path_issue_bank[p][back] == first.bank))
+            pick = 0;
+        end
+        if (pick < 0 && line.size() + (arriving >= 0 ? 1 : 0) >= 2) begin
+          second = line.size() >= 2 ? path_stored[line[1]] : path_pushes[arriving];
+          if (!(path_issue_at[p][back] == at - 3 && path_issue_bank[p][back] == second.bank))
+            pick = 1;
+        end
+
+        // store the arrival, then take the pick out of the queue
+        if (arriving >= 0) begin
+          path_stored.push_back(path_pushes[arriving]);
+          path_pushes.delete(arriving);
+          line.push_back(path_stored.size() - 1);
+        end
+        if (pick >= 0) begin
+          chosen = path_stored[line[pick]];
+          path_stored.delete(line[pick]);
+          path_issue_at[p][at % 4] = at;
+          path_issue_bank[p][at % 4] = chosen.bank;
+          path_credit_at.push_back(at + 2);
+          path_credit_part.push_back(p);
+          path_apply(chosen, at);
+        end
+      end
+
+      // return credits and settle the file counts at the end of the cycle
+      for (int p = 0; p < PARTS; p++)
+        path_credits[p] -= taken[p];
+      for (int i = path_credit_at.size() - 1; i >= 0; i--)
+        if (path_credit_at[i] <= at) begin
+          path_credits[path_credit_part[i]]++;
+          path_credit_at.delete(i);
+          path_credit_part.delete(i);
+        end
+      for (int i = path_drop_at.size() - 1; i >= 0; i--)
+        if (path_drop_at[i] <= at) begin
+          path_file_count[path_drop_part[i]]--;
+          path_drop_at.delete(i);
+          path_drop_part.delete(i);
+        end
+    endfunction
+
+    // run the update path up to a cycle, not including it
+    function void path_run(longint stop_at);
+      while (path_now < stop_at) begin
+        if (!path_busy()) begin
+          path_now = stop_at;
+          return;
+        end
+        path_cycle(path_now);
+        path_now++;
+      end
+    endfunction
+
+    // run it until every completion is applied
+    function void path_drain();
+      int guard;
+      guard = 0;
+      while (path_busy() && guard < 100000) begin
+        path_cycle(path_now);
+        path_now++;
+        guard++;
+      end
     endfunction
 
     // Doorbells
@@ -342,6 +630,8 @@ package txs_model_pkg;
         n_finish[node] = n_start[node];
       end
       if (b_count[branch] == 0) begin
+        if (b_pending[branch] != 0)
+          b_touched[branch] = 1;
         if (!keeps_start(b_start[branch][23:8], vt, 8 * CHARGE_CAP))
           b_start[branch] = {vt, 8'h00};
         b_finish[branch] = b_start[branch];
@@ -358,7 +648,8 @@ package txs_model_pkg;
 
     // Completions
 
-    function bit completion(logic [39:0] word);
+    // take a completion; at is its cycle on the port, or -1 to charge the branch at once
+    function bit completion(logic [39:0] word, longint at = -1);
       int tag;
       int unsigned bytes;
       bit empty;
@@ -371,6 +662,7 @@ package txs_model_pkg;
       logic [15:0] start;
       logic [23:0] fine;
       logic [27:0] top_fine;
+      update_t     update;
 
       tag = word[7:0];
       bytes = word[23:8];
@@ -385,6 +677,8 @@ package txs_model_pkg;
       branch = queue >> 9;
       part = queue >> 12;
       n_out[tag] = 0;
+      if (at >= 0)
+        path_run(at + 2);
 
       // charge the partition node and V at the top
       amount = charge_fine(bytes, p_weight[part]);
@@ -395,6 +689,8 @@ package txs_model_pkg;
       p_finish[part] = top_fine + amount;
       lag_vtime = vtime[27:12];
       vtime = vtime + charge_fine(bytes, vweight);
+      if (at >= 0)
+        note_vtime(at + 3);
       vtime_moved();
       lag_pending = lag_vtime != vtime[27:12];
       settle();
@@ -422,7 +718,22 @@ package txs_model_pkg;
       n_start[tag] = fine;
       n_finish[tag] = fine + amount;
 
+      // send the branch charge along the update path, and charge at once until it lands
       amount = charge_fine(bytes, b_weight[branch]);
+      if (at >= 0) begin
+        if (b_pending[branch] == 0) begin
+          b_base[branch] = b_start[branch];
+          b_touched[branch] = 0;
+        end
+        b_pending[branch]++;
+        update.at = at + 2 > path_now ? at + 2 : path_now;
+        update.part = part;
+        update.node = tag;
+        update.bank = word[28];
+        update.branch = branch;
+        update.charge = amount;
+        path_accepts.push_back(update);
+      end
       fine = b_start[branch] + amount;
       if (lags_too_far(fine[23:8], vt))
         fine = {vt - 16'(LAG_BOUND), 8'h00};
@@ -702,6 +1013,7 @@ package txs_model_pkg;
       if (raise) begin
         lag_vtime = vtime[27:12];
         vtime = {target, 12'h000};
+        note_vtime(path_now);
         vtime_moved();
         lag_pending = 1;
       end
@@ -863,7 +1175,10 @@ package txs_model_pkg;
         value = {20'd0, b_weight[index]};
       end else if (addr < 16'h9340) begin
         index = addr - 16'h9320;
+        path_drain();
         value = {b_finish[index][23:8], b_start[index][23:8]};
+        if (b_unsure[index])
+          mask = 0;
       end else if (addr == 16'hf000) begin
         value = ID_VALUE;
       end else if (addr == 16'hf001) begin

@@ -365,7 +365,7 @@ module txs_tb;
       end
       MODE_STEP: begin
         foreach (hyps[i])
-          void'(hyps[i].completion(word));
+          void'(hyps[i].completion(word, at));
         if (watched_queue >= 0) begin
           watch_times.push_back(at);
           watch_tags.push_back({hyps[0].q_finish[watched_queue], hyps[0].q_start[watched_queue]});
