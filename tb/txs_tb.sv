@@ -3174,7 +3174,7 @@ module txs_tb;
 
   // Step 5: from a fresh core, complete the nodes of each partition from node 63 down, one a cycle.
   // Once a partition's update credits run out, the completion file hands it the lowest waiting node
-  // first, so that most of its branches are charged in an order other than the arrival order.
+  // first, so that many of its branches take their charges in another order than they arrived.
   task automatic partitions_falling();
     int nodes[$];
     int bytes[$];
