@@ -146,6 +146,10 @@ before (caught, 26.5 s of CPU for top 14) and now meet the check's time
 limit there (hung). That run does not use the model, and a hang counts as
 caught.
 
+On the files of commit 455157b the top's ``--only design,bench,coverage``
+run passed, with 33.5 s of bench simulation (load about 13) and coverage of
+98.8% of lines and 97.7% of branches, as in r16.
+
 Open
 ----
 
