@@ -139,6 +139,8 @@ package txs_model_pkg;
     int          b_count[BRANCHES];
     int          b_pending[BRANCHES];
     logic [23:0] b_base[BRANCHES];
+    logic [23:0] b_expect_start[BRANCHES];
+    logic [23:0] b_expect_finish[BRANCHES];
     bit          b_touched[BRANCHES];
     bit          b_unsure[BRANCHES];
     applied_t    b_applied[$];
@@ -325,11 +327,8 @@ package txs_model_pkg;
         if (n_count[n] == 0 && lags_too_far(n_start[n][23:8], vt))
           n_start[n] = {vt - 16'(LAG_BOUND), 8'h00};
       for (int b = 0; b < BRANCHES; b++)
-        if (b_count[b] == 0 && lags_too_far(b_start[b][23:8], vt)) begin
+        if (b_count[b] == 0 && lags_too_far(b_start[b][23:8], vt))
           b_start[b] = {vt - 16'(LAG_BOUND), 8'h00};
-          if (b_pending[b] != 0)
-            b_touched[b] = 1;
-        end
       for (int p = 0; p < PARTS; p++)
         if (p_count[p] == 0 && lags_too_far(p_start[p][27:12], vt))
           p_start[p] = vtime - (28'(LAG_BOUND) << 12);
@@ -400,12 +399,19 @@ package txs_model_pkg;
       return -1;
     endfunction
 
+    // note a restart or lift that met a branch's charges on their way
+    function void branch_check(int branch);
+      if (b_start[branch] != b_expect_start[branch] || b_finish[branch] != b_expect_finish[branch])
+        b_touched[branch] = 1;
+    endfunction
+
     // replay a branch's charges in the order they were applied
     function void branch_replay(int branch);
       logic [23:0] start;
       logic [23:0] finish;
       logic [23:0] fine;
       applied_t    kept[$];
+      branch_check(branch);
       start = b_base[branch];
       finish = b_finish[branch];
       foreach (b_applied[i]) begin
@@ -553,7 +559,10 @@ package txs_model_pkg;
     endfunction
 
     // run the update path up to a cycle, not including it
+    // A raise of V since the last event is taken as made at the path's own cycle.
     function void path_run(longint stop_at);
+      if (path_busy())
+        note_vtime(path_now);
       while (path_now < stop_at) begin
         if (!path_busy()) begin
           path_now = stop_at;
@@ -568,6 +577,8 @@ package txs_model_pkg;
     function void path_drain();
       int guard;
       guard = 0;
+      if (path_busy())
+        note_vtime(path_now);
       while (path_busy() && guard < 100000) begin
         path_cycle(path_now);
         path_now++;
@@ -630,8 +641,6 @@ package txs_model_pkg;
         n_finish[node] = n_start[node];
       end
       if (b_count[branch] == 0) begin
-        if (b_pending[branch] != 0)
-          b_touched[branch] = 1;
         if (!keeps_start(b_start[branch][23:8], vt, 8 * CHARGE_CAP))
           b_start[branch] = {vt, 8'h00};
         b_finish[branch] = b_start[branch];
@@ -689,8 +698,6 @@ package txs_model_pkg;
       p_finish[part] = top_fine + amount;
       lag_vtime = vtime[27:12];
       vtime = vtime + charge_fine(bytes, vweight);
-      if (at >= 0)
-        note_vtime(at + 3);
       vtime_moved();
       lag_pending = lag_vtime != vtime[27:12];
       settle();
@@ -724,6 +731,8 @@ package txs_model_pkg;
         if (b_pending[branch] == 0) begin
           b_base[branch] = b_start[branch];
           b_touched[branch] = 0;
+        end else begin
+          branch_check(branch);
         end
         b_pending[branch]++;
         update.at = at + 2 > path_now ? at + 2 : path_now;
@@ -733,12 +742,15 @@ package txs_model_pkg;
         update.branch = branch;
         update.charge = amount;
         path_accepts.push_back(update);
+        note_vtime(at + 3);
       end
       fine = b_start[branch] + amount;
       if (lags_too_far(fine[23:8], vt))
         fine = {vt - 16'(LAG_BOUND), 8'h00};
       b_start[branch] = fine;
       b_finish[branch] = fine + amount;
+      b_expect_start[branch] = b_start[branch];
+      b_expect_finish[branch] = b_finish[branch];
 
       if (empty && !n_rung[tag])
         set_flag(queue, 0);
@@ -1013,7 +1025,6 @@ package txs_model_pkg;
       if (raise) begin
         lag_vtime = vtime[27:12];
         vtime = {target, 12'h000};
-        note_vtime(path_now);
         vtime_moved();
         lag_pending = 1;
       end
