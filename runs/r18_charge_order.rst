@@ -115,7 +115,7 @@ Results
 
    * - figure
      - before (8e14a4f)
-     - after (598897a)
+     - after (479cb16)
    * - branch tag reads in the bench
      - none
      - 64, all pass
@@ -133,21 +133,24 @@ Results
      - 20,141 cycles, 2.6 s
    * - bench simulation, top / partition check
      - 35.4 s / 34.5 s
-     - 34.6 s / 36.4 s
+     - 34.6 s / 36.4 s (598897a); 30.5 s / 27.1 s
 
 The mutant figures come from ``signoff run ... --only mutants`` at both
-levels on exported trees of the two commits. The bench times are the
-check's own sums of CPU time from ``--only bench`` runs made one after
-another while other sign-off runs loaded the machine (load about 20), so
-they vary by a few seconds between runs. The ``partitions`` run's own CPU
-time rose by 0.8 to 1.0 s at both levels. Top mutants 14 and 94 and
-partition mutant 25 ended at the bench's watchdog in ``random`` seed 1
-before (caught, 26.5 s of CPU for top 14) and now meet the check's time
-limit there (hung). That run does not use the model, and a hang counts as
-caught.
+levels on exported trees of the commits. Commit 598897a, whose model
+differs from 479cb16 only in how it finds a restart or lift and when it
+notes V, gave the same counts and survivors. The bench times are the
+check's own sums of CPU time from ``--only bench`` runs. The pairs for
+8e14a4f and 598897a were run one after another while other sign-off runs
+loaded the machine (load about 20), so they vary by a few seconds between
+runs, and those of 479cb16 were run at a load of about 13. The
+``partitions`` run's own CPU time rose by 0.8 to 1.0 s at both levels.
+Top mutants 14 and 94 and partition mutant 25 end at the bench's watchdog
+in ``random`` seed 1, close to the check's time limit, and some of these
+runs reported them as hung rather than caught. That run does not use the
+model, and a hang counts as caught.
 
-On the files of commit 455157b the top's ``--only design,bench,coverage``
-run passed, with 33.5 s of bench simulation (load about 13) and coverage of
+On the files of commit 479cb16 the top's ``--only design,bench,coverage``
+run and the partition's ``--only design,bench`` run passed. Coverage is
 98.8% of lines and 97.7% of branches, as in r16.
 
 Open
