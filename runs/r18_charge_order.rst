@@ -28,7 +28,7 @@ Two places in the RTL change the order:
 The charge uses V as the top had it in the issue cycle, so the clamp can
 make the start tag depend on the order too. A restart or an idle lift can
 meet a branch charge on its way only after a stop doorbell has emptied the
-completing queue, because that queue keeps its flag until the charge lands.
+completed queue, because that queue keeps its flag until the charge lands.
 
 Fix
 ---
@@ -61,7 +61,7 @@ failed, each on the finish tag alone: 5 after step 1 and 15 after step 5.
    BENCH FAIL [partitions] cycle 17463: register 9321 reads 003e003d, the model has 004a003d (mask ffffffff)
    BENCH FAIL partitions: 20 failures
 
-With the model of commit 598897a every bench run passes. A probe outside
+With the models of commits 598897a and 479cb16 every bench run passes. A probe outside
 the bench, on a scratch build, printed each partition's issued completions
 beside the model's. The two orders agreed for every completion that the
 model took in the ``partitions``, ``quiescent``, ``registers``,
