@@ -61,14 +61,14 @@ failed, each on the finish tag alone: 5 after step 1 and 15 after step 5.
    BENCH FAIL [partitions] cycle 17463: register 9321 reads 003e003d, the model has 004a003d (mask ffffffff)
    BENCH FAIL partitions: 20 failures
 
-With the models of commits 598897a and 479cb16 every bench run passes. A probe outside
-the bench, on a scratch build, printed each partition's issued completions
-beside the model's. The two orders agreed for every completion that the
-model took in the ``partitions``, ``quiescent``, ``registers``,
-``corner_cases`` and ``review`` runs, apart from completions still on their
-way at a core reset, which the model drops. The ``partitions`` run also
-passes at seeds 2 to 12, and ``corner_cases`` at seeds 2 to 14 fails only
-at the listed seeds 4, 8, 13 and 14.
+With the models of commits 598897a and 479cb16 every bench run passes. A
+probe outside the bench, on a scratch build, printed each partition's
+issued completions beside the model's. The two orders agreed for every
+completion that the model took in the ``partitions``, ``quiescent``,
+``registers``, ``corner_cases`` and ``review`` runs, apart from completions
+still on their way at a core reset, which the model drops. The
+``partitions`` run also passes at seeds 2 to 12, and ``corner_cases`` at
+seeds 2 to 14 fails only at the listed seeds 4, 8, 13 and 14.
 
 Mutant survivors
 ----------------
