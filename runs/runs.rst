@@ -189,3 +189,43 @@ Area is standard-cell area without taps.
      - 0 / 0 (333 windows)
      - 9,636 / 3,394
      - ``r16_make_signoff_bench.rst``
+   * - r18
+     - both, branch-charge order and mutant survivors
+     - bench and mutant checks at both levels, top coverage
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - ``r18_charge_order.rst``
+   * - r19
+     - both, faults of the design review's findings
+     - sign-off faults check (bench runs only)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - ``r19_review_faults.rst``
+   * - r20
+     - both, cell counts
+     - synthesis with the hierarchy kept; counts of the placed, routed and final databases
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not recorded
+     - ``r20_size.rst``
+   * - r21
+     - top, ECO stage, scan chains by clock net, IR variants
+     - route and ECO; flat checks; IR analysis of four variants
+     - +64.0 (top, flow); +40.4 flat
+     - 0
+     - +14.8 (top, flow); +7.8 flat
+     - 0
+     - 0
+     - 3,232 (top)
+     - ``r21_eco_and_margins.rst``
