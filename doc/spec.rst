@@ -876,8 +876,10 @@ Sizes
 -----
 
 The planned sizes are the measured cell counts of the design at
-``NODE_FANOUT`` = 8, from the build that run r20 counted, with 46 macros (11
-in each partition and 2 in the top). A count takes every standard cell,
+``NODE_FANOUT`` = 8, with 46 macros (11 in each partition and 2 in the
+top). Run r20 counted the build of r16, and the top's placed and routed
+counts below are those of its layout since run r21, whose chains keep each
+clock gate's flops together. A count takes every standard cell,
 including the clock tree, the hold buffers and the tie cells, and leaves out
 macros, partition instances, tap cells and fillers. The routed count is
 taken after fill, with the fillers left out.
@@ -895,19 +897,19 @@ taken after fill, with the fillers left out.
      - 57,030
    * - ``txs_top`` (own logic)
      - 14,664
-     - 17,293
-     - 23,165
+     - 17,654
+     - 21,168
    * - total (4 partitions and the top)
      - 187,564
-     - 209,893
-     - 251,285
+     - 210,254
+     - 249,288
 
 The first estimate, made before the RTL was written, was 26,000 cells for
 the partition and 16,000 for the top's own logic, 120,000 in all.
 
 From synthesis to routing the layout adds hold buffers (8,686 in the
-partition, 3,938 in the top), the clock tree (817 and 408 cells) and repair
-and port buffers, and it removes or renames 1,150 and 481 of the
+partition, 1,835 in the top), the clock tree (817 and 422 cells) and repair
+and port buffers, and it removes or renames 1,150 and 642 of the
 synthesized cells.
 
 The sign-off ceilings stay at 52,000 cells for the partition and 32,000 for
