@@ -271,7 +271,62 @@ candidate credits are home, so such a candidate never waits behind another.
 Quiescent rule. With no completion, doorbell or register access for 64
 cycles and ``dec_ready`` low, the first decision after ``dec_ready`` rises is
 exactly the one that the rules above give for the tags, flags and V at that
-moment. The reference model predicts it.
+moment, except that candidates offered while a woken node waited for its
+search keep their order (below). The reference model predicts it.
+
+Searches after a wake
+~~~~~~~~~~~~~~~~~~~~~
+
+When V reaches the wake time of ready nodes, they turn stale together, but
+their partition searches them again one at a time. Its refresh logic takes
+stale nodes in round-robin order of node number, starting from the node
+after the last one it refreshed, and a node made stale by a doorbell or a
+register write takes its turn in the same order. A woken node is offered
+only after its search ends. Until then, levels A and B go on choosing by the
+rules above among the nodes that the partition holds ready: nodes that were
+not woken, woken nodes whose searches have ended, and nodes that a
+completion has made ready meanwhile. Each node offered in that time goes to
+the top ahead of the woken node. The decisions therefore depart from the
+exact order in this way and in no other:
+
+* Only a woken node whose search has not ended is passed over, and only by
+  nodes of its own partition.
+* The woken nodes are searched in the round-robin order of the refresh
+  logic.
+* The search of a woken node ends at most ``13 + 3i + 3m`` cycles after V
+  reaches the partition. Here i is the number of nodes that the refresh
+  logic searches before it from that cycle on, and m is the number of
+  completions, doorbells and register accesses that the partition takes
+  from 16 cycles before that cycle until the search ends. The node can be
+  offered two cycles after its search ends, and the partition offers at
+  most one node a cycle, so at most ``15 + 3i + 3m`` offers pass it.
+
+V reaches the partitions five cycles after the completion port takes the
+completion that moves it, and a raise reaches them four cycles after the
+transfer that lets the root issue the raised decision. In that first cycle
+level B still works from level A's choices of the cycle before, so a woken
+node can also be offered then, with its old winner.
+
+The bound follows from the partition's pipeline. The refresh logic
+registers its pick, so the first search issues two cycles after V reaches
+the partition, and a search ends 11 cycles after its issue, with its
+follow-on read. Each search takes the issue slot twice, once for the refresh
+and once for its follow-on read, and the refresh pointer moves a cycle after
+each issue, so the searches end three cycles apart. Completions go ahead of
+refreshes, and so do doorbells and register accesses once they have waited.
+Each of them takes the issue slot once, a completion takes it again for its
+follow-on read, and its memory reservations can hold a search's follow-on
+read back. The three cycles an operation allow for these, and are an
+estimate from the slots rather than a proof. A refresh that has waited 16
+cycles goes ahead of completions and doorbells, so a stream of them cannot
+hold the searches off. Probes in run r17 saw exactly ``13 + 3i`` cycles for
+the 57 nodes that corner 9 of the bench wakes at once, never more for a
+search with no other operation in the partition, and at most 2.3 cycles an
+operation under traffic.
+
+The design keeps this order for cost. Holding levels A and B until the woken
+nodes are searched would change the comparison network on the partition's
+critical path, and with it the layout and the sign-off of both levels.
 
 Outstanding decisions
 ---------------------
