@@ -11,6 +11,25 @@ package txs_model_pkg;
   localparam int CHARGE_CAP = 256;
   localparam int LAG_BOUND = 16384;
   localparam int CAND_DEPTH = 6;
+
+  // search of a woken node, from V at the partition to the end of the search (specification, Selection)
+  localparam int SEARCH_FIRST = 13;
+  localparam int SEARCH_EACH = 3;
+  localparam int SEARCH_PER_OPERATION = 3;
+  localparam int SEARCH_LOOKBACK = 16;
+  localparam int OFFER_DELAY = 2;
+
+  // bench events to the cycle that V moves at the partition, and to the earliest offer they lead to
+  // A raise that follows a doorbell or completion, not the DMA's take, comes after a search and an
+  // offer, so the model allows it the 64 cycles of the quiescent rule.
+  localparam int MOVE_BY_COMPLETION = 5;
+  localparam int MOVE_BY_TAKE = 4;
+  localparam int MOVE_BY_OTHER = 64;
+  localparam int OFFER_BY_COMPLETION = 12;
+  localparam int OFFER_BY_TAKE = 4;
+
+  // Operations are seen at the block's ports, up to 16 cycles before the partition takes them.
+  localparam int OPERATION_LOOKBACK = SEARCH_LOOKBACK + 16;
   localparam logic [31:0] ID_VALUE = 32'h5458_5301;
 
   localparam int NODE_IDLE = 0;
@@ -137,6 +156,25 @@ package txs_model_pkg;
     cand_t       held[$];
     int          held_part[$];
 
+    // woken nodes whose search is pending, and the refresh pointer of each partition
+    longint      now;
+    longint      offer_at;
+    bit          take_event;
+    longint      move_at;
+    int          refresh_next[PARTS];
+    bit          n_refresh[NODES];
+    bit          waking[NODES];
+    longint      wake_at[NODES];
+    int          searched_since[NODES];
+    int          ops_since[NODES];
+    int          offers_since[NODES];
+    longint      op_times[PARTS][$];
+
+    // choices between the orders that the partition may take, replayed by the bench
+    int          choice_forced[$];
+    int          choice_made[$];
+    int          choice_count[$];
+
     logic [8:0]  epoch;
     int unsigned drops;
     int unsigned decisions;
@@ -146,6 +184,9 @@ package txs_model_pkg;
     // decisions the design may issue ahead of the DMA's request
     function new(int hold_depth = 1);
       this.hold_depth = hold_depth;
+      now = 0;
+      offer_at = 0;
+      take_event = 0;
       power_up();
     endfunction
 
@@ -195,6 +236,12 @@ package txs_model_pkg;
         n_out[n] = 0;
         n_out_queue[n] = 0;
         n_reason[n] = 0;
+        n_refresh[n] = 0;
+        waking[n] = 0;
+        wake_at[n] = 0;
+        searched_since[n] = 0;
+        ops_since[n] = 0;
+        offers_since[n] = 0;
       end
       for (int b = 0; b < BRANCHES; b++) begin
         b_start[b] = 0;
@@ -208,6 +255,8 @@ package txs_model_pkg;
         p_weight[p] = 12'd512;
         p_count[p] = 0;
         cands[p].delete();
+        refresh_next[p] = 0;
+        op_times[p].delete();
       end
       vtime = 0;
       vweight = 12'd128;
@@ -261,11 +310,172 @@ package txs_model_pkg;
       end
     endfunction
 
-    function void mark_stale(int node, int reason = 0);
+    // refresh marks a search that the partition's refresh logic makes, in its round-robin order
+    function void mark_stale(int node, int reason = 0, bit refresh = 0);
       if (n_state[node] == NODE_READY)
         n_reason[node] = reason;
-      if (n_state[node] != NODE_BUSY)
-        n_state[node] = NODE_STALE;
+      if (n_state[node] == NODE_BUSY)
+        return;
+      if (refresh)
+        n_refresh[node] = 1;
+      n_state[node] = NODE_STALE;
+    endfunction
+
+    // Woken nodes
+
+    // a woken node waits for its turn in the partition's round-robin order
+    function void wake(int node);
+      int part;
+      part = node >> 6;
+      mark_stale(node, 1, 1);
+      waking[node] = 1;
+      wake_at[node] = move_at;
+      searched_since[node] = 0;
+      offers_since[node] = 0;
+      ops_since[node] = 0;
+      foreach (op_times[part][i])
+        if (op_times[part][i] >= move_at - OPERATION_LOOKBACK)
+          ops_since[node]++;
+    endfunction
+
+    function int pending_count(int part);
+      int count;
+      count = 0;
+      for (int n = part * 64; n < part * 64 + 64; n++)
+        if (waking[n])
+          count++;
+      return count;
+    endfunction
+
+    // the pending node that the refresh pointer reaches first
+    function int next_pending(int part);
+      int node;
+      for (int i = 0; i < 64; i++) begin
+        node = part * 64 + (refresh_next[part] + i) % 64;
+        if (waking[node])
+          return node;
+      end
+      return -1;
+    endfunction
+
+    // the latest cycle at which the search of a pending node ends, place 0 being the next
+    function longint search_deadline(int node, int place);
+      return wake_at[node] + SEARCH_FIRST + SEARCH_EACH * (searched_since[node] + place)
+             + SEARCH_PER_OPERATION * ops_since[node];
+    endfunction
+
+    function bit search_overdue(int node, int place);
+      return search_deadline(node, place) + OFFER_DELAY <= offer_at
+          || offers_since[node] >= search_deadline(node, place) + OFFER_DELAY - wake_at[node];
+    endfunction
+
+    // note a search that went through the refresh logic
+    function void refreshed(int node);
+      int part;
+      part = node >> 6;
+      refresh_next[part] = (node + 1) % 64;
+      for (int n = part * 64; n < part * 64 + 64; n++)
+        if (waking[n])
+          searched_since[n]++;
+    endfunction
+
+    function void search_next(int part);
+      int node;
+      node = next_pending(part);
+      waking[node] = 0;
+      search_node(node);
+    endfunction
+
+    // search every pending node up to the last one that must have ended by now
+    function void search_overdue_nodes(int part);
+      int order[$];
+      int node;
+      int last;
+      for (int i = 0; i < 64; i++) begin
+        node = part * 64 + (refresh_next[part] + i) % 64;
+        if (waking[node])
+          order.push_back(node);
+      end
+      last = -1;
+      foreach (order[i])
+        if (search_overdue(order[i], i))
+          last = i;
+      for (int i = 0; i <= last; i++)
+        search_next(part);
+    endfunction
+
+    // a completion, doorbell or register access that the partition takes
+    function void operation(int part);
+      op_times[part].push_back(now);
+      while (op_times[part][0] < now - OPERATION_LOOKBACK)
+        void'(op_times[part].pop_front());
+      for (int n = part * 64; n < part * 64 + 64; n++)
+        if (waking[n])
+          ops_since[n]++;
+    endfunction
+
+    // bring the pending searches to the cycle of the event
+    function void catch_up();
+      offer_at = now;
+      for (int p = 0; p < PARTS; p++)
+        search_overdue_nodes(p);
+      settle();
+    endfunction
+
+    function int choose(int count);
+      int option;
+      option = 0;
+      if (count > 1) begin
+        if (choice_forced.size() != 0)
+          option = choice_forced.pop_front();
+        choice_made.push_back(option);
+        choice_count.push_back(count);
+      end
+      return option;
+    endfunction
+
+    // what level B would offer now: the node and winner, or -1
+    function int offer_preview(int part, int masked);
+      int node;
+      logic [15:0] path;
+      bit elig;
+      if (cands[part].size() >= CAND_DEPTH || !pick_in_part(part, masked, node, path, elig))
+        return -1;
+      if (!elig && cands[part].size() != 0)
+        return -1;
+      return node * 64 + n_winner[node];
+    endfunction
+
+    // before an offer, let any number of pending searches end, in round-robin order
+    // Only the first count that changes the offer is kept for each offer, since a later search
+    // can still end before the next offer.
+    function void searches_before_offer(int part, int masked);
+      txs_model twin;
+      int counts[$];
+      int seen[$];
+      int outcome;
+      int pending;
+      search_overdue_nodes(part);
+      pending = pending_count(part);
+      if (pending == 0)
+        return;
+      twin = copy();
+      for (int j = 0; j <= pending; j++) begin
+        if (j != 0)
+          twin.search_next(part);
+        outcome = twin.offer_preview(part, masked);
+        if (j == 0 || outcome != seen[$]) begin
+          counts.push_back(j);
+          seen.push_back(outcome);
+        end
+      end
+      repeat (counts[choose(counts.size())])
+        search_next(part);
+    endfunction
+
+    function bit offer_next(int part, int masked, output int branch);
+      searches_before_offer(part, masked);
+      return offer_one(part, masked, branch);
     endfunction
 
     function void vtime_moved();
@@ -273,7 +483,7 @@ package txs_model_pkg;
       vt = vtime[27:12];
       for (int n = 0; n < NODES; n++)
         if (n_state[n] == NODE_READY && n_wake_valid[n] && !ahead(n_wake[n], vt))
-          mark_stale(n, 1);
+          wake(n);
 
       // pull idle tags up behind V
       for (int n = 0; n < NODES; n++)
@@ -290,6 +500,7 @@ package txs_model_pkg;
     // Doorbells
 
     function void doorbell(int queue, bit restart, bit stop);
+      bit refresh;
       int group;
       int node;
       int branch;
@@ -300,10 +511,13 @@ package txs_model_pkg;
       branch = queue >> 9;
       part = queue >> 12;
       vt = vtime[27:12];
+      catch_up();
+      operation(part);
 
       if (stop) begin
+        refresh = q_flag[queue];
         set_flag(queue, 0);
-        mark_stale(node);
+        mark_stale(node, 0, refresh);
         settle();
         return;
       end
@@ -322,7 +536,7 @@ package txs_model_pkg;
           q_start[queue] = vt;
           q_finish[queue] = vt;
         end
-        mark_stale(node);
+        mark_stale(node, 0, restart);
         settle();
         return;
       end
@@ -352,7 +566,7 @@ package txs_model_pkg;
         p_finish[part] = p_start[part];
       end
       set_flag(queue, 1);
-      mark_stale(node, 2);
+      mark_stale(node, 2, 1);
       settle();
     endfunction
 
@@ -385,6 +599,9 @@ package txs_model_pkg;
       branch = queue >> 9;
       part = queue >> 12;
       n_out[tag] = 0;
+      catch_up();
+      operation(part);
+      offer_at = now + MOVE_BY_COMPLETION;
 
       // charge the partition node and V at the top
       amount = charge_fine(bytes, p_weight[part]);
@@ -395,6 +612,7 @@ package txs_model_pkg;
       p_finish[part] = top_fine + amount;
       lag_vtime = vtime[27:12];
       vtime = vtime + charge_fine(bytes, vweight);
+      move_at = now + MOVE_BY_COMPLETION;
       vtime_moved();
       lag_pending = lag_vtime != vtime[27:12];
       settle();
@@ -434,6 +652,8 @@ package txs_model_pkg;
       n_rung[tag] = 0;
       n_rung_unsure[tag] = 0;
       n_state[tag] = NODE_STALE;
+      n_refresh[tag] = 0;
+      offer_at = now + OFFER_BY_COMPLETION;
       settle();
       return 1;
     endfunction
@@ -454,8 +674,12 @@ package txs_model_pkg;
       n_wake_valid[node] = 0;
       if (n_count[node] == 0) begin
         n_state[node] = NODE_IDLE;
+        n_refresh[node] = 0;
         return;
       end
+      if (n_refresh[node])
+        refreshed(node);
+      n_refresh[node] = 0;
 
       // pick the group
       best_group = -1;
@@ -618,6 +842,11 @@ package txs_model_pkg;
       cand.path = path;
       cands[part].push_back(cand);
       n_state[node] = NODE_BUSY;
+      waking[node] = 0;
+      n_refresh[node] = 0;
+      for (int n = part * 64; n < part * 64 + 64; n++)
+        if (waking[n])
+          offers_since[n]++;
       branch = node >> 3;
       if (trace)
         $display("  model: partition %0d offers node %02h queue %04h S=%04h F=%04h path %04h%s, V=%04h",
@@ -631,11 +860,11 @@ package txs_model_pkg;
       int branch;
       masked = -1;
       while (cands[part].size() < CAND_DEPTH) begin
-        if (offer_one(part, masked, branch)) begin
+        if (offer_next(part, masked, branch)) begin
           masked = branch;
         end else if (masked >= 0) begin
           masked = -1;
-          if (!offer_one(part, -1, branch))
+          if (!offer_next(part, -1, branch))
             break;
           masked = branch;
         end else begin
@@ -697,13 +926,16 @@ package txs_model_pkg;
         $display("  model: root issues node %02h from partition %0d%s, V=%04h", held[$].node, part,
                  raise ? $sformatf(" after a raise to %04h", target) : "", vtime[27:12]);
 
-      // the freed credit reaches the partition before the raised V does
-      void'(offer_one(part, -1, branch));
+      // the freed credit reaches the partition in the cycle that the raised V does, so level A still
+      // works from the old V for its offer
       if (raise) begin
         lag_vtime = vtime[27:12];
         vtime = {target, 12'h000};
+        move_at = now + (take_event ? MOVE_BY_TAKE : MOVE_BY_OTHER);
         vtime_moved();
         lag_pending = 1;
+      end else begin
+        void'(offer_next(part, -1, branch));
       end
       decisions++;
     endfunction
@@ -727,7 +959,7 @@ package txs_model_pkg;
         end
 
         for (int n = 0; n < NODES; n++)
-          if (n_state[n] == NODE_STALE) begin
+          if (n_state[n] == NODE_STALE && !waking[n]) begin
             search_node(n);
             changed = 1;
           end
@@ -767,15 +999,21 @@ package txs_model_pkg;
     // take the next decision as the design should give it
     function bit take(output cand_t cand);
       cand = '0;
+      catch_up();
+      take_event = 1;
+      offer_at = now + OFFER_BY_TAKE;
       if (held.size() == 0)
         issue();
-      if (held.size() == 0)
+      if (held.size() == 0) begin
+        take_event = 0;
         return 0;
+      end
       cand = held.pop_front();
       void'(held_part.pop_front());
       n_out[cand.node] = 1;
       n_out_queue[cand.node] = cand.queue;
       settle();
+      take_event = 0;
       return 1;
     endfunction
 
@@ -787,6 +1025,7 @@ package txs_model_pkg;
       node = word[7:0];
       part = node >> 6;
       index = -1;
+      catch_up();
       foreach (held[i])
         if (held[i].node == node[7:0])
           index = i;
@@ -803,9 +1042,26 @@ package txs_model_pkg;
       if (ahead(word[37:22], vtime[27:12]))
         vtime = {word[37:22], 12'h000};
       n_state[node] = NODE_BUSY;
+      waking[node] = 0;
       n_out[node] = 1;
       n_out_queue[node] = word[13:8];
       settle();
+    endfunction
+
+    // the state that selection depends on, to merge hypotheses that reach the same one
+    function string signature();
+      string text;
+      text = $sformatf("%0d %h %0d|", hold_depth, vtime, lag_pending);
+      foreach (held[i])
+        text = {text, $sformatf("%h", held[i])};
+      for (int p = 0; p < PARTS; p++) begin
+        text = {text, $sformatf("|%0d:", refresh_next[p])};
+        foreach (cands[p][i])
+          text = {text, $sformatf("%h", cands[p][i])};
+      end
+      for (int n = 0; n < NODES; n++)
+        text = {text, $sformatf("%0d%0d%h", n_state[n], waking[n], n_winner[n])};
+      return text;
     endfunction
 
     function bit is_offered(int node);
@@ -858,6 +1114,11 @@ package txs_model_pkg;
           mask[17:12] = 0;
         if (n_rung_unsure[index])
           mask[11] = 0;
+        // a woken node may have been searched while the read was under way
+        if (waking[index]) begin
+          mask[17:12] = 0;
+          mask[2:0] = 0;
+        end
       end else if (addr < 16'h9320) begin
         index = addr - 16'h9300;
         value = {20'd0, b_weight[index]};
@@ -885,20 +1146,45 @@ package txs_model_pkg;
       return value;
     endfunction
 
+    // the partition that a register access passes through, or -1
+    static function int access_part(logic [15:0] addr);
+      if (addr < 16'h8000)
+        return addr[13:12];
+      if (addr < 16'h9000)
+        return addr[10:9];
+      if (addr < 16'h9300)
+        return addr[7:6];
+      if (addr < 16'h9340)
+        return addr[4:3];
+      return -1;
+    endfunction
+
+    function void touch(logic [15:0] addr);
+      catch_up();
+      if (access_part(addr) >= 0)
+        operation(access_part(addr));
+    endfunction
+
+    // a weight write below a ready node makes the refresh logic search it again
+    function void weight_written(int node);
+      mark_stale(node, 0, n_state[node] == NODE_READY);
+    endfunction
+
     function void reg_write(logic [15:0] addr, logic [31:0] data);
       int index;
+      touch(addr);
       if (addr < 16'h4000) begin
         index = addr;
         q_weight[index] = data[11:0];
-        mark_stale(index >> 6);
+        weight_written(index >> 6);
       end else if (addr >= 16'h8000 && addr < 16'h8800) begin
         index = addr - 16'h8000;
         g_weight[index] = data[11:0];
-        mark_stale(index >> 3);
+        weight_written(index >> 3);
       end else if (addr >= 16'h9000 && addr < 16'h9100) begin
         index = addr - 16'h9000;
         n_weight[index] = data[11:0];
-        mark_stale(index);
+        weight_written(index);
       end else if (addr >= 16'h9300 && addr < 16'h9320) begin
         b_weight[addr - 16'h9300] = data[11:0];
       end else if (addr == 16'hf003) begin

@@ -364,8 +364,7 @@ module txs_tb;
         drain_board();
       end
       MODE_STEP: begin
-        foreach (hyps[i])
-          void'(hyps[i].completion(word));
+        step_event(EVENT_COMPLETION, word, 0, at);
         if (watched_queue >= 0) begin
           watch_times.push_back(at);
           watch_tags.push_back({hyps[0].q_finish[watched_queue], hyps[0].q_start[watched_queue]});
@@ -443,10 +442,8 @@ module txs_tb;
         board.bell(cycle, queue, word[14], word[15]);
         drain_board();
       end
-      MODE_STEP: begin
-        foreach (hyps[i])
-          hyps[i].doorbell(queue, word[14], word[15]);
-      end
+      MODE_STEP:
+        step_event(EVENT_BELL, word, 0, cycle);
       default: ;
     endcase
   endfunction
@@ -686,8 +683,114 @@ module txs_tb;
 
   // Step mode: one operation at a time against the exact model
 
+  localparam int EVENT_SYNC = 0;
+  localparam int EVENT_BELL = 1;
+  localparam int EVENT_COMPLETION = 2;
+  localparam int EVENT_TAKE = 3;
+  localparam int EVENT_WRITE = 4;
+  localparam int EVENT_READ = 5;
+  localparam int EVENT_FOLLOW = 6;
+  localparam int HYPOTHESIS_LIMIT = 64;
+
+  function automatic bit apply_event(txs_model model, int kind, logic [63:0] data, logic [31:0] value,
+                                     output cand_t cand);
+    cand = '0;
+    case (kind)
+      EVENT_BELL: model.doorbell(data[13:0], data[14], data[15]);
+      EVENT_COMPLETION: return model.completion(data[39:0]);
+      EVENT_TAKE: return model.take(cand);
+      EVENT_WRITE: model.reg_write(data[15:0], value);
+      EVENT_READ: model.touch(data[15:0]);
+      EVENT_FOLLOW: model.follow(data);
+      default: model.catch_up();
+    endcase
+    return 1;
+  endfunction
+
+  // apply an event to one hypothesis in every order of pending searches that the partition may take
+  // A prefix of choices is kept as a string, one character a choice, offset by one because a
+  // string holds no zero.
+  function automatic void explore(txs_model base, int kind, logic [63:0] data, logic [31:0] value, longint at,
+                                  ref txs_model results[$], ref cand_t taken[$], ref bit found[$]);
+    string prefixes[$];
+    prefixes.push_back("");
+    while (prefixes.size() != 0) begin
+      string prefix;
+      txs_model model;
+      cand_t cand;
+      bit got;
+      prefix = prefixes.pop_back();
+      model = base.copy();
+      model.now = at;
+      model.choice_forced.delete();
+      model.choice_made.delete();
+      model.choice_count.delete();
+      for (int i = 0; i < prefix.len(); i++)
+        model.choice_forced.push_back(int'(prefix[i]) - 1);
+      got = apply_event(model, kind, data, value, cand);
+      if (model.choice_forced.size() != 0)
+        fail($sformatf("a replay of event %0d ended before its choices", kind));
+      results.push_back(model);
+      taken.push_back(cand);
+      found.push_back(got);
+      for (int k = prefix.len(); k < model.choice_made.size(); k++)
+        for (int option = 1; option < model.choice_count[k]; option++) begin
+          string next;
+          next = "";
+          for (int i = 0; i < k; i++)
+            next = {next, string'(8'(model.choice_made[i] + 1))};
+          next = {next, string'(8'(option + 1))};
+          prefixes.push_back(next);
+        end
+    end
+  endfunction
+
+  // merge hypotheses that reached the same state
+  function automatic void merge_hypotheses();
+    txs_model kept[$];
+    bit seen[string];
+    string key;
+    if (hyps.size() <= 3)
+      return;
+    foreach (hyps[i]) begin
+      key = hyps[i].signature();
+      if (!seen.exists(key)) begin
+        seen[key] = 1;
+        kept.push_back(hyps[i]);
+      end
+    end
+    hyps = kept;
+    if (hyps.size() > HYPOTHESIS_LIMIT) begin
+      fail($sformatf("%0d orders of pending searches are open, more than the %0d the bench follows",
+                     hyps.size(), HYPOTHESIS_LIMIT));
+      hyps = hyps[0:HYPOTHESIS_LIMIT-1];
+    end
+  endfunction
+
+  function automatic void step_event(int kind, logic [63:0] data, logic [31:0] value, longint at);
+    txs_model results[$];
+    cand_t taken[$];
+    bit found[$];
+    foreach (hyps[i])
+      explore(hyps[i], kind, data, value, at, results, taken, found);
+    hyps = results;
+    merge_hypotheses();
+  endfunction
+
+  // bring the hypotheses to this cycle before reading them
+  function automatic void step_sync();
+    step_event(EVENT_SYNC, 0, 0, cycle);
+  endfunction
+
   function automatic string hold_name(txs_model model);
     return $sformatf("%0d decisions issued ahead", model.hold_depth);
+  endfunction
+
+  function automatic int depth_count(txs_model list[$]);
+    bit depths[int];
+    foreach (list[i])
+      depths[list[i].hold_depth] = 1;
+    return depths.num();
   endfunction
 
   function automatic string show_cand(cand_t cand);
@@ -697,21 +800,28 @@ module txs_tb;
   function automatic void step_decision(logic [63:0] word);
     txs_model kept[$];
     txs_model saved[$];
-    cand_t cand;
+    txs_model results[$];
+    cand_t taken[$];
+    bit found[$];
     string expected;
+    string seen[string];
     expected = "";
     foreach (hyps[i])
       saved.push_back(hyps[i].copy());
     if (verbose)
       note($sformatf("decision %h queue %04h S=%04h F=%04h", word, word[21:8], word[37:22], word[53:38]));
-    foreach (hyps[i]) begin
-      if (hyps[i].take(cand)) begin
-        if (decision_word(cand, hyps[i].epoch) == word)
-          kept.push_back(hyps[i]);
-        else
-          expected = {expected, $sformatf(" [%s: %s]", hold_name(hyps[i]), show_cand(cand))};
-      end else begin
-        expected = {expected, $sformatf(" [%s: none]", hold_name(hyps[i]))};
+    foreach (hyps[i])
+      explore(hyps[i], EVENT_TAKE, 0, 0, cycle, results, taken, found);
+    foreach (results[i]) begin
+      string text;
+      if (found[i] && decision_word(taken[i], results[i].epoch) == word) begin
+        kept.push_back(results[i]);
+        continue;
+      end
+      text = $sformatf(" [%s: %s]", hold_name(results[i]), found[i] ? show_cand(taken[i]) : "none");
+      if (!seen.exists(text)) begin
+        seen[text] = text;
+        expected = {expected, text};
       end
     end
     if (kept.size() == 0) begin
@@ -734,11 +844,12 @@ module txs_tb;
                      word, word[21:8], word[37:22], word[53:38], expected, saved[0].vtime[27:12]));
       hyps.delete();
       hyps.push_back(saved[0]);
-      hyps[0].follow(word);
+      step_event(EVENT_FOLLOW, word, 0, cycle);
     end else begin
-      if (kept.size() < hyps.size())
+      if (depth_count(kept) < depth_count(saved))
         note($sformatf("the decision path keeps %s", hold_name(kept[0])));
       hyps = kept;
+      merge_hypotheses();
     end
   endfunction
 
@@ -755,7 +866,10 @@ module txs_tb;
     logic [31:0] expected;
     logic [31:0] mask;
     txs_model kept[$];
+    longint requested;
+    requested = cycle;
     reg_read(addr, value);
+    step_event(EVENT_READ, 64'(addr), 0, requested);
     foreach (hyps[i]) begin
       expected = hyps[i].reg_read(addr, mask);
       if (addr == ADDR_DECISIONS && value <= expected && value + hyps[i].held.size() >= expected)
@@ -767,7 +881,7 @@ module txs_tb;
       expected = hyps[0].reg_read(addr, mask);
       fail($sformatf("register %04h reads %h, the model has %h (mask %h)", addr, value, expected, mask));
     end else begin
-      if (kept.size() < hyps.size())
+      if (depth_count(kept) < depth_count(hyps))
         note($sformatf("register %04h reads %h, the decision path keeps %s", addr, value, hold_name(kept[0])));
       hyps = kept;
     end
@@ -775,8 +889,7 @@ module txs_tb;
 
   task automatic step_write(logic [15:0] addr, logic [31:0] value);
     reg_write_word(addr, value);
-    foreach (hyps[i])
-      hyps[i].reg_write(addr, value);
+    step_event(EVENT_WRITE, 64'(addr), value, cycle);
   endtask
 
   task automatic step_ring(int queue, bit restart = 0, bit stop = 0, int settle = 40);
@@ -798,6 +911,7 @@ module txs_tb;
     ready_mode = READY_ONE;
     ready_shot = 0;
     cycles(quiet);
+    step_sync();
     expected = step_expects();
     count = taken_count;
     ready_shot = 1;
@@ -2603,6 +2717,7 @@ module txs_tb;
       if (i % 3 != 2)
         step_ring(active_queues[i], 0, 0, 20);
     quiescent_steps(8);
+    step_sync();
     // ring the queues held back, some of them under ready nodes, until both kinds of change were seen
     for (int round = 0; round < 4 && (hyps[0].wake_changes == 0 || hyps[0].bell_changes == 0); round++) begin
       foreach (active_queues[i])
@@ -2612,6 +2727,7 @@ module txs_tb;
       foreach (active_queues[i])
         if (i % 3 == 2 && chance(50))
           step_ring(active_queues[i], 0, 1, 20);
+      step_sync();
     end
     note($sformatf("corner 4: %0d winners changed as V passed a wake time, %0d by doorbells",
                    hyps[0].wake_changes, hyps[0].bell_changes));
@@ -2898,8 +3014,9 @@ module txs_tb;
     changes = hyps[0].wake_changes;
     wake_push(pacers[1]);
 
-    // let the partition search every woken node again, about two cycles a node
+    // let the partition search every woken node again, three cycles a node
     cycles(4 * tested.size());
+    step_sync();
     note($sformatf("corner 9: %0d nodes ready, V moved from %04h to %04h", tested.size(),
                    16'(start_v + 16'(lead)), hyps[0].vtime[27:12]));
     if (hyps[0].wake_changes - changes != tested.size())
