@@ -168,6 +168,7 @@ package txs_model_pkg;
     int          searched_since[NODES];
     int          ops_since[NODES];
     int          offers_since[NODES];
+    int          window_passes;
     longint      op_times[PARTS][$];
 
     // choices between the orders that the partition may take, replayed by the bench
@@ -269,6 +270,7 @@ package txs_model_pkg;
       decisions = 0;
       wake_changes = 0;
       bell_changes = 0;
+      window_passes = 0;
     endfunction
 
     // Backlog counts
@@ -383,6 +385,7 @@ package txs_model_pkg;
       int node;
       node = next_pending(part);
       waking[node] = 0;
+      window_passes += offers_since[node];
       search_node(node);
     endfunction
 

@@ -3047,6 +3047,48 @@ module txs_tb;
     wake_round(tested, blockers);
   endtask
 
+  // One node of partition 2 waits with its queue 8 tags ahead of V while 40 eligible nodes of the
+  // same partition hold every candidate slot. A pacer's completion then moves V 16 tags, past the
+  // waiting queue, while the DMA takes a decision every second cycle. The woken node wins on the
+  // lower branch index, so each node offered before its search ends passes it.
+  task automatic corner_search_window();
+    logic [63:0] pacer;
+    logic [63:0] word;
+    int waiting;
+    int fillers;
+    int passes;
+    note("corner 10: nodes of a partition pass a woken node until its search ends");
+    step_fresh();
+    start_steps();
+    step_write(ADDR_VWEIGHT, 0);
+    step_ring(below(4096), 0, 0, 20);
+    step_decide(pacer);
+
+    // take the waiting node's decision, fill the slots, then charge it 8 tags past V
+    waiting = 128 + below(8);
+    step_ring(waiting * 64 + below(64), 0, 0, 20);
+    step_decide(word);
+    fillers = 40;
+    for (int node = 136; node < 136 + fillers; node++)
+      ring(node * 64 + below(64), 0, 0, node % 2);
+    lanes_wait();
+    cycles(40);
+    step_complete(word, 64, 0, 40);
+
+    // move V while the partition drains
+    step_write(ADDR_VWEIGHT, 4095);
+    passes = hyps[0].window_passes;
+    send_completion(completion_word(pacer, 65535, 1), cycle + 1);
+    step_take_many(fillers + 1);
+    step_write(ADDR_VWEIGHT, 128);
+    step_sync();
+    passes = hyps[0].window_passes - passes;
+    note($sformatf("corner 10: %0d offers passed node %02h while its search was pending", passes, waiting));
+    if (passes == 0)
+      fail("corner 10: no offer passed the woken node, so its search window was not reached");
+    step_take_none();
+  endtask
+
   task automatic run_corner_cases();
     corner_raise_hang();
     corner_clamp();
@@ -3057,6 +3099,7 @@ module txs_tb;
     corner_wake_landing();
     corner_late_clamp();
     corner_wake_sweep();
+    corner_search_window();
   endtask
 
   // Run: every partition alike
