@@ -57,6 +57,7 @@ include tools/tools.mk
 include flow/part/settings.mk
 -include flow/top/top.mk
 include flow/check/checks.mk
+include flow/check/sweep.mk
 
 export $(LAYER_SETTINGS) $(FLOORPLAN_SETTINGS) $(PDN_SETTINGS) $(GLOBAL_SETTINGS) $(PLACE_SETTINGS) \
   $(CTS_SETTINGS) $(GROUTE_SETTINGS) $(ROUTE_SETTINGS) $(FINAL_SETTINGS) $(REPORT_SETTINGS)
