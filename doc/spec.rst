@@ -286,8 +286,8 @@ only after its search ends. Until then, levels A and B go on choosing by the
 rules above among the nodes that the partition holds ready: nodes that were
 not woken, woken nodes whose searches have ended, and nodes that a
 completion has made ready meanwhile. Each node offered in that time goes to
-the top ahead of the woken node. The decisions therefore depart from the
-exact order in this way and in no other:
+the top ahead of the woken node. A wake therefore lets the decisions depart
+from the exact order in this way and in no other:
 
 * Only a woken node whose search has not ended is passed over, and only by
   nodes of its own partition.
@@ -301,8 +301,8 @@ exact order in this way and in no other:
   offered two cycles after its search ends, and the partition offers at
   most one node a cycle, so at most ``15 + 3i + 3m`` offers pass it.
 
-V reaches the partitions five cycles after the completion port takes the
-completion that moves it, and a raise reaches them four cycles after the
+A charge of V reaches the partitions five cycles after the completion port
+takes its completion, and a raise reaches them four cycles after the
 transfer that lets the root issue the raised decision. In that first cycle
 level B still works from level A's choices of the cycle before, so a woken
 node can also be offered then, with its old winner.
