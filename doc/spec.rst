@@ -300,12 +300,13 @@ from the exact order in this way and in no other:
   from 16 cycles before that cycle until the search ends. The node can be
   offered two cycles after its search ends, and the partition offers at
   most one node a cycle, so at most ``15 + 3i + 3m`` offers pass it.
+* In the cycle that V reaches the partition, level B still works from level
+  A's choices of the cycle before, so a woken node can be offered in that
+  cycle with the winner of its last search.
 
 A charge of V reaches the partitions five cycles after the completion port
 takes its completion, and a raise reaches them four cycles after the
-transfer that lets the root issue the raised decision. In that first cycle
-level B still works from level A's choices of the cycle before, so a woken
-node can also be offered then, with its old winner.
+transfer that lets the root issue the raised decision.
 
 The bound follows from the partition's pipeline. The refresh logic
 registers its pick, so the first search issues two cycles after V reaches
