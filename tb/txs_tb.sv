@@ -325,7 +325,8 @@ module txs_tb;
     send_completion(completion_word(word, bytes, empty), cycle + between(dma_min_delay, dma_max_delay));
   endfunction
 
-  always @(posedge clk) begin
+  // drive the earliest due completion for the next cycle
+  task automatic drive_completion();
     int pick;
     pick = -1;
     for (int i = 0; i < cpl_due.size(); i++)
@@ -341,7 +342,7 @@ module txs_tb;
     end else begin
       cpl_valid <= 0;
     end
-  end
+  endtask
 
   int          watched_queue = -1;
   int          debug_nodes[$];
@@ -385,9 +386,7 @@ module txs_tb;
   longint      bell_pairs = 0;
   longint      node_bell_at[NODES];
 
-  always @(posedge clk) begin
-    bit took0;
-    bit took1;
+  task automatic take_doorbells(output bit took0, output bit took1);
     took0 = db0_valid && db0_ready === 1'b1;
     took1 = db1_valid && db1_ready === 1'b1;
     if (took0 && took1 && db0_data[13:0] == db1_data[13:0])
@@ -400,6 +399,9 @@ module txs_tb;
       on_bell(db1_data);
       void'(lane1.pop_front());
     end
+  endtask
+
+  task automatic drive_lanes(bit took0, bit took1);
     // drop a word whose race the scoreboard could no longer follow
     if (lane_guard && !(db0_valid && !took0))
       while (lane0.size() != 0 && !board.may_ring(cycle, lane0[0][13:0], lane0[0][14], lane0[0][15]))
@@ -426,6 +428,17 @@ module txs_tb;
         db1_data <= lane1.size() != 0 ? lane1[0] : 16'h0;
       end
     end
+  endtask
+
+  // One process hands the checkers the doorbells that the port takes in this cycle, then the
+  // completion it will take in the next, then refills the lanes, so that the lane guard sees that
+  // completion. In processes of their own, the simulator chose which of the first two came first.
+  always @(posedge clk) begin
+    bit took0;
+    bit took1;
+    take_doorbells(took0, took1);
+    drive_completion();
+    drive_lanes(took0, took1);
   end
 
   function automatic void on_bell(logic [15:0] word);
