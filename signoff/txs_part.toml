@@ -94,7 +94,7 @@ name = "r4_restart_unbounded"
 patch = "tests/faults/r4_restart_unbounded.patch"
 fails = "bench:run/test=partitions"
 
-# No bench run reads V after corner 1's raises (listed in signoff/pending)
+# Corner 1 reads V after its raises past the branch
 [[fault]]
 name = "s1_branch_outside_path"
 patch = "tests/faults/s1_branch_outside_path.patch"

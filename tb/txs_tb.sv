@@ -2196,6 +2196,7 @@ module txs_tb;
       fail("R3: no second decision within 64 cycles of the first completion");
     else
       note($sformatf("R3: second decision %0d cycles after the completion", last_taken_at - sent_at));
+    step_read(ADDR_VTIME);
     step_complete(last_word, 0, 1);
   endtask
 
@@ -2497,6 +2498,9 @@ module txs_tb;
       if (i % 4 == 3)
         step_read(16'h9320 + 16'(branch));
     end
+
+    // check V after the raises past the branch
+    step_read(ADDR_VTIME);
   endtask
 
   task automatic corner_clamp();
@@ -2576,6 +2580,7 @@ module txs_tb;
     note($sformatf("corner 3: longest completion to decision %0d cycles", worst));
     if (worst > 18)
       fail($sformatf("corner 3: completion to decision took %0d cycles, more than 18", worst));
+    step_read(ADDR_VTIME);
     step_complete(word, 0, 1);
   endtask
 
