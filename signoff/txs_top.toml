@@ -121,11 +121,14 @@ name = "r5_shared_write_port"
 patch = "tests/faults/r5_shared_write_port.patch"
 fails = "bench:run/test=workload"
 
-# A timing fault, which no bench run sees (listed in signoff/pending)
+# A timing fault, which no bench run sees. The patched top is synthesized and
+# laid out again, and its ready then misses the doorbell budget at the slow
+# corner (615 ps outside on the data and 615 ps on the ready).
 [[fault]]
 name = "r7_combinational_ready"
 patch = "tests/faults/r7_combinational_ready.patch"
-fails = "bench:run/test=review"
+build = "make final-top"
+fails = "slack:output_setup/func/SS"
 
 [[fault]]
 name = "s1_partition_outside_path"
