@@ -17,9 +17,10 @@ Every high finding whose fix lies in the RTL also has a fault, a patch under
 ``tests/faults/`` that puts the failing case back into the RTL. The sign-off
 command's faults check plants each patch in a copy of the project and
 expects the named bench run to fail, and "covered by" gives the run that
-failed when the patch was simulated by hand (run r19). A fault that no run
-catches is a weakness of the bench, and it stands in the sign-off pending
-list until a run catches it.
+failed when the patch was simulated by hand (run r19). R7's fault is one of
+timing, so the check builds the patched top again and expects its slack
+check to fail. A fault that no run catches is a weakness of the bench, and
+it stands in the sign-off pending list until a run catches it.
 
 .. list-table::
    :header-rows: 1
@@ -165,10 +166,12 @@ list until a run catches it.
        runs show no timing path from a doorbell input to a ready.
 
        Fault ``tests/faults/r7_combinational_ready.patch`` (each ready
-       combinational from its lane's data) is not caught. Every bench run
-       passes, because the fault is one of timing, and the placement runs
-       that would show the path are not part of the faults check.
-     - passes (commit c7163c5); fault not caught by the bench (run r19)
+       combinational from its lane's data) passes every bench run, because
+       the fault is one of timing. The faults check synthesizes and lays out
+       the patched top again, and the sign-off slack check then fails at
+       every corner of the functional mode. At the slow corner the path from
+       ``db1_data[13]`` to ``db1_ready`` misses its budget by 305.6 ps.
+     - passes (commit c7163c5); fault caught by the slack check (run r19)
    * - R8
      - The group search cannot tell idle groups. Under a node only g5 is
        backlogged and the idle groups keep tags behind V. The search picks
@@ -235,15 +238,14 @@ list until a run catches it.
        defines a raise in the same cycle (S3), so the faults show as V raised
        short of the path time. Fault
        ``tests/faults/s1_branch_outside_path.patch`` (a branch's path time
-       leaves out the branch's start tag) is not caught. After the twelve
-       decisions of corner 1, V is 004b where the reference model has 08ff,
-       and no run reads V there. Fault
+       leaves out the branch's start tag) fails ``+test=corner_cases`` at
+       the end of corner 1, where ``VTIME`` reads 005a against the model's
+       09ff. Fault
        ``tests/faults/s1_partition_outside_path.patch`` (the root's raise
        leaves out the partition node's start tag) fails
        ``+test=corner_cases`` at corner 6, where ``VTIME`` reads 0100 against
        the model's 03ff.
-     - passes (commit c7163c5); the partition node's fault caught, the
-       branch's not caught by the bench (run r19)
+     - passes (commit c7163c5); both faults caught (run r19)
    * - S2
      - One outstanding decision per node caps a heavier node's share, to
        about 60% of what a node of weight 2 asks at full load. Its start tag

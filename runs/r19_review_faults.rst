@@ -229,3 +229,123 @@ Open
 * With these entries a whole sign-off of either level ends SIGNOFF OPEN,
   not PASS, while the two misses stay listed.
 * CI runs no faults check, and no whole sign-off or CI run was made here.
+
+Catching R7 and S1 at the branch
+--------------------------------
+
+The two misses above are now caught, and their rows have left
+``signoff/pending``.
+
+The bench reads ``VTIME`` against the reference model at three more points
+in step mode: at the end of corner 1, after corner 3's last decision and
+after the second decision of the review run's R3 case. The S1 fault at the
+branch then fails ``corner_cases`` at the end of corner 1 (commit a3733d6).
+Reads after every fourth decision of corner 1 were tried first. They move
+the later corners by some cycles, and at seed 1 corner 4 then failed in
+partition 1 just after a raise, in the order of woken nodes that the
+model does not yet accept, which is a listed miss of the bench. With one
+read at the end of the corner, seed 1 passes.
+
+The R7 fault now has ``build = "make final-top"`` and is expected to fail
+``slack:output_setup/func/SS`` (commit c72ae89). Before the entry was
+changed, the fault was planted by hand in a scratch copy of the project
+outside the repository, with the partition's views and the routed top
+copied into its build. ``make final-top`` rebuilt the patched top from
+synthesis to the final database in 2 minutes 17 seconds, and the ECO
+already reported -356.5 ps at ``db1_ready``. The sign-off slack check passed
+42 of 42 items on the clean top and failed three on the patched one, while
+the constrained check passed 19 of 19 on it.
+
+.. code-block:: text
+
+   fail output_setup/func/SS: -0.30556 ns (at least 0), db1_data[13] to db1_ready; 2 of 120 endpoints miss, by 0.6021 ns in all
+   fail output_setup/func/TT: -0.26211 ns (at least 0), db1_data[13] to db1_ready; 2 of 120 endpoints miss, by 0.517 ns in all
+   fail output_setup/func/FF: -0.23843 ns (at least 0), db1_data[13] to db1_ready; 2 of 120 endpoints miss, by 0.4703 ns in all
+
+The hand runs of ``corner_cases`` used the simulator that the sign-off bench
+check uses, with the check's build options, at seeds 1 to 30 on the RTL and
+model of commit 425d80d.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL and bench
+     - seeds that fail
+   * - unchanged RTL, bench before the reads
+     - 13, 14, 21, 25, 26, 29, 30, all in corner 4
+   * - unchanged RTL, bench with the reads
+     - the same seven, with the same first failure
+   * - S1 fault at the branch, bench with the reads
+     - all 30, at the end of corner 1 (``register f002 reads 0000005a, the
+       model has 000009ff``)
+
+The review run passed at seeds 1 to 3 with the R3 read.
+
+The sign-off runs were made on commit c72ae89 with the two pending rows
+removed. A first partition run with the row still listed caught all seven
+faults and failed only on the stale row.
+
+.. code-block:: text
+
+   PASS  faults       7 of 7 items passed, 796 s
+   SIGNOFF PARTIAL txs_part (not signed off): 1 passed; ...
+   PASS  faults       5 of 5 items passed, 942 s
+   SIGNOFF PARTIAL txs_top (not signed off): 1 passed; ...
+   PASS  bench        14 of 14 items passed, 96 s
+   SIGNOFF PARTIAL txs_top (not signed off): 1 passed; ...
+
+The top's report gives the R7 item as follows.
+
+.. code-block:: text
+
+   r7_combinational_ready pass caught by slack:output_setup/func/SS: -0.30556 ns (at least 0), db1_data[13] to db1_ready; 2 of 120 endpoints miss, by 0.6021 ns in all
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - before
+     - after
+   * - top faults
+     - 4 of 5 caught, R7 listed
+     - 5 of 5 caught, 942 s
+   * - partition faults
+     - 6 of 7 caught, S1 at the branch listed
+     - 7 of 7 caught, 796 s
+   * - ``corner_cases`` at the bench's seed
+     - 38,292 cycles
+     - 38,443 cycles
+   * - ``review`` at the bench's seed
+     - 20,034 cycles
+     - 20,106 cycles
+   * - all ten bench runs
+     - 224,986 cycles
+     - 225,209 cycles
+   * - ``bench_burst64_next_decisions_cycles``
+     - 110
+     - 109
+   * - top bench, simulation time
+     - 35.4 s and 38.1 s
+     - 29.8 s and 40.0 s
+
+The burst figure moved because the reads shift the review run's later
+cases, and it stays within 2% of the recorded figure. The reads add 0.1%
+to the bench's cycles. The simulation time was measured on a machine shared
+with other runs, and it moved by more than that between runs of the same
+bench. The partition's bench check passed too (28.1 s).
+
+Open
+~~~~
+
+* The coverage, mutant and gate-level checks were not run with the new
+  bench, and neither was a whole sign-off or CI.
+* The top bench took up to 40.0 s of simulation under load, at its limit
+  of 40 s, against 38.1 s for the bench before the reads in the same
+  conditions.
+* The R7 catch depends on the faults check rebuilding the top, so the
+  partition's abstract must be in the build. The rebuild took 2 minutes
+  17 seconds by hand, and the top's faults run grew from 500 s to 942 s.
+* The reads could not go inside corner 1's loop while corner 4 fails at
+  some timings. The seven seeds above stay a listed miss of the bench.
+* The review run still does not read V after R4's lapped restart, so it
+  misses the R4 restart fault as before. The partitions run catches it.
