@@ -189,6 +189,16 @@ Area is standard-cell area without taps.
      - 0 / 0 (333 windows)
      - 9,636 / 3,394
      - ``r16_make_signoff_bench.rst``
+   * - r17
+     - both, bench: selection order after a wake, seed sweep
+     - bench, sweep and mutant checks at both levels
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - ``r17_seed_sweep.rst``
    * - r18
      - both, branch-charge order and mutant survivors
      - bench and mutant checks at both levels, top coverage
