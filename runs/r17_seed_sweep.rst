@@ -236,3 +236,124 @@ Open
   the model. The bench spaces its doorbells, so a node passed during such a
   search, or a pointer moved by one while woken nodes wait, was not seen.
 * The race behind ``random`` seed 29 is in the bench and is not fixed here.
+
+After the merge with the branch-charge order
+--------------------------------------------
+
+This branch was merged into main after run r18 (commit 2be7444). Both
+models follow the bench's cycle, so the merged model keeps one notion of
+it, the event cycle that the bench gives each hypothesis (``now``). Every
+event first runs the update path up to that cycle and then ends the
+searches that are overdue. A completion takes its port cycle from it, and a
+raise of V is noted in the cycle of the take that made it, where r18's
+model took the path's own cycle. Hypotheses are merged only when their
+branch tags agree as well. On the merge commit the ten bench runs passed
+in the simulator, and the sign-off bench check passed at both levels.
+
+The race behind ``random`` seed 29 came from two processes on the same
+clock edge. One took the doorbells that the port accepted in that cycle,
+and the other drove the completion for the next cycle and handed it to the
+checkers at once. A print in a scratch copy of the bench showed the
+simulator running the completion's process first and Verilator the
+doorbells' first. The bench now takes the doorbells, drives the completion
+and refills the doorbell lanes in one process, in that order (commit
+772b29e). A doorbell that the port took in one cycle therefore reaches the
+scoreboard ahead of a completion that reaches the port in the next, and the
+lane guard sees that completion before it releases a word for the same
+queue. The scoreboard checks the same things as before, and
+``sweep_random_seed_29`` left ``signoff/pending``.
+
+Seed 29 now passes in the simulator (``tools/sim.sh``, 16,775 cycles) and
+in the bench binary that the sign-off check built (Verilator, 16,606
+cycles). With the two steps swapped in a scratch copy, the simulator fails
+it again with the line of r17:
+
+.. code-block:: text
+
+   BENCH FAIL [random] cycle 11097: decision for queue 1615 at cycle 11028 has S=1544 F=1544,
+   expected S=1544 F=1544 (kept); S=V+0 from V>=8258, F=S+0, V<=8258
+
+Under Verilator the processes, and with them the random draws, run in
+another order, so its seed 29 is another run that does not meet this race,
+and it passes with the swap too. Over ``random`` seeds 1 to 60 under
+Verilator, the swapped bench fails seeds 12, 45, 46, 52, 53 and 54. Four of
+them report a decision for a queue that the scoreboard took as emptied, and
+seed 52 fails as seed 29 does. The fixed bench fails seed 12 alone (see
+Open).
+
+``make sweep`` on commit 986f785 ended with
+``sweep: 60 runs, 60 passed, 0 listed in signoff/pending, 0 failed``. On the
+same commit, the top's ``--only design,bench,coverage`` run and the
+partition's ``--only design,bench`` run passed, and both mutant checks ran
+with ``-j 4``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r17 (f2c7bb6)
+     - merged (986f785)
+   * - ``make sweep``, 60 runs
+     - 59 pass, seed 29 of ``random`` listed
+     - 60 pass
+   * - partition mutants, all / control
+     - 29 of 30 / 19 of 20
+     - 29 of 30 / 19 of 20
+   * - top mutants, all / control
+     - 28 of 30 / 19 of 20
+     - 29 of 30 / 19 of 20
+   * - survivors, partition / top
+     - 3, 96 / 0, 7, 100
+     - 3, 96 / 0, 100
+   * - bench simulation, top / partition check
+     - not taken
+     - 33.6 s / 32.0 s
+   * - coverage of lines / branches
+     - not taken
+     - 98.8% / 97.7%
+   * - corner 10, offers that passed the woken node
+     - 8
+     - 8
+
+The bench times are the check's own sums of CPU time, taken while the two
+mutant checks loaded the machine. The ten runs were then repeated three
+times, one at a time, and the lowest time of each run summed to 35.9 s for
+the top's build and 36.6 s for the partition's, against 31.9 s for the
+build of r18's commit 479cb16 and 33.7 s for that of commit f2c7bb6 in the
+same session. All of these stay under the 40 s that the sign-off check
+allows. Top mutant 7 is caught by step 5 of the ``partitions`` run, as in
+r18, and top mutant 108 was again proved equivalent and replaced.
+
+Open
+~~~~
+
+* Under Verilator, ``random`` seed 12 fails on the fixed bench and passes
+  in the simulator, so the sweep does not see it. The fused process draws
+  random numbers in another order than the two processes did, so
+  Verilator's seeds are new runs, and the failure does not depend on the
+  order of the doorbell and the completion, since the swapped bench fails
+  in the same way:
+
+  .. code-block:: text
+
+     BENCH FAIL [random] cycle 11507: decision for queue 124d at cycle 11267 has S=135f F=135f,
+     expected S=0752 F=0752 ; S=V+0 from V>=8880, F=S+0, V<=9392
+
+  The log shows a stop and a doorbell for queue 124d taken in one cycle
+  (8103) while its node was offered, and the stale decision at 8111 with
+  the old tags. The scoreboard takes that decision's tags as the queue's.
+  The later decision's S=135f lies far behind V at the doorbell of cycle
+  10645 and close to the tags that decisions carried near cycle 8103, which
+  fits a restart at 8103. This cause is read from the log and was not
+  probed. No row stands in ``signoff/pending``, because the
+  sweep runs in the simulator.
+* Decisions are still handed to the checkers from their own process. Both
+  simulators ran it ahead of the completion's process in the print above,
+  which is the port's order, but the bench does not enforce it. A decision
+  and a doorbell in one cycle reach the checkers in opposite orders in the
+  two simulators.
+* Verilator ran ``random`` at seeds 1 to 60 (all but seed 12 pass) and
+  ``corner_cases`` at seeds 1 to 30 (all pass) only by hand, from the
+  sign-off build. ``make sweep`` runs the simulator alone.
+* The open points of r18 on the update path still hold for the merged
+  model.
