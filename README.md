@@ -9,7 +9,7 @@ register port, and four instances of one hardened partition, `txs_part`,
 each holding a 4,096-queue subtree in eleven SRAM macros and two levels of
 flop-held nodes.
 
-![Routed top](runs/images/top_routed.png)
+![Routed top from its merged GDS](runs/images/top_merged.png)
 
 The picture is the routed top of run r11: the four partitions as abstracts
 in a 2 x 2 array (the east ones mirrored), the spine of top logic between
