@@ -7,22 +7,20 @@ from pathlib import Path
 import klayout.db as db
 
 
-# Know a window by the box that its clipped layers share
+# Know a window by the boxes of its clipped layers, which the same window
+# gives alike in every draw
 def window_key(path):
     layout = db.Layout()
     layout.read(str(path))
     top = layout.top_cell()
-    die = top.dbbox()
-    left, bottom, right, top_edge = die.left, die.bottom, die.right, die.top
+    boxes = []
     for index in layout.layer_indexes():
         box = top.dbbox_per_layer(index)
-        if box.empty():
-            continue
-        if box.width() < die.width() - 1e-3:
-            left, right = max(left, box.left), min(right, box.right)
-        if box.height() < die.height() - 1e-3:
-            bottom, top_edge = max(bottom, box.bottom), min(top_edge, box.top)
-    return (round(left), round(bottom), round(right), round(top_edge))
+        if not box.empty():
+            info = layout.get_info(index)
+            boxes.append((info.layer, info.datatype, round(box.left, 2), round(box.bottom, 2),
+                          round(box.right, 2), round(box.top, 2)))
+    return tuple(sorted(boxes))
 
 
 def main(folders):
