@@ -1,5 +1,5 @@
 name,figure,value
-txs_part,bench_burst64_next_decisions_cycles,110
+txs_part,bench_burst64_next_decisions_cycles,109
 txs_part,bench_completion_to_decision_max,637
 txs_part,bench_completion_to_decision_mean,82
 txs_part,bench_cycles,56052
@@ -18,23 +18,23 @@ txs_part,setup_slack_ns,0.049423
 txs_part,synth_cells,43225
 txs_part,timed_endpoints,58600
 txs_part,wire_length_um,586813
-txs_top,bench_burst64_next_decisions_cycles,110
+txs_top,bench_burst64_next_decisions_cycles,109
 txs_top,bench_completion_to_decision_max,637
 txs_top,bench_completion_to_decision_mean,82
 txs_top,bench_cycles,56052
 txs_top,bench_decisions_per_kcycle,1000
 txs_top,bench_doorbells_per_kcycle,648.3
 txs_top,bench_missed_decision_cycles,0
-txs_top,cell_area_um2,3393.66
+txs_top,cell_area_um2,3231.83
 txs_top,core_area_um2,6253.71
 txs_top,die_area_um2,162935
 txs_top,excepted_endpoints,326
 txs_top,exceptions,11
-txs_top,hold_slack_ns,0.004867
+txs_top,hold_slack_ns,0.01415
 txs_top,max_delays_ns,1.1198
 txs_top,period_ns,1.1198
-txs_top,power_mw,299.802
-txs_top,setup_slack_ns,0.053351
+txs_top,power_mw,299.794
+txs_top,setup_slack_ns,0.066893
 txs_top,synth_cells,14664
 txs_top,timed_endpoints,18136
-txs_top,wire_length_um,357903
+txs_top,wire_length_um,362673

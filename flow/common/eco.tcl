@@ -55,8 +55,12 @@ proc eco_repair {slacks floors margins} {
   set block [ord::get_db_block]
   set before [eco_inventory]
 
-  # Repair on the extracted wires, inside the guides of the global route
+  # Repair on the extracted wires, inside the guides of the global route,
+  # slew first where the level keeps a margin on it
   global_route -start_incremental
+  if {[dict exists $margins slew] && [dict get $margins slew] ne ""} {
+    repair_design -slew_margin [dict get $margins slew]
+  }
   if {[dict get $slacks setup_SS] < [dict get $floors setup]} {
     repair_timing -setup -setup_margin [dict get $margins setup] -skip_cell_moves -skip_placing_again
   }

@@ -13,7 +13,8 @@ extract_parasitics -ext_model_file $::env(KIT_RCX) -for_timing
 set slacks [eco_slacks]
 set lines [eco_slack_lines before $slacks]
 set floors [dict create setup [flow_setting TOP_ECO_SETUP_FLOOR] hold [flow_setting TOP_ECO_HOLD_FLOOR]]
-set margins [dict create setup [flow_setting TOP_ECO_SETUP_MARGIN] hold [flow_setting TOP_ECO_HOLD_MARGIN]]
+set margins [dict create setup [flow_setting TOP_ECO_SETUP_MARGIN] hold [flow_setting TOP_ECO_HOLD_MARGIN] \
+  slew [flow_setting TOP_ECO_SLEW_MARGIN]]
 set failing [expr {[dict get $slacks setup_SS] < [dict get $floors setup] ||
   min([dict get $slacks hold_SS], [dict get $slacks hold_FF]) < [dict get $floors hold]}]
 

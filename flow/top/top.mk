@@ -169,7 +169,11 @@ export TOP_ECO_SETUP_FLOOR := 0
 export TOP_ECO_HOLD_FLOOR := 10
 export TOP_ECO_SETUP_MARGIN := 10
 export TOP_ECO_HOLD_MARGIN := 12
-TOP_ECO_SETTINGS := TOP_ECO_SETUP_FLOOR TOP_ECO_HOLD_FLOOR TOP_ECO_SETUP_MARGIN TOP_ECO_HOLD_MARGIN \
+# When it repairs, the ECO also keeps 5% of each slew limit in hand: the
+# sign-off found one pin 1.1 ps over its 320 ps limit at SS, which the flow's
+# extraction put just under it (release check of commit 3356a81).
+export TOP_ECO_SLEW_MARGIN := 5
+TOP_ECO_SETTINGS := TOP_ECO_SETUP_FLOOR TOP_ECO_HOLD_FLOOR TOP_ECO_SETUP_MARGIN TOP_ECO_HOLD_MARGIN TOP_ECO_SLEW_MARGIN \
   TOP_CLOCK_LAYERS TOP_ROUTE_ITERATIONS TOP_ROUTE_TIME_LIMIT $(TOP_LAYER_SETTINGS)
 
 # Fill and GDS. The memories have no layout, so their cells stay empty.
