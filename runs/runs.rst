@@ -239,3 +239,23 @@ Area is standard-cell area without taps.
      - 0
      - 3,232 (top)
      - ``r21_eco_and_margins.rst``
+   * - r22
+     - both, whole sign-off after the closure work
+     - whole sign-off at both levels with ``--record``, scan shift, reset test, own checks
+     - +49.4 / +62.1 (sign-off)
+     - 0
+     - +7.6 / +14.2 (sign-off)
+     - 0
+     - 0 / 0
+     - 9,636 / 3,232
+     - ``r22_signoff_after_closure.rst``
+   * - r23
+     - both, further DRC draws
+     - DRC at seeds 1 to 4 at each level
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 / 0 (204 of 378, 962 of 1,665 windows)
+     - not recorded
+     - ``r23_drc_draws.rst``

@@ -33,8 +33,8 @@ txs_top,exceptions,11
 txs_top,hold_slack_ns,0.01415
 txs_top,max_delays_ns,1.1198
 txs_top,period_ns,1.1198
-txs_top,power_mw,299.794
-txs_top,setup_slack_ns,0.066893
+txs_top,power_mw,299.793
+txs_top,setup_slack_ns,0.062118
 txs_top,synth_cells,14664
 txs_top,timed_endpoints,18136
-txs_top,wire_length_um,362673
+txs_top,wire_length_um,362590
