@@ -135,11 +135,11 @@ minute.
 What each view has passed
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Runs r12 and r13 are the sign-off command's whole runs of the partition and
-the block. Runs r14 and r16 rebuilt both levels with ``make signoff`` from
-clean checkouts to the same DEF (partition ``1828461f``, top ``56c58d52``,
-the checksums that the manifest lists) and passed the sign-off again. Run r11
-and ``make checks`` give the flat figures.
+Run r22 holds the sign-off command's whole runs of the partition and the
+block on the layouts that ``make signoff`` rebuilt from a clean checkout
+(partition DEF ``1828461f``), with the scan shift of every chain, the reset
+test and ``make checks``, which give the flat figures. Run r23 drew four
+more sets of DRC windows at each level.
 
 .. list-table::
    :header-rows: 1
@@ -148,26 +148,26 @@ and ``make checks`` give the flat figures.
      - passed
      - caveats
    * - GDS, both levels
-     - DRC and LVS of r12 (partition) and r13 (block, partitions merged)
-     - DRC ran on a fifth of each die's windows (76 of 378 and 333 of
-       1,665), and the rest are unchecked. A GDS streamed again from the
-       same DEF carries new dates in its header, so its checksum can differ
-       from the one in the sign-off report while its geometry is the same.
+     - DRC and LVS of r22 (partition, and block with the partitions merged)
+     - DRC covered 204 of the partition's 378 windows and 962 of the
+       block's 1,665 over five draws (r22, r23), and the rest are
+       unchecked. The GDS is streamed without dates, so the same layout
+       gives the same checksum.
    * - partition LEF and Liberty
-     - the block's layout and its sign-off (r13), which read them
+     - the block's layout and its sign-off (r22), which read them
      - the memory arcs rest on typical views
    * - block LEF and Liberty
      - the reader checks only
      - no check has compared the block's Liberty view with flat timing
    * - netlists
      - the sign-off's comparisons of the final database with the
-       synthesized netlist and of that with the RTL (r12, r13), and the
-       scan shift of every chain on the same netlists (r14, r16)
+       synthesized netlist and of that with the RTL (r22), and the
+       scan shift of every chain on the same netlists (r22)
      - the comparison with the RTL holds with ``scan_en`` at 0, and rests
        the charge products (50 compare points in the partition, 32 in the
        top) on random cycles rather than on a proof
    * - partition SPEF
-     - the flat timing and clock checks, which read these files (r11,
+     - the flat timing and clock checks, which read these files (r22,
        ``make checks``)
      - the kit has one set of extraction rules, so the three corners'
        files hold the same parasitics and differ only in node order and
@@ -178,15 +178,14 @@ and ``make checks`` give the flat figures.
        they did not read these files
    * - SDC, both levels
      - the reader checks only. The sign-off's constraint checks passed on
-       the mode files in ``constraints/`` (r12, r13), from which these are
+       the mode files in ``constraints/`` (r22), from which these are
        written.
      - budgets only, without uncertainty, derates or drivers
    * - H-tree script
-     - it built the top of r11, rebuilt in r14 and r16, and the clock
-       figures below
+     - it built the top of r22 and the clock figures below
      - it runs inside the flow, on the placed top and its settings
    * - flat timing and clock reports
-     - ``make checks`` on the layouts of r11, and again in r14
+     - ``make checks`` on the layouts of r22
      - the block's parasitics come from the checks' own extraction
 
 Ports and budgets
@@ -256,7 +255,7 @@ You connect your clock tree to the ``clk`` pin at x = 220.284 um, which lies
 on the spine's centre line. The pin drives one input, that of the H-tree's
 first buffer (``htree_foot``, a ``BUFx12f_ASAP7_75t_SL``), which is placed
 in the spine's first row 10.8 um north of the pin. The figures below are
-measured flat across both levels with extracted parasitics (run r11 and
+measured flat across both levels with extracted parasitics (run r22 and
 ``make checks``, reports in ``build/handoff/clock``), from the ``clk`` pin.
 The tap arrivals are taken at each partition's first clock cell, so they
 include the partition's own wire from its pin. At the partition pins
@@ -274,18 +273,18 @@ ps at TT and 90 ps at FF.
      - FF
    * - insertion delay, ``clk`` pin to any register or macro clock pin
      - 600 ps
-     - 403.8 ps
-     - 310.6 ps
-     - 261.9 ps
+     - 416.6 ps
+     - 313.5 ps
+     - 262.6 ps
    * - skew, flat across both levels
      - 100 ps
-     - 49.9 ps
-     - 41.6 ps
-     - 42.7 ps
+     - 47.6 ps
+     - 32.1 ps
+     - 32.0 ps
    * - spread of the H-tree's tap arrivals
      - 15 ps at every corner
      - 13.8 ps
-     - 13.6 ps
+     - 13.5 ps
      - 13.5 ps
 
 The Liberty views give every port arc from its clock pin (``clk`` or
@@ -337,14 +336,14 @@ edges as supply pin shapes. You connect the chip grid to the M9 straps.
 The static drop inside the block is at most 2.5% per rail from its M9 pins,
 1.0% in the partitions and 1.5% in the top grid (Menkent-TXS specification,
 Power). The drop of the chip grid up to those pins comes on top and is yours
-to budget. The block itself uses 2.28% of its 2.5% on ``VDD`` and 2.05% on
+to budget. The block itself uses 2.28% of its 2.5% on ``VDD`` and 2.04% on
 ``VSS`` (table below).
 
 The power comes from the sustained workload on the final netlist at TT. The
 power analysis counts each macro at the specification's fixed figure and
 adds the internal power that its abstract Liberty view gives for the
 workload, so the macro power is an estimate. In the sign-off's power report
-on the layouts of r14 and r16 a partition's macros take 59.5 mW (22 mW fixed
+on the layouts of r16 a partition's macros take 59.5 mW (22 mW fixed
 and 37.5 mW from Liberty) and its cells 11.2 mW, and the top's two register
 files take 12.9 mW and its cells 3.9 mW.
 
@@ -356,16 +355,16 @@ files take 12.9 mW and its cells 3.9 mW.
      - run
    * - power of one partition, sustained workload at TT
      - 70.76 mW
-     - r12
+     - r22
    * - power of the block, each partition at its own figure
      - 299.8 mW
-     - r13
+     - r22
    * - static drop, ``VDD``
      - 2.28% (0.83% in the partition, 1.45% in the top grid)
-     - r12, r13
+     - r22
    * - static drop, ``VSS``
-     - 2.05% (0.66% in the partition, 1.39% in the top grid)
-     - r12, r13
+     - 2.04% (0.66% in the partition, 1.38% in the top grid)
+     - r22
 
 The DMA
 -------

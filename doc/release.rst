@@ -1,0 +1,111 @@
+Menkent-TXS release 1.0
+=======================
+
+Menkent-TXS is the transmit scheduler of a 400 Gb/s host egress. It serves
+16,384 send queues with weighted fair queuing in virtual time, in an 8-ary
+tree of 256 nodes, and gives the transmit DMA up to one decision per cycle
+at 893 MHz in ASAP7. You take it as one hard block, ``txs_top``, with four
+instances of the hardened partition ``txs_part`` and 46 memory macros
+inside. These notes are those of the release candidate, commit d43ff4a,
+which run r22 signed off at both levels. The release is cut, and the
+commit tagged ``v1.0``, once the pair of whole runs under the release bars
+(``signoff run ... --release``) has passed on it; that run has not been
+made yet.
+
+What the release holds
+----------------------
+
+Nothing built is kept in the repository. From a clean checkout you rebuild
+everything with two commands:
+
+.. code-block:: text
+
+   make signoff      # both levels to GDS, the sign-off command at each level,
+                     # scan shift, the four-state reset test and the own checks
+   make handoff      # the hand-off views, the H-tree script and its reports,
+                     # the budgets and the flat timing reports, with a manifest
+
+``make handoff`` puts every view in ``build/handoff`` and writes
+``MANIFEST.rst`` there with each file's checksum and the commit it came
+from. The integration notes (Hand-off) tell what each view is for and what
+it passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - partition
+     - top
+   * - GDS
+     - routed, memories as empty cells
+     - assembled, the four partitions merged
+   * - LEF
+     - abstract
+     - abstract
+   * - Liberty
+     - SS, TT and FF, one session each
+     - SS, TT and FF
+   * - netlist, SDC
+     - final
+     - final
+   * - SPEF
+     - SS, TT and FF
+     - SS, TT and FF
+
+What was run
+------------
+
+* ``make signoff`` on a clean checkout with an empty build folder (run
+  r22): both levels synthesized, placed, routed through the ECO stage and
+  streamed, then the sign-off command's whole run at each level with the
+  figures recorded in ``runs/signoff.csv``, the scan shift of every chain,
+  the four-state reset test and the project's own checks. The partition
+  passed on the first pass. The top failed one slew limit by 1.1 ps there,
+  and after the ECO's slew margin was added its whole run was repeated on
+  the rebuilt top.
+* The testbench's ten runs, coverage, mutants and the design review's twelve
+  faults, inside those whole runs, and ``make sweep`` (``corner_cases`` and
+  ``random`` at seeds 1 to 30, run r17).
+* Four more draws of the DRC windows at each level (run r23).
+* CI (``bash .ci/run``) on the commits before the release candidate.
+
+What was not run
+----------------
+
+* The whole runs under the release bars.
+* DRC on the windows that no draw took: 46% of the partition's and 42% of
+  the top's.
+* A proof of the charge products in the final netlists: the sign-off
+  command rests them on random cycles, and CI proves them on the
+  partition's netlist after global placement.
+* Timing of the memories at any corner but the typical one, which every
+  corner uses with a 10% derate; their power is a fixed estimate, so the
+  power and the IR drop are estimates.
+
+Known limitations
+-----------------
+
+* A node has at most one decision outstanding, which caps its share at
+  about 1/213 of the decisions at full load (specification, Outstanding
+  decisions).
+* After V wakes nodes, the partition may pass them for a bounded number of
+  offers (specification, Selection, Searches after a wake); the bound's
+  three cycles for each other operation is an estimate that probes
+  confirmed.
+* The static IR drop of the top grid is 1.45% on VDD against its 1.5% share,
+  and the flat tap spread 13.8 ps against 15 ps.
+* ``random`` at seed 12 fails under the sign-off command's simulator and
+  passes under the project's, a scoreboard case that was not probed.
+* The four reset synchronizer flops are off the scan chains; test mode
+  bypasses them.
+
+Rebuilding a view
+-----------------
+
+Every stage of the flow saves its database and restarts only when the
+content of its inputs changes, so after an edit ``make views`` rebuilds
+only what the edit reaches. ``make part`` and ``make top`` stop each level
+after placement and routing, ``make checks`` reruns the flat timing and the
+clock figures, and ``make size`` counts the cells of both levels. The ECO
+stage (``eco``) sits between routing and fill at each level, and a later
+functional or metal-only change starts from its database.
