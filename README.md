@@ -72,7 +72,9 @@ ECO stage, the partition's GDS is merged into the top's, and `make handoff`
 collects every hand-off view with a manifest. Flat timing across both
 levels meets setup and hold at SS and FF, with the clock inside every
 limit. Run r22 rebuilt both levels from a clean checkout and signed them
-off, with the project's own checks passing.
+off, with the project's own checks passing. CI (`bash .ci/run`) passed 15
+of 15 steps in 16 minutes on commit d43ff4a, from a fresh clone with an
+empty HOME, on a machine shared with other runs.
 
 Closed since the previous landing:
 
