@@ -309,5 +309,18 @@ signoff: part part-abstract part-views part-gds part-picture
 	  if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	  echo "signoff: every step ended without failure"
 
+# Worst path of each sign-off and flat timing report, for the run records
+WORST_PATHS ?= build/worst_paths.txt
+.PHONY: worst-paths
+worst-paths:
+	python3 flow/handoff/worst_paths.py --out $(WORST_PATHS) \
+	  --title "partition setup, func, SS (sign-off)" --report build/signoff/txs_part/timing/func/SS/setup.rpt \
+	  --title "partition hold, func, FF (sign-off)" --report build/signoff/txs_part/timing/func/FF/hold.rpt \
+	  --title "top setup, func, SS (sign-off)" --report build/signoff/txs_top/timing/func/SS/setup.rpt \
+	  --title "top hold, func, FF (sign-off)" --report build/signoff/txs_top/timing/func/FF/hold.rpt \
+	  --title "flat setup, SS" --report $(CHECK_OUT)/flat/flat_setup_paths_ss.rpt \
+	  --title "flat hold, SS" --report $(CHECK_OUT)/flat/flat_hold_paths_ss.rpt \
+	  --title "flat hold, FF" --report $(CHECK_OUT)/flat/flat_hold_paths_ff.rpt
+
 # Hand-off to chip integration, after the views that it collects
 include flow/handoff/handoff.mk
