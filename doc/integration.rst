@@ -138,8 +138,11 @@ What each view has passed
 Run r22 holds the sign-off command's whole runs of the partition and the
 block on the layouts that ``make signoff`` rebuilt from a clean checkout
 (partition DEF ``1828461f``), with the scan shift of every chain, the reset
-test and ``make checks``, which give the flat figures. Run r23 drew four
-more sets of DRC windows at each level.
+test and ``make checks``, which give the flat figures. Run r26, the
+release run of release 1.0, repeated all of it from a clean checkout under
+the release bars, rebuilt the same layouts byte for byte and gave the same
+figures, so the runs named below stand for both. Run r23 drew four more
+sets of DRC windows at each level.
 
 .. list-table::
    :header-rows: 1

@@ -6,11 +6,9 @@ Menkent-TXS is the transmit scheduler of a 400 Gb/s host egress. It serves
 tree of 256 nodes, and gives the transmit DMA up to one decision per cycle
 at 893 MHz in ASAP7. You take it as one hard block, ``txs_top``, with four
 instances of the hardened partition ``txs_part`` and 46 memory macros
-inside. These notes are those of the release candidate, commit d43ff4a,
-which run r22 signed off at both levels. The release is cut, and the
-commit tagged ``v1.0``, once the pair of whole runs under the release bars
-(``signoff run ... --release``) has passed on it; that run has not been
-made yet.
+inside. Release 1.0 is commit 0ffaf32, tagged ``v1.0``. Its release run,
+r26, rebuilt both levels from a clean checkout of that commit and signed
+them off under the release bars.
 
 What the release holds
 ----------------------
@@ -55,24 +53,35 @@ it passed.
 What was run
 ------------
 
-* ``make signoff`` on a clean checkout with an empty build folder (run
-  r22): both levels synthesized, placed, routed through the ECO stage and
-  streamed, then the sign-off command's whole run at each level with the
-  figures recorded in ``runs/signoff.csv``, the scan shift of every chain,
-  the four-state reset test and the project's own checks. The partition
-  passed on the first pass. The top failed one slew limit by 1.1 ps there,
-  and after the ECO's slew margin was added its whole run was repeated on
-  the rebuilt top.
-* The testbench's ten runs, coverage, mutants and the design review's twelve
-  faults, inside those whole runs, and ``make sweep`` (``corner_cases`` and
-  ``random`` at seeds 1 to 30, run r17).
-* Four more draws of the DRC windows at each level (run r23).
-* CI (``bash .ci/run``) on the commits before the release candidate.
+* The release run r26: ``make signoff SIGNOFF_FLAGS=--release`` on a clean
+  checkout of 0ffaf32 with an empty build folder and an empty HOME. Both
+  levels were synthesized, placed, routed through the ECO stage and
+  streamed in 8 minutes. The sign-off command's whole run under the release
+  bars then gave SIGNOFF PASS at the partition (30 checks, 23 minutes) and
+  at the top (31 checks, 38 minutes), each with its figures within the
+  record of ``runs/signoff.csv``. The scan shift of every chain, the
+  four-state reset test and the project's own checks (SLVT share,
+  hold-buffer area, utilization, floorplan, flat timing at SS and FF, flat
+  clock at SS, TT and FF) passed. ``runs/r26_release.rst`` gives each
+  check's verdict and figures, and ``runs/r26_worst_paths.txt`` the worst
+  path of each timing report.
+* Inside those whole runs: the testbench's runs, gate-level simulation,
+  coverage, mutants and the design review's twelve faults. ``make sweep``
+  (``corner_cases`` and ``random`` at seeds 1 to 30) ran in r17 on the same
+  bench.
+* ``make handoff`` in the release run's build, right after it: 74 files
+  collected with their manifest (checkout 0ffaf32, clean), and every
+  reader check of the LEF, Liberty, netlist, SPEF, SDC and GDS passed at
+  both levels, in under 2 minutes.
+* Four more draws of the DRC windows at each level (run r23, on the
+  partition of this release and on the top before its last three slew
+  buffers).
+* CI (``bash .ci/run``) on a fresh clone of 0ffaf32 with an empty HOME: 15
+  of 15 steps passed in 11 minutes.
 
 What was not run
 ----------------
 
-* The whole runs under the release bars.
 * DRC on the windows that no draw took: 46% of the partition's and 42% of
   the top's.
 * A proof of the charge products in the final netlists: the sign-off
@@ -81,7 +90,6 @@ What was not run
 * Timing of the memories at any corner but the typical one, which every
   corner uses with a 10% derate; their power is a fixed estimate, so the
   power and the IR drop are estimates.
-
 Known limitations
 -----------------
 
@@ -98,6 +106,10 @@ Known limitations
   passes under the project's, a scoreboard case that was not probed.
 * The four reset synchronizer flops are off the scan chains; test mode
   bypasses them.
+* The views' timing is checked against the blocks only through the
+  sign-off runs that read them (the partition's views at the top); the
+  top's own LEF, Liberty views, SPEF and SDC pass the hand-off's reader
+  checks alone.
 
 Rebuilding a view
 -----------------

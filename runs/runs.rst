@@ -259,3 +259,13 @@ Area is standard-cell area without taps.
      - 0 / 0 (204 of 378, 962 of 1,665 windows)
      - not recorded
      - ``r23_drc_draws.rst``
+   * - r26
+     - both, release run of release 1.0
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of 0ffaf32: both levels to GDS, whole sign-off under the release bars, scan shift, reset test, own checks
+     - +49.4 / +62.1 (sign-off)
+     - 0
+     - +7.6 / +14.2 (sign-off)
+     - 0
+     - 0 / 0
+     - 9,636 / 3,232
+     - ``r26_release.rst``

@@ -20,49 +20,50 @@ partition alone.
 
 ## Release 1.0
 
-Release 1.0 is not cut yet. Run r22 signed off both levels with the
-project's own checks on commit d43ff4a, after `make signoff` had rebuilt
-both levels from a clean checkout and an empty build folder, but the pair
-of whole runs under the release bars (`--release`), which the sign-off
-command does not combine with recording the figures, has still to run on
-that commit. `doc/release.rst` holds the notes of the release candidate,
-and `doc/integration.rst` tells the integrator how to take the block.
+Release 1.0 is commit 0ffaf32, tagged `v1.0`. Its release run, r26, built
+both levels from a clean checkout of that commit with an empty build
+folder, and one `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS
+under the release bars at both levels (the partition 30 checks, the top
+31), with the scan shift of every chain, the four-state reset test and
+every project check passing. The run's figures equal those that r22
+recorded. `doc/release.rst` holds the release notes, and
+`doc/integration.rst` tells the integrator how to take the block.
 
 ## Targets and results
 
 Each figure names the run that made it (records in `runs/`). Sign-off
-figures come from the whole runs of r22 (the partition on commit 3356a81,
-the top on commit d43ff4a, whose partition is the same), flat figures from
-the project's own checks (`make checks`) on the same layouts, and flow
-figures from the flow's own timer.
+and flat figures come from the release run r26 on commit 0ffaf32: the
+whole runs at both levels under the release bars, and the project's own
+checks (`make checks`) on the same layouts. Flow figures come from the
+flow's own timer.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, all queues backlogged | 666.6 decisions a kilocycle | 1,000.0 | bench `+test=workload`, sign-off bench check, r22 |
+| throughput, all queues backlogged | 666.6 decisions a kilocycle | 1,000.0 | bench `+test=workload`, sign-off bench check, r26 |
 | completion to decision, no contention | 18 cycles | 16 at most, checked | bench `+test=corner_cases` (case 3) |
 | selection order after a wake | the specification's bound (Selection) | checked by the model; corner 10 reaches 8 of 15 offers; `corner_cases` and `random` pass at seeds 1 to 30 | r17 |
-| setup at SS, 0.63 V, 100 C, 5% OCV | met | partition +49.4 ps, top +62.1 ps (sign-off); flat +40.4 ps | r22 |
-| hold at SS and FF | met | partition +7.6 ps, top +14.2 ps at FF (sign-off); flat +7.8 ps at FF, +19.0 ps at SS | r22 |
-| port budgets (completions 560 ps, doorbells 615 ps, decisions 505 ps, register port 4 ns) | in the constraints, from the mean clock | sdc, constrained and exceptions pass at both levels (sign-off) | r22 |
+| setup at SS, 0.63 V, 100 C, 5% OCV | met | partition +49.4 ps, top +62.1 ps (sign-off); flat +40.4 ps | r26 |
+| hold at SS and FF | met | partition +7.6 ps, top +14.2 ps at FF (sign-off); flat +7.8 ps at FF, +19.0 ps at SS | r26 |
+| port budgets (completions 560 ps, doorbells 615 ps, decisions 505 ps, register port 4 ns) | in the constraints, from the mean clock | sdc, constrained and exceptions pass at both levels (sign-off) | r26 |
 | partition budgets | written and used | 50% of the period at each side of a station | `doc/budgets.rst` |
-| flat timing with extracted parasitics | met at SS and FF | met: 0 unannotated nets, setup +40.4 ps at SS, hold +7.8 ps at FF | r22, `make checks` |
-| SLVT share | at most 35% of cells | partition 11.7%, top 21.6% | r22, `make checks` |
-| H-tree tap arrivals | within 15 ps | 13.8 / 13.5 ps flat at SS / TT, taken at each partition's first clock cell | r22, `make checks` |
-| clock insertion | at most 600 ps | 416.6 ps flat at SS | r22, `make checks` |
-| clock skew across the hierarchy | at most 100 ps | 47.6 ps flat at SS over every register and SRAM clock pin | r22, `make checks` |
-| hold buffers | under 10% of cell area | partition 7.3%, top 4.6% (was 9.7%) | r21, r22 |
+| flat timing with extracted parasitics | met at SS and FF | met: 0 unannotated nets, setup +40.4 ps at SS, hold +7.8 ps at FF | r26, `make checks` |
+| SLVT share | at most 35% of cells | partition 11.7%, top 21.6% | r26, `make checks` |
+| H-tree tap arrivals | within 15 ps | 13.8 / 13.5 ps flat at SS / TT, taken at each partition's first clock cell | r26, `make checks` |
+| clock insertion | at most 600 ps | 416.6 ps flat at SS | r26, `make checks` |
+| clock skew across the hierarchy | at most 100 ps | 47.6 ps flat at SS over every register and SRAM clock pin | r26, `make checks` |
+| hold buffers | under 10% of cell area | partition 7.3%, top 4.6% (was 9.7%) | r21, r26 |
 | starting utilization | 52% | partition 52.0%, top spine 51.2% | `make checks` |
 | plain channels | at most 12 um | 10.0 um channel, 6.0 um margins | floorplan check |
-| outline | about 1.2:1, fixed at RTL freeze | 440.484 x 369.9 um (1.19:1), partition 204.66 x 173.88 um; the die-area goals (162,935.1 and 35,586.3 um2) pass | r22 |
-| static IR drop | 2.5% per rail (partition 1.0%, top 1.5%) | partition 0.83% on VDD, 0.66% on VSS; top 1.45% on VDD, 1.38% on VSS (sign-off) | r22, causes in r21 |
-| power, workload at TT | none | partition 70.76 mW; top 299.8 mW with each partition's own figure | r22 |
-| DRC, LVS | clean | both clean; DRC 0 judged markers on 204 of the partition's 378 windows and 962 of the top's 1,665 over five draws each | r22, r23 |
+| outline | about 1.2:1, fixed at RTL freeze | 440.484 x 369.9 um (1.19:1), partition 204.66 x 173.88 um; the die-area goals (162,935.1 and 35,586.3 um2) pass | r26 |
+| static IR drop | 2.5% per rail (partition 1.0%, top 1.5%) | partition 0.83% on VDD, 0.66% on VSS; top 1.45% on VDD, 1.38% on VSS (sign-off) | r26, causes in r21 |
+| power, workload at TT | none | partition 70.76 mW; top 299.8 mW with each partition's own figure | r26 |
+| DRC, LVS | clean | both clean; DRC 0 judged markers on 204 of the partition's 378 windows and 962 of the top's 1,665 over five draws each | r26, r23 |
 | cells | plan: the measured counts (first estimate 26,000 a partition and 16,000 at the top, 120,000 in all); ceilings 52,000 and 32,000 at synthesis | partition 43,225 / 48,150 / 57,030, top 14,664 / 17,654 / 21,168 at synthesis / placement / routing; 187,564 in all at synthesis; fanout 4 tried and rejected | r20, r09 |
-| mutants | 85% of 30 drawn, 70% of 20 in control logic | partition 29 of 30 (96.7%) and 19 of 20 (95%); top 29 of 30 (96.7%) and 19 of 20 (95%) | r22 |
-| coverage | 90% of lines and branches | partition 99.4% lines, 98.8% branches; top 98.8% lines, 97.7% branches | r22 |
-| faults of the design review's high findings | each caught | 12 of 12 (partition 7, top 5) | r19, r22 |
+| mutants | 85% of 30 drawn, 70% of 20 in control logic | partition 29 of 30 (96.7%) and 19 of 20 (95%); top 29 of 30 (96.7%) and 19 of 20 (95%) | r26 |
+| coverage | 90% of lines and branches | partition 99.4% lines, 98.8% branches; top 98.8% lines, 97.7% branches | r26 |
+| faults of the design review's high findings | each caught | 12 of 12 (partition 7, top 5) | r19, r26 |
 | equivalence, placed partition netlist against the RTL | proved | equivalent in about 30 s (CI) | `make ci-equiv` |
-| sign-off | SIGNOFF PASS at every level, from a clean checkout | partition SIGNOFF PASS (29 checks); top SIGNOFF PASS (30 checks); scan shift, reset and own checks pass; the release bars not yet run | r22 |
+| sign-off | SIGNOFF PASS at every level, from a clean checkout, under the release bars | partition SIGNOFF PASS (30 checks); top SIGNOFF PASS (31 checks), both with `--release`; scan shift, reset and own checks pass | r26 |
 
 ## Status
 
@@ -71,12 +72,23 @@ a456a04 (see RTL freeze below). Both levels are routed to GDS through an
 ECO stage, the partition's GDS is merged into the top's, and `make handoff`
 collects every hand-off view with a manifest. Flat timing across both
 levels meets setup and hold at SS and FF, with the clock inside every
-limit. Run r22 rebuilt both levels from a clean checkout and signed them
-off, with the project's own checks passing. CI (`bash .ci/run`) passed 15
-of 15 steps in 16 minutes on commit d43ff4a, from a fresh clone with an
-empty HOME, on a machine shared with other runs.
+limit. Release 1.0 (commit 0ffaf32) was cut from the release run r26,
+which rebuilt both levels from a clean checkout and signed them off under
+the release bars, with the project's own checks passing. CI (`bash
+.ci/run`) passed 15 of 15 steps in 11 minutes on commit 0ffaf32, from a
+fresh clone with an empty HOME.
 
-Closed since the previous landing:
+Closed in this landing:
+
+* Release 1.0. `make signoff SIGNOFF_FLAGS=--release` on a clean checkout
+  of 0ffaf32 gave SIGNOFF PASS at both levels under the release bars, and
+  the scan shift, the reset test and `make checks` passed (r26). Its
+  figures equal r22's, and the rebuilt layouts are r22's to the byte.
+* `make worst-paths` writes the path of least slack from each sign-off and
+  flat timing report into one file; `runs/r26_worst_paths.txt` is the
+  release run's.
+
+Closed in the closure work before the release (r17 to r23):
 
 * The specification's locked limits now carry the outline fixed at RTL
   freeze as a goal on the die area at both levels, and both layouts meet
