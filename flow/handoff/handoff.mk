@@ -54,10 +54,10 @@ HANDOFF_SOURCES = $(foreach entry,$(HANDOFF_FILES),$(lastword $(subst =, ,$(entr
 
 # Files that the hand-off writes itself
 HANDOFF_READER_LOGS := txs_part_abstract txs_top_abstract $(foreach level,txs_part txs_top, \
-  $(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner))) txs_part_gds txs_top_gds
+  $(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner))) txs_part_timing txs_top_timing txs_part_gds txs_top_gds
 HANDOFF_GENERATED := txs_top/txs_top_pins.rst=flow/handoff/pin_table.py \
   $(foreach log,$(HANDOFF_READER_LOGS),readers/$(log).log=flow/handoff/$(if $(findstring gds,$(log)),read_gds.py,$(if \
-  $(findstring abstract,$(log)),read_abstract.tcl,read_netlist.tcl)))
+  $(findstring abstract,$(log)),read_abstract.tcl,$(if $(findstring timing,$(log)),view_timing.py,read_netlist.tcl))))
 
 # Readers of the copied views: OpenROAD for the LEF, Liberty, netlist, SPEF and
 # SDC, KLayout for the GDS. The flow writes the former with another tool, so
@@ -73,6 +73,16 @@ handoff_read_gds = QT_QPA_PLATFORM=offscreen klayout -zz -rd gds=$(HANDOFF)/$(1)
   -rd design=$(1) -rd allow_empty='fake.*' $(2) -r flow/handoff/read_gds.py
 HANDOFF_TOP_MACRO_LEF := $(foreach macro,$(TOP_MACROS),$(KIT_DIR)/lef/$(macro).lef)
 HANDOFF_TOP_MACRO_LIB := $(foreach macro,$(TOP_MACROS),$(KIT_DIR)/lib/NLDM/$(macro).lib)
+
+# Timing of each level's Liberty views against its netlist, SPEF and the
+# Liberty below it, port by port at every corner. The tolerance, in ps, is
+# derived in the integration notes (Hand-off).
+HANDOFF_VIEW_TOLERANCE := 2
+HANDOFF_TIMING_WORK ?= $(HANDOFF)_timing
+handoff_read_timing = python3 flow/handoff/view_timing.py --design $(1) --netlist $(HANDOFF)/$(1)/$(1).v \
+  --lef $(HANDOFF)/$(1)/$(1).lef --sdc $(HANDOFF)/$(1)/$(1).sdc --spef '$(HANDOFF)/$(1)/$(1)_{corner}.spef' \
+  --view '$(HANDOFF)/$(1)/$(1)_{corner}.lib' --cell-lef $(KIT_CELL_LEF) --macro-lef $(2) --macro-lib $(3) \
+  --corners $(HANDOFF_CORNERS) --tolerance $(HANDOFF_VIEW_TOLERANCE) --threads $(THREADS) --work $(HANDOFF_TIMING_WORK)/$(1)
 
 # Run one reader of the chosen ones into its log, and note a failure without stopping
 HANDOFF_READERS ?= $(HANDOFF_READER_LOGS)
@@ -90,13 +100,16 @@ define handoff_readers
   $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_reader,txs_part_$(corner),$(call handoff_read_netlist,txs_part,$(corner),$(PART_MACRO_LEF),$(PART_MACRO_LIB)))) \
   $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_reader,txs_top_$(corner),$(call handoff_read_netlist,txs_top,$(corner), \
     $(HANDOFF_TOP_MACRO_LEF) $(HANDOFF)/txs_part/txs_part.lef,$(HANDOFF_TOP_MACRO_LIB) $(HANDOFF)/txs_part/txs_part_$(call lower,$(corner)).lib))) \
+  $(call handoff_reader,txs_part_timing,$(call handoff_read_timing,txs_part,$(PART_MACRO_LEF),$(PART_MACRO_LIB))) \
+  $(call handoff_reader,txs_top_timing,$(call handoff_read_timing,txs_top,$(HANDOFF_TOP_MACRO_LEF) $(HANDOFF)/txs_part/txs_part.lef, \
+    $(HANDOFF_TOP_MACRO_LIB) '$(HANDOFF)/txs_part/txs_part_{corner}.lib')) \
   $(call handoff_reader,txs_part_gds,$(call handoff_read_gds,txs_part)) \
   $(call handoff_reader,txs_top_gds,$(call handoff_read_gds,txs_top,-rd block=txs_part -rd block_lef=$(HANDOFF)/txs_part/txs_part.lef \
     -rd blocks=$(words $(TOP_PART_ORDER)))) \
   if [ -n "$$failed" ]; then echo "handoff: FAIL readers:$$failed"; exit 1; fi
 endef
 
-.PHONY: handoff handoff-files handoff-readers pin-table
+.PHONY: handoff handoff-files handoff-readers handoff-bad-cases pin-table
 
 # The top's views come from a make of their own once the partition's views
 # exist, as in views
@@ -123,6 +136,10 @@ handoff-files: views-top $(HANDOFF_SOURCES) $(HANDOFF_TOP_DEF) flow/handoff/hand
 # Read the views already in the folder again, without building anything
 handoff-readers:
 	$(handoff_readers)
+
+# Run the bad inputs of the hand-off and its readers on a built hand-off
+handoff-bad-cases:
+	bash tests/cases/handoff_bad.sh
 
 # Write the south edge's pin table of the integration notes from the routed top
 pin-table: $(HANDOFF_TOP_DEF)
