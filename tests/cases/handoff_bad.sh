@@ -106,5 +106,28 @@ head -c 1000000 "$handoff/txs_part/txs_part.gds" > "$case_dir/gds_cut/txs_part/t
 expect_fail gds_cut 'FAIL .*txs_part\.gds does not read' "$case_dir/gds_cut" \
   make -s handoff-readers HANDOFF="$case_dir/gds_cut" HANDOFF_READERS=txs_part_gds
 
+# Reject a partition FF view that carries the SS view's arcs and table
+# templates under the FF library name and nominal conditions, as with several
+# corners loaded when the view is written
+link_handoff "$case_dir/view_ff_slow"
+rm "$case_dir/view_ff_slow/txs_part/txs_part_ff.lib"
+python3 - "$handoff/txs_part" "$case_dir/view_ff_slow/txs_part/txs_part_ff.lib" <<'EOF'
+import re
+import sys
+
+fast = open(f"{sys.argv[1]}/txs_part_ff.lib").read()
+slow = open(f"{sys.argv[1]}/txs_part_ss.lib").read()
+nominal = dict(re.findall(r"^ *(nom_\w+) *:(.*)$", fast, re.M))
+slow = re.sub(r"^( *(nom_\w+) *:).*$", lambda match: match.group(1) + nominal[match.group(2)], slow, flags=re.M)
+open(sys.argv[2], "w").write(slow.replace("library (txs_part_ss)", "library (txs_part_ff)", 1))
+EOF
+if ! grep -q '^library (txs_part_ff)' "$case_dir/view_ff_slow/txs_part/txs_part_ff.lib" \
+  || cmp -s "$handoff/txs_part/txs_part_ff.lib" "$case_dir/view_ff_slow/txs_part/txs_part_ff.lib"; then
+  echo "handoff_bad: the slow FF view was not written"
+  exit 1
+fi
+expect_fail view_ff_slow 'FAIL txs_part view: .* clock-to-output FF' "$case_dir/view_ff_slow" \
+  make -s handoff-readers HANDOFF="$case_dir/view_ff_slow" HANDOFF_READERS=txs_part_timing
+
 echo "handoff_bad: $((cases - failed)) passed, $failed failed"
 exit $((failed > 0))
