@@ -73,7 +73,7 @@ Hand-off
 It depends on the targets that build each file, so on a clean checkout it
 first builds both levels to GDS, their views and the flat checks. With both
 levels built it reruns only what is older than its sources, and then spends
-two to five minutes, depending on the load, on the reader checks below.
+five to eight minutes, depending on the load, on the reader checks below.
 
 .. list-table::
    :header-rows: 1
@@ -126,11 +126,30 @@ and the GDS in KLayout, and require the following.
   empty. The block's GDS holds four partitions of the partition's outline,
   inside the die and apart.
 
-``tests/cases/handoff_bad.sh`` runs the target on seven bad inputs (a
-missing SPEF, an empty SPEF, two pins swapped, a pin moved, the block's SPEF
-and Liberty view read as the partition's, and a GDS cut short) and passes
-only if each is rejected. It needs a built hand-off and takes about half a
-minute.
+The timing check times each level's boundary twice in OpenROAD at SS, TT
+and FF, once with the Liberty view as the only instance of a wrapper and once
+with the netlist, its SPEF for the corner and the Liberty of the kit and of
+the views below it. Both runs take the clock, port delays and loads of the
+level's hand-off SDC, with every port delay counted from the clock edge at the
+port, and neither has a derate, uncertainty, input transition or driving cell.
+It compares the setup and hold slack of every data port and the late and
+early clock-to-output of every output, and fails when a view differs from its
+netlist by more than 2 ps, or when a clock-to-output of the netlist or of the
+views does not rise from FF over TT to SS. The 2 ps is a seventh of the
+block's hold margin at FF (+14.2 ps in run r22) and under a tenth of the 23 ps
+that a driving cell on the clock port adds to every arc, and it leaves room for
+the table interpolation of the views, which stays within 1.4 ps on every other
+figure. On the current views (run r25) the setup of both levels' reset inputs
+and the block's ``reg_req`` hold at TT exceed it, all on the pessimistic side,
+so this check, and with it ``make handoff``, fails until that is settled.
+You find every port's figures in ``build/handoff_timing/<level>/ports.tsv``.
+
+``make handoff-bad-cases`` runs ``tests/cases/handoff_bad.sh``, which runs the
+target on eight bad inputs (a missing SPEF, an empty SPEF, two pins swapped, a
+pin moved, the block's SPEF and Liberty view read as the partition's, a GDS
+cut short, and a partition FF view that carries the SS view's arcs) and passes
+only if each is rejected. It needs a built hand-off and takes about four
+minutes.
 
 What each view has passed
 ~~~~~~~~~~~~~~~~~~~~~~~~~

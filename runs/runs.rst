@@ -259,3 +259,13 @@ Area is standard-cell area without taps.
      - 0 / 0 (204 of 378, 962 of 1,665 windows)
      - not recorded
      - ``r23_drc_draws.rst``
+   * - r25
+     - both, timing views against their netlists
+     - hand-off readers on the views of 0ffaf32
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - ``r25_view_timing.rst``
