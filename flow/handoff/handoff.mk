@@ -84,17 +84,21 @@ handoff_read_timing = python3 flow/handoff/view_timing.py --design $(1) --netlis
   --view '$(HANDOFF)/$(1)/$(1)_{corner}.lib' --cell-lef $(KIT_CELL_LEF) --macro-lef $(2) --macro-lib $(3) \
   --corners $(HANDOFF_CORNERS) --tolerance $(HANDOFF_VIEW_TOLERANCE) --threads $(THREADS) --work $(HANDOFF_TIMING_WORK)/$(1)
 
-# Run one reader of the chosen ones into its log, and note a failure without stopping
+# Run one reader of the chosen ones into its log, and note a failure without
+# stopping. A reader whose key (handoff_ and its log's name) stands in
+# signoff/pending is still run and printed, and counts as a listed miss.
 HANDOFF_READERS ?= $(HANDOFF_READER_LOGS)
 handoff_reader = $(if $(filter $(1),$(HANDOFF_READERS)),$(handoff_run_reader))
 handoff_run_reader = echo "readers: $(1)"; { $(2); } > $(HANDOFF)/readers/$(1).log 2>&1 \
   && tail -1 $(HANDOFF)/readers/$(1).log || { grep '^readers:' $(HANDOFF)/readers/$(1).log | tail -5 \
-  || tail -5 $(HANDOFF)/readers/$(1).log; failed="$$failed $(1)"; };
+  || tail -5 $(HANDOFF)/readers/$(1).log; if grep -q '^handoff_$(1) ' signoff/pending; then \
+  echo "readers: $(1): FAIL, listed in signoff/pending as handoff_$(1)"; listed="$$listed $(1)"; \
+  else failed="$$failed $(1)"; fi; };
 
 # Every reader in turn, failing at the end if any failed
 define handoff_readers
 @rm -rf $(HANDOFF)/readers && mkdir -p $(HANDOFF)/readers
-@failed=""; \
+@failed=""; listed=""; \
   $(call handoff_reader,txs_part_abstract,$(call handoff_read_abstract,txs_part)) \
   $(call handoff_reader,txs_top_abstract,$(call handoff_read_abstract,txs_top)) \
   $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_reader,txs_part_$(corner),$(call handoff_read_netlist,txs_part,$(corner),$(PART_MACRO_LEF),$(PART_MACRO_LIB)))) \
@@ -106,6 +110,7 @@ define handoff_readers
   $(call handoff_reader,txs_part_gds,$(call handoff_read_gds,txs_part)) \
   $(call handoff_reader,txs_top_gds,$(call handoff_read_gds,txs_top,-rd block=txs_part -rd block_lef=$(HANDOFF)/txs_part/txs_part.lef \
     -rd blocks=$(words $(TOP_PART_ORDER)))) \
+  if [ -n "$$listed" ]; then echo "handoff: listed misses in signoff/pending:$$listed"; fi; \
   if [ -n "$$failed" ]; then echo "handoff: FAIL readers:$$failed"; exit 1; fi
 endef
 
