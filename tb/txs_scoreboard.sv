@@ -45,6 +45,9 @@ package txs_scoreboard_pkg;
     byte         flag[QUEUES];
     longint      set_until[QUEUES];
     longint      last_bell[QUEUES];
+    longint      restart_bell[QUEUES];
+    int          restart_low[QUEUES];
+    bit          restart_forced[QUEUES];
     bit          stale_offer[QUEUES];
     tags_t       tags[QUEUES];
     bit          touched[QUEUES];
@@ -78,6 +81,7 @@ package txs_scoreboard_pkg;
         flag[q] = 0;
         set_until[q] = -1;
         last_bell[q] = -1;
+        restart_bell[q] = -1;
         stale_offer[q] = 0;
         tags[q] = exact_tags(16'd0, 16'd0);
         touched[q] = 0;
@@ -190,6 +194,43 @@ package txs_scoreboard_pkg;
       return result;
     endfunction
 
+    // the tags after a restart that may land after a decision with these tags
+    function tags_t restart_after(int queue, logic [15:0] start, logic [15:0] span, bit offer_first);
+      tags_t result;
+      result = restarted(exact_tags(start, span), restart_forced[queue]);
+      result.window_low = restart_low[queue];
+      if (!offer_first)
+        result = merge(exact_tags(start, span), result);
+      return result;
+    endfunction
+
+    // charge tags that are known as a few values and a restart window
+    function tags_t charged(tags_t known, logic [15:0] amount);
+      tags_t result;
+      result = '0;
+      result.loose = 1;
+      if (known.loose)
+        return result;
+      if (known.window && (known.window_kind == WINDOW_CLAMP || known.window_offset != 0
+                           || v_low - int'(known.window_low) > LAG_BOUND - 8192))
+        return result;
+      for (int i = 0; i < known.alts; i++)
+        if (v_low - unwrap(known.alt_start[i]) > LAG_BOUND - 8192)
+          return result;
+      result.loose = 0;
+      for (int i = 0; i < known.alts; i++)
+        result = add_alt(result, known.alt_start[i] + amount, amount, known.alt_keep[i]);
+      if (known.window) begin
+        result.window = 1;
+        result.window_low = known.window_low;
+        result.window_offset = amount;
+        result.window_span = amount;
+        result.window_kind = known.window_kind;
+        result.window_old = known.window_old;
+      end
+      return result;
+    endfunction
+
     // V in [low, high] with start - V in [0, 256]
     static function bit keep_possible(logic [15:0] start, int low, int high);
       logic [15:0] diff;
@@ -220,7 +261,7 @@ package txs_scoreboard_pkg;
         if (start == known.alt_start[i] && span == known.alt_span[i]) begin
           if (!known.alt_keep[i] || !known.window)
             return 1;
-          if (keep_possible(start, int'(known.window_low), v_high))
+          if (keep_possible(start - known.window_offset, int'(known.window_low), v_high))
             return 1;
         end
       if (known.window && span == known.window_span) begin
@@ -285,9 +326,14 @@ package txs_scoreboard_pkg;
         tags[queue] = restarted(tags[queue], restart);
       else
         tags[queue] = merge(tags[queue], restarted(tags[queue], restart));
-      // a restart racing a decision of the same queue leaves its tags open until the next decision
-      if (stale_offer[queue] || (out[node] && !sent[node] && out_queue[node] == queue))
+      // a restart racing a decision of the same queue leaves its tags open, and can land after the
+      // node's next offer, so that decision may still carry the tags from before it
+      if (stale_offer[queue] || (out[node] && !sent[node] && out_queue[node] == queue)) begin
         tags[queue].loose = 1;
+        restart_bell[queue] = now;
+        restart_low[queue] = v_low;
+        restart_forced[queue] = restart;
+      end
       flag[queue] = 1;
     endfunction
 
@@ -347,7 +393,15 @@ package txs_scoreboard_pkg;
       reveal.known = tags[queue];
       reveals.push_back(reveal);
 
-      tags[queue] = exact_tags(start, finish - start);
+      // take the decision's tags, unless a racing restart may land after its offer
+      if (restart_bell[queue] >= 0 && free_time[node] < restart_bell[queue] + LANDING) begin
+        // a winner searched after the restart has F = S, unless a completion came between
+        tags[queue] = restart_after(queue, start, finish - start,
+                                    finish != start && free_time[node] <= restart_bell[queue]);
+      end else begin
+        tags[queue] = exact_tags(start, finish - start);
+        restart_bell[queue] = -1;
+      end
       if (flag[queue] == 2)
         flag[queue] = 1;
       for (int i = 0; i < 64; i++)
@@ -387,8 +441,7 @@ package txs_scoreboard_pkg;
       start = known.start + 16'(amount);
       tags[queue] = exact_tags(start, 16'(amount));
       if (!known.exact || known.loose) begin
-        tags[queue] = '0;
-        tags[queue].loose = 1;
+        tags[queue] = charged(known, 16'(amount));
       end else if (v_low - unwrap(start) > LAG_BOUND - 8192) begin
         known = '0;
         known = add_alt(known, start, 16'(amount), 0);
