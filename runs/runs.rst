@@ -259,3 +259,13 @@ Area is standard-cell area without taps.
      - 0 / 0 (204 of 378, 962 of 1,665 windows)
      - not recorded
      - ``r23_drc_draws.rst``
+   * - r24
+     - top, bench: random seed 12 under the sign-off simulator
+     - bench check and seed runs at the top
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - ``r24_seed_12.rst``
