@@ -259,6 +259,9 @@ Area is standard-cell area without taps.
      - 0 / 0 (204 of 378, 962 of 1,665 windows)
      - not recorded
      - ``r23_drc_draws.rst``
+   * - r24
+     - top, bench: random seed 12 under the sign-off simulator
+     - bench check and seed runs at the top
    * - r25
      - both, timing views against their netlists
      - hand-off readers on the views of 0ffaf32
@@ -268,6 +271,7 @@ Area is standard-cell area without taps.
      - not run
      - not run
      - not recorded
+<<<<<<< HEAD
      - ``r25_view_timing.rst``
    * - r26
      - both, release run of release 1.0
@@ -279,3 +283,6 @@ Area is standard-cell area without taps.
      - 0 / 0
      - 9,636 / 3,232
      - ``r26_release.rst``
+=======
+     - ``r24_seed_12.rst``
+>>>>>>> seed12
