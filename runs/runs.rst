@@ -262,6 +262,13 @@ Area is standard-cell area without taps.
    * - r24
      - top, bench: random seed 12 under the sign-off simulator
      - bench check and seed runs at the top
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - ``r24_seed_12.rst``
    * - r25
      - both, timing views against their netlists
      - hand-off readers on the views of 0ffaf32
@@ -271,7 +278,6 @@ Area is standard-cell area without taps.
      - not run
      - not run
      - not recorded
-<<<<<<< HEAD
      - ``r25_view_timing.rst``
    * - r26
      - both, release run of release 1.0
@@ -283,6 +289,3 @@ Area is standard-cell area without taps.
      - 0 / 0
      - 9,636 / 3,232
      - ``r26_release.rst``
-=======
-     - ``r24_seed_12.rst``
->>>>>>> seed12
