@@ -179,8 +179,12 @@ sets of DRC windows at each level.
      - the block's layout and its sign-off (r22), which read them
      - the memory arcs rest on typical views
    * - block LEF and Liberty
-     - the reader checks only
-     - no check has compared the block's Liberty view with flat timing
+     - the reader checks, and the timing reader, which times each Liberty
+       view against the block's netlist and SPEF at its corner (r25)
+     - the views are pessimistic beyond 2 ps on the setup of ``rst_n``
+       (up to 3.4 ps) and on the hold of ``reg_req`` at TT (3.8 ps), listed
+       as a miss of the timing reader; the partition's views likewise on
+       the setup of ``rst`` (13.2 ps at SS)
    * - netlists
      - the sign-off's comparisons of the final database with the
        synthesized netlist and of that with the RTL (r22), and the
@@ -195,7 +199,7 @@ sets of DRC windows at each level.
        files hold the same parasitics and differ only in node order and
        rounding
    * - block SPEF
-     - the reader checks only
+     - the reader checks, and the timing reader's netlist side (r25)
      - the flat checks extract the block again from the same database, so
        they did not read these files
    * - SDC, both levels

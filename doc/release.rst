@@ -103,13 +103,17 @@ Known limitations
 * The static IR drop of the top grid is 1.45% on VDD against its 1.5% share,
   and the flat tap spread 13.8 ps against 15 ps.
 * ``random`` at seed 12 fails under the sign-off command's simulator and
-  passes under the project's, a scoreboard case that was not probed.
+  passes under the project's. It was probed after the release (run r24):
+  the RTL follows the specification and the scoreboard was too strict, and
+  the scoreboard on main is mended. The release's bench is unchanged.
 * The four reset synchronizer flops are off the scan chains; test mode
   bypasses them.
-* The views' timing is checked against the blocks only through the
-  sign-off runs that read them (the partition's views at the top); the
-  top's own LEF, Liberty views, SPEF and SDC pass the hand-off's reader
-  checks alone.
+* The timing views were compared with their netlists after the release
+  (run r25). They agree within 1.4 ps and order their clock-to-output FF <
+  TT < SS, but are pessimistic by more than 2 ps on the setup of the reset
+  inputs (``rst`` in the partition up to 13.2 ps, ``rst_n`` in the block up
+  to 3.4 ps) and on the block's ``reg_req`` hold at TT (3.8 ps). A
+  pessimistic view hides no miss; the cause was not traced.
 
 Rebuilding a view
 -----------------

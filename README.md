@@ -88,6 +88,25 @@ Closed in this landing:
   flat timing report into one file; `runs/r26_worst_paths.txt` is the
   release run's.
 
+Closed on main after release 1.0:
+
+* `random` at seed 12 failed under the sign-off command's simulator. Probes
+  on a scratch copy of the RTL showed a stop and a set doorbell for one
+  queue in one cycle while its node was offered: the decision left with
+  the tags of its search, and the set then restarted the queue to V. Each
+  step follows the specification, so the RTL stands, and the scoreboard,
+  which took the decision's tags as the queue's after the restart, now
+  keeps the restart's window for that decision. `random` and
+  `corner_cases` at seeds 1 to 30 pass under Verilator, and the bench
+  check passes (r24). The bench of release 1.0 still has the strict
+  scoreboard.
+* The hand-off readers now time each level's Liberty views against its
+  netlist and SPEF at SS, TT and FF, port by port within 2 ps, and check
+  that clock-to-output rises from FF over TT to SS; a partition FF view
+  carrying the SS arcs is rejected (`make handoff-bad-cases`). The views of
+  release 1.0 pass the order check and agree within 1.4 ps except on the
+  ports listed under Open (r25).
+
 Closed in the closure work before the release (r17 to r23):
 
 * The specification's locked limits now carry the outline fixed at RTL
@@ -159,13 +178,14 @@ Open, with the reason:
   setup; none was taken (r21).
 * The flat tap spread (13.8 ps at SS) is near its 15 ps limit, because it
   includes each partition's own wire to its first clock cell.
-* `random` at seed 12 fails in the sign-off command's simulator (Verilator)
-  and passes in the project's simulator, so `make sweep` does not see it.
-  The log points at a stop and a doorbell for one queue in the same cycle
-  while its node is offered, which the scoreboard takes with the stale
-  decision's tags; it was not probed (r17). Decisions also still reach the
-  checkers from their own process, so their order against a doorbell of the
-  same cycle differs between the two simulators.
+* `corner_cases` at seed 30 failed once, on a register read of a queue's
+  tags, in a scratch build of the bench with the sign-off simulator's
+  options, and passes in the sign-off command's own build and in another
+  scratch build of the same sources. It looks like a race between the
+  bench's processes around the register read; it was not probed (r24).
+  Decisions also still reach the checkers from their own process, so their
+  order against a doorbell of the same cycle differs between the two
+  simulators.
 * The bound on searches after a wake counts three cycles for each
   completion, doorbell or register access, an estimate that probes
   confirmed (at most 2.3) and that is not proved. The model's deadlines are a
@@ -192,17 +212,24 @@ Open, with the reason:
 * The reset synchronizers use the kit's flop with an asynchronous clear,
   which has no scan twin, so their four flops are not on scan chains; test
   mode bypasses them.
-* The top's LEF, Liberty views, SPEF and written SDC files are checked only
-  by the hand-off's reader checks.
+* The timing views are pessimistic beyond the timing reader's 2 ps on a
+  few ports: the setup of the partition's `rst` (13.2 ps at SS, 9.3 ps at
+  TT) and of the block's `rst_n` (up to 3.4 ps), and the hold of the
+  block's `reg_req` at TT (3.8 ps). Every other port agrees within 1.4 ps.
+  The cause was not traced, and both timing readers stand in
+  `signoff/pending` as listed misses, so `make handoff` reports them and
+  passes (r25). The block's SDC files are checked by the reader checks
+  alone.
 
 Estimates: the memories have only a typical timing view, which every corner
 uses with a 10% derate against 5% for other cells, and their power is a
 fixed figure of the specification (Power), so the memory timing, the power
 and the IR drop rest on estimates.
 
-`signoff/pending` is empty. Items of the project's own checks that fail
-would stand there under keys without a colon; CI runs them and reports them
-as listed misses.
+`signoff/pending` holds two rows of the project's own checks, under keys
+without a colon: the hand-off's timing readers of both levels (above).
+The sign-off command's items have no row. `make handoff` runs the listed
+readers and reports them as listed misses; CI does not build the hand-off.
 
 ## RTL freeze
 
@@ -227,7 +254,9 @@ which is the project's sign-off.
 | `make views` | both levels to GDS, their views and the GDS pictures |
 | `make signoff` | every level to GDS and the whole sign-off (outside CI) |
 | `make checks` | the project's own checks of the routed levels: SLVT share, hold-buffer area, starting utilization, flat timing at SS and FF, flat clock at every corner |
-| `make handoff` | collects both levels' views (GDS; LEF; Liberty and SPEF at SS, TT and FF; netlist; SDC), the H-tree script with its tap reports, the partition budgets and the flat timing reports into `build/handoff`, reads every view back and writes `MANIFEST.rst` |
+| `make handoff` | collects both levels' views (GDS; LEF; Liberty and SPEF at SS, TT and FF; netlist; SDC), the H-tree script with its tap reports, the partition budgets and the flat timing reports into `build/handoff`, reads every view back, times each Liberty view against its netlist and SPEF, and writes `MANIFEST.rst` |
+| `make handoff-bad-cases` | feeds the hand-off's readers bad views (a missing or empty SPEF, swapped or moved pins, a cut GDS, an FF view with the SS arcs) and passes only if each is rejected |
+| `make worst-paths` | the path of least slack from each sign-off and flat timing report, into `build/worst_paths.txt` |
 | `make pin-table` | rewrites the south edge's pin table of the integration notes from the routed top |
 | `make size` | cell counts of both levels at synthesis, placement and routing, and by unit, into `build/size` |
 | `make sweep` | `corner_cases` and `random` at seeds 1 to 30 (outside CI) |
