@@ -164,6 +164,19 @@ def reader_results(folder):
     return results
 
 
+def view_timing_results(folder):
+    """Return the worst view-against-netlist difference of each level, corner and kind."""
+    rows = []
+    pattern = re.compile(r"readers: (\S+) at (SS|TT|FF): ([a-z -]+): (\d+) ports, worst difference "
+                         r"([-+0-9.]+) ps \(view minus netlist, (\S+)\): (PASS|FAIL)$")
+    for name in sorted(os.listdir(folder)):
+        if not name.endswith("_timing.log"):
+            continue
+        with open(os.path.join(folder, name)) as handle:
+            rows += [match.groups() for match in map(pattern.match, handle.read().splitlines()) if match]
+    return rows
+
+
 def manifest(args):
     pairs = parse_entries(args.entries)
     generated = parse_entries(args.generated)
@@ -240,6 +253,15 @@ def manifest(args):
         lines += [f"   * - {name} (``{path}``)", f"     - ``{file_digest(path, 'md5')}``"]
     lines += ["", "Reader checks", "-------------", ""]
     lines += [f"* ``readers/{name}``: {last.removeprefix('readers: ')}" for name, last in readers]
+    timing = view_timing_results(os.path.join(args.out, "readers"))
+    if timing:
+        lines += ["", "The timing readers give the worst difference of each view from its netlist,",
+                  "view minus netlist, at each corner:", "",
+                  ".. list-table::", "   :header-rows: 1", "",
+                  "   * - level", "     - corner", "     - kind", "     - ports", "     - worst (ps)", "     - port"]
+        for level, corner, kind, count, difference, port, _ in timing:
+            lines += [f"   * - {level}", f"     - {corner}", f"     - {kind}", f"     - {count}",
+                      f"     - {difference}", f"     - ``{port}``"]
     lines += ["", "Files", "-----", "",
               "A sign-off entry names each sign-off report under ``build/signoff`` that lists",
               "the file's source among its inputs, with its verdict when the checksums match.", "",
