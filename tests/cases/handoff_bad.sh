@@ -22,6 +22,10 @@ expect_fail() {
   echo "case: $name"
   "$@" > "$case_dir/$name.log" 2>&1
   local status=$?
+  # Keep the reader logs with the case, since make prints only their last lines
+  if [ -d "$out/readers" ]; then
+    cat "$out"/readers/*.log >> "$case_dir/$name.log"
+  fi
   grep -E 'FAIL|No rule|pins:' "$case_dir/$name.log" | head -3
   if [ $status -ne 0 ] && grep -qE "$expected" "$case_dir/$name.log" && [ ! -e "$out/MANIFEST.rst" ]; then
     echo "case: $name rejected, as it should be"
@@ -128,6 +132,23 @@ if ! grep -q '^library (txs_part_ff)' "$case_dir/view_ff_slow/txs_part/txs_part_
 fi
 expect_fail view_ff_slow 'FAIL txs_part view: .* clock-to-output FF' "$case_dir/view_ff_slow" \
   make -s handoff-readers HANDOFF="$case_dir/view_ff_slow" HANDOFF_READERS=txs_part_timing
+
+# Reject a partition FF view written with the partition's input drivers,
+# clk's among them, which OpenSTA's model writer counts into every arc
+link_handoff "$case_dir/view_driver"
+rm "$case_dir/view_driver/txs_part/txs_part_ff.lib"
+echo "case: writing the FF view with input drivers"
+VIEW_NETLIST=$handoff/txs_part/txs_part.v VIEW_SPEF=$handoff/txs_part/txs_part_ff.spef \
+  VIEW_SDC=$handoff/txs_part/txs_part.sdc VIEW_OUT=$case_dir/view_driver/txs_part/txs_part_ff.lib \
+  openroad -no_init -exit -threads "${THREADS:-4}" tests/cases/view_bad_driver.tcl > "$case_dir/view_driver_writer.log" 2>&1
+if ! grep -q '^view_bad_driver: wrote' "$case_dir/view_driver_writer.log" \
+  || [ ! -s "$case_dir/view_driver/txs_part/txs_part_ff.lib" ]; then
+  tail -5 "$case_dir/view_driver_writer.log"
+  echo "handoff_bad: the FF view with input drivers was not written"
+  exit 1
+fi
+expect_fail view_driver 'FAIL txs_part at FF: \S+ late clock-to-output' "$case_dir/view_driver" \
+  make -s handoff-readers HANDOFF="$case_dir/view_driver" HANDOFF_READERS=txs_part_timing
 
 echo "handoff_bad: $((cases - failed)) passed, $failed failed"
 exit $((failed > 0))
