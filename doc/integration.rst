@@ -108,8 +108,8 @@ five to eight minutes, depending on the load, on the reader checks below.
      - the log of each reader check
    * - ``MANIFEST.rst``
      - every file with its size, md5 checksum, source and commit, the
-       layouts' DEF checksums, the sign-off report that lists the file, and
-       what the views rest on
+       layouts' DEF checksums, the sign-off report that lists the file, what
+       the views rest on, and the timing check's worst differences
 
 The target fails, and writes no manifest, when a file that it lists is
 missing or empty, when the pin table below differs from the routed top's
@@ -131,7 +131,9 @@ and FF, once with the Liberty view as the only instance of a wrapper and once
 with the netlist, its SPEF for the corner and the Liberty of the kit and of
 the views below it. Both runs take the clock, port delays and loads of the
 level's hand-off SDC, with every port delay counted from the clock edge at the
-port, and neither has a derate, uncertainty, input transition or driving cell.
+port and every path delay counting the clock latency, since a view folds the
+latency into its arcs. Neither run has a derate, uncertainty, input
+transition or driving cell.
 It compares the setup and hold slack of every data port and the late and
 early clock-to-output of every output, and fails when a view differs from its
 netlist by more than 2 ps, or when a clock-to-output of the netlist or of the
@@ -145,11 +147,11 @@ so this check, and with it ``make handoff``, fails until that is settled.
 You find every port's figures in ``build/handoff_timing/<level>/ports.tsv``.
 
 ``make handoff-bad-cases`` runs ``tests/cases/handoff_bad.sh``, which runs the
-target on eight bad inputs (a missing SPEF, an empty SPEF, two pins swapped, a
+target on nine bad inputs (a missing SPEF, an empty SPEF, two pins swapped, a
 pin moved, the block's SPEF and Liberty view read as the partition's, a GDS
-cut short, and a partition FF view that carries the SS view's arcs) and passes
-only if each is rejected. It needs a built hand-off and takes about four
-minutes.
+cut short, a partition FF view that carries the SS view's arcs, and one
+written with the partition's input drivers) and passes only if each is
+rejected. It needs a built hand-off and takes seven to nine minutes.
 
 What each view has passed
 ~~~~~~~~~~~~~~~~~~~~~~~~~

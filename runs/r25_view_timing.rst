@@ -10,9 +10,13 @@ of the corner and the Liberty of the kit and of the views below it. Both runs
 read the same constraints, taken from the level's hand-off SDC: its clocks,
 port delays, loads, case analysis and path exceptions. The port delays lose
 their ``-reference_pin`` (a pin inside the block that the view does not have),
-so both sides count them from the clock edge at the port. The SDC has no
-derate, uncertainty, input transition or driving cell, and neither run adds
-one.
+so both sides count them from the clock edge at the port. The block's three
+path delays (the reset inputs and the crossings between ``clk`` and
+``reg_clk``) lose ``-ignore_clock_latency``, since a view folds the clock
+latency into every arc and no arc can follow that option. Kept, it put
+``rst_n`` 350 ps (SS) to 221 ps (FF) optimistic in the view in a first
+version of the check. The SDC has no derate, uncertainty, input transition or
+driving cell, and neither run adds one.
 
 The check compares, port by port, the setup and hold slack of every data port
 and the late and early clock-to-output of every output, and fails beyond
@@ -100,39 +104,74 @@ setup, 226 for hold and 120 outputs. Apart from the figures named in the
 table every view agrees with its netlist within 1.4 ps, and neither level
 shows either known trap: the FF views are the fastest at every output, and
 no arc carries a clock driver's delay. Every miss is pessimistic in the view.
-The reset inputs fan out to most of the registers, and their setup in the
-views comes from a reduced model of that tree, which is a likely cause that
-was not confirmed. The block's ``reg_req`` hold misses only at TT (-1.24 ps at
-SS, -0.78 ps at FF), which is not explained. The flow was not changed, so
+The views hold what the timer that wrote them computes. The router's timer,
+run by hand on the same netlist, SPEF, Liberty and boundary constraints, gives
+exactly the view's figures at the missed ports, and OpenSTA's own
+``write_timing_model`` on those inputs gives OpenSTA's netlist figures:
+
+.. code-block:: text
+
+   port, corner          view      router's timer   OpenSTA netlist   OpenSTA's model
+   rst setup, SS         423.10    423.10           436.32            setup arc 123.58 (netlist 123.6)
+   rst_n setup, TT       1206.60   1206.60          1209.99           -
+   reg_req hold, TT      14.90     14.90            18.72             hold arc -18.72 (netlist 18.72)
+
+The misses therefore lie between the two timers' delay calculation on the
+same inputs, not in the views. On the partition's reset tree the router's
+timer takes a rising path through ``_67459_`` (AO332x1) at 884.93 ps where
+OpenSTA's worst is the falling one at 871.6 ps. Which of the two the sign-off
+timer agrees with was not checked. The flow was not changed, so
 ``make handoff`` fails on these views until the misses are settled, either by
-views that agree or by a tolerance for the reset inputs with a written
-reason.
+views that agree or by a tolerance for these ports with a written reason.
 
-Bad case
---------
+Bad cases
+---------
 
-``make handoff-bad-cases`` adds ``view_ff_slow`` to the hand-off's bad cases:
-the partition's SS view under the FF view's library name and nominal
-conditions, as with several corners loaded when the view is written. It was
-rejected on commit 3d94b51, and the other seven cases still are (8 of 8 in
-3 min 43 s):
+``make handoff-bad-cases`` adds two cases to the hand-off's bad cases, each
+run through the partition's timing reader alone:
+
+* ``view_ff_slow``: the partition's SS view under the FF view's library name
+  and nominal conditions, as with several corners loaded when the view is
+  written.
+* ``view_driver``: an FF view written by OpenSTA's ``write_timing_model``
+  (``tests/cases/view_bad_driver.tcl``) from the hand-off netlist, SPEF and
+  SDC with the partition's input drivers (``BUFx4_ASAP7_75t_L`` on every
+  input, ``clk`` too).
+
+Both were rejected, and the other seven cases still are (9 of 9 in 8 min
+38 s on the loaded machine):
 
 .. code-block:: text
 
    readers: FAIL txs_part at FF: scan_en setup -220.19 ps in the view, 38.72 ps in the netlist (-258.91)
    readers: FAIL txs_part view: cand_finish[0] late clock-to-output FF 460.50, TT 334.21, SS 460.50
    case: view_ff_slow rejected, as it should be
+   readers: FAIL txs_part at FF: cfg_rdata[13] late clock-to-output 251.54 ps in the view, 243.11 ps in the netlist (+8.42)
+   readers: FAIL txs_part at FF: cand_node[2] hold 273.75 ps in the view, 252.68 ps in the netlist (+21.07)
+   case: view_driver rejected, as it should be
+
+The router's model writer left its views unchanged by the same drivers (a
+view written with them differed from the good one only in rounding and
+supply groups), so the driver case uses OpenSTA's writer, which counts the
+clock driver in as the kit's notes describe: 8.4 ps on every late
+clock-to-output at FF. The same writer without drivers gives late figures
+within 0.51 ps but no early arcs, so its early clock-to-output, and with it
+the hold at every output, reads up to 12.3 ps optimistic (``cand_node[2]``).
+The check fails that view too, on hold and early clock-to-output. The first
+run of ``view_driver`` was counted as a miss because the case script looked
+for the expected line in make's output, which shows only a reader's last
+lines; the script now appends the reader logs to each case's log.
 
 Not checked
 -----------
 
-* A view written with a driving cell on the clock port was not made as a bad
-  case; only the mixed-corner view was.
 * Paths from port to port are not compared (the check stops if the worst path
   to an output starts at a port), and the two reset paths of the block that
   end at a gate held by case analysis (``rst_n`` and ``reg_rst_n``) are left
   out on the netlist side, as the log lists.
 * Input transitions and driving cells are absent on both sides, so the views'
   slew axes are read only at their first index.
-* The per-corner results are in the reader logs and ``ports.tsv`` only, not
-  in the manifest.
+* The manifest takes each level's worst differences per corner and kind from
+  the timing logs, but it is written only when every reader passes, so this
+  build has none.
+* The sign-off timer was not compared with either side.
