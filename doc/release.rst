@@ -113,7 +113,8 @@ Known limitations
   TT < SS, but are pessimistic by more than 2 ps on the setup of the reset
   inputs (``rst`` in the partition up to 13.2 ps, ``rst_n`` in the block up
   to 3.4 ps) and on the block's ``reg_req`` hold at TT (3.8 ps). A
-  pessimistic view hides no miss; the cause was not traced.
+  pessimistic view hides no miss. At those ports the views equal the
+  router's own timer, and the difference lies between the two timers.
 
 Rebuilding a view
 -----------------

@@ -120,8 +120,10 @@ The misses therefore lie between the two timers' delay calculation on the
 same inputs, not in the views. On the partition's reset tree the router's
 timer takes a rising path through ``_67459_`` (AO332x1) at 884.93 ps where
 OpenSTA's worst is the falling one at 871.6 ps. Which of the two the sign-off
-timer agrees with was not checked. The flow was not changed, so
-``make handoff`` fails on these views until the misses are settled, either by
+timer agrees with was not checked. The flow was not changed. Both timing
+readers stand in ``signoff/pending`` (``handoff_txs_part_timing`` and
+``handoff_txs_top_timing``) as listed misses, so ``make handoff`` still runs
+and prints them and writes its manifest, until the misses are settled by
 views that agree or by a tolerance for these ports with a written reason.
 
 Bad cases

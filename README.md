@@ -216,7 +216,9 @@ Open, with the reason:
   few ports: the setup of the partition's `rst` (13.2 ps at SS, 9.3 ps at
   TT) and of the block's `rst_n` (up to 3.4 ps), and the hold of the
   block's `reg_req` at TT (3.8 ps). Every other port agrees within 1.4 ps.
-  The cause was not traced, and both timing readers stand in
+  At those ports the views equal the router's own timer, so the
+  difference lies between the two timers, and which of them the sign-off
+  timer agrees with was not checked. Both timing readers stand in
   `signoff/pending` as listed misses, so `make handoff` reports them and
   passes (r25). The block's SDC files are checked by the reader checks
   alone.
