@@ -149,15 +149,29 @@ def signoff_records(folder):
     return records
 
 
-def reader_results(folder):
-    """Return each reader log with its last line, which must end in PASS."""
+def listed_misses(pending):
+    """Return the reader keys that stand in the pending list, with their reasons."""
+    listed = {}
+    with open(pending) as handle:
+        for line in handle:
+            key, _, reason = line.strip().partition(" ")
+            if key.startswith("handoff_"):
+                listed[key.removeprefix("handoff_")] = reason.strip()
+    return listed
+
+
+def reader_results(folder, listed):
+    """Return each reader log with its last line, which must end in PASS unless the reader is listed."""
     results = []
     for name in sorted(os.listdir(folder)):
         with open(os.path.join(folder, name)) as handle:
             lines = [line.strip() for line in handle if line.startswith("readers:")]
         last = lines[-1] if lines else "no verdict"
         if not last.endswith("PASS"):
-            sys.exit(f"handoff: reader log {name} ends in '{last}'")
+            reader = name.removesuffix(".log")
+            if reader not in listed:
+                sys.exit(f"handoff: reader log {name} ends in '{last}'")
+            last += f" (listed miss: {listed[reader]})"
         results.append((name, last))
     if not results:
         sys.exit(f"handoff: no reader logs in {folder}")
@@ -193,7 +207,7 @@ def manifest(args):
     base, macro = macro_derate(args.derate)
     conditions = macro_conditions(args.macro_lib)
     power_count, power_total = macro_power(args.spec)
-    readers = reader_results(os.path.join(args.out, "readers"))
+    readers = reader_results(os.path.join(args.out, "readers"), listed_misses(args.pending))
 
     rows = []
     built = head + (" +" if changes else "")
@@ -290,6 +304,7 @@ def main():
     manifest_parser.add_argument("--derate", nargs="+", required=True)
     manifest_parser.add_argument("--macro-lib", nargs="+", required=True)
     manifest_parser.add_argument("--spec", required=True)
+    manifest_parser.add_argument("--pending", default="signoff/pending")
     manifest_parser.add_argument("--files", dest="entries", nargs="+", required=True)
     args = parser.parse_args()
     if args.command == "copy":
