@@ -158,8 +158,11 @@ package txs_scoreboard_pkg;
       end else begin
         for (int i = 0; i < known.alts; i++)
           if (!take_v)
-            result = add_alt(result, known.alt_start[i], 16'd0, 0);
+            result = add_alt(result, known.alt_start[i], 16'd0, 1);
         result.window_kind = WINDOW_ANY;
+        // a charged window can be kept ahead of V, which the new window does not hold
+        if (known.window && signed'(known.window_offset) > 0)
+          result.loose = 1;
       end
       result.window = 1;
       result.window_low = v_low;
