@@ -260,8 +260,8 @@ Area is standard-cell area without taps.
      - not recorded
      - ``r23_drc_draws.rst``
    * - r24
-     - top, bench: random seed 12 under the sign-off simulator
-     - bench check and seed runs at the top
+     - both, bench: random seed 12 under the sign-off simulator
+     - bench checks at both levels; random and corner_cases seed runs in both simulators
      - not run
      - not run
      - not run
