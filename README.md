@@ -99,9 +99,11 @@ Closed on main after release 1.0:
   the tags of its search, and the set then restarted the queue to V. Each
   step follows the specification, so the RTL stands, and the scoreboard,
   which took the decision's tags as the queue's after the restart, now
-  keeps the restart's window for that decision. `random` and
-  `corner_cases` at seeds 1 to 30 pass under Verilator, and the bench
-  check passes (r24). The bench of release 1.0 still has the strict
+  keeps the restart's window for that decision. `random` at seeds 1
+  to 60 and `corner_cases` at seeds 1 to 30 pass under Verilator, `make
+  sweep` passes 60 of 60 and both bench checks pass. A scratch RTL that
+  skips the restart passes the old scoreboard at `random` seeds 1 to 60
+  and fails the new one at seed 12 (r24). The bench of release 1.0 still has the strict
   scoreboard.
 * The hand-off readers now time each level's Liberty views against its
   netlist and SPEF at SS, TT and FF, port by port within 2 ps, and check
@@ -181,11 +183,15 @@ Open, with the reason:
   setup; none was taken (r21).
 * The flat tap spread (13.8 ps at SS) is near its 15 ps limit, because it
   includes each partition's own wire to its first clock cell.
-* `corner_cases` at seed 30 failed once, on a register read of a queue's
-  tags, in a scratch build of the bench with the sign-off simulator's
-  options, and passes in the sign-off command's own build and in another
-  scratch build of the same sources. It looks like a race between the
-  bench's processes around the register read; it was not probed (r24).
+* The sign-off bench check's own sum of the top's run times was 42.4 s with
+  the mended scoreboard and 41.1 s before it, on a loaded machine, against
+  the 40 s that the check notes (it passes). One at a time, the lowest of
+  three rounds sum to 36.4 s (34.5 s before). The restart race of r24 has
+  no directed case in `corner_cases`, because the bench is near that time,
+  and the ten sign-off runs do not reach it (only `random` seed 12 and
+  `corner_cases` seed 30 of the swept seeds do). The scoreboard accepts a
+  kept start tag within 256 tags ahead of any V in its window, so a wrong
+  restart that keeps a tag in that span would pass.
   Decisions also still reach the checkers from their own process, so their
   order against a doorbell of the same cycle differs between the two
   simulators.
