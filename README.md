@@ -76,10 +76,9 @@ limit. Release 1.0 (commit 0ffaf32) was cut from the release run r26,
 which rebuilt both levels from a clean checkout and signed them off under
 the release bars, with the project's own checks passing. CI (`bash
 .ci/run`) passed 15 of 15 steps in 11 minutes on the release commit
-0ffaf32, and again in 13 minutes on commit abec38e after the work that
+0ffaf32, and again in 13 minutes on commit e0f73ec after the work that
 followed the release, each from a fresh clone with an empty HOME. The
-commits after abec38e change the hand-off's manifest script and the
-documents, which CI does not run.
+commits after e0f73ec change only the documents.
 
 Closed in this landing:
 
