@@ -1,7 +1,7 @@
 # Menkent-TXS partition (four identical instances), from the specification
 kind = "block"
 kit = "asap7"
-cells = 52000                  # ceiling: twice the planned 26,000
+cells = 52000                  # ceiling: twice the first estimate of 26,000
 
 [limits]
 ir_drop_pct = 1.0              # the partition's share of the 2.5% per rail

@@ -1,7 +1,7 @@
 # Menkent-TXS top level, from the specification
 kind = "block"
 kit = "asap7"
-cells = 32000                  # ceiling: twice the planned 16,000 of the top's own logic
+cells = 32000                  # ceiling: twice the first estimate of 16,000 for the top's own logic
 
 [limits]
 ir_drop_pct = 1.5              # the top's share of the 2.5% per rail
