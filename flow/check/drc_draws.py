@@ -1,33 +1,93 @@
 # DRC windows over several draws
+import argparse
 import json
+import math
 import re
 import sys
+from concurrent.futures import ProcessPoolExecutor
 from pathlib import Path
 
 import klayout.db as db
 
+# Window pitch of the sign-off command's DRC, and the margin of shapes that a
+# clip keeps around its window
+PITCH_UM = 10.0
+HALO_UM = 1.0
 
-# Know a window by the boxes of its clipped layers, which the same window
-# gives alike in every draw
-def window_key(path):
+
+# Find the grid window of a clip. A clip keeps every shape that touches its
+# window, so the right window is the one that leaves no shape, or the fewest,
+# outside its margin; a tie leaves the clip unplaced.
+def place_clip(path):
     layout = db.Layout()
     layout.read(str(path))
     top = layout.top_cell()
+    die = top.dbbox()
+    columns = math.ceil(round(die.width() / PITCH_UM, 6))
+    rows = math.ceil(round(die.height() / PITCH_UM, 6))
+    width = die.width() / columns
+    height = die.height() / rows
     boxes = []
     for index in layout.layer_indexes():
-        box = top.dbbox_per_layer(index)
-        if not box.empty():
-            info = layout.get_info(index)
-            boxes.append((info.layer, info.datatype, round(box.left, 2), round(box.bottom, 2),
-                          round(box.right, 2), round(box.top, 2)))
-    return tuple(sorted(boxes))
+        for shape in top.shapes(index).each():
+            box = shape.dbbox()
+            if box.width() > 0.9 * die.width() and box.height() > 0.9 * die.height():
+                continue
+            boxes.append((box.left, box.bottom, box.right, box.top))
+
+    # candidates: windows that hold the centre of a small shape
+    candidates = set()
+    for left, bottom, right, top_edge in boxes:
+        if right - left < 5 and top_edge - bottom < 5:
+            column = min(columns - 1, int((left + right) / 2 / width))
+            row = min(rows - 1, int((bottom + top_edge) / 2 / height))
+            candidates.add((column, row))
+
+    scores = []
+    for column, row in candidates:
+        x0 = column * width - HALO_UM
+        y0 = row * height - HALO_UM
+        x1 = (column + 1) * width + HALO_UM
+        y1 = (row + 1) * height + HALO_UM
+        outside = sum(1 for left, bottom, right, top_edge in boxes
+                      if right < x0 or left > x1 or top_edge < y0 or bottom > y1)
+        scores.append((outside, column, row))
+    scores.sort()
+    if not scores or (len(scores) > 1 and scores[0][0] == scores[1][0]):
+        return str(path), None, (columns, rows)
+    return str(path), (scores[0][1], scores[0][2]), (columns, rows)
 
 
-def main(folders):
+# Read a draw's windows, from its clips or from the list written at an
+# earlier reading (the clips are large and may be removed after it)
+def draw_windows(folder, workers):
+    listing = folder / "windows.json"
+    clips = sorted((folder / "drc").glob("window*.gds"))
+    if not clips and listing.exists():
+        data = json.loads(listing.read_text())
+        return [tuple(window) for window in data["windows"]], tuple(data["grid"]), []
+    with ProcessPoolExecutor(workers) as pool:
+        placed = list(pool.map(place_clip, clips))
+    unplaced = [Path(path).name for path, window, _ in placed if window is None]
+    windows = [window for _, window, _ in placed if window is not None]
+    grid = placed[0][2] if placed else (0, 0)
+    if not unplaced:
+        listing.write_text(json.dumps({"grid": list(grid), "windows": sorted(windows)}) + "\n")
+    return windows, grid, unplaced
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("folders", nargs="+")
+    parser.add_argument("--workers", type=int, default=4)
+    parser.add_argument("--left", help="write each level's windows that no draw checked to this JSON file")
+    parser.add_argument("--map", action="store_true", help="print each level's windows, north up: # checked, . not")
+    args = parser.parse_args()
+
     failed = False
     levels = {}
-    print(f"{'draw':<40} {'verdict':<8} {'windows':>8} {'markers':>8}")
-    for folder in map(Path, folders):
+    print(f"{'draw':<44} {'verdict':<8} {'windows':>8} {'new':>5} {'markers':>8}")
+    for folder in map(Path, args.folders):
         report = folder / "report.json"
         if not report.exists():
             print(f"miss: {folder}: no report.json")
@@ -46,26 +106,54 @@ def main(folders):
             print(f"miss: {folder}: the drc check gives no window count or marker figure")
             failed = True
             continue
-        keys = {window_key(path) for path in sorted((folder / "drc").glob("window*.gds"))}
-        if len(keys) != int(drawn.group(1)):
-            print(f"miss: {folder}: {len(keys)} distinct window clips against {drawn.group(1)} drawn")
+        windows, grid, unplaced = draw_windows(folder, args.workers)
+        if unplaced:
+            print(f"miss: {folder}: {len(unplaced)} clips fit no single window, e.g. {unplaced[0]}")
             failed = True
+        if len(set(windows)) != int(drawn.group(1)):
+            print(f"miss: {folder}: {len(set(windows))} distinct windows placed against {drawn.group(1)} drawn")
+            failed = True
+        if grid[0] * grid[1] != int(drawn.group(2)):
+            print(f"miss: {folder}: a grid of {grid[0]} x {grid[1]} windows against the die's {drawn.group(2)}")
+            failed = True
+
+        # a level's draws count together only on one layout
         level = data.get("name", folder.name)
-        entry = levels.setdefault(level, {"die": int(drawn.group(2)), "keys": set(), "markers": 0})
-        entry["keys"] |= keys
+        layout = tuple(sorted((name, digest) for name, digest in data.get("inputs", {}).items()
+                              if name.endswith(".gds")))
+        entry = levels.setdefault(level, {"die": int(drawn.group(2)), "grid": grid, "layout": layout,
+                                          "windows": set(), "markers": 0})
+        if layout != entry["layout"]:
+            print(f"miss: {folder}: drawn on another GDS than the level's first draw")
+            failed = True
+            continue
+        new = len(set(windows) - entry["windows"])
+        entry["windows"] |= set(windows)
         entry["markers"] += int(markers)
         status = check.get("status", "missing")
         if status != "pass":
             print(f"miss: {folder}: drc {status}")
             failed = True
-        print(f"{str(folder):<40} {status:<8} {drawn.group(1):>8} {int(markers):>8}")
+        print(f"{str(folder):<44} {status:<8} {drawn.group(1):>8} {new:>5} {int(markers):>8}")
+
+    left = {}
     for level, entry in levels.items():
-        share = 100.0 * len(entry["keys"]) / entry["die"]
-        print(f"{level}: {len(entry['keys'])} distinct windows of {entry['die']} ({share:.1f}%), "
+        share = 100.0 * len(entry["windows"]) / entry["die"]
+        print(f"{level}: {len(entry['windows'])} distinct windows of {entry['die']} ({share:.1f}%), "
               f"{entry['markers']} judged markers")
+        columns, rows = entry["grid"]
+        left[level] = sorted(set((column, row) for column in range(columns) for row in range(rows))
+                             - entry["windows"])
+        if args.map:
+            for row in reversed(range(rows)):
+                print("  " + "".join("#" if (column, row) in entry["windows"] else "." for column in range(columns)))
+    if args.left:
+        Path(args.left).write_text("{\n" + ",\n".join(
+            f' "{level}": {json.dumps([list(window) for window in windows], separators=(",", ":"))}'
+            for level, windows in left.items()) + "\n}\n")
     print(f"drc_draws: {'FAIL' if failed else 'PASS'}")
     return 1 if failed else 0
 
 
 if __name__ == "__main__":
-    sys.exit(main(sys.argv[1:]))
+    sys.exit(main())
