@@ -16,5 +16,9 @@ run_synth = SYNTH_TOP=$(1) SYNTH_OUTPUT=$(2) SYNTH_SOURCES='$(3)' SYNTH_SDC=$(4)
 run_pnr = laypnr -threads $(THREADS) -no_init -no_splash -exit $(1)
 
 # Equivalence of a netlist with the RTL: top, sources, netlist, synthesis stages,
-# work folder, Liberty
-run_equiv = tools/equiv.sh $(1) '$(2)' $(3) $(4) $(5) '$(6)'
+# work folder, Liberty, and the job if not the partition's. The checker's
+# budget in seconds bounds each run.
+EQUIV_BUDGET ?= 900
+run_equiv = EQUIV_BUDGET=$(EQUIV_BUDGET) tools/equiv.sh $(1) '$(2)' $(3) $(4) $(5) '$(6)' $(7)
+EQUIV_TOP_JOB := equiv_top_job.yaml
+EQUIV_UNIT_JOB := equiv_unit_job.yaml
