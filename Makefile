@@ -275,13 +275,48 @@ $(PART)/global.v: $(PART)/global.odb
 part-equiv: $(PART)/place.odb
 	@$(call run_equiv,txs_part,$(PART_RTL),$(PART)/place.v,$(PART)/synth/stages,$(PART)/equiv_place,$(KIT_LIB_SS) $(PART_MACRO_LIB))
 
-# Equivalence of another netlist, for the bad case in tests/cases
+# Equivalence of the final netlists, after the ECO stage and fill. Each charge
+# product is first cut out of the netlist and proved on its own against the
+# charge function of the RTL's package, and then the whole netlist is proved. A
+# difference in a product shows there in seconds, where the whole proof needs
+# minutes to trace it through the partition's initialization or gives no answer
+# at the top (r28), so the whole proof is not run after a product that fails. At
+# the top the partition stays the cell of its abstract in the RTL and the
+# netlist alike, since its own netlist has a proof of its own. Arguments: level,
+# top, sources, netlist, synthesis stages, work folder, Liberty, job.
+PRODUCT_TABLE := flow/check/products.tsv
+PRODUCT_RTL := rtl/txs_pkg.sv flow/check/charge_units.sv
+equiv_final = mkdir -p $(6) && python3 flow/check/product_cut.py $(1) $(4) $(PRODUCT_TABLE) $(6)/products \
+    > $(6)/products.list; \
+  status=0; \
+  while read -u 3 register unit netlist; do \
+    echo "equiv: product $$register of $(4)"; \
+    $(call run_equiv,$$unit,$(PRODUCT_RTL),$$netlist,-,$(6)/products/$$register,$(7),$(EQUIV_UNIT_JOB)) || status=1; \
+  done 3< $(6)/products.list; \
+  if [ $$status -ne 0 ]; then echo "equiv: a product of $(4) failed its proof, so the whole proof is not run"; exit 1; fi; \
+  $(call run_equiv,$(2),$(3),$(4),$(5),$(6),$(7),$(8))
+
+.PHONY: top-equiv-final part-equiv-final equiv-final top-equiv-case
+part-equiv-final: $(PART)/final.v
+	@$(call equiv_final,part,txs_part,$(PART_RTL),$(PART)/final.v,$(PART)/synth/stages,$(PART)/equiv_final,$(KIT_LIB_SS) $(PART_MACRO_LIB))
+
+top-equiv-final: $(TOP)/final.v
+	@$(call equiv_final,top,txs_top,$(TOP_RTL),$(TOP)/final.v,$(TOP)/synth/stages,$(TOP)/equiv_final,$(KIT_LIB_SS) $(TOP_MACRO_LIB),$(EQUIV_TOP_JOB))
+
+equiv-final: part-equiv-final top-equiv-final
+
+# The same proofs of another netlist, for the bad cases in tests/cases
+EQUIV_CASE_DIR ?= $(PART)/equiv_case
 part-equiv-case:
-	@$(call run_equiv,txs_part,$(PART_RTL),$(EQUIV_NETLIST),$(PART)/synth/stages,$(PART)/equiv_case,$(KIT_LIB_SS) $(PART_MACRO_LIB))
+	@$(call equiv_final,part,txs_part,$(PART_RTL),$(EQUIV_NETLIST),$(PART)/synth/stages,$(EQUIV_CASE_DIR),$(KIT_LIB_SS) $(PART_MACRO_LIB))
+
+top-equiv-case:
+	@$(call equiv_final,top,txs_top,$(TOP_RTL),$(EQUIV_NETLIST),$(TOP)/synth/stages,$(EQUIV_CASE_DIR),$(KIT_LIB_SS) $(TOP_MACRO_LIB),$(EQUIV_TOP_JOB))
 
 clean-part:
 	rm -rf $(PART)/synth $(PART)/stamps $(PART)/logs $(PART)/reports $(PART)/images \
-	  $(PART)/abstract $(PART)/views $(PART)/equiv $(PART)/equiv_place $(PART)/equiv_case $(PART)/equiv_bad $(PART)/*.odb $(PART)/*.def \
+	  $(PART)/abstract $(PART)/views $(PART)/equiv $(PART)/equiv_place $(PART)/equiv_case $(PART)/equiv_bad \
+	  $(PART)/equiv_final $(PART)/*.odb $(PART)/*.def \
 	  $(PART)/*.v $(PART)/*.spef $(PART)/*.gds
 
 # Whole sign-off: every level to GDS, the sign-off command at each level, and
@@ -306,6 +341,8 @@ signoff: part part-abstract part-views part-gds part-picture
 	  bash tests/scan_shift/run.sh top $(TOP)/final.v $(PART)/final.v || failed="$$failed scan_top"; \
 	  bash tests/reset_x/run.sh || failed="$$failed reset_x"; \
 	  $(MAKE) check-part check-top checks || failed="$$failed checks"; \
+	  $(MAKE) part-equiv-final || failed="$$failed equiv_part"; \
+	  $(MAKE) top-equiv-final || failed="$$failed equiv_top"; \
 	  if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	  echo "signoff: every step ended without failure"
 

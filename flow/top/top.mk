@@ -376,4 +376,5 @@ check-cases: $(TOP)/place.odb
 
 clean-top:
 	rm -rf $(TOP)/synth $(TOP)/stamps $(TOP)/logs $(TOP)/reports $(TOP)/images \
-	  $(TOP)/provisional $(TOP)/views $(TOP)/*.odb $(TOP)/*.def $(TOP)/*.v $(TOP)/*.gds
+	  $(TOP)/provisional $(TOP)/views $(TOP)/equiv_final \
+	  $(TOP)/*.odb $(TOP)/*.def $(TOP)/*.v $(TOP)/*.gds
