@@ -296,7 +296,7 @@ equiv_final = mkdir -p $(6) && python3 flow/check/product_cut.py $(1) $(4) $(PRO
   if [ $$status -ne 0 ]; then echo "equiv: a product of $(4) failed its proof, so the whole proof is not run"; exit 1; fi; \
   $(call run_equiv,$(2),$(3),$(4),$(5),$(6),$(7),$(8))
 
-.PHONY: top-equiv-final part-equiv-final equiv-final top-equiv-case
+.PHONY: top-equiv-final part-equiv-final equiv-final top-equiv-case equiv-bad-cases
 part-equiv-final: $(PART)/final.v
 	@$(call equiv_final,part,txs_part,$(PART_RTL),$(PART)/final.v,$(PART)/synth/stages,$(PART)/equiv_final,$(KIT_LIB_SS) $(PART_MACRO_LIB))
 
@@ -313,10 +313,22 @@ part-equiv-case:
 top-equiv-case:
 	@$(call equiv_final,top,txs_top,$(TOP_RTL),$(EQUIV_NETLIST),$(TOP)/synth/stages,$(EQUIV_CASE_DIR),$(KIT_LIB_SS) $(TOP_MACRO_LIB),$(EQUIV_TOP_JOB))
 
+# Bad netlists, each of which the equivalence check must find not
+# equivalent: an inverted gate after global placement, and an inverted gate
+# of a charge product in each final netlist
+equiv-bad-cases:
+	@failed=0; \
+	  for bad_case in "equiv_bad.sh" "equiv_bad_product.sh part" "equiv_bad_product.sh top"; do \
+	    echo "equiv bad case: $$bad_case"; \
+	    bash tests/cases/$$bad_case || failed=$$((failed + 1)); \
+	  done; \
+	  echo "equiv bad cases: $$((3 - failed)) passed, $$failed failed"; \
+	  [ $$failed -eq 0 ]
+
 clean-part:
 	rm -rf $(PART)/synth $(PART)/stamps $(PART)/logs $(PART)/reports $(PART)/images \
 	  $(PART)/abstract $(PART)/views $(PART)/equiv $(PART)/equiv_place $(PART)/equiv_case $(PART)/equiv_bad \
-	  $(PART)/equiv_final $(PART)/*.odb $(PART)/*.def \
+	  $(PART)/equiv_final $(PART)/equiv_bad_product $(PART)/*.odb $(PART)/*.def \
 	  $(PART)/*.v $(PART)/*.spef $(PART)/*.gds
 
 # Whole sign-off: every level to GDS, the sign-off command at each level, and

@@ -94,12 +94,16 @@ check-clock-flat: check-top-spef
 	exit $$status
 
 # Bad inputs, each of which its check must reject for the named reason. The
-# flat cases run on the routed levels with one input swapped.
+# flat cases run on the routed levels with one input swapped, and the
+# equivalence cases on copies of their netlists.
 check-bad-cases: check-top-spef
 	@mkdir -p $(CHECK_OUT)/cases
-	CHECK_LEF='$(CHECK_LEF)' CHECK_OUT=$(CHECK_OUT)/cases \
-	  CHECK_FLAT_SS="$(call flat_env,SS) CHECK_OUT=$(CHECK_OUT)/cases" \
-	  bash flow/check/bad_cases.sh
+	@status=0; \
+	  CHECK_LEF='$(CHECK_LEF)' CHECK_OUT=$(CHECK_OUT)/cases \
+	    CHECK_FLAT_SS="$(call flat_env,SS) CHECK_OUT=$(CHECK_OUT)/cases" \
+	    bash flow/check/bad_cases.sh || status=1; \
+	  $(MAKE) -s equiv-bad-cases || status=1; \
+	  exit $$status
 
 # Further draws of the sign-off command's DRC windows at both levels, each
 # in a folder of its own, and the windows that they and the whole runs

@@ -376,5 +376,5 @@ check-cases: $(TOP)/place.odb
 
 clean-top:
 	rm -rf $(TOP)/synth $(TOP)/stamps $(TOP)/logs $(TOP)/reports $(TOP)/images \
-	  $(TOP)/provisional $(TOP)/views $(TOP)/equiv_final \
+	  $(TOP)/provisional $(TOP)/views $(TOP)/equiv_final $(TOP)/equiv_bad_product \
 	  $(TOP)/*.odb $(TOP)/*.def $(TOP)/*.v $(TOP)/*.gds
