@@ -315,7 +315,9 @@ top-equiv-case:
 
 # Bad netlists, each of which the equivalence check must find not
 # equivalent: an inverted gate after global placement, and an inverted gate
-# of a charge product in each final netlist
+# of a charge product in each final netlist. The budget is doubled because
+# the first case is traced only after 735 to 784 s (r28).
+equiv-bad-cases: export EQUIV_BUDGET := 1800
 equiv-bad-cases:
 	@failed=0; \
 	  for bad_case in "equiv_bad.sh" "equiv_bad_product.sh part" "equiv_bad_product.sh top"; do \
