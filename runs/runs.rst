@@ -289,3 +289,13 @@ Area is standard-cell area without taps.
      - 0 / 0
      - 9,636 / 3,232
      - ``r26_release.rst``
+   * - r28
+     - both, equivalence of the final netlists
+     - final netlists of release 1.0 proved equivalent to the RTL, each charge product on its own; bad product copies rejected
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - ``r28_final_equiv.rst``

@@ -62,7 +62,7 @@ flow's own timer.
 | mutants | 85% of 30 drawn, 70% of 20 in control logic | partition 29 of 30 (96.7%) and 19 of 20 (95%); top 29 of 30 (96.7%) and 19 of 20 (95%) | r26 |
 | coverage | 90% of lines and branches | partition 99.4% lines, 98.8% branches; top 98.8% lines, 97.7% branches | r26 |
 | faults of the design review's high findings | each caught | 12 of 12 (partition 7, top 5) | r19, r26 |
-| equivalence, placed partition netlist against the RTL | proved | equivalent in about 30 s (CI) | `make ci-equiv` |
+| equivalence against the RTL | proved | final netlists of both levels equivalent, each of the six charge products first on its own (partition 2,447 compare points, top 1,059), 33 s in all; a changed product gate is rejected at both levels; the partition's netlist after global placement in about 30 s in CI | r28, `make equiv-final`, `make ci-equiv` |
 | sign-off | SIGNOFF PASS at every level, from a clean checkout, under the release bars | partition SIGNOFF PASS (30 checks); top SIGNOFF PASS (31 checks), both with `--release`; scan shift, reset and own checks pass | r26 |
 
 ## Status
@@ -78,7 +78,9 @@ the release bars, with the project's own checks passing. CI (`bash
 .ci/run`) passed 15 of 15 steps in 11 minutes on the release commit
 0ffaf32, and again in 13 minutes on commit e0f73ec after the work that
 followed the release, each from a fresh clone with an empty HOME. The
-commits after e0f73ec change only the documents.
+commits after e0f73ec change the documents and, in r28, add the equivalence
+proofs of the final netlists. CI was not run on the r28 commits; its
+equivalence step was run alone with the new script (r28).
 
 Closed in this landing:
 
@@ -91,6 +93,17 @@ Closed in this landing:
   release run's.
 
 Closed on main after release 1.0:
+
+* Equivalence of the final netlists. `make equiv-final` cuts each charge
+  product out of the final netlist of each level and proves it against the
+  charge function of the RTL's package, then proves the whole netlist, with
+  the partition as a box at the top. Both levels pass in 33 s together, and
+  `make signoff` runs both as its last steps. A copy of either final netlist
+  with one gate of a product inverted is found not equivalent in seconds
+  (`make equiv-bad-cases`, also run by `make check-bad-cases`), where the
+  whole proof alone needed 728 s at the partition and gave no answer at the
+  top (r28). CI still proves only the partition's netlist after global
+  placement, because it builds no final netlist.
 
 * `random` at seed 12 failed under the sign-off command's simulator. Probes
   on a scratch copy of the RTL showed a stop and a set doorbell for one
@@ -208,10 +221,14 @@ Open, with the reason:
   corner 8 catches. R6 has no fault, since its fix is the partition
   floorplan, which the floorplan check's own bad cases cover (r19).
 * The sign-off command's comparison of the final netlists with the RTL
-  rests 50 of the partition's compare points (the branch charge products)
-  and 32 of the top's (the partition charge products) on random cycles
-  rather than on a proof. The equivalence proof in CI covers the partition's
-  multipliers, on its netlist after global placement.
+  still rests 50 of the partition's compare points and 32 of the top's (the
+  charge products) on random cycles. The project's own proof now covers
+  them (see the closed items). The top's proof does not judge glitches or
+  the register port's crossings, since it counts both clocks. The whole
+  proof alone traced the two partition faults tried in 728 to 784 s of its
+  900 s budget and gave no answer for the top's product fault, so a fault
+  outside the products may end as no answer, which fails the step without
+  naming the difference (r28).
 * The locked `cells` ceilings (52,000 and 32,000) are 1.2 and 2.2 times the
   measured synthesis counts, and their comment in the locked file still
   speaks of the first estimate. They are kept as locked.
@@ -262,7 +279,9 @@ which is the project's sign-off.
 | `make part` | partition from synthesis to placement, reports and abstract |
 | `make top` | top from synthesis to routing, against the partition's abstract once the partition is built and a provisional abstract of its outline until then |
 | `make views` | both levels to GDS, their views and the GDS pictures |
-| `make signoff` | every level to GDS and the whole sign-off (outside CI) |
+| `make signoff` | every level to GDS and the whole sign-off, then the project's own steps, the last of which are the equivalence proofs of the final netlists (outside CI) |
+| `make equiv-final` | proves each level's final netlist equivalent to the RTL, each charge product first on its own |
+| `make equiv-bad-cases` | feeds the equivalence check an inverted gate after global placement and an inverted product gate in each final netlist, and passes only if each is found not equivalent |
 | `make checks` | the project's own checks of the routed levels: SLVT share, hold-buffer area, starting utilization, flat timing at SS and FF, flat clock at every corner |
 | `make handoff` | collects both levels' views (GDS; LEF; Liberty and SPEF at SS, TT and FF; netlist; SDC), the H-tree script with its tap reports, the partition budgets and the flat timing reports into `build/handoff`, reads every view back, times each Liberty view against its netlist and SPEF, and writes `MANIFEST.rst` |
 | `make handoff-bad-cases` | feeds the hand-off's readers bad views (a missing or empty SPEF, swapped or moved pins, a cut GDS, an FF view with the SS arcs) and passes only if each is rejected |
