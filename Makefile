@@ -83,7 +83,7 @@ part_scripts = flow/part/$(1).tcl $(shell grep -o 'flow/common/[a-z_]*\.tcl' flo
   $(wildcard $(FLOW_HOOKS)/$(1)_*.tcl) $(PART_SDC_FILES)
 
 PART_STAGES := place cts groute route final
-PART_VIEWS := $(PART)/views
+export PART_VIEWS := $(PART)/views
 
 .PHONY: part part-synth part-floorplan part-pdn part-global part-place part-cts part-groute \
   part-route part-eco part-final part-gds part-report part-reports part-image part-picture part-abstract part-views \
@@ -235,7 +235,8 @@ $(PART)/images/routed.png: $(PART)/final.gds flow/common/picture.py
 	  -r flow/common/picture.py > $(PART)/logs/picture.log 2>&1 || { tail -5 $(PART)/logs/picture.log; exit 1; }
 
 # Abstract and hand-off views of the routed partition: the LEF once, and for
-# each corner, in a session of its own, the Liberty view and the SPEF
+# each corner, in a session of its own, the abstract's and the hand-off's
+# Liberty views and the SPEF
 PART_ABSTRACT_STAGE ?= final
 views_env = FLOW_VIEWS_SDC=$(PART_VIEWS_SDC) FLOW_VIEWS_STAGE=$(PART_ABSTRACT_STAGE) FLOW_VIEWS=$(PART_VIEWS) $(part_env)
 $(PART)/abstract/txs_part.lef: $(PART)/$(PART_ABSTRACT_STAGE).odb $(call part_scripts,abstract) \
@@ -247,7 +248,7 @@ $(PART)/abstract/txs_part.lef: $(PART)/$(PART_ABSTRACT_STAGE).odb $(call part_sc
 	    > $(PART)/logs/abstract_$$corner.log 2>&1 || { tail -5 $(PART)/logs/abstract_$$corner.log; exit 1; }; \
 	done
 
-# The netlist beside the SPEF files and constraints that the abstract wrote
+# The netlist beside the Liberty views, SPEF files and constraints that the abstract wrote
 $(PART_VIEWS)/txs_part.v: $(PART)/abstract/txs_part.lef $(PART)/final.v
 	@mkdir -p $(dir $@)
 	@cp $(PART)/final.v $@

@@ -11,9 +11,16 @@ lower = $(subst F,f,$(subst T,t,$(subst S,s,$(1))))
 
 # Views that the layout rules write beside their named targets
 $(foreach corner,$(HANDOFF_CORNERS),$(PART)/abstract/txs_part_$(call lower,$(corner)).lib \
+  $(PART_VIEWS)/txs_part_$(call lower,$(corner)).lib \
   $(PART_VIEWS)/txs_part_$(call lower,$(corner)).spef) $(PART_VIEWS)/txs_part.sdc: $(PART)/abstract/txs_part.lef
 $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS)/txs_top_$(call lower,$(corner)).lib \
   $(TOP_VIEWS)/txs_top_$(call lower,$(corner)).spef) $(TOP_VIEWS)/txs_top.sdc: $(TOP_VIEWS)/txs_top.lef
+
+# The top's views time the partitions through the partition's hand-off views,
+# and both levels' view scripts source the hook of the hand-off views
+HANDOFF_VIEWS_HOOK := $(wildcard $(FLOW_HOOKS)/abstract_handoff.tcl)
+$(TOP_VIEWS)/txs_top.lef: $(foreach corner,$(HANDOFF_CORNERS),$(PART_VIEWS)/txs_part_$(call lower,$(corner)).lib) \
+  $(HANDOFF_VIEWS_HOOK)
 
 # Flat timing and clock reports of the project's checks, remade when a layout,
 # a view or a check script changes
@@ -37,7 +44,7 @@ $(HANDOFF_FLAT_CLOCK) &: $(HANDOFF_FLAT_INPUTS) $(foreach corner,$(HANDOFF_CORNE
 # Every file of the hand-off, as its place in the folder and its source
 HANDOFF_PART_FILES := txs_part/txs_part.lef=$(PART)/abstract/txs_part.lef txs_part/txs_part.gds=$(PART)/final.gds \
   txs_part/txs_part.v=$(HANDOFF_PART_VIEWS)/txs_part.v txs_part/txs_part.sdc=$(HANDOFF_PART_VIEWS)/txs_part.sdc \
-  $(foreach corner,$(call lower,$(HANDOFF_CORNERS)),txs_part/txs_part_$(corner).lib=$(PART)/abstract/txs_part_$(corner).lib \
+  $(foreach corner,$(call lower,$(HANDOFF_CORNERS)),txs_part/txs_part_$(corner).lib=$(PART_VIEWS)/txs_part_$(corner).lib \
   txs_part/txs_part_$(corner).spef=$(HANDOFF_PART_VIEWS)/txs_part_$(corner).spef)
 HANDOFF_TOP_FILES := txs_top/txs_top.gds=$(TOP)/final.gds $(foreach file,txs_top.lef txs_top.v txs_top.sdc \
   $(foreach corner,$(call lower,$(HANDOFF_CORNERS)),txs_top_$(corner).lib txs_top_$(corner).spef),txs_top/$(file)=$(TOP_VIEWS)/$(file))

@@ -26,9 +26,21 @@ if {$routed} {
 set ::clock_tree_built [expr {$stage ni {floorplan pdn global place}}]
 read_sdc $::env(FLOW_VIEWS_SDC)
 
-# Write the timing view, and the LEF and the routed partition's constraints once
+# Write the abstract's timing view, which the top's layout and sign-off read
 file mkdir [flow_out abstract]
 write_timing_model -library_name txs_part_$name -cell_name $::env(FLOW_DESIGN) [flow_out abstract/txs_part_$name.lib]
+
+# Write the hand-off's timing view of the routed partition. The hook has the
+# router time the inputs of a gate that one net drives one by one, as the
+# sign-off timer does. The abstract above keeps the router's default, because
+# the top's layout stamps follow its content.
+if {$routed} {
+  flow_hook abstract_handoff
+  write_timing_model -library_name txs_part_$name -cell_name $::env(FLOW_DESIGN) \
+    [file join $::env(FLOW_VIEWS) txs_part_$name.lib]
+}
+
+# Write the LEF and the routed partition's constraints once
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers [flow_out abstract/txs_part.lef]
   if {$routed} {
