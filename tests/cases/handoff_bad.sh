@@ -150,5 +150,48 @@ fi
 expect_fail view_driver 'FAIL txs_part at FF: \S+ late clock-to-output' "$case_dir/view_driver" \
   make -s handoff-readers HANDOFF="$case_dir/view_driver" HANDOFF_READERS=txs_part_timing
 
+# Reject the partition's abstract views as the hand-off's. The router wrote
+# them with the inputs of a gate that one net drives switching together, which
+# the sign-off timer does not do, so they are pessimistic at rst.
+link_handoff "$case_dir/view_joint"
+for corner in ss tt ff; do
+  ln -sf "$(realpath "build/txs_part/abstract/txs_part_$corner.lib")" "$case_dir/view_joint/txs_part/txs_part_$corner.lib"
+done
+if cmp -s "$handoff/txs_part/txs_part_ss.lib" "$case_dir/view_joint/txs_part/txs_part_ss.lib"; then
+  echo "handoff_bad: the abstract's SS view equals the hand-off's"
+  exit 1
+fi
+expect_fail view_joint 'FAIL txs_part at SS: rst setup .*\(-[0-9.]+\)' "$case_dir/view_joint" \
+  make -s handoff-readers HANDOFF="$case_dir/view_joint" HANDOFF_READERS=txs_part_timing
+
+# Reject an SS view whose setup check at rst is 3 ps short, which makes the
+# view optimistic at the port whose pessimism the hook removed
+link_handoff "$case_dir/view_rst_short"
+rm "$case_dir/view_rst_short/txs_part/txs_part_ss.lib"
+python3 - "$handoff/txs_part/txs_part_ss.lib" "$case_dir/view_rst_short/txs_part/txs_part_ss.lib" <<'PY' \
+  || { echo "handoff_bad: the short rst view was not written"; exit 1; }
+import re
+import sys
+
+text = open(sys.argv[1]).read()
+pin = text.index('pin("rst") {')
+setup = text.index("timing_type : setup_rising;", pin)
+ends = [index for index in (text.find("timing()", setup), text.find("pin(", setup)) if index > 0]
+end = min(ends)
+
+
+def shorten(match):
+    numbers = re.sub(r"-?\d+(?:\.\d+)?", lambda number: f"{float(number.group(0)) - 3:.2f}", match.group(1))
+    return f"values({numbers});"
+
+
+group, count = re.subn(r"values\(([^;]*)\);", shorten, text[setup:end])
+if count != 2:
+    sys.exit(f"rst has {count} setup tables, not 2")
+open(sys.argv[2], "w").write(text[:setup] + group + text[end:])
+PY
+expect_fail view_rst_short 'FAIL txs_part at SS: rst setup .*\(\+[0-9.]+\)' "$case_dir/view_rst_short" \
+  make -s handoff-readers HANDOFF="$case_dir/view_rst_short" HANDOFF_READERS=txs_part_timing
+
 echo "handoff_bad: $((cases - failed)) passed, $failed failed"
 exit $((failed > 0))
