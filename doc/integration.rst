@@ -16,7 +16,7 @@ The project's Makefile builds each view from a clean checkout with
 reports and scripts that go with them (see Hand-off). Netlists, layouts and
 parasitics are built, not kept in the repository. The top's views land in
 ``build/txs_top/views``, and the partition's in ``build/txs_part/abstract``
-(LEF and Liberty), ``build/txs_part/views`` (netlist, SPEF and SDC) and
+(LEF), ``build/txs_part/views`` (Liberty, netlist, SPEF and SDC) and
 ``build/txs_part/final.gds``.
 
 .. list-table::
@@ -36,7 +36,7 @@ parasitics are built, not kept in the repository. The top's views land in
      - placement and routing
    * - Liberty
      - one file each for the slow, typical and fast corners
-     - one file each corner, part of the abstract
+     - one file each corner, written beside the abstract
      - timing
    * - netlist
      - final Verilog
@@ -55,8 +55,15 @@ parasitics are built, not kept in the repository. The top's views land in
 
 Each Liberty view is written in a session with its own corner loaded, from
 an SDC without driving cells on the clock ports, so that no arc counts a
-driver twice. The views carry no clock uncertainty and no derates, so you
-apply your own at their pins.
+driver twice. Where one net drives several inputs of a gate, the inputs are
+timed one by one, as the kit's tables and the sign-off timer time them. The
+views carry no clock uncertainty and no derates, so you apply your own at
+their pins.
+
+The partition's abstract under ``build/txs_part/abstract`` also holds a
+Liberty view of each corner. That is the view that the top's layout and
+sign-off read, written with the router's own timing of such gates, and it is
+up to 13.2 ps pessimistic at ``rst``. It is not part of the hand-off.
 
 The memories are the ASAP7 platform's abstract macros. They have no layout,
 so the GDS holds an empty cell for each, and they have only a typical timing
@@ -140,18 +147,58 @@ netlist by more than 2 ps, or when a clock-to-output of the netlist or of the
 views does not rise from FF over TT to SS. The 2 ps is a seventh of the
 block's hold margin at FF (+14.2 ps in run r22) and under a tenth of the 23 ps
 that a driving cell on the clock port adds to every arc, and it leaves room for
-the table interpolation of the views, which stays within 1.4 ps on every other
-figure. On the current views (run r25) the setup of both levels' reset inputs
-and the block's ``reg_req`` hold at TT exceed it, all on the pessimistic side,
-so this check, and with it ``make handoff``, fails until that is settled.
-You find every port's figures in ``build/handoff_timing/<level>/ports.tsv``.
+the table interpolation of the views. You find every port's figures in
+``build/handoff_timing/<level>/ports.tsv``.
+
+The views' known differences from their netlists are given below, from run
+r29. A pessimistic figure is a slack that the view gives lower, or a late
+clock-to-output that it gives later, or an early one sooner, than the netlist
+with its SPEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - corner
+     - most pessimistic
+     - most optimistic
+   * - ``txs_part``
+     - SS
+     - 0.95 ps, ``cand_node[0]`` setup
+     - 0.36 ps, ``cfg_ack`` hold
+   * - ``txs_part``
+     - TT
+     - 0.57 ps, ``cand_node[0]`` setup
+     - 0.17 ps, ``upd_bytes[6]`` hold
+   * - ``txs_part``
+     - FF
+     - 0.55 ps, ``cfg_rdata[7]`` late clock-to-output
+     - 0.10 ps, ``cfg_rdata[23]`` hold
+   * - ``txs_top``
+     - SS
+     - 1.37 ps, ``db1_ready`` setup
+     - 0.14 ps, ``rst_n`` setup
+   * - ``txs_top``
+     - TT
+     - 1.00 ps, ``db0_ready`` setup
+     - 0.06 ps, ``dec_data[26]`` hold
+   * - ``txs_top``
+     - FF
+     - 0.65 ps, ``scan_out[10]`` setup
+     - 0.11 ps, ``dec_data[11]`` setup
+
+The views of release 1.0 were written with the router's own timing of gates
+whose inputs share a net, and were up to 13.2 ps pessimistic at the reset
+inputs and ``reg_req`` (runs r25 and r29). The sign-off timer gives the
+netlist's figures there.
 
 ``make handoff-bad-cases`` runs ``tests/cases/handoff_bad.sh``, which runs the
-target on nine bad inputs (a missing SPEF, an empty SPEF, two pins swapped, a
-pin moved, the block's SPEF and Liberty view read as the partition's, a GDS
-cut short, a partition FF view that carries the SS view's arcs, and one
-written with the partition's input drivers) and passes only if each is
-rejected. It needs a built hand-off and takes seven to nine minutes.
+target on eleven bad inputs (a missing SPEF, an empty SPEF, two pins swapped,
+a pin moved, the block's SPEF and Liberty view read as the partition's, a GDS
+cut short, a partition FF view that carries the SS view's arcs, one written
+with the partition's input drivers, the partition's abstract views, and an SS
+view whose ``rst`` setup check is 3 ps short) and passes only if each is
+rejected. It needs a built hand-off and took 25 minutes in run r29.
 
 What each view has passed
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -177,16 +224,18 @@ sets of DRC windows at each level.
        block's 1,665 over five draws (r22, r23), and the rest are
        unchecked. The GDS is streamed without dates, so the same layout
        gives the same checksum.
-   * - partition LEF and Liberty
+   * - partition LEF and abstract Liberty
      - the block's layout and its sign-off (r22), which read them
      - the memory arcs rest on typical views
+   * - partition hand-off Liberty
+     - the reader checks, and the timing reader against the partition's
+       netlist and SPEF at each corner (r29)
+     - within 0.95 ps of the netlist (table above), and the memory arcs rest
+       on typical views
    * - block LEF and Liberty
      - the reader checks, and the timing reader, which times each Liberty
-       view against the block's netlist and SPEF at its corner (r25)
-     - the views are pessimistic beyond 2 ps on the setup of ``rst_n``
-       (up to 3.4 ps) and on the hold of ``reg_req`` at TT (3.8 ps), listed
-       as a miss of the timing reader; the partition's views likewise on
-       the setup of ``rst`` (13.2 ps at SS)
+       view against the block's netlist and SPEF at its corner (r29)
+     - within 1.37 ps of the netlist (table above)
    * - netlists
      - the sign-off's comparisons of the final database with the
        synthesized netlist and of that with the RTL (r22), and the
@@ -201,7 +250,7 @@ sets of DRC windows at each level.
        files hold the same parasitics and differ only in node order and
        rounding
    * - block SPEF
-     - the reader checks, and the timing reader's netlist side (r25)
+     - the reader checks, and the timing reader's netlist side (r25, r29)
      - the flat checks extract the block again from the same database, so
        they did not read these files
    * - SDC, both levels

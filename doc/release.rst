@@ -115,6 +115,8 @@ Known limitations
   to 3.4 ps) and on the block's ``reg_req`` hold at TT (3.8 ps). A
   pessimistic view hides no miss. At those ports the views equal the
   router's own timer, and the difference lies between the two timers.
+  The sign-off timer gives the netlist's figures there. The views on main
+  are written as it times those gates and agree within 1.37 ps (run r29).
 
 Rebuilding a view
 -----------------

@@ -289,3 +289,13 @@ Area is standard-cell area without taps.
      - 0 / 0
      - 9,636 / 3,232
      - ``r26_release.rst``
+   * - r29
+     - both, timing views at the reset inputs and reg_req
+     - views and hand-off readers on the release layouts, views written with the gate inputs timed one by one
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - ``r29_view_timing.rst``

@@ -109,7 +109,17 @@ Closed on main after release 1.0:
   that clock-to-output rises from FF over TT to SS; a partition FF view
   carrying the SS arcs is rejected (`make handoff-bad-cases`). The views of
   release 1.0 pass the order check and agree within 1.4 ps except on the
-  ports listed under Open (r25).
+  setup of the reset inputs and the block's `reg_req` hold at TT, where
+  they were up to 13.2 ps pessimistic (r25).
+* The views' misses came from gates with several inputs on one net. The
+  router times such inputs as switching together, while the kit's tables,
+  OpenSTA and the sign-off timer take one at a time, and the sign-off's own
+  reports give OpenSTA's slack at those ports to the last digit. The
+  hand-off views are now written with the inputs timed one by one and agree
+  with their netlists within 0.95 ps (partition) and 1.37 ps (block) at
+  every port and corner, so both timing readers left `signoff/pending`. The
+  partition's abstract, which the top's layout and sign-off read, is
+  unchanged, so no layout stage reran (r29).
 
 Closed in the closure work before the release (r17 to r23):
 
@@ -220,26 +230,20 @@ Open, with the reason:
 * The reset synchronizers use the kit's flop with an asynchronous clear,
   which has no scan twin, so their four flops are not on scan chains; test
   mode bypasses them.
-* The timing views are pessimistic beyond the timing reader's 2 ps on a
-  few ports: the setup of the partition's `rst` (13.2 ps at SS, 9.3 ps at
-  TT) and of the block's `rst_n` (up to 3.4 ps), and the hold of the
-  block's `reg_req` at TT (3.8 ps). Every other port agrees within 1.4 ps.
-  At those ports the views equal the router's own timer, so the
-  difference lies between the two timers, and which of them the sign-off
-  timer agrees with was not checked. Both timing readers stand in
-  `signoff/pending` as listed misses, so `make handoff` reports them and
-  passes (r25). The block's SDC files are checked by the reader checks
-  alone.
+* The partition's abstract keeps the router's timing of gates whose
+  inputs share a net, so the top's layout and sign-off see the partition's
+  `rst` up to 13.2 ps pessimistic. `rst` comes from the top's reset
+  synchronizer, so no port of the block sees it (r29). The block's SDC
+  files are checked by the reader checks alone.
 
 Estimates: the memories have only a typical timing view, which every corner
 uses with a 10% derate against 5% for other cells, and their power is a
 fixed figure of the specification (Power), so the memory timing, the power
 and the IR drop rest on estimates.
 
-`signoff/pending` holds two rows of the project's own checks, under keys
-without a colon: the hand-off's timing readers of both levels (above).
-The sign-off command's items have no row. `make handoff` runs the listed
-readers and reports them as listed misses; CI does not build the hand-off.
+`signoff/pending` is empty. A project check whose key (without a colon)
+stands there is still run and reported as a listed miss; the sign-off
+command's items have no row. CI does not build the hand-off.
 
 ## RTL freeze
 
@@ -265,7 +269,7 @@ which is the project's sign-off.
 | `make signoff` | every level to GDS and the whole sign-off (outside CI) |
 | `make checks` | the project's own checks of the routed levels: SLVT share, hold-buffer area, starting utilization, flat timing at SS and FF, flat clock at every corner |
 | `make handoff` | collects both levels' views (GDS; LEF; Liberty and SPEF at SS, TT and FF; netlist; SDC), the H-tree script with its tap reports, the partition budgets and the flat timing reports into `build/handoff`, reads every view back, times each Liberty view against its netlist and SPEF, and writes `MANIFEST.rst` |
-| `make handoff-bad-cases` | feeds the hand-off's readers bad views (a missing or empty SPEF, swapped or moved pins, a cut GDS, an FF view with the SS arcs) and passes only if each is rejected |
+| `make handoff-bad-cases` | feeds the hand-off's readers bad views (a missing or empty SPEF, swapped or moved pins, a cut GDS, an FF view with the SS arcs or with input drivers, the partition's abstract views, an SS view with a short `rst` setup check) and passes only if each is rejected |
 | `make worst-paths` | the path of least slack from each sign-off and flat timing report, into `build/worst_paths.txt` |
 | `make pin-table` | rewrites the south edge's pin table of the integration notes from the routed top |
 | `make size` | cell counts of both levels at synthesis, placement and routing, and by unit, into `build/size` |
