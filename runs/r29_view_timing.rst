@@ -160,7 +160,9 @@ than them, and both equal the copied files to the byte. ``make handoff``
    readers: txs_top at TT: hold: 226 ports, worst difference -0.60 ps (view minus netlist, scan_out[12]): PASS
    readers: txs_top timing views: PASS
 
-The figures before come from ``make handoff-readers`` on a copy of the
+After the commits of this run, ``make handoff`` on commit 55b3a9a rebuilt
+nothing, passed every reader again and wrote its manifest from a clean
+checkout in 8 min 10 s. The figures before come from ``make handoff-readers`` on a copy of the
 hand-off with the views of r25 put back, which repeated r25's six misses
 exactly.
 
