@@ -299,3 +299,13 @@ Area is standard-cell area without taps.
      - not run
      - not recorded
      - ``r28_final_equiv.rst``
+   * - r29
+     - both, timing views at the reset inputs and reg_req
+     - views and hand-off readers on the release layouts, views written with the gate inputs timed one by one
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - ``r29_view_timing.rst``
