@@ -221,7 +221,8 @@ module txs_tb;
   longint      taken_times[$];
   bit          keep_taken = 0;
 
-  always @(posedge clk) begin
+  // take a transferred decision and drive dec_ready for the next cycle
+  task automatic take_decision();
     bit transfer;
     transfer = dec_valid === 1'b1 && dec_ready === 1'b1 && !core_down;
     if (watch && !core_down && held_seen && (dec_valid !== 1'b1 || dec_data !== held_word))
@@ -242,7 +243,7 @@ module txs_tb;
       end
       default: dec_ready <= 0;
     endcase
-  end
+  endtask
 
   function automatic void on_decision(logic [63:0] word);
     int node;
@@ -430,12 +431,13 @@ module txs_tb;
     end
   endtask
 
-  // One process hands the checkers the doorbells that the port takes in this cycle, then the
-  // completion it will take in the next, then refills the lanes, so that the lane guard sees that
-  // completion. In processes of their own, the simulator chose which of the first two came first.
+  // One process hands the checkers each edge's port events in the ports' order, so that both
+  // simulators give the same one: the decision transferred, the doorbells taken, then the completion
+  // for the next cycle. The lanes are refilled last, so that the lane guard sees that completion.
   always @(posedge clk) begin
     bit took0;
     bit took1;
+    take_decision();
     take_doorbells(took0, took1);
     drive_completion();
     drive_lanes(took0, took1);
