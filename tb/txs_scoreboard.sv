@@ -28,6 +28,7 @@ package txs_scoreboard_pkg;
     logic [15:0]      window_span;
     logic [1:0]       window_kind;
     logic [15:0]      window_old;
+    logic [31:0]      window_bell;
   } tags_t;
 
   typedef struct {
@@ -62,6 +63,8 @@ package txs_scoreboard_pkg;
     longint      node_bell[NODES];
 
     int          v_low;
+    longint      read_at[$];
+    int          read_value[$];
     reveal_t     reveals[$];
     string       failures[$];
 
@@ -97,6 +100,8 @@ package txs_scoreboard_pkg;
         node_bell[n] = -1;
       end
       v_low = 0;
+      read_at.delete();
+      read_value.delete();
       reveals.delete();
       decisions = 0;
       completions = 0;
@@ -145,8 +150,8 @@ package txs_scoreboard_pkg;
       return known;
     endfunction
 
-    // the tags after a restart, V not below the lower bound
-    function tags_t restarted(tags_t known, bit take_v);
+    // the tags after a restart by a doorbell taken at a cycle, V not below the lower bound
+    function tags_t restarted(tags_t known, bit take_v, longint at);
       tags_t result;
       result = '0;
       result.loose = known.loose;
@@ -168,6 +173,7 @@ package txs_scoreboard_pkg;
       result.window_low = v_low;
       result.window_offset = 0;
       result.window_span = 0;
+      result.window_bell = 32'(at);
       if (known.window) begin
         int low;
         low = int'(known.window_low) + int'(signed'(known.window_offset));
@@ -192,6 +198,10 @@ package txs_scoreboard_pkg;
           result.loose = 1;
         else if (int'(first.window_low) < int'(result.window_low))
           result.window_low = first.window_low;
+        if (first.window_bell == 0 || result.window_bell == 0)
+          result.window_bell = 0;
+        else if (first.window_bell > result.window_bell)
+          result.window_bell = first.window_bell;
       end
       result.loose = result.loose | first.loose;
       return result;
@@ -200,7 +210,7 @@ package txs_scoreboard_pkg;
     // the tags after a restart that may land after a decision with these tags
     function tags_t restart_after(int queue, logic [15:0] start, logic [15:0] span, bit offer_first);
       tags_t result;
-      result = restarted(exact_tags(start, span), restart_forced[queue]);
+      result = restarted(exact_tags(start, span), restart_forced[queue], restart_bell[queue]);
       result.window_low = restart_low[queue];
       if (!offer_first)
         result = merge(exact_tags(start, span), result);
@@ -230,19 +240,32 @@ package txs_scoreboard_pkg;
         result.window_span = amount;
         result.window_kind = known.window_kind;
         result.window_old = known.window_old;
+        result.window_bell = known.window_bell;
       end
       return result;
     endfunction
 
-    // V in [low, high] with start - V in [0, 256]
+    // some V in [low, high] that the start tag is ahead of by 1 to C, so that a restart keeps it
     static function bit keep_possible(logic [15:0] start, int low, int high);
       logic [15:0] diff;
       int nearest;
       if (high - low >= 65536)
         return 1;
       diff = start - low[15:0];
-      nearest = low + int'(diff);
+      nearest = low + (diff == 0 ? 65536 : int'(diff));
       return nearest - CHARGE_CAP <= high;
+    endfunction
+
+    // The highest V that a restart window's doorbell can have met. The doorbell lands within
+    // LANDING cycles, so a VTIME read requested after that bounds V at the restart, where the read
+    // after the decision can lie far above it.
+    function int restart_high(tags_t known, int v_high);
+      if (known.window_bell == 0)
+        return v_high;
+      foreach (read_at[i])
+        if (read_at[i] >= longint'(known.window_bell) + LANDING)
+          return read_value[i] < v_high ? read_value[i] : v_high;
+      return v_high;
     endfunction
 
     static function bit in_window(logic [15:0] value, int low, int high);
@@ -255,16 +278,18 @@ package txs_scoreboard_pkg;
 
     function bit fits(tags_t known, logic [15:0] start, logic [15:0] finish, int v_high);
       logic [15:0] span;
+      int restart_v;
       span = finish - start;
       if (known.loose)
         return 1;
       if (known.exact)
         return start == known.start && span == known.span;
+      restart_v = restart_high(known, v_high);
       for (int i = 0; i < known.alts; i++)
         if (start == known.alt_start[i] && span == known.alt_span[i]) begin
           if (!known.alt_keep[i] || !known.window)
             return 1;
-          if (keep_possible(start - known.window_offset, int'(known.window_low), v_high))
+          if (keep_possible(start - known.window_offset, int'(known.window_low), restart_v))
             return 1;
         end
       if (known.window && span == known.window_span) begin
@@ -272,7 +297,7 @@ package txs_scoreboard_pkg;
         int high;
         logic [15:0] taken;
         low = int'(known.window_low) + int'(signed'(known.window_offset));
-        high = v_high + int'(signed'(known.window_offset));
+        high = restart_v + int'(signed'(known.window_offset));
         if (in_window(start, low, high)) begin
           taken = start - known.window_offset;
           case (known.window_kind)
@@ -298,6 +323,8 @@ package txs_scoreboard_pkg;
       if (known.window)
         text = {text, $sformatf("S=V%s%0d from V>=%0d, F=S+%0d", signed'(known.window_offset) < 0 ? "" : "+", signed'(known.window_offset),
                                 int'(known.window_low), known.window_span)};
+      if (known.window && known.window_bell != 0)
+        text = {text, $sformatf(", restart at cycle %0d", known.window_bell)};
       return text;
     endfunction
 
@@ -326,9 +353,9 @@ package txs_scoreboard_pkg;
       if (flag[queue] == 1)
         return;
       if (flag[queue] == 0)
-        tags[queue] = restarted(tags[queue], restart);
+        tags[queue] = restarted(tags[queue], restart, now);
       else
-        tags[queue] = merge(tags[queue], restarted(tags[queue], restart));
+        tags[queue] = merge(tags[queue], restarted(tags[queue], restart, now));
       // a restart racing a decision of the same queue leaves its tags open, and can land after the
       // node's next offer, so that decision may still carry the tags from before it
       if (stale_offer[queue] || (out[node] && !sent[node] && out_queue[node] == queue)) begin
@@ -463,7 +490,7 @@ package txs_scoreboard_pkg;
       if (last_bell[queue] > out_time[node]) begin
         flag[queue] = 1;
         if (last_bell[queue] + LANDING > now)
-          tags[queue] = merge(tags[queue], restarted(tags[queue], 0));
+          tags[queue] = merge(tags[queue], restarted(tags[queue], 0, last_bell[queue]));
       end else if (node_bell[node] > busy_since[node] - LANDING) begin
         flag[queue] = 2;
       end else begin
@@ -477,6 +504,12 @@ package txs_scoreboard_pkg;
       int v_high;
       reveal_t reveal;
       v_high = unwrap(value);
+      read_at.push_back(requested);
+      read_value.push_back(v_high);
+      if (read_at.size() > 4096) begin
+        void'(read_at.pop_front());
+        void'(read_value.pop_front());
+      end
       if (v_high < low_at_request)
         complain($sformatf("VTIME read %04h is below %0d, which V had reached before the request",
                            value, low_at_request));
@@ -486,9 +519,9 @@ package txs_scoreboard_pkg;
           complain($sformatf("decision for queue %04h at cycle %0d has S=%04h ahead of V=%04h read by cycle %0d",
                              reveal.queue, reveal.at, reveal.start, value, acknowledged));
         if (!reveal.known.exact && !fits(reveal.known, reveal.start, reveal.finish, v_high))
-          complain($sformatf("decision for queue %04h at cycle %0d has S=%04h F=%04h, expected %s, V<=%0d",
+          complain($sformatf("decision for queue %04h at cycle %0d has S=%04h F=%04h, expected %s, V<=%0d, at the restart V<=%0d",
                              reveal.queue, reveal.at, reveal.start, reveal.finish,
-                             describe(reveal.known), v_high));
+                             describe(reveal.known), v_high, restart_high(reveal.known, v_high)));
       end
       if (v_high > v_low)
         v_low = v_high;
@@ -497,8 +530,9 @@ package txs_scoreboard_pkg;
     // a read of QUEUE_TAGS with nothing in flight, V known
     function void check_tags(int queue, logic [31:0] value, logic [15:0] vtime);
       if (!fits(tags[queue], value[15:0], value[31:16], unwrap(vtime)))
-        complain($sformatf("QUEUE_TAGS[%04h] reads S=%04h F=%04h, expected %s",
-                           queue, value[15:0], value[31:16], describe(tags[queue])));
+        complain($sformatf("QUEUE_TAGS[%04h] reads S=%04h F=%04h, expected %s, at the restart V<=%0d",
+                           queue, value[15:0], value[31:16], describe(tags[queue]),
+                           restart_high(tags[queue], unwrap(vtime))));
     endfunction
 
     function int outstanding();
