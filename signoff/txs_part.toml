@@ -104,3 +104,9 @@ fails = "bench:run/test=corner_cases"
 name = "s2_no_clamp"
 patch = "tests/faults/s2_no_clamp.patch"
 fails = "bench:run/test=corner_cases"
+
+# The restart race of run r24, which corner 11 rings on purpose
+[[fault]]
+name = "race_restart_skipped"
+patch = "tests/faults/race_restart_skipped.patch"
+fails = "bench:run/test=corner_cases"

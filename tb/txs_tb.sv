@@ -878,6 +878,10 @@ module txs_tb;
 
   task automatic step_read(logic [15:0] addr);
     logic [31:0] value;
+    step_read_value(addr, value);
+  endtask
+
+  task automatic step_read_value(input logic [15:0] addr, output logic [31:0] value);
     logic [31:0] expected;
     logic [31:0] mask;
     txs_model kept[$];
@@ -3109,6 +3113,93 @@ module txs_tb;
     step_take_none();
   endtask
 
+  // ring a stop on lane 0 and a set on lane 1 for one queue, taken in one cycle, and let both land
+  task automatic race_bells(int queue);
+    longint pairs;
+    pairs = bell_pairs;
+    ring(queue, 0, 1, 0);
+    ring(queue, 0, 0, 1);
+    lanes_wait();
+    if (bell_pairs == pairs)
+      fail($sformatf("corner 11: the stop and the set for queue %04h were not taken in one cycle", queue));
+    cycles(40);
+  endtask
+
+  task automatic expect_race_word(logic [63:0] word, logic [15:0] start, logic [15:0] finish, string what);
+    if (word[37:22] != start || word[53:38] != finish)
+      fail($sformatf("corner 11: %s for queue %04h has S=%04h F=%04h, expected S=%04h F=%04h",
+                     what, word[21:8], word[37:22], word[53:38], start, finish));
+  endtask
+
+  // A stop and a set doorbell for one queue of partition 0, taken in one cycle while its node is
+  // offered. The decision leaves with the tags of its search, the set restarts the queue by the
+  // Restart rule, and the rung bit keeps the queue backlogged through the next empty completion.
+  // In the first round the searched start tag is 8 ahead of V and is kept. In the second, a pacer
+  // has moved V past it, and the restart takes V.
+  task automatic corner_restart_race();
+    logic [63:0] word;
+    logic [63:0] pacer;
+    logic [31:0] value;
+    logic [15:0] search_start;
+    logic [15:0] search_finish;
+    logic [15:0] restart;
+    int queue;
+    note("corner 11: a stop and a set for one queue in one cycle while its node is offered");
+    step_fresh();
+    start_steps();
+
+    // hold V still, so that only the pacer moves it
+    step_write(ADDR_VWEIGHT, 0);
+    step_ring(2 * 4096 + below(4096), 0, 0, 20);
+    step_decide(pacer);
+    queue = below(4096);
+    step_ring(queue, 0, 0, 20);
+    step_decide(word);
+
+    // two eligible decisions wait ahead of the queue, so that no raise comes before the doorbells
+    step_ring(4096 + below(4096), 0, 0, 20);
+    step_ring(3 * 4096 + below(4096), 0, 0, 20);
+    search_start = word[37:22] + 16'd8;
+    search_finish = search_start + 16'd8;
+    step_complete(word, 64, 0);
+
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1)
+        wake_push(pacer);
+
+      // restart by the rule from the V read before the doorbells
+      step_read_value(ADDR_VTIME, value);
+      restart = keeps_start(search_start, value[15:0], CHARGE_CAP) ? search_start : value[15:0];
+      note($sformatf("corner 11: round %0d, V=%04h, searched S=%04h F=%04h, restart to %04h",
+                     round, value[15:0], search_start, search_finish, restart));
+      race_bells(queue);
+      step_read_value(16'h4000 + 16'(queue), value);
+      if (value != {restart, restart})
+        fail($sformatf("corner 11: QUEUE_TAGS[%04h] reads %h after the race, expected S=F=%04h", queue, value, restart));
+      step_read_value(16'h9200 + 16'(queue >> 6), value);
+      if (value[2:0] != 3'd3 || !value[11])
+        fail($sformatf("corner 11: NODE_STATE[%02h] reads %h after the race, expected offered with the rung bit",
+                       queue >> 6, value));
+
+      // the offered decision keeps its search's tags, after the waiting ones
+      for (int i = 0; i < 3; i++) begin
+        step_decide(word);
+        if (word[21:8] == queue[13:0])
+          break;
+      end
+      expect_race_word(word, search_start, search_finish, "the offered decision");
+
+      // an empty completion charges the restarted tags and keeps the flag
+      step_complete(word, 64, 1);
+      search_start = restart + 16'd8;
+      search_finish = search_start + 16'd8;
+    end
+    step_decide(word);
+    expect_race_word(word, search_start, search_finish, "the decision after the empty completion");
+    step_complete(word, 0, 1);
+    step_take_none();
+  endtask
+
   task automatic run_corner_cases();
     corner_raise_hang();
     corner_clamp();
@@ -3120,6 +3211,7 @@ module txs_tb;
     corner_late_clamp();
     corner_wake_sweep();
     corner_search_window();
+    corner_restart_race();
   endtask
 
   // Run: every partition alike
