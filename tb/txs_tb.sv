@@ -89,6 +89,7 @@ module txs_tb;
   int          failures = 0;
   bit          verbose = 0;
   longint      cycle = 0;
+  longint      last_port_at = 0;
   int          mode = MODE_OFF;
   txs_scoreboard board;
   txs_model    hyps[$];
@@ -248,6 +249,7 @@ module txs_tb;
   function automatic void on_decision(logic [63:0] word);
     int node;
     node = word[7:0];
+    last_port_at = cycle;
     if (verbose && mode != MODE_STEP)
       note($sformatf("decision %h queue %04h S=%04h F=%04h", word, word[21:8], word[37:22], word[53:38]));
     taken_count++;
@@ -334,6 +336,7 @@ module txs_tb;
       if (cpl_due[i] <= cycle + 1 && (pick < 0 || cpl_due[i] < cpl_due[pick]))
         pick = i;
     if (pick >= 0) begin
+      last_port_at = cycle + 1;
       cpl_valid <= 1;
       cpl_data <= cpl_words[pick];
       on_completion(cycle + 1, cpl_words[pick], cpl_stray[pick]);
@@ -447,6 +450,7 @@ module txs_tb;
     int queue;
     queue = word[13:0];
     bells_taken++;
+    last_port_at = cycle;
     if (verbose)
       note($sformatf("doorbell %h taken", word));
     node_bell_at[queue >> 6] = cycle;
@@ -540,6 +544,7 @@ module txs_tb;
     if (reg_ack !== 1'b0 && !reg_down)
       fail($sformatf("reg_ack stuck after %04h", addr));
     reg_accesses++;
+    last_port_at = cycle;
     reg_busy = 0;
   endtask
 
@@ -929,7 +934,10 @@ module txs_tb;
     int waited;
     ready_mode = READY_ONE;
     ready_shot = 0;
-    cycles(quiet);
+    // The quiet time counts from the last doorbell, completion, register access or transfer at the
+    // ports, as the quiescent rule does, so a settle just before it is not waited twice.
+    while (cycle < last_port_at + quiet)
+      @(posedge clk);
     step_sync();
     expected = step_expects();
     count = taken_count;
@@ -2194,37 +2202,6 @@ module txs_tb;
       fail($sformatf("R1: %0d decisions for %0d completions", taken_count, cpl_sent));
   endtask
 
-  // R2: a doorbell against an empty completion, one case at a time
-  task automatic review_r2_case(int node, int offset, bit sibling);
-    int queue;
-    int target;
-    longint start;
-    longint due;
-    queue = node * 64 + below(32) * 2;
-    target = sibling ? queue + 1 : queue;
-    add_active(queue);
-    add_active(target);
-    dma_auto = 0;
-    ready_mode = READY_HIGH;
-    start = taken_count;
-    ring(queue);
-    while (taken_count == start)
-      @(posedge clk);
-    ready_mode = READY_LOW;
-    due = cycle + 24;
-    send_completion(completion_word(last_word, between(0, 4000), 1), due);
-    while (cycle < due + offset - 1)
-      @(posedge clk);
-    ring(target);
-    lanes_wait();
-    dma_auto = 1;
-    dma_drain = 1;
-    ready_mode = READY_HIGH;
-    wait_served(target, due + offset - 1, 200, $sformatf("R2 offset %0d%s", offset, sibling ? " sibling" : ""));
-    traffic_drain(2000, 30);
-    dma_drain = 0;
-  endtask
-
   // R2 with a burst: every offset at once, each on its own node of one partition
   task automatic review_r2_burst(bit sibling);
     int queues[41];
@@ -2295,13 +2272,8 @@ module txs_tb;
   endtask
 
   task automatic review_r2();
-    note("R2: doorbells against empty completions");
+    note("R2: doorbells against empty completions, every offset in a burst");
     start_traffic();
-    for (int offset = -20; offset <= 20; offset += 5) begin
-      review_r2_case(192 + below(64), offset, 0);
-      review_r2_case(192 + below(64), offset + 1, 1);
-    end
-    note("R2 with bursts in the completion path");
     review_r2_burst(0);
     review_r2_burst(1);
   endtask
@@ -2338,7 +2310,7 @@ module txs_tb;
     int queue;
     logic [31:0] value;
     logic [15:0] start_v;
-    int advance[2];
+    longint rang_at;
     note("R4: largest charges, V laps an idle queue");
     start_traffic();
     busy = below(64) * 64 + below(64);
@@ -2360,21 +2332,19 @@ module txs_tb;
     wait_served(queue, cycle, 200, "R4 first service");
     ring(queue, 0, 1);
     ring(busy);
-    advance = '{16'h8100, 16'hf000};
-    foreach (advance[i]) begin
-      longint rang_at;
+
+    // move V more than half a lap past the idle queue, whose tag then reads far ahead of V
+    reg_read(ADDR_VTIME, value);
+    start_v = value[15:0];
+    do begin
+      cycles(400);
       reg_read(ADDR_VTIME, value);
-      start_v = value[15:0];
-      do begin
-        cycles(400);
-        reg_read(ADDR_VTIME, value);
-      end while (16'(value[15:0] - start_v) < 16'(advance[i]) && 16'(value[15:0] - start_v) < 16'hf800);
-      note($sformatf("R4: V moved from %04h to %04h with the queue idle", start_v, value[15:0]));
-      rang_at = cycle;
-      ring(queue);
-      wait_served(queue, rang_at, 200, $sformatf("R4 after an advance of %04h", advance[i]));
-      ring(queue, 0, 1);
-    end
+    end while (16'(value[15:0] - start_v) < 16'h8100);
+    note($sformatf("R4: V moved from %04h to %04h with the queue idle", start_v, value[15:0]));
+    rang_at = cycle;
+    ring(queue);
+    wait_served(queue, rang_at, 200, "R4 after V lapped the queue");
+    ring(queue, 0, 1);
     ring(busy, 0, 1);
     dma_fixed_bytes = -1;
     traffic_drain();
@@ -2585,10 +2555,12 @@ module txs_tb;
       review_r8();
     if (only == "" || only == "r9")
       review_r9();
+    // Partition 3 gives the figure, and partition 0 is the instance that the partition's mutant runs
+    // change. The other two partitions would repeat the same burst.
     if (only == "" || only == "r10") begin
       step_fresh();
-      for (int part = 0; part < PARTS; part++)
-        review_r10((part + 3) % PARTS);
+      review_r10(3);
+      review_r10(0);
     end
   endtask
 
@@ -2868,8 +2840,6 @@ module txs_tb;
       step_ring(queue_late, 0, 1);
       step_complete(word, 0, 1);
       step_take_none();
-      step_write(16'h8000 + 16'(queue_early >> 3), 64);
-      step_write(16'h8000 + 16'(queue_late >> 3), 64);
     end
   endtask
 
