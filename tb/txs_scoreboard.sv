@@ -350,6 +350,11 @@ package txs_scoreboard_pkg;
       end
       node_bell[node] = now;
       last_bell[queue] = now;
+      // A doorbell can land ahead of an empty completion of its node that the port took no later,
+      // and its rung bit then keeps the completed queue's flag.
+      if (sent[node] && now <= sent_time[node] + LANDING && flag[out_queue[node]] == 0
+          && set_until[out_queue[node]] == sent_time[node])
+        flag[out_queue[node]] = 2;
       if (flag[queue] == 1)
         return;
       if (flag[queue] == 0)
