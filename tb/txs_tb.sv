@@ -2715,7 +2715,7 @@ module txs_tb;
     quiescent_steps(8);
     step_sync();
     // ring the queues held back, some of them under ready nodes, until both kinds of change were seen
-    for (int round = 0; round < 4 && (hyps[0].wake_changes == 0 || hyps[0].bell_changes == 0); round++) begin
+    for (int round = 0; round < 8 && (hyps[0].wake_changes == 0 || hyps[0].bell_changes == 0); round++) begin
       foreach (active_queues[i])
         if (i % 3 == 2 && !hyps[0].q_flag[active_queues[i]])
           step_ring(active_queues[i], 0, 0, 20);
