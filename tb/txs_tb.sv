@@ -2202,6 +2202,37 @@ module txs_tb;
       fail($sformatf("R1: %0d decisions for %0d completions", taken_count, cpl_sent));
   endtask
 
+  // R2: a doorbell against an empty completion, one case at a time
+  task automatic review_r2_case(int node, int offset, bit sibling);
+    int queue;
+    int target;
+    longint start;
+    longint due;
+    queue = node * 64 + below(32) * 2;
+    target = sibling ? queue + 1 : queue;
+    add_active(queue);
+    add_active(target);
+    dma_auto = 0;
+    ready_mode = READY_HIGH;
+    start = taken_count;
+    ring(queue);
+    while (taken_count == start)
+      @(posedge clk);
+    ready_mode = READY_LOW;
+    due = cycle + 24;
+    send_completion(completion_word(last_word, between(0, 4000), 1), due);
+    while (cycle < due + offset - 1)
+      @(posedge clk);
+    ring(target);
+    lanes_wait();
+    dma_auto = 1;
+    dma_drain = 1;
+    ready_mode = READY_HIGH;
+    wait_served(target, due + offset - 1, 200, $sformatf("R2 offset %0d%s", offset, sibling ? " sibling" : ""));
+    traffic_drain(2000, 30);
+    dma_drain = 0;
+  endtask
+
   // R2 with a burst: every offset at once, each on its own node of one partition
   task automatic review_r2_burst(bit sibling);
     int queues[41];
@@ -2272,8 +2303,13 @@ module txs_tb;
   endtask
 
   task automatic review_r2();
-    note("R2: doorbells against empty completions, every offset in a burst");
+    note("R2: doorbells against empty completions");
     start_traffic();
+    for (int offset = -20; offset <= 20; offset += 5) begin
+      review_r2_case(192 + below(64), offset, 0);
+      review_r2_case(192 + below(64), offset + 1, 1);
+    end
+    note("R2 with bursts in the completion path");
     review_r2_burst(0);
     review_r2_burst(1);
   endtask
