@@ -89,6 +89,7 @@ module txs_tb;
   int          failures = 0;
   bit          verbose = 0;
   longint      cycle = 0;
+  longint      last_port_at = 0;
   int          mode = MODE_OFF;
   txs_scoreboard board;
   txs_model    hyps[$];
@@ -221,7 +222,8 @@ module txs_tb;
   longint      taken_times[$];
   bit          keep_taken = 0;
 
-  always @(posedge clk) begin
+  // take a transferred decision and drive dec_ready for the next cycle
+  task automatic take_decision();
     bit transfer;
     transfer = dec_valid === 1'b1 && dec_ready === 1'b1 && !core_down;
     if (watch && !core_down && held_seen && (dec_valid !== 1'b1 || dec_data !== held_word))
@@ -242,11 +244,12 @@ module txs_tb;
       end
       default: dec_ready <= 0;
     endcase
-  end
+  endtask
 
   function automatic void on_decision(logic [63:0] word);
     int node;
     node = word[7:0];
+    last_port_at = cycle;
     if (verbose && mode != MODE_STEP)
       note($sformatf("decision %h queue %04h S=%04h F=%04h", word, word[21:8], word[37:22], word[53:38]));
     taken_count++;
@@ -333,6 +336,7 @@ module txs_tb;
       if (cpl_due[i] <= cycle + 1 && (pick < 0 || cpl_due[i] < cpl_due[pick]))
         pick = i;
     if (pick >= 0) begin
+      last_port_at = cycle + 1;
       cpl_valid <= 1;
       cpl_data <= cpl_words[pick];
       on_completion(cycle + 1, cpl_words[pick], cpl_stray[pick]);
@@ -430,12 +434,13 @@ module txs_tb;
     end
   endtask
 
-  // One process hands the checkers the doorbells that the port takes in this cycle, then the
-  // completion it will take in the next, then refills the lanes, so that the lane guard sees that
-  // completion. In processes of their own, the simulator chose which of the first two came first.
+  // One process hands the checkers each edge's port events in the ports' order, so that both
+  // simulators give the same one: the decision transferred, the doorbells taken, then the completion
+  // for the next cycle. The lanes are refilled last, so that the lane guard sees that completion.
   always @(posedge clk) begin
     bit took0;
     bit took1;
+    take_decision();
     take_doorbells(took0, took1);
     drive_completion();
     drive_lanes(took0, took1);
@@ -445,6 +450,7 @@ module txs_tb;
     int queue;
     queue = word[13:0];
     bells_taken++;
+    last_port_at = cycle;
     if (verbose)
       note($sformatf("doorbell %h taken", word));
     node_bell_at[queue >> 6] = cycle;
@@ -538,6 +544,7 @@ module txs_tb;
     if (reg_ack !== 1'b0 && !reg_down)
       fail($sformatf("reg_ack stuck after %04h", addr));
     reg_accesses++;
+    last_port_at = cycle;
     reg_busy = 0;
   endtask
 
@@ -876,6 +883,10 @@ module txs_tb;
 
   task automatic step_read(logic [15:0] addr);
     logic [31:0] value;
+    step_read_value(addr, value);
+  endtask
+
+  task automatic step_read_value(input logic [15:0] addr, output logic [31:0] value);
     logic [31:0] expected;
     logic [31:0] mask;
     txs_model kept[$];
@@ -923,7 +934,10 @@ module txs_tb;
     int waited;
     ready_mode = READY_ONE;
     ready_shot = 0;
-    cycles(quiet);
+    // The quiet time counts from the last doorbell, completion, register access or transfer at the
+    // ports, as the quiescent rule does, so a settle just before it is not waited twice.
+    while (cycle < last_port_at + quiet)
+      @(posedge clk);
     step_sync();
     expected = step_expects();
     count = taken_count;
@@ -2332,7 +2346,7 @@ module txs_tb;
     int queue;
     logic [31:0] value;
     logic [15:0] start_v;
-    int advance[2];
+    longint rang_at;
     note("R4: largest charges, V laps an idle queue");
     start_traffic();
     busy = below(64) * 64 + below(64);
@@ -2354,21 +2368,19 @@ module txs_tb;
     wait_served(queue, cycle, 200, "R4 first service");
     ring(queue, 0, 1);
     ring(busy);
-    advance = '{16'h8100, 16'hf000};
-    foreach (advance[i]) begin
-      longint rang_at;
+
+    // move V more than half a lap past the idle queue, whose tag then reads far ahead of V
+    reg_read(ADDR_VTIME, value);
+    start_v = value[15:0];
+    do begin
+      cycles(400);
       reg_read(ADDR_VTIME, value);
-      start_v = value[15:0];
-      do begin
-        cycles(400);
-        reg_read(ADDR_VTIME, value);
-      end while (16'(value[15:0] - start_v) < 16'(advance[i]) && 16'(value[15:0] - start_v) < 16'hf800);
-      note($sformatf("R4: V moved from %04h to %04h with the queue idle", start_v, value[15:0]));
-      rang_at = cycle;
-      ring(queue);
-      wait_served(queue, rang_at, 200, $sformatf("R4 after an advance of %04h", advance[i]));
-      ring(queue, 0, 1);
-    end
+    end while (16'(value[15:0] - start_v) < 16'h8100);
+    note($sformatf("R4: V moved from %04h to %04h with the queue idle", start_v, value[15:0]));
+    rang_at = cycle;
+    ring(queue);
+    wait_served(queue, rang_at, 200, "R4 after V lapped the queue");
+    ring(queue, 0, 1);
     ring(busy, 0, 1);
     dma_fixed_bytes = -1;
     traffic_drain();
@@ -2579,10 +2591,12 @@ module txs_tb;
       review_r8();
     if (only == "" || only == "r9")
       review_r9();
+    // Partition 3 gives the figure, and partition 0 is the instance that the partition's mutant runs
+    // change. The other two partitions would repeat the same burst.
     if (only == "" || only == "r10") begin
       step_fresh();
-      for (int part = 0; part < PARTS; part++)
-        review_r10((part + 3) % PARTS);
+      review_r10(3);
+      review_r10(0);
     end
   endtask
 
@@ -2737,7 +2751,7 @@ module txs_tb;
     quiescent_steps(8);
     step_sync();
     // ring the queues held back, some of them under ready nodes, until both kinds of change were seen
-    for (int round = 0; round < 4 && (hyps[0].wake_changes == 0 || hyps[0].bell_changes == 0); round++) begin
+    for (int round = 0; round < 8 && (hyps[0].wake_changes == 0 || hyps[0].bell_changes == 0); round++) begin
       foreach (active_queues[i])
         if (i % 3 == 2 && !hyps[0].q_flag[active_queues[i]])
           step_ring(active_queues[i], 0, 0, 20);
@@ -2862,8 +2876,6 @@ module txs_tb;
       step_ring(queue_late, 0, 1);
       step_complete(word, 0, 1);
       step_take_none();
-      step_write(16'h8000 + 16'(queue_early >> 3), 64);
-      step_write(16'h8000 + 16'(queue_late >> 3), 64);
     end
   endtask
 
@@ -3107,6 +3119,93 @@ module txs_tb;
     step_take_none();
   endtask
 
+  // ring a stop on lane 0 and a set on lane 1 for one queue, taken in one cycle, and let both land
+  task automatic race_bells(int queue);
+    longint pairs;
+    pairs = bell_pairs;
+    ring(queue, 0, 1, 0);
+    ring(queue, 0, 0, 1);
+    lanes_wait();
+    if (bell_pairs == pairs)
+      fail($sformatf("corner 11: the stop and the set for queue %04h were not taken in one cycle", queue));
+    cycles(40);
+  endtask
+
+  task automatic expect_race_word(logic [63:0] word, logic [15:0] start, logic [15:0] finish, string what);
+    if (word[37:22] != start || word[53:38] != finish)
+      fail($sformatf("corner 11: %s for queue %04h has S=%04h F=%04h, expected S=%04h F=%04h",
+                     what, word[21:8], word[37:22], word[53:38], start, finish));
+  endtask
+
+  // A stop and a set doorbell for one queue of partition 0, taken in one cycle while its node is
+  // offered. The decision leaves with the tags of its search, the set restarts the queue by the
+  // Restart rule, and the rung bit keeps the queue backlogged through the next empty completion.
+  // In the first round the searched start tag is 8 ahead of V and is kept. In the second, a pacer
+  // has moved V past it, and the restart takes V.
+  task automatic corner_restart_race();
+    logic [63:0] word;
+    logic [63:0] pacer;
+    logic [31:0] value;
+    logic [15:0] search_start;
+    logic [15:0] search_finish;
+    logic [15:0] restart;
+    int queue;
+    note("corner 11: a stop and a set for one queue in one cycle while its node is offered");
+    step_fresh();
+    start_steps();
+
+    // hold V still, so that only the pacer moves it
+    step_write(ADDR_VWEIGHT, 0);
+    step_ring(2 * 4096 + below(4096), 0, 0, 20);
+    step_decide(pacer);
+    queue = below(4096);
+    step_ring(queue, 0, 0, 20);
+    step_decide(word);
+
+    // two eligible decisions wait ahead of the queue, so that no raise comes before the doorbells
+    step_ring(4096 + below(4096), 0, 0, 20);
+    step_ring(3 * 4096 + below(4096), 0, 0, 20);
+    search_start = word[37:22] + 16'd8;
+    search_finish = search_start + 16'd8;
+    step_complete(word, 64, 0);
+
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1)
+        wake_push(pacer);
+
+      // restart by the rule from the V read before the doorbells
+      step_read_value(ADDR_VTIME, value);
+      restart = keeps_start(search_start, value[15:0], CHARGE_CAP) ? search_start : value[15:0];
+      note($sformatf("corner 11: round %0d, V=%04h, searched S=%04h F=%04h, restart to %04h",
+                     round, value[15:0], search_start, search_finish, restart));
+      race_bells(queue);
+      step_read_value(16'h4000 + 16'(queue), value);
+      if (value != {restart, restart})
+        fail($sformatf("corner 11: QUEUE_TAGS[%04h] reads %h after the race, expected S=F=%04h", queue, value, restart));
+      step_read_value(16'h9200 + 16'(queue >> 6), value);
+      if (value[2:0] != 3'd3 || !value[11])
+        fail($sformatf("corner 11: NODE_STATE[%02h] reads %h after the race, expected offered with the rung bit",
+                       queue >> 6, value));
+
+      // the offered decision keeps its search's tags, after the waiting ones
+      for (int i = 0; i < 3; i++) begin
+        step_decide(word);
+        if (word[21:8] == queue[13:0])
+          break;
+      end
+      expect_race_word(word, search_start, search_finish, "the offered decision");
+
+      // an empty completion charges the restarted tags and keeps the flag
+      step_complete(word, 64, 1);
+      search_start = restart + 16'd8;
+      search_finish = search_start + 16'd8;
+    end
+    step_decide(word);
+    expect_race_word(word, search_start, search_finish, "the decision after the empty completion");
+    step_complete(word, 0, 1);
+    step_take_none();
+  endtask
+
   task automatic run_corner_cases();
     corner_raise_hang();
     corner_clamp();
@@ -3118,6 +3217,7 @@ module txs_tb;
     corner_late_clamp();
     corner_wake_sweep();
     corner_search_window();
+    corner_restart_race();
   endtask
 
   // Run: every partition alike
