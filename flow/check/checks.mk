@@ -107,18 +107,26 @@ check-bad-cases: check-top-spef
 
 # Further draws of the sign-off command's DRC windows at both levels, each
 # in a folder of its own, and the windows that they and the whole runs
-# cover together. Run outside CI, on the layouts of a whole run.
-DRC_SEEDS ?= 1 2 3 4
+# cover together. Run outside CI, on the layouts of a whole run. The seeds
+# are those whose windows, listed before the deck runs, added most windows
+# not yet checked (run r30).
+DRC_SEEDS_txs_part ?= 1 2 3 4 6 7 10 17 44 47 43 56 42 35 40 20 41 19 68 25 38
+DRC_SEEDS_txs_top ?= 6 8
 DRC_LEVELS ?= txs_part txs_top
+DRC_JOBS ?= $(THREADS)
 .PHONY: drc-draws
 drc-draws:
 	@mkdir -p build/signoff-drc; status=0; \
-	for level in $(DRC_LEVELS); do for seed in $(DRC_SEEDS); do \
-	  echo "drc draw: $$level, seed $$seed"; \
-	  signoff run signoff/$$level.toml --only drc --seed $$seed --out build/signoff-drc/$$level-$$seed \
-	    > build/signoff-drc/$$level-$$seed.log 2>&1 || status=1; \
-	  tail -1 build/signoff-drc/$$level-$$seed.log; \
-	done; done; \
-	$(PYTHON_EXE) flow/check/drc_draws.py $(wildcard $(foreach level,$(DRC_LEVELS),build/signoff/$(level))) \
-	  $(foreach level,$(DRC_LEVELS),$(foreach seed,$(DRC_SEEDS),build/signoff-drc/$(level)-$(seed))) || status=1; \
+	for level in $(DRC_LEVELS); do \
+	  case $$level in txs_part) seeds="$(DRC_SEEDS_txs_part)" ;; *) seeds="$(DRC_SEEDS_txs_top)" ;; esac; \
+	  for seed in $$seeds; do \
+	    echo "drc draw: $$level, seed $$seed"; \
+	    signoff run signoff/$$level.toml --only drc --seed $$seed -j $(DRC_JOBS) --out build/signoff-drc/$$level-$$seed \
+	      > build/signoff-drc/$$level-$$seed.log 2>&1 || status=1; \
+	    tail -1 build/signoff-drc/$$level-$$seed.log; \
+	  done; \
+	done; \
+	$(PYTHON_EXE) flow/check/drc_draws.py --map --left build/signoff-drc/left.json \
+	  $(wildcard $(foreach level,$(DRC_LEVELS),build/signoff/$(level))) \
+	  $(foreach level,$(DRC_LEVELS),$(foreach seed,$(DRC_SEEDS_$(level)),build/signoff-drc/$(level)-$(seed))) || status=1; \
 	exit $$status
