@@ -2591,12 +2591,10 @@ module txs_tb;
       review_r8();
     if (only == "" || only == "r9")
       review_r9();
-    // Partition 3 gives the figure, and partition 0 is the instance that the partition's mutant runs
-    // change. The other two partitions would repeat the same burst.
     if (only == "" || only == "r10") begin
       step_fresh();
-      review_r10(3);
-      review_r10(0);
+      for (int part = 0; part < PARTS; part++)
+        review_r10((part + 3) % PARTS);
     end
   endtask
 
