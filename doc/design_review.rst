@@ -104,7 +104,7 @@ it stands in the sign-off pending list until a run catches it.
        bound, and the clamp holds the lag. The specification proves the
        window (specification, Charges, Restart and Tag window).
      - ``+test=review``: completions at the largest byte count and weight,
-       and idles in which V advances 0x8100 and 0xF000, after which the
+       and an idle in which V advances 0x8100 or more, after which the
        queue must be served within its share. The reference model keeps
        32-bit tags beside the 16-bit ones.
 

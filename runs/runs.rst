@@ -289,3 +289,13 @@ Area is standard-cell area without taps.
      - 0 / 0
      - 9,636 / 3,232
      - ``r26_release.rst``
+   * - r27
+     - both, bench: run time, the restart race, the kept-tag test, one process for the ports
+     - bench, coverage, gate simulation, faults and mutant checks at both levels; random and corner_cases seed sweeps in both simulators
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - ``r27_bench.rst``

@@ -41,7 +41,7 @@ flow's own timer.
 |---|---|---|---|
 | throughput, all queues backlogged | 666.6 decisions a kilocycle | 1,000.0 | bench `+test=workload`, sign-off bench check, r26 |
 | completion to decision, no contention | 18 cycles | 16 at most, checked | bench `+test=corner_cases` (case 3) |
-| selection order after a wake | the specification's bound (Selection) | checked by the model; corner 10 reaches 8 of 15 offers; `corner_cases` and `random` pass at seeds 1 to 30 | r17 |
+| selection order after a wake | the specification's bound (Selection) | checked by the model; corner 10 reaches 8 of 15 offers (r17); `corner_cases` at seeds 1 to 30 and `random` at seeds 1 to 60 pass in the simulator and under Verilator | r17, r27 |
 | setup at SS, 0.63 V, 100 C, 5% OCV | met | partition +49.4 ps, top +62.1 ps (sign-off); flat +40.4 ps | r26 |
 | hold at SS and FF | met | partition +7.6 ps, top +14.2 ps at FF (sign-off); flat +7.8 ps at FF, +19.0 ps at SS | r26 |
 | port budgets (completions 560 ps, doorbells 615 ps, decisions 505 ps, register port 4 ns) | in the constraints, from the mean clock | sdc, constrained and exceptions pass at both levels (sign-off) | r26 |
@@ -59,8 +59,8 @@ flow's own timer.
 | power, workload at TT | none | partition 70.76 mW; top 299.8 mW with each partition's own figure | r26 |
 | DRC, LVS | clean | both clean; DRC 0 judged markers on 204 of the partition's 378 windows and 962 of the top's 1,665 over five draws each | r26, r23 |
 | cells | plan: the measured counts (first estimate 26,000 a partition and 16,000 at the top, 120,000 in all); ceilings 52,000 and 32,000 at synthesis | partition 43,225 / 48,150 / 57,030, top 14,664 / 17,654 / 21,168 at synthesis / placement / routing; 187,564 in all at synthesis; fanout 4 tried and rejected | r20, r09 |
-| mutants | 85% of 30 drawn, 70% of 20 in control logic | partition 29 of 30 (96.7%) and 19 of 20 (95%); top 29 of 30 (96.7%) and 19 of 20 (95%) | r26 |
-| coverage | 90% of lines and branches | partition 99.4% lines, 98.8% branches; top 98.8% lines, 97.7% branches | r26 |
+| mutants | 85% of 30 drawn, 70% of 20 in control logic | partition 29 of 30 (96.7%) and 19 of 20 (95%); top 29 of 30 (96.7%) and 19 of 20 (95%) | r26, r27 |
+| coverage | 90% of lines and branches | partition 99.4% lines, 98.8% branches; top 98.8% lines, 97.7% branches | r26, r27 |
 | faults of the design review's high findings | each caught | 12 of 12 (partition 7, top 5) | r19, r26 |
 | equivalence, placed partition netlist against the RTL | proved | equivalent in about 30 s (CI) | `make ci-equiv` |
 | sign-off | SIGNOFF PASS at every level, from a clean checkout, under the release bars | partition SIGNOFF PASS (30 checks); top SIGNOFF PASS (31 checks), both with `--release`; scan shift, reset and own checks pass | r26 |
@@ -78,7 +78,8 @@ the release bars, with the project's own checks passing. CI (`bash
 .ci/run`) passed 15 of 15 steps in 11 minutes on the release commit
 0ffaf32, and again in 13 minutes on commit e0f73ec after the work that
 followed the release, each from a fresh clone with an empty HOME. The
-commits after e0f73ec change only the documents.
+commits after e0f73ec up to 11b1765 change only the documents. The bench
+work of r27 came after them, and CI has not run on it.
 
 Closed in this landing:
 
@@ -92,6 +93,18 @@ Closed in this landing:
 
 Closed on main after release 1.0:
 
+* The restart race of r24 has a directed case, corner 11 of
+  `corner_cases`, which checks the Restart rule's outcome exactly, kept and
+  taken. The partition's faults check plants an RTL that skips the restart
+  (`tests/faults/race_restart_skipped.patch`), and corner 11 catches it
+  (8 of 8 faults at the partition, 5 of 5 at the top). The scoreboard now
+  judges a restarted tag against V at the restart, not V after the
+  decision, and a bad input shows the difference
+  (`tests/cases/scoreboard_kept_tag.sv`). Decisions reach the checkers from
+  the same process as doorbells and completions, in the ports' order.
+  `random` at seeds 1 to 60 and `corner_cases` at seeds 1 to 30 pass in the
+  simulator and under Verilator, after a fix of the scoreboard for
+  `random` seed 50, which also failed on the bench of release 1.0 (r27).
 * `random` at seed 12 failed under the sign-off command's simulator. Probes
   on a scratch copy of the RTL showed a stop and a set doorbell for one
   queue in one cycle while its node was offered: the decision left with
@@ -182,18 +195,21 @@ Open, with the reason:
   setup; none was taken (r21).
 * The flat tap spread (13.8 ps at SS) is near its 15 ps limit, because it
   includes each partition's own wire to its first clock cell.
-* The sign-off bench check's own sum of the top's run times was 42.4 s with
-  the mended scoreboard and 41.1 s before it, on a loaded machine, against
-  the 40 s that the check notes (it passes). One at a time, the lowest of
-  three rounds sum to 36.4 s (34.5 s before). The restart race of r24 has
-  no directed case in `corner_cases`, because the bench is near that time,
-  and the ten sign-off runs do not reach it (only `random` seed 12 and
-  `corner_cases` seed 30 of the swept seeds do). The scoreboard accepts a
-  kept start tag within 256 tags ahead of any V in its window, so a wrong
-  restart that keeps a tag in that span would pass.
-  Decisions also still reach the checkers from their own process, so their
-  order against a doorbell of the same cycle differs between the two
-  simulators.
+* The sign-off bench check's own sum of the top's run times was 42.4 s on
+  a loaded machine in r24, against the 40 s that the check notes (it
+  passes). r27 cut the waits and repeats that bought no checking, 3.7% of
+  the cycles with corner 11 added. Its final checks counted 33.0 s, and
+  side by side with the bench of 11b1765 on a loaded machine 38.2 s against
+  38.8 s. The rest is checking, and the cuts that would reach 32 s on a
+  loaded machine (the workload's measured window, the settles of step mode,
+  fewer cases) were not made (r27).
+* The scoreboard's window for a restarted tag starts at the V that it knew
+  at the doorbell, so a wrong restart that keeps a tag behind V, but not
+  behind what the scoreboard last saw of V, still passes (r27).
+* A register request 2 `reg_clk` cycles after `reg_rst_n` rose, with the
+  core in its init walk after both resets, was never acknowledged in a
+  probe of r27. The bench's own request comes a cycle later and passes,
+  and the interface gives no time between the release and a request.
 * The bound on searches after a wake counts three cycles for each
   completion, doorbell or register access, an estimate that probes
   confirmed (at most 2.3) and that is not proved. The model's deadlines are a
