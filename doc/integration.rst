@@ -209,8 +209,12 @@ block on the layouts that ``make signoff`` rebuilt from a clean checkout
 test and ``make checks``, which give the flat figures. Run r26, the
 release run of release 1.0, repeated all of it from a clean checkout under
 the release bars, rebuilt the same layouts byte for byte and gave the same
-figures, so the runs named below stand for both. Run r23 drew four more
-sets of DRC windows at each level.
+figures, so the runs named below stand for both. Run r31, the release run
+of release 1.1, did the same again on the same layouts and added the
+equivalence proofs of both final netlists. Run r30 drew further sets of
+DRC windows on these layouts: 289 of the partition's 378 windows and 1,162
+of the top's 1,665 have been checked, with no judged marker, and the rest
+have not.
 
 .. list-table::
    :header-rows: 1
@@ -220,9 +224,9 @@ sets of DRC windows at each level.
      - caveats
    * - GDS, both levels
      - DRC and LVS of r22 (partition, and block with the partitions merged)
-     - DRC covered 204 of the partition's 378 windows and 962 of the
-       block's 1,665 over five draws (r22, r23), and the rest are
-       unchecked. The GDS is streamed without dates, so the same layout
+     - DRC covered 289 of the partition's 378 windows over 22 draws and
+       1,162 of the block's 1,665 over 7 draws on these layouts (r30, r31),
+       and the rest are unchecked. The GDS is streamed without dates, so the same layout
        gives the same checksum.
    * - partition LEF and abstract Liberty
      - the block's layout and its sign-off (r22), which read them

@@ -1,19 +1,17 @@
-Menkent-TXS release 1.0
-=======================
+Menkent-TXS releases
+====================
 
 Menkent-TXS is the transmit scheduler of a 400 Gb/s host egress. It serves
 16,384 send queues with weighted fair queuing in virtual time, in an 8-ary
 tree of 256 nodes, and gives the transmit DMA up to one decision per cycle
 at 893 MHz in ASAP7. You take it as one hard block, ``txs_top``, with four
 instances of the hardened partition ``txs_part`` and 46 memory macros
-inside. Release 1.0 is commit 0ffaf32, tagged ``v1.0``. Its release run,
-r26, rebuilt both levels from a clean checkout of that commit and signed
-them off under the release bars.
+inside.
 
-What the release holds
-----------------------
+What a release holds
+--------------------
 
-Nothing built is kept in the repository. From a clean checkout you rebuild
+Nothing built is kept in the repository. From a clean checkout of a release you rebuild
 everything with two commands:
 
 .. code-block:: text
@@ -50,8 +48,96 @@ it passed.
      - SS, TT and FF
      - SS, TT and FF
 
+Release 1.1
+-----------
+
+Release 1.1 is commit 2b3774a, tagged ``v1.1``. Its release run, r31,
+rebuilt both levels from a clean checkout of that commit and signed them
+off under the release bars. The RTL, the outline, the floorplan and the pin
+order are those of release 1.0, and the layouts are the same to the byte,
+so every layout figure of release 1.0 stands.
+
+Changes since 1.0
+~~~~~~~~~~~~~~~~~
+
+* Timing views. The hand-off Liberty views are written with the inputs of
+  a gate that one net drives timed one at a time, as the kit's tables and
+  the sign-off timer take them. They agree with their netlists and SPEF
+  within 0.95 ps (partition) and 1.37 ps (block) at every port and corner,
+  where the views of 1.0 were up to 13.2 ps pessimistic at the reset
+  inputs and ``reg_req`` (run r29). The integration notes give each view's
+  known difference.
+* Equivalence. ``make signoff`` now ends with a proof of each level's final
+  netlist against the RTL, each charge product first on its own, in under
+  a minute; a final netlist with one product gate inverted is rejected
+  (run r28).
+* Testbench. The top's runs are shorter where they waited or repeated a
+  check, corner 11 of ``corner_cases`` puts a stop and a set doorbell for
+  one queue in one cycle while its node is offered, and a fault that skips
+  the restart there is caught. The scoreboard accepts a kept start tag
+  only where the specification's restart gives it, and both simulators see
+  the decisions and doorbells of one edge in one order (run r27).
+* DRC. Further draws of the sign-off command's DRC windows on the release
+  layouts, chosen from their listed windows, raised the checked windows to
+  289 of the partition's 378 and 1,162 of the top's 1,665, with no judged
+  marker (run r30).
+
 What was run
-------------
+~~~~~~~~~~~~
+
+* The release run r31: ``make signoff SIGNOFF_FLAGS=--release`` on a clean
+  checkout of 2b3774a with an empty build folder and an empty HOME, which
+  gave SIGNOFF PASS at the partition (30 checks, 65 minutes) and the top
+  (31 checks, 50 minutes), on a shared machine, then
+  the scan shift of every chain, the four-state reset test, the project's
+  own checks and the two equivalence proofs, all passing.
+  ``runs/r31_release.rst`` gives each check's verdict and figures, and
+  ``runs/r31_worst_paths.txt`` the worst path of each timing report.
+* ``make handoff`` in the same build: 76 files collected with their
+  manifest (checkout 2b3774a, clean), and every reader check passed at
+  both levels, the timing readers included, in 7 minutes.
+* CI (``bash .ci/run``) on a fresh clone of 2b3774a with an empty HOME: 15
+  of 15 steps passed in 33 minutes on a loaded machine.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+* DRC on the windows that no draw took: 89 of the partition's, all over
+  its memories, which the draw rarely takes, and 503 of the top's, since a
+  top draw takes 1 to 2.5 hours (``signoff/pending``, row
+  ``drc_coverage``).
+* Timing of the memories at any corner but the typical one, which every
+  corner uses with a 10% derate; their power is a fixed estimate, so the
+  power and the IR drop are estimates.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* A node has at most one decision outstanding, which caps its share at
+  about 1/213 of the decisions at full load (specification, Outstanding
+  decisions).
+* The static IR drop of the top grid is 1.45% on VDD against its 1.5%
+  share. Four grid variants were measured (run r21), and each eased the
+  drop only by costing setup or tap spread, so none was taken.
+* The flat tap spread is 13.8 ps against 15 ps.
+* The bound on searches after a wake counts three cycles for each other
+  operation, an estimate that probes confirmed.
+* The partition's abstract, which the top's layout and sign-off read,
+  keeps the router's timing of the gates above, so the top sees the
+  partition's ``rst`` up to 13.2 ps pessimistic. ``rst`` comes from the
+  top's reset synchronizer, so no port of the block sees it.
+* The four reset synchronizer flops are off the scan chains; test mode
+  bypasses them.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 0ffaf32, tagged ``v1.0``. Its release run,
+r26, rebuilt both levels from a clean checkout of that commit and signed
+them off under the release bars.
+
+What was run
+~~~~~~~~~~~~
 
 * The release run r26: ``make signoff SIGNOFF_FLAGS=--release`` on a clean
   checkout of 0ffaf32 with an empty build folder and an empty HOME. Both
@@ -80,7 +166,7 @@ What was run
   of 15 steps passed in 11 minutes.
 
 What was not run
-----------------
+~~~~~~~~~~~~~~~~
 
 * DRC on the windows that no draw took: 46% of the partition's and 42% of
   the top's.
@@ -90,8 +176,9 @@ What was not run
 * Timing of the memories at any corner but the typical one, which every
   corner uses with a 10% derate; their power is a fixed estimate, so the
   power and the IR drop are estimates.
+
 Known limitations
------------------
+~~~~~~~~~~~~~~~~~
 
 * A node has at most one decision outstanding, which caps its share at
   about 1/213 of the decisions at full load (specification, Outstanding

@@ -329,3 +329,13 @@ Area is standard-cell area without taps.
      - 0 / 0 (289 of 378, 1,162 of 1,665 windows)
      - not recorded
      - ``r30_drc_windows.rst``
+   * - r31
+     - both, release run of release 1.1
+     - ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of 2b3774a, then ``make handoff``
+     - +49.4 / +62.1 (sign-off)
+     - 0
+     - +7.6 / +14.2 (sign-off)
+     - 0
+     - 0 / 0
+     - 9,636 / 3,232
+     - ``r31_release.rst``

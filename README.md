@@ -18,52 +18,71 @@ which have no layout of their own, are outlined in orange, and the H-tree
 between the partitions. `runs/images/part_routed.png` shows the routed
 partition alone.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 0ffaf32, tagged `v1.0`. Its release run, r26, built
+Release 1.1 is commit 2b3774a, tagged `v1.1`. Its release run, r31, built
 both levels from a clean checkout of that commit with an empty build
-folder, and one `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS
-under the release bars at both levels (the partition 30 checks, the top
-31), with the scan shift of every chain, the four-state reset test and
-every project check passing. The run's figures equal those that r22
-recorded. `doc/release.rst` holds the release notes, and
-`doc/integration.rst` tells the integrator how to take the block.
+folder and an empty HOME, and one `make signoff SIGNOFF_FLAGS=--release`
+gave SIGNOFF PASS under the release bars at both levels (the partition 30
+checks, the top 31), with the scan shift of every chain, the four-state
+reset test, every project check and the equivalence proofs of both final
+netlists passing. `make handoff` in the same build collected the hand-off
+with every reader passing. The RTL, outline, floorplan and pin order are
+those of release 1.0 (commit 0ffaf32, run r26), and the layouts are the
+same to the byte. `doc/release.rst` holds the release notes of both
+releases, and `doc/integration.rst` tells the integrator how to take the
+block.
+
+Changes since release 1.0:
+
+* The hand-off timing views agree with their netlists within 1.37 ps at
+  every port and corner; those of 1.0 were up to 13.2 ps pessimistic at
+  the reset inputs and `reg_req` (r29).
+* `make signoff` ends with a proof of each level's final netlist against
+  the RTL, each charge product first on its own (r28).
+* The testbench has a directed case and a fault for the restart race, a
+  scoreboard that accepts a kept start tag only where the specification's
+  restart gives it, one order for both simulators at each clock edge, and
+  shorter top runs; mutant scores stay at 29 of 30 and 19 of 20 (r27).
+* Further DRC draws on the release layouts checked 289 of the partition's
+  378 windows and 1,162 of the top's 1,665, with no judged marker (r30).
+* The locked limits carry the new comment on `cells` (values unchanged).
 
 ## Targets and results
 
 Each figure names the run that made it (records in `runs/`). Sign-off
-and flat figures come from the release run r26 on commit 0ffaf32: the
+and flat figures come from the release run r31 on commit 2b3774a: the
 whole runs at both levels under the release bars, and the project's own
 checks (`make checks`) on the same layouts. Flow figures come from the
 flow's own timer.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, all queues backlogged | 666.6 decisions a kilocycle | 1,000.0 | bench `+test=workload`, sign-off bench check, r26 |
+| throughput, all queues backlogged | 666.6 decisions a kilocycle | 1,000.0 | bench `+test=workload`, sign-off bench check, r31 |
 | completion to decision, no contention | 18 cycles | 16 at most, checked | bench `+test=corner_cases` (case 3) |
 | selection order after a wake | the specification's bound (Selection) | checked by the model; corner 10 reaches 8 of 15 offers (r17); `corner_cases` at seeds 1 to 30 and `random` at seeds 1 to 60 pass in the simulator and under Verilator | r17, r27 |
-| setup at SS, 0.63 V, 100 C, 5% OCV | met | partition +49.4 ps, top +62.1 ps (sign-off); flat +40.4 ps | r26 |
-| hold at SS and FF | met | partition +7.6 ps, top +14.2 ps at FF (sign-off); flat +7.8 ps at FF, +19.0 ps at SS | r26 |
-| port budgets (completions 560 ps, doorbells 615 ps, decisions 505 ps, register port 4 ns) | in the constraints, from the mean clock | sdc, constrained and exceptions pass at both levels (sign-off) | r26 |
+| setup at SS, 0.63 V, 100 C, 5% OCV | met | partition +49.4 ps, top +62.1 ps (sign-off); flat +40.4 ps | r31 |
+| hold at SS and FF | met | partition +7.6 ps, top +14.2 ps at FF (sign-off); flat +7.8 ps at FF, +19.0 ps at SS | r31 |
+| port budgets (completions 560 ps, doorbells 615 ps, decisions 505 ps, register port 4 ns) | in the constraints, from the mean clock | sdc, constrained and exceptions pass at both levels (sign-off) | r31 |
 | partition budgets | written and used | 50% of the period at each side of a station | `doc/budgets.rst` |
-| flat timing with extracted parasitics | met at SS and FF | met: 0 unannotated nets, setup +40.4 ps at SS, hold +7.8 ps at FF | r26, `make checks` |
-| SLVT share | at most 35% of cells | partition 11.7%, top 21.6% | r26, `make checks` |
-| H-tree tap arrivals | within 15 ps | 13.8 / 13.5 ps flat at SS / TT, taken at each partition's first clock cell | r26, `make checks` |
-| clock insertion | at most 600 ps | 416.6 ps flat at SS | r26, `make checks` |
-| clock skew across the hierarchy | at most 100 ps | 47.6 ps flat at SS over every register and SRAM clock pin | r26, `make checks` |
-| hold buffers | under 10% of cell area | partition 7.3%, top 4.6% (was 9.7%) | r21, r26 |
+| flat timing with extracted parasitics | met at SS and FF | met: 0 unannotated nets, setup +40.4 ps at SS, hold +7.8 ps at FF | r31, `make checks` |
+| SLVT share | at most 35% of cells | partition 11.7%, top 21.6% | r31, `make checks` |
+| H-tree tap arrivals | within 15 ps | 13.8 / 13.5 ps flat at SS / TT, taken at each partition's first clock cell | r31, `make checks` |
+| clock insertion | at most 600 ps | 416.6 ps flat at SS | r31, `make checks` |
+| clock skew across the hierarchy | at most 100 ps | 47.6 ps flat at SS over every register and SRAM clock pin | r31, `make checks` |
+| hold buffers | under 10% of cell area | partition 7.3%, top 4.6% (was 9.7%) | r21, r31 |
 | starting utilization | 52% | partition 52.0%, top spine 51.2% | `make checks` |
 | plain channels | at most 12 um | 10.0 um channel, 6.0 um margins | floorplan check |
-| outline | about 1.2:1, fixed at RTL freeze | 440.484 x 369.9 um (1.19:1), partition 204.66 x 173.88 um; the die-area goals (162,935.1 and 35,586.3 um2) pass | r26 |
-| static IR drop | 2.5% per rail (partition 1.0%, top 1.5%) | partition 0.83% on VDD, 0.66% on VSS; top 1.45% on VDD, 1.38% on VSS (sign-off) | r26, causes in r21 |
-| power, workload at TT | none | partition 70.76 mW; top 299.8 mW with each partition's own figure | r26 |
-| DRC, LVS | clean | both clean; DRC 0 judged markers on 204 of the partition's 378 windows and 962 of the top's 1,665 over five draws each | r26, r23 |
+| outline | about 1.2:1, fixed at RTL freeze | 440.484 x 369.9 um (1.19:1), partition 204.66 x 173.88 um; the die-area goals (162,935.1 and 35,586.3 um2) pass | r31 |
+| static IR drop | 2.5% per rail (partition 1.0%, top 1.5%) | partition 0.83% on VDD, 0.66% on VSS; top 1.45% on VDD, 1.38% on VSS (sign-off) | r31, causes and four measured grid variants in r21 |
+| power, workload at TT | none | partition 70.76 mW; top 299.8 mW with each partition's own figure | r31 |
+| DRC, LVS | clean | both clean; DRC 0 judged markers on 289 of the partition's 378 windows over 22 draws and 1,162 of the top's 1,665 over 7 draws, on the release layouts; the rest unchecked (`signoff/pending`) | r31, r30 |
 | cells | plan: the measured counts (first estimate 26,000 a partition and 16,000 at the top, 120,000 in all); ceilings 52,000 and 32,000 at synthesis | partition 43,225 / 48,150 / 57,030, top 14,664 / 17,654 / 21,168 at synthesis / placement / routing; 187,564 in all at synthesis; fanout 4 tried and rejected | r20, r09 |
-| mutants | 85% of 30 drawn, 70% of 20 in control logic | partition 29 of 30 (96.7%) and 19 of 20 (95%); top 29 of 30 (96.7%) and 19 of 20 (95%) | r26, r27 |
-| coverage | 90% of lines and branches | partition 99.4% lines, 98.8% branches; top 98.8% lines, 97.7% branches | r26, r27 |
-| faults of the design review's high findings | each caught | 12 of 12 (partition 7, top 5) | r19, r26 |
-| equivalence against the RTL | proved | final netlists of both levels equivalent, each of the six charge products first on its own (partition 2,447 compare points, top 1,059), 33 s in all; a changed product gate is rejected at both levels; the partition's netlist after global placement in about 30 s in CI | r28, `make equiv-final`, `make ci-equiv` |
-| sign-off | SIGNOFF PASS at every level, from a clean checkout, under the release bars | partition SIGNOFF PASS (30 checks); top SIGNOFF PASS (31 checks), both with `--release`; scan shift, reset and own checks pass | r26 |
+| mutants | 85% of 30 drawn, 70% of 20 in control logic | partition 29 of 30 (96.7%) and 19 of 20 (95%); top 29 of 30 (96.7%) and 19 of 20 (95%) | r31, r27 |
+| coverage | 90% of lines and branches | partition 99.4% lines, 98.8% branches; top 98.8% lines, 97.7% branches | r31, r27 |
+| faults of the design review's high findings | each caught | 12 of 12 (partition 7, top 5); with the restart race's fault, the partition catches 8 of 8 | r19, r27, r31 |
+| equivalence against the RTL | proved | final netlists of both levels equivalent, each of the six charge products first on its own (partition 2,447 compare points, top 1,059), 33 s in all; a changed product gate is rejected at both levels; the partition's netlist after global placement in about 30 s in CI | r28, r31, `make equiv-final`, `make ci-equiv` |
+| sign-off | SIGNOFF PASS at every level, from a clean checkout, under the release bars | partition SIGNOFF PASS (30 checks); top SIGNOFF PASS (31 checks), both with `--release`; scan shift, reset, own checks and equivalence proofs pass | r31 |
 
 ## Status
 
@@ -72,27 +91,26 @@ a456a04 (see RTL freeze below). Both levels are routed to GDS through an
 ECO stage, the partition's GDS is merged into the top's, and `make handoff`
 collects every hand-off view with a manifest. Flat timing across both
 levels meets setup and hold at SS and FF, with the clock inside every
-limit. Release 1.0 (commit 0ffaf32) was cut from the release run r26,
+limit. Release 1.1 (commit 2b3774a) was cut from the release run r31,
 which rebuilt both levels from a clean checkout and signed them off under
-the release bars, with the project's own checks passing. CI (`bash
-.ci/run`) passed 15 of 15 steps in 11 minutes on the release commit
-0ffaf32, and again in 13 minutes on commit e0f73ec after the work that
-followed the release, each from a fresh clone with an empty HOME. The
-commits after e0f73ec change the documents, add the equivalence proofs of
-the final netlists (r28) and the bench work of r27.
+the release bars, with every project step passing. CI (`bash .ci/run`)
+passed 15 of 15 steps on the release commit 2b3774a in 33 minutes on a
+loaded machine, from a fresh clone with an empty HOME. Release 1.0
+(commit 0ffaf32) was cut from run r26 in the same way.
 
-Closed in this landing:
+Closed for release 1.1 (r24 to r31):
 
-* Release 1.0. `make signoff SIGNOFF_FLAGS=--release` on a clean checkout
-  of 0ffaf32 gave SIGNOFF PASS at both levels under the release bars, and
-  the scan shift, the reset test and `make checks` passed (r26). Its
-  figures equal r22's, and the rebuilt layouts are r22's to the byte.
-* `make worst-paths` writes the path of least slack from each sign-off and
-  flat timing report into one file; `runs/r26_worst_paths.txt` is the
-  release run's.
-
-Closed on main after release 1.0:
-
+* Release 1.1. `make signoff SIGNOFF_FLAGS=--release` on a clean checkout
+  of 2b3774a gave SIGNOFF PASS at both levels under the release bars, and
+  the scan shift, the reset test, `make checks` and both equivalence
+  proofs passed (r31). The rebuilt layouts are release 1.0's to the byte.
+  `runs/r31_worst_paths.txt` holds the worst path of each timing report.
+* DRC windows. A draw lists its windows before the deck runs, so further
+  draws were chosen from the listed windows of 60 partition seeds and 8
+  top seeds. With the whole run, the checked windows on the release
+  layouts rose to 289 of the partition's 378 (22 draws) and 1,162 of the
+  top's 1,665 (7 draws), with no judged marker, so nothing needed a fix
+  (r30). The rest stay open (below).
 * Equivalence of the final netlists. `make equiv-final` cuts each charge
   product out of the final netlist of each level and proves it against the
   charge function of the RTL's package, then proves the whole netlist, with
@@ -146,7 +164,7 @@ Closed on main after release 1.0:
   partition's abstract, which the top's layout and sign-off read, is
   unchanged, so no layout stage reran (r29).
 
-Closed in the closure work before the release (r17 to r23):
+Closed in the closure work before release 1.0 (r17 to r23):
 
 * The specification's locked limits now carry the outline fixed at RTL
   freeze as a goal on the die area at both levels, and both layouts meet
@@ -207,14 +225,20 @@ Closed in the closure work before the release (r17 to r23):
 
 Open, with the reason:
 
-* The top's IR drop still passes with little to spare: 1.45% on VDD and 1.38% on VSS against 1.5% (r22). The worst
+* DRC on the windows that no draw took: 89 of the partition's 378, all
+  over its memories, each of which came up in 0.7% of 60 listed draws on
+  average, and 503 of the top's 1,665, since a top draw took 1 to 2.5
+  hours of 3 to 5 cores and the last two each checked about an eighth of
+  the windows left (r30). `signoff/pending` gives the figures in the row `drc_coverage`.
+* The top's IR drop still passes with little to spare: 1.45% on VDD and
+  1.38% on VSS against 1.5% (r31, as in r22). The worst
   points are the partition instances: about half of the 10 mV lies in the
   partition's own 0.12 um M5 pin straps between the top's via stack and the
   row where the analysis attaches the partition's load, and most of the
   rest in the seven-row stacks from M5 to M8. Wider partition straps halved
   the drop at the partitions but cost 17.5 ps of flat setup and put the tap
   spread 0.2 ps under its limit, and two other grid changes cost the top's
-  setup; none was taken (r21).
+  setup; none of the four measured grid variants was taken (r21).
 * The flat tap spread (13.8 ps at SS) is near its 15 ps limit, because it
   includes each partition's own wire to its first clock cell.
 * The sign-off bench check's own sum of the top's run times was 42.4 s on
@@ -255,10 +279,12 @@ Open, with the reason:
   outside the products may end as no answer, which fails the step without
   naming the difference (r28).
 * The locked `cells` ceilings (52,000 and 32,000) are 1.2 and 2.2 times the
-  measured synthesis counts, and their comment in the locked file still
-  speaks of the first estimate. They are kept as locked.
+  measured synthesis counts; their comment calls them twice the first
+  estimate. They are kept as locked.
 * A node's share is capped by the one-outstanding rule at about 1/213 of the
-  decisions at full load (specification, Outstanding decisions).
+  decisions at full load (specification, Outstanding decisions), because a
+  node has at most one decision outstanding; lifting the cap would change
+  the frozen RTL.
 * The reset synchronizers use the kit's flop with an asynchronous clear,
   which has no scan twin, so their four flops are not on scan chains; test
   mode bypasses them.
@@ -271,11 +297,13 @@ Open, with the reason:
 Estimates: the memories have only a typical timing view, which every corner
 uses with a 10% derate against 5% for other cells, and their power is a
 fixed figure of the specification (Power), so the memory timing, the power
-and the IR drop rest on estimates.
+and the IR drop rest on estimates. The bound on searches after a wake
+rests on an estimate of three cycles for each other operation (above).
 
-`signoff/pending` is empty. A project check whose key (without a colon)
-stands there is still run and reported as a listed miss; the sign-off
-command's items have no row. CI does not build the hand-off.
+`signoff/pending` holds one row of the project's own, `drc_coverage`
+(above), under a key without a colon. The sign-off command's items have
+no row, and a release run passes with it (r31). CI does not build the
+hand-off.
 
 ## RTL freeze
 
