@@ -95,8 +95,10 @@ limit. Release 1.1 (commit 2b3774a) was cut from the release run r31,
 which rebuilt both levels from a clean checkout and signed them off under
 the release bars, with every project step passing. CI (`bash .ci/run`)
 passed 15 of 15 steps on the release commit 2b3774a in 33 minutes on a
-loaded machine, from a fresh clone with an empty HOME. Release 1.0
-(commit 0ffaf32) was cut from run r26 in the same way.
+loaded machine, from a fresh clone with an empty HOME. The commits after
+2b3774a change only documents, run records, the DRC seed list of `make
+drc-draws` and the `drc_coverage` row. Release 1.0 (commit 0ffaf32) was
+cut from run r26 in the same way.
 
 Closed for release 1.1 (r24 to r31):
 
