@@ -212,7 +212,7 @@ the release bars, rebuilt the same layouts byte for byte and gave the same
 figures, so the runs named below stand for both. Run r31, the release run
 of release 1.1, did the same again on the same layouts and added the
 equivalence proofs of both final netlists. Run r30 drew further sets of
-DRC windows on these layouts: 289 of the partition's 378 windows and 1,162
+DRC windows on these layouts: 289 of the partition's 378 windows and 1,300
 of the top's 1,665 have been checked, with no judged marker, and the rest
 have not.
 
@@ -225,7 +225,7 @@ have not.
    * - GDS, both levels
      - DRC and LVS of r22 (partition, and block with the partitions merged)
      - DRC covered 289 of the partition's 378 windows over 22 draws and
-       1,162 of the block's 1,665 over 7 draws on these layouts (r30, r31),
+       1,300 of the block's 1,665 over 9 draws on these layouts (r30, r31),
        and the rest are unchecked. The GDS is streamed without dates, so the same layout
        gives the same checksum.
    * - partition LEF and abstract Liberty

@@ -79,7 +79,7 @@ Changes since 1.0
   the decisions and doorbells of one edge in one order (run r27).
 * DRC. Further draws of the sign-off command's DRC windows on the release
   layouts, chosen from their listed windows, raised the checked windows to
-  289 of the partition's 378 and 1,162 of the top's 1,665, with no judged
+  289 of the partition's 378 and 1,300 of the top's 1,665, with no judged
   marker (run r30).
 
 What was run
@@ -103,7 +103,7 @@ What was not run
 ~~~~~~~~~~~~~~~~
 
 * DRC on the windows that no draw took: 89 of the partition's, all over
-  its memories, which the draw rarely takes, and 503 of the top's, since a
+  its memories, which the draw rarely takes, and 365 of the top's, since a
   top draw takes 1 to 2.5 hours (``signoff/pending``, row
   ``drc_coverage``).
 * Timing of the memories at any corner but the typical one, which every

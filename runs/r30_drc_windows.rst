@@ -37,7 +37,7 @@ Results
 .. code-block:: text
 
    txs_part: 289 distinct windows of 378 (76.5%), 0 judged markers
-   txs_top: 1162 distinct windows of 1665 (69.8%), 0 judged markers
+   txs_top: 1300 distinct windows of 1665 (78.1%), 0 judged markers
    drc_draws: PASS
 
 .. list-table::
@@ -54,10 +54,10 @@ Results
      - 0
      - 25 to 100 minutes at 1 to 2 cores, beside other runs
    * - top
-     - r26 and seeds 6, 8, 9, 10, 11, 12
-     - 1,162 of 1,665 (69.8%), was 333 on this layout
+     - r26 and seeds 6, 8, 9, 10, 11, 12, 13, 14
+     - 1,300 of 1,665 (78.1%), was 333 on this layout
      - 0
-     - 2.5 hours at 3 cores (seeds 6 and 8), 1 to 1.5 hours at 5 cores (9 to 12)
+     - 2.5 hours at 3 cores (seeds 6 and 8), 1 to 1.5 hours at 5 cores (9 to 14)
 
 ``runs/r30_drc_windows.txt`` holds the script's output with a map of each
 level's windows (north up, ``#`` checked). ``make drc-draws`` repeats the
@@ -71,9 +71,9 @@ What was not checked
 The partition's 89 unchecked windows all lie over its memories, which are
 black boxes taken as their LEF pins, and at 0.7% a draw each would take
 hundreds of draws. A top draw took 1 to 2.5 hours of 3 to 5 cores on the
-shared machine, and the last two each checked about an eighth of the
-windows left, so the remaining 503 top windows would take well over ten
-more draws. Top draws at seeds 5 and 7, and the first starts of 10 and 11
+shared machine, and the last two added 73 and 65 of the 503 windows then
+left, so the remaining 365 top windows would take well over ten more
+draws. Top draws at seeds 5 and 7, and the first starts of 10 and 11
 at 2 cores, were stopped before they ended, to leave memory and cores to
 the other runs, and count for nothing.
 ``signoff/pending`` gives both figures in the row ``drc_coverage``.

@@ -283,7 +283,7 @@ What was not run
 
 * DRC covered the windows that this run's draw took, together with the
   further draws of r30 on the same layouts (289 of the partition's 378
-  windows and 1,162 of the top's 1,665); the rest are unchecked.
+  windows and 1,300 of the top's 1,665); the rest are unchecked.
 * ``make sweep`` and the Verilator seeds were run in r27 on the bench of
   this release (``review`` at seeds 1 to 10 on its final commit), not in
   this run.

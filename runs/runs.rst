@@ -321,12 +321,12 @@ Area is standard-cell area without taps.
      - ``r29_view_timing.rst``
    * - r30
      - both, DRC windows on the release layouts
-     - DRC draws chosen from their listed windows, at 21 seeds (partition) and 6 (top)
+     - DRC draws chosen from their listed windows, at 21 seeds (partition) and 8 (top)
      - not run
      - not run
      - not run
      - not run
-     - 0 / 0 (289 of 378, 1,162 of 1,665 windows)
+     - 0 / 0 (289 of 378, 1,300 of 1,665 windows)
      - not recorded
      - ``r30_drc_windows.rst``
    * - r31

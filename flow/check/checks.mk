@@ -111,7 +111,7 @@ check-bad-cases: check-top-spef
 # are those whose windows, listed before the deck runs, added most windows
 # not yet checked (run r30).
 DRC_SEEDS_txs_part ?= 1 2 3 4 6 7 10 17 44 47 43 56 42 35 40 20 41 19 68 25 38
-DRC_SEEDS_txs_top ?= 6 8 9 10 11 12
+DRC_SEEDS_txs_top ?= 6 8 9 10 11 12 13 14
 DRC_LEVELS ?= txs_part txs_top
 DRC_JOBS ?= $(THREADS)
 .PHONY: drc-draws

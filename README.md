@@ -45,7 +45,7 @@ Changes since release 1.0:
   restart gives it, one order for both simulators at each clock edge, and
   shorter top runs; mutant scores stay at 29 of 30 and 19 of 20 (r27).
 * Further DRC draws on the release layouts checked 289 of the partition's
-  378 windows and 1,162 of the top's 1,665, with no judged marker (r30).
+  378 windows and 1,300 of the top's 1,665, with no judged marker (r30).
 * The locked limits carry the new comment on `cells` (values unchanged).
 
 ## Targets and results
@@ -76,7 +76,7 @@ flow's own timer.
 | outline | about 1.2:1, fixed at RTL freeze | 440.484 x 369.9 um (1.19:1), partition 204.66 x 173.88 um; the die-area goals (162,935.1 and 35,586.3 um2) pass | r31 |
 | static IR drop | 2.5% per rail (partition 1.0%, top 1.5%) | partition 0.83% on VDD, 0.66% on VSS; top 1.45% on VDD, 1.38% on VSS (sign-off) | r31, causes and four measured grid variants in r21 |
 | power, workload at TT | none | partition 70.76 mW; top 299.8 mW with each partition's own figure | r31 |
-| DRC, LVS | clean | both clean; DRC 0 judged markers on 289 of the partition's 378 windows over 22 draws and 1,162 of the top's 1,665 over 7 draws, on the release layouts; the rest unchecked (`signoff/pending`) | r31, r30 |
+| DRC, LVS | clean | both clean; DRC 0 judged markers on 289 of the partition's 378 windows over 22 draws and 1,300 of the top's 1,665 over 9 draws, on the release layouts; the rest unchecked (`signoff/pending`) | r31, r30 |
 | cells | plan: the measured counts (first estimate 26,000 a partition and 16,000 at the top, 120,000 in all); ceilings 52,000 and 32,000 at synthesis | partition 43,225 / 48,150 / 57,030, top 14,664 / 17,654 / 21,168 at synthesis / placement / routing; 187,564 in all at synthesis; fanout 4 tried and rejected | r20, r09 |
 | mutants | 85% of 30 drawn, 70% of 20 in control logic | partition 29 of 30 (96.7%) and 19 of 20 (95%); top 29 of 30 (96.7%) and 19 of 20 (95%) | r31, r27 |
 | coverage | 90% of lines and branches | partition 99.4% lines, 98.8% branches; top 98.8% lines, 97.7% branches | r31, r27 |
@@ -110,8 +110,8 @@ Closed for release 1.1 (r24 to r31):
 * DRC windows. A draw lists its windows before the deck runs, so further
   draws were chosen from the listed windows of 60 partition seeds and 8
   top seeds. With the whole run, the checked windows on the release
-  layouts rose to 289 of the partition's 378 (22 draws) and 1,162 of the
-  top's 1,665 (7 draws), with no judged marker, so nothing needed a fix
+  layouts rose to 289 of the partition's 378 (22 draws) and 1,300 of the
+  top's 1,665 (9 draws), with no judged marker, so nothing needed a fix
   (r30). The rest stay open (below).
 * Equivalence of the final netlists. `make equiv-final` cuts each charge
   product out of the final netlist of each level and proves it against the
@@ -229,9 +229,8 @@ Open, with the reason:
 
 * DRC on the windows that no draw took: 89 of the partition's 378, all
   over its memories, each of which came up in 0.7% of 60 listed draws on
-  average, and 503 of the top's 1,665, since a top draw took 1 to 2.5
-  hours of 3 to 5 cores and the last two each checked about an eighth of
-  the windows left (r30). `signoff/pending` gives the figures in the row `drc_coverage`.
+  average, and 365 of the top's 1,665, since a top draw took 1 to 2.5
+  hours of 3 to 5 cores and the last two added 73 and 65 windows (r30). `signoff/pending` gives the figures in the row `drc_coverage`.
 * The top's IR drop still passes with little to spare: 1.45% on VDD and
   1.38% on VSS against 1.5% (r31, as in r22). The worst
   points are the partition instances: about half of the 10 mV lies in the
