@@ -217,8 +217,10 @@ sets ``reg_write``, ``reg_addr`` and ``reg_wdata`` and then raises
 access and raises ``reg_ack``, with ``reg_rdata`` valid for a read. The host
 then lowers ``reg_req``, and the block lowers ``reg_ack``. The next request
 may start once ``reg_ack`` is low. An access waits at most 16 core cycles for
-its slot in a partition pipeline; a round trip takes about 10 ``reg_clk``
-cycles.
+its slot in a partition pipeline. A round trip takes about 10 ``reg_clk``
+cycles, and ``reg_ack`` rises at most 12 ``reg_clk`` cycles after ``reg_req``
+when both clocks run at their rated frequencies. The bounds after a reset are
+given under Resets.
 
 Registers are 32 bits; unused bits read 0 and are ignored on write. An
 address that maps to nothing reads 0 and ignores writes.
@@ -357,11 +359,34 @@ released through two-flop synchronizers.
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles
      - clears the register port: ``reg_ack`` falls. The core abandons any
-       access in flight (its write may or may not take effect) and takes no
-       new request until it is idle and has seen ``reg_req`` low.
+       access in flight (its write may or may not take effect).
    * - both
      - both lengths
      - as at power-up: the epoch is cleared to 0
 
 The epoch counter is cleared only while both resets are asserted, and
 advances by one at each release of ``rst_n`` alone.
+
+A request may be raised in any ``reg_clk`` cycle, including the cycle in which
+a reset is released, and may be held high through ``reg_rst_n``. A request
+that is high while ``reg_rst_n`` is asserted is taken as a new request once
+the port is out of reset. Every request is acknowledged with its own data,
+within these bounds at the rated clock frequencies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset before the request
+     - ``reg_ack`` rises within
+   * - none, or a reset that ended earlier than the bound allows
+     - 12 ``reg_clk`` cycles after ``reg_req`` rises
+   * - ``reg_rst_n``
+     - 15 ``reg_clk`` cycles after the release of ``reg_rst_n`` or after
+       ``reg_req`` rises, whichever is later
+   * - ``rst_n``, with or without ``reg_rst_n``
+     - 42 ``reg_clk`` cycles after the release of ``rst_n`` (the core's reset
+       and its 256-cycle init walk take about 30), or the bound of the row
+       above if that ends later
+
+Releases 1.0 and 1.1 locked the port up when a request reached the core in
+the same cycle as the end of a ``reg_rst_n`` abort (see the release notes).
