@@ -26,3 +26,66 @@ eco1-sources:
 	@mkdir -p $(ECO1_SRC)
 	@rsync -rc --delete $(ECO1)/src.new/ $(ECO1_SRC)/
 	@rm -rf $(ECO1)/src.new
+
+# Synthesis of the patched top, with the frozen top's settings and views
+ECO1_RTL = $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(TOP_RTL))
+
+.PHONY: eco1-synth
+eco1-synth: $(ECO1)/synth.v
+
+$(ECO1)/stamps/synth: eco1-sources FORCE
+	$(call stamp,$(ECO1_RTL) $(SYNTH_SCRIPT) $(TOP_SDC) $(TOP_PART_LEF) $(TOP_PART_LIB),SYNTH_VERSION KIT_VTS TOP_DONT_USE)
+
+$(ECO1)/synth.v: KIT_DONT_USE := $(TOP_DONT_USE)
+$(ECO1)/synth.v: $(ECO1)/stamps/synth
+	@mkdir -p $(ECO1)/logs
+	@echo "synth: txs_top with ECO 1"
+	@$(call run_synth,txs_top,$(ECO1)/synth,$(ECO1_RTL),$(TOP_SDC),rst_n,$(KIT_LIB_SS) $(TOP_MACRO_LIB),$(KIT_TECH_LEF) $(KIT_CELL_LEF) $(TOP_MACRO_LEF)) \
+	  > $(ECO1)/logs/synth.log 2>&1 || { tail -5 $(ECO1)/logs/synth.log; exit 1; }
+	@cp $(ECO1)/synth/synth.v $@
+
+# The patch: the endpoints whose logic the patched RTL changes, found by
+# simulating the routed netlist and the patched one on random words, and
+# the patched netlist's cells that drive them
+.PHONY: eco1-patch eco1-layout eco1-gds eco1-views eco1-picture eco1
+eco1-patch: $(ECO1)/patch.txt
+
+$(ECO1)/stamps/patch: $(ECO1)/synth.v FORCE
+	$(call stamp,$< $(TOP)/final.v flow/eco/patch.py $(TOP_MACRO_LEF))
+
+$(ECO1)/patch.txt: $(ECO1)/stamps/patch
+	@echo "patch: txs_top with ECO 1"
+	@python3 flow/eco/patch.py $(TOP)/final.v $(ECO1)/synth.v --liberty $(KIT_LIB_SS) --lef $(TOP_MACRO_LEF) \
+	  --ignore 'scan_out*' --out $@ | tee $(ECO1)/logs/patch.log
+
+# The ECO's layout stage on the release database: place and route the
+# patch, fill, and write the database, DEF and netlist
+eco1_env = $(top_env) FLOW_OUT=$(ECO1) ECO_PATCH=$(ECO1)/patch.txt
+
+$(ECO1)/stamps/layout: $(ECO1)/patch.txt $(TOP)/final.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) flow/top/eco1.tcl flow/common/eco.tcl flow/top/timing.tcl $(TOP_PNR_INPUTS) \
+	  $(TOP_CORNER_LIBS),PNR_VERSION TOP_MIN_SIGNAL_LAYER TOP_MAX_LAYER TOP_CLOCK_LAYERS TOP_ROUTE_ITERATIONS \
+	  TOP_ROUTE_TIME_LIMIT TOP_FILLERS)
+
+$(ECO1)/final.odb: $(ECO1)/stamps/layout
+	@mkdir -p $(ECO1)/logs
+	@cp $(TOP)/final.odb $(ECO1)/start.odb
+	@echo "layout: txs_top with ECO 1"
+	@$(eco1_env) $(call run_pnr,flow/top/eco1.tcl) > $(ECO1)/logs/layout.log 2>&1 \
+	  || { tail -20 $(ECO1)/logs/layout.log; exit 1; }
+	@sed -n '/^router markers/,$$p' $(ECO1)/logs/layout.log | head -30
+
+$(ECO1)/final.def $(ECO1)/final.v: $(ECO1)/final.odb
+
+eco1-layout: $(ECO1)/final.odb
+
+# GDS of the ECO top, with the routed partition merged in
+$(ECO1)/final.gds: $(ECO1)/final.def flow/common/gds.py $(wildcard $(TOP_PART_GDS))
+	@echo "gds: txs_top with ECO 1"
+	@QT_QPA_PLATFORM=offscreen klayout -zz -rd layout=$< -rd out=$@ -rd tech=$(KIT_LAYER_TECH) \
+	  -rd lef='$(TOP_CHECK_LEF)' -rd gds='$(KIT_GDS) $(TOP_PART_GDS)' \
+	  -rd allow_empty='$(TOP_GDS_EMPTY)' -r flow/common/gds.py > $(ECO1)/logs/gds.log 2>&1 \
+	  && test -f $@ || { tail -5 $(ECO1)/logs/gds.log; echo "gds: no $@ written"; exit 1; }
+	@tail -3 $(ECO1)/logs/gds.log
+
+eco1-gds: $(ECO1)/final.gds
