@@ -8,6 +8,35 @@ design = "eco/txs_top_eco1.json"
 part_views = "build/txs_part/abstract"
 src = "build/txs_top_eco1/src"
 
+# The ECO changes the release layout only where its patch needs it. Its
+# patch is one cell of the resynthesized RTL, which takes the place of the
+# one gate that it replaces (the register engine's re-arm logic).
+[frozen]
+start = "build/txs_top/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["_25107_"]
+reason = "_25107_ computed the register engine's armed flag with the abort's clear, which ECO 1 takes out; the patch's new gate stands in its place"
+
+# Targets of the ECO, set from the patch's synthesized size (one gate with
+# five input nets, in the place of one gate with five): the gate and up to
+# two delay cells for hold, the gate that it replaces and up to two dead
+# cells behind it, no unchanged cell moved, and the nets of both gates.
+[[goal]]
+figure = "cells_added"
+max = 3
+
+[[goal]]
+figure = "cells_removed"
+max = 3
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 12
+
 [files]
 synth = "build/txs_top_eco1/synth.v"
 def = "build/txs_top_eco1/final.def"

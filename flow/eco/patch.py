@@ -218,10 +218,10 @@ def main():
     for net in routed.driver:
         value = routed.value(net)
         if value not in (0, MASK):
-            known.setdefault(value, net)
+            known.setdefault(value, []).append(net)
     for port, direction in routed.ports.items():
         if direction == 'input':
-            known.setdefault(routed.value(port), port)
+            known.setdefault(routed.value(port), []).append(port)
 
     # Copy each changed cone from the patched netlist down to the nets whose
     # function the routed netlist already has
@@ -268,7 +268,7 @@ def describe(origin):
     if 'cell' in origin:
         return 'cell ' + ' '.join(origin['cell'])
     if 'net' in origin:
-        return 'net ' + origin['net']
+        return 'net ' + ' '.join(origin['net'])
     return f"constant {origin['constant']}"
 
 

@@ -83,36 +83,11 @@ foreach line $lines {
 }
 puts "eco1: [llength $new_cells] cells created"
 
-proc source_net {words} {
-  switch [lindex $words 0] {
-    net {
-      return [find_net [lindex $words 1]]
-    }
-    cell {
-      return [[[find_inst [lindex $words 1]] findITerm [lindex $words 2]] getNet]
-    }
-    default {
-      error "eco1: cannot take a source from $words"
-    }
-  }
-}
-
-# Join the new cells' inputs
-foreach line $lines {
-  if {[lindex $line 0] ne "input"} {
-    continue
-  }
-  lassign $line - name pin
-  set net [source_net [lrange $line 3 end]]
-  [[find_inst $name] findITerm $pin] connect $net
-  touch $net
-}
-
-# Move each changed endpoint to its new logic. Where the old logic reaches
-# the endpoint through buffers of its own (hold and repair buffers), the
-# new logic takes the first buffer's input instead, so that the buffers
+# Find the pin that each changed endpoint is fed at. Where the old logic
+# reaches the endpoint through buffers of its own (hold and repair buffers),
+# the new logic takes the first buffer's input instead, so that the buffers
 # keep their delay.
-set dead_nets {}
+set moves {}
 foreach line $lines {
   if {[lindex $line 0] ne "endpoint"} {
     continue
@@ -128,7 +103,95 @@ foreach line $lines {
     set iterm [[$driver getInst] findITerm A]
     set old [$iterm getNet]
   }
+  lappend moves [list $iterm $old [lrange $line 3 end]]
+}
+
+# Find the gates that only the moved pins read, and their inputs
+set moved_pins [lmap move $moves {lindex $move 0}]
+set old_cells [dict create]
+set old_inputs [dict create]
+set queue [lmap move $moves {lindex $move 1}]
+while {[llength $queue] > 0} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  set live [llength [$net getBTerms]]
+  foreach load [loads_of $net] {
+    if {[lsearch -exact $moved_pins $load] < 0 && ![dict exists $old_cells [[$load getInst] getName]]} {
+      set live 1
+    }
+  }
+  set driver [driver_of $net]
+  if {$live || $driver eq "NULL" || [[[$driver getInst] getMaster] isSequential] || [[$driver getInst] isBlock]} {
+    continue
+  }
+  dict set old_cells [[$driver getInst] getName] 1
+  foreach input [[$driver getInst] getITerms] {
+    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+      dict set old_inputs [[$input getNet] getName] 1
+      lappend queue [$input getNet]
+    }
+  }
+}
+puts "eco1: the old logic is [dict size $old_cells] cells with inputs [dict keys $old_inputs]"
+
+# Take a source net from the patch's candidates, which carry the same
+# logic: one that the old logic read, else the one whose driver stands
+# nearest the moved pin, to keep the new wires short
+set reference [[lindex $moved_pins 0] getInst]
+proc source_net {words} {
+  if {[lindex $words 0] eq "cell"} {
+    return [[[find_inst [lindex $words 1]] findITerm [lindex $words 2]] getNet]
+  }
+  if {[lindex $words 0] ne "net"} {
+    error "eco1: cannot take a source from $words"
+  }
+  set candidates {}
+  foreach name [lrange $words 1 end] {
+    set net [[ord::get_db_block] findNet [string trimleft $name "\\"]]
+    if {$net ne "NULL"} {
+      lappend candidates $net
+    }
+  }
+  if {[llength $candidates] == 0} {
+    error "eco1: none of the nets [lrange $words 1 end] is in the routed database"
+  }
+  foreach net $candidates {
+    if {[dict exists $::old_inputs [$net getName]]} {
+      return $net
+    }
+  }
+  set box [$::reference getBBox]
+  set best {}
+  foreach net $candidates {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set other [[$driver getInst] getBBox]
+    set distance [expr {abs([$other xMin] - [$box xMin]) + abs([$other yMin] - [$box yMin])}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $net]
+    }
+  }
+  return [expr {$best eq "" ? [lindex $candidates 0] : [lindex $best 1]}]
+}
+
+# Join the new cells' inputs
+foreach line $lines {
+  if {[lindex $line 0] ne "input"} {
+    continue
+  }
+  lassign $line - name pin
   set net [source_net [lrange $line 3 end]]
+  [[find_inst $name] findITerm $pin] connect $net
+  touch $net
+}
+
+# Move each changed endpoint to its new logic
+set dead_nets {}
+foreach move $moves {
+  lassign $move iterm old words
+  set net [source_net $words]
   puts "eco1: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] moves from [$old getName] to [$net getName]"
   $iterm disconnect
   $iterm connect $net
@@ -220,12 +283,50 @@ dict for {name net} $touched {
   }
 }
 global_route -end_incremental
+
+# Hold every other routed net as fixed special wiring while the router joins
+# the touched nets, and give each its own wire back after. Left free, the
+# router took up 111 neighbouring nets, a clock net among them, in its
+# windows around the 8 touched ones.
+set held {}
+set shape_iterator [odb::new_dbWireShapeItr]
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+  if {[dict exists $touched [$net getName]] || [$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set wire [$net getWire]
+  set swire [odb::dbSWire_create $net ROUTED]
+  odb::dbWireShapeItr_begin $shape_iterator $wire
+  while {[odb::dbWireShapeItr_next $shape_iterator $shape]} {
+    if {[$shape isVia]} {
+      lassign [$shape getViaXY] x y
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      odb::dbSBox_create $swire $via $x $y NONE
+    } else {
+      odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+    }
+  }
+  $wire detach
+  $net setSpecial
+  lappend held [list $net $wire $swire]
+}
+puts "eco1: [llength $held] routed nets held while the touched nets are routed"
 set_routing_layers -signal [flow_setting TOP_MIN_SIGNAL_LAYER]-[flow_setting TOP_MAX_LAYER] \
   -clock [flow_setting TOP_CLOCK_LAYERS]
 detailed_route -output_drc [report_file eco1_drc.rpt] -droute_end_iter [flow_setting TOP_ROUTE_ITERATIONS] \
   -droute_time_limit [flow_setting TOP_ROUTE_TIME_LIMIT] -bottom_routing_layer [flow_setting TOP_MIN_SIGNAL_LAYER] \
   -top_routing_layer [flow_setting TOP_MAX_LAYER] -verbose 1
 set markers [detailed_route_num_drvs]
+foreach entry $held {
+  lassign $entry net wire swire
+  odb::dbSWire_destroy $swire
+  $net clearSpecial
+  $wire attach $net
+}
 set antennas [check_antennas -report_file [report_file eco1_antennas.rpt]]
 
 # Fill the rows again and join the supply pins
