@@ -59,7 +59,6 @@ include flow/part/settings.mk
 include flow/check/checks.mk
 include flow/check/size.mk
 include flow/check/sweep.mk
-include eco/eco1.mk
 
 export $(LAYER_SETTINGS) $(FLOORPLAN_SETTINGS) $(PDN_SETTINGS) $(GLOBAL_SETTINGS) $(PLACE_SETTINGS) \
   $(CTS_SETTINGS) $(GROUTE_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS) $(FINAL_SETTINGS) $(REPORT_SETTINGS)
@@ -350,15 +349,21 @@ views: part-abstract part-views part-gds part-picture
 SIGNOFF_FLAGS ?=
 signoff: part part-abstract part-views part-gds part-picture
 	$(MAKE) top gds-top views-top picture-top
+	$(MAKE) eco1
 	@failed=""; \
 	  signoff run signoff/txs_part.toml $(SIGNOFF_FLAGS) --out build/signoff/txs_part || failed="$$failed txs_part"; \
 	  signoff run signoff/txs_top.toml $(SIGNOFF_FLAGS) --out build/signoff/txs_top || failed="$$failed txs_top"; \
+	  signoff run signoff/txs_top_eco1.toml $(SIGNOFF_FLAGS) --out build/signoff/txs_top_eco1 || failed="$$failed txs_top_eco1"; \
 	  bash tests/scan_shift/run.sh part $(PART)/final.v || failed="$$failed scan_part"; \
 	  bash tests/scan_shift/run.sh top $(TOP)/final.v $(PART)/final.v || failed="$$failed scan_top"; \
+	  $(MAKE) eco1-scan || failed="$$failed scan_top_eco1"; \
 	  bash tests/reset_x/run.sh || failed="$$failed reset_x"; \
+	  $(MAKE) eco1-reset || failed="$$failed reset_x_eco1"; \
 	  $(MAKE) check-part check-top checks || failed="$$failed checks"; \
+	  $(MAKE) eco1-checks || failed="$$failed checks_eco1"; \
 	  $(MAKE) part-equiv-final || failed="$$failed equiv_part"; \
 	  $(MAKE) top-equiv-final || failed="$$failed equiv_top"; \
+	  $(MAKE) eco1-equiv-final || failed="$$failed equiv_top_eco1"; \
 	  if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	  echo "signoff: every step ended without failure"
 
@@ -374,6 +379,9 @@ worst-paths:
 	  --title "flat setup, SS" --report $(CHECK_OUT)/flat/flat_setup_paths_ss.rpt \
 	  --title "flat hold, SS" --report $(CHECK_OUT)/flat/flat_hold_paths_ss.rpt \
 	  --title "flat hold, FF" --report $(CHECK_OUT)/flat/flat_hold_paths_ff.rpt
+
+# Functional ECO 1 of the top
+include eco/eco1.mk
 
 # Hand-off to chip integration, after the views that it collects
 include flow/handoff/handoff.mk

@@ -89,3 +89,64 @@ $(ECO1)/final.gds: $(ECO1)/final.def flow/common/gds.py $(wildcard $(TOP_PART_GD
 	@tail -3 $(ECO1)/logs/gds.log
 
 eco1-gds: $(ECO1)/final.gds
+
+# Hand-off views of the ECO top: for each corner, in a session of its own,
+# the Liberty view and the SPEF, then the LEF, constraints, netlist and GDS
+ECO1_VIEWS := $(ECO1)/views
+$(ECO1_VIEWS)/txs_top.lef: $(ECO1)/final.odb flow/top/views.tcl $(call sdc_tree,$(TOP_VIEWS_SDC)) $(SDC_HELPER) \
+  $(TOP_MACRO_LIB) $(TOP_CORNER_LIBS) $(foreach corner,ss tt ff,$(PART_VIEWS)/txs_part_$(corner).lib) \
+  $(wildcard $(FLOW_HOOKS)/abstract_handoff.tcl)
+	@for corner in SS TT FF; do \
+	  echo "views: txs_top with ECO 1 at $$corner"; \
+	  FLOW_CORNER=$$corner FLOW_VIEWS=$(ECO1_VIEWS) FLOW_VIEWS_SDC=$(TOP_VIEWS_SDC) $(eco1_env) \
+	    $(call run_pnr,flow/top/views.tcl) > $(ECO1)/logs/views_$$corner.log 2>&1 \
+	    || { tail -5 $(ECO1)/logs/views_$$corner.log; exit 1; }; \
+	done
+
+$(ECO1_VIEWS)/txs_top.v: $(ECO1_VIEWS)/txs_top.lef $(ECO1)/final.v $(ECO1)/final.gds
+	@cp $(ECO1)/final.v $@
+	@cp $(ECO1)/final.gds $(ECO1_VIEWS)/txs_top.gds
+	@ls $(ECO1_VIEWS)
+
+$(foreach corner,ss tt ff,$(ECO1_VIEWS)/txs_top_$(corner).lib $(ECO1_VIEWS)/txs_top_$(corner).spef) \
+  $(ECO1_VIEWS)/txs_top.sdc: $(ECO1_VIEWS)/txs_top.lef
+
+# Clock report of the ECO top, as the frozen top's
+$(ECO1)/reports/clock_final.rpt: $(ECO1)/final.odb flow/top/clock_report.tcl flow/top/timing.tcl
+	@echo "clock report: txs_top with ECO 1"
+	@FLOW_STAGE=final $(eco1_env) $(call run_pnr,flow/top/clock_report.tcl) > $(ECO1)/logs/clock_final.log 2>&1 \
+	  || { sed -n '/^clock report/,$$p' $(ECO1)/logs/clock_final.log; exit 1; }
+	@cat $@
+
+# Picture of the ECO top from its GDS, as the frozen top's
+$(ECO1)/images/merged.png: $(ECO1)/final.gds $(ECO1)/final.def flow/common/picture.py
+	@mkdir -p $(dir $@)
+	@echo "picture: txs_top with ECO 1"
+	@QT_QPA_PLATFORM=offscreen klayout -zz -rd gds=$(ECO1)/final.gds -rd def=$(ECO1)/final.def \
+	  -rd lef='$(PART_MACRO_LEF) $(foreach macro,$(TOP_MACROS),$(KIT_DIR)/lef/$(macro).lef)' \
+	  -rd clock=$(TOP_HTREE_PREFIX)_ -rd out=$@ -rd pixels=800 -r flow/common/picture.py \
+	  > $(ECO1)/logs/picture.log 2>&1 || { tail -5 $(ECO1)/logs/picture.log; exit 1; }
+
+eco1-views: $(ECO1_VIEWS)/txs_top.v $(ECO1)/reports/clock_final.rpt
+eco1-picture: $(ECO1)/images/merged.png
+eco1: eco1-gds eco1-views eco1-picture
+
+# Project checks of the ECO top with the four partitions, in a folder of
+# their own
+ECO1_CHECK_OUT := build/checks_eco1
+.PHONY: eco1-checks eco1-equiv-final eco1-scan eco1-reset
+eco1-checks:
+	$(MAKE) checks CHECK_TOP_DIR=$(ECO1) CHECK_OUT=$(ECO1_CHECK_OUT)
+
+# Equivalence of the ECO's final netlist with the patched RTL, charge
+# products first, as for the frozen levels
+eco1-equiv-final: $(ECO1)/final.v
+	@$(call equiv_final,top,txs_top,$(ECO1_RTL),$(ECO1)/final.v,$(ECO1)/synth/stages,$(ECO1)/equiv_final,$(KIT_LIB_SS) $(TOP_MACRO_LIB),$(EQUIV_TOP_JOB))
+
+# Scan shift through every chain of the ECO netlist, and the four-state
+# reset simulation of the patched RTL
+eco1-scan: $(ECO1)/final.v
+	SCAN_OUT=build/scan_shift/top_eco1 bash tests/scan_shift/run.sh top $(ECO1)/final.v $(PART)/final.v
+
+eco1-reset: eco1-sources
+	RESET_X_RTL=$(ECO1_SRC)/rtl bash tests/reset_x/run.sh

@@ -1,6 +1,9 @@
 # Project checks of the routed levels
 
 CHECK_OUT ?= build/checks
+
+# The routed top that the checks read: the frozen top, or an ECO's
+CHECK_TOP_DIR ?= $(TOP)
 CHECK_PNR = $(call run_pnr,)
 
 # Limits of the specification
@@ -21,13 +24,13 @@ CHECK_PATHS ?= 10
 
 # The kit has one set of extraction rules, so one SPEF of the top serves
 # every corner. It is extracted here unless the top's flow wrote one.
-TOP_SPEF ?= $(firstword $(wildcard $(TOP)/final.spef) $(CHECK_OUT)/txs_top/txs_top.spef)
+TOP_SPEF ?= $(firstword $(wildcard $(CHECK_TOP_DIR)/final.spef) $(CHECK_OUT)/txs_top/txs_top.spef)
 part_spef = $(PART)/views/txs_part_$(shell echo $(1) | tr A-Z a-z).spef
 
 export CHECK_PNR CHECK_SLVT_LIMIT CHECK_HOLD_LIMIT CHECK_HOLD_NAMES
 flat_env = CHECK_CORNER=$(1) CHECK_LIBS='$(KIT_LIB_$(1)) $(CHECK_MACRO_LIB)' CHECK_LEF='$(CHECK_LEF)' \
   CHECK_TOP=txs_top CHECK_PART=txs_part CHECK_PART_INSTS='$(TOP_PART_ORDER)' \
-  CHECK_TOP_NETLIST=$(TOP)/final.v CHECK_PART_NETLIST=$(PART)/final.v \
+  CHECK_TOP_NETLIST=$(CHECK_TOP_DIR)/final.v CHECK_PART_NETLIST=$(PART)/final.v \
   CHECK_TOP_SPEF=$(TOP_SPEF) CHECK_PART_SPEF=$(call part_spef,$(1)) CHECK_SDC=$(CHECK_SDC) \
   CHECK_PATHS=$(CHECK_PATHS) CHECK_OUT=$(CHECK_OUT)/flat CHECK_CLOCK=$(TOP_CLOCK) \
   CHECK_TOP_TAP=$(TOP_HTREE_PREFIX)_tap/A CHECK_MACROS='fakeram* fakeregfile*' \
@@ -46,13 +49,13 @@ check_run = { mkdir -p $(dir $(1)) && echo "check: $(3) -> $(1)" && \
 check-slvt:
 	@status=0; \
 	$(call check_run,$(CHECK_OUT)/txs_part/slvt.rpt,CHECK_LAYOUT=$(PART)/final.odb,slvt_check) || status=1; \
-	$(call check_run,$(CHECK_OUT)/txs_top/slvt.rpt,CHECK_LAYOUT=$(TOP)/final.odb,slvt_check) || status=1; \
+	$(call check_run,$(CHECK_OUT)/txs_top/slvt.rpt,CHECK_LAYOUT=$(CHECK_TOP_DIR)/final.odb,slvt_check) || status=1; \
 	exit $$status
 
 check-hold-area:
 	@status=0; \
 	$(call check_run,$(CHECK_OUT)/txs_part/hold_area.rpt,CHECK_LAYOUT=$(PART)/final.odb CHECK_HOLD_LOGS='$(PART_HOLD_LOGS)',hold_area_check) || status=1; \
-	$(call check_run,$(CHECK_OUT)/txs_top/hold_area.rpt,CHECK_LAYOUT=$(TOP)/final.odb CHECK_HOLD_LOGS='$(TOP_HOLD_LOGS)',hold_area_check) || status=1; \
+	$(call check_run,$(CHECK_OUT)/txs_top/hold_area.rpt,CHECK_LAYOUT=$(CHECK_TOP_DIR)/final.odb CHECK_HOLD_LOGS='$(TOP_HOLD_LOGS)',hold_area_check) || status=1; \
 	exit $$status
 
 # Starting utilization, measured at each level's floorplan
@@ -71,9 +74,9 @@ check-util:
 # name a flow file as a prerequisite, so that they never start a flow stage,
 # and a missing input fails the check instead.
 check-top-spef:
-	@if [[ "$(TOP_SPEF)" == $(CHECK_OUT)/* && ! "$(TOP_SPEF)" -nt $(TOP)/final.odb ]]; then \
-	  mkdir -p $(dir $(TOP_SPEF)); echo "check: extracting txs_top from $(TOP)/final.odb"; \
-	  CHECK_LAYOUT=$(TOP)/final.odb CHECK_SPEF=$(TOP_SPEF) CHECK_RCX=$(KIT_RCX) $(CHECK_PNR) flow/check/extract.tcl \
+	@if [[ "$(TOP_SPEF)" == $(CHECK_OUT)/* && ! "$(TOP_SPEF)" -nt $(CHECK_TOP_DIR)/final.odb ]]; then \
+	  mkdir -p $(dir $(TOP_SPEF)); echo "check: extracting txs_top from $(CHECK_TOP_DIR)/final.odb"; \
+	  CHECK_LAYOUT=$(CHECK_TOP_DIR)/final.odb CHECK_SPEF=$(TOP_SPEF) CHECK_RCX=$(KIT_RCX) $(CHECK_PNR) flow/check/extract.tcl \
 	    > $(dir $(TOP_SPEF))extract.log 2>&1 || { tail -5 $(dir $(TOP_SPEF))extract.log; exit 1; }; \
 	fi
 

@@ -2,7 +2,14 @@
 
 HANDOFF ?= build/handoff
 HANDOFF_PART_VIEWS ?= $(PART_VIEWS)
-HANDOFF_TOP_DEF ?= $(TOP)/final.def
+
+# The top that is handed off is ECO 1's. HANDOFF_TOP_DIR=$(TOP) with
+# HANDOFF_TOP_VIEWS=$(TOP_VIEWS) and HANDOFF_CHECK_OUT=build/checks hands off
+# the frozen top instead.
+HANDOFF_TOP_DIR ?= $(ECO1)
+HANDOFF_TOP_VIEWS ?= $(HANDOFF_TOP_DIR)/views
+HANDOFF_CHECK_OUT ?= $(ECO1_CHECK_OUT)
+HANDOFF_TOP_DEF ?= $(HANDOFF_TOP_DIR)/final.def
 HANDOFF_SIGNOFF ?= build/signoff
 HANDOFF_PINS := doc/south_edge_pins.rst
 HANDOFF_CORNERS := SS TT FF
@@ -24,32 +31,32 @@ $(TOP_VIEWS)/txs_top.lef: $(foreach corner,$(HANDOFF_CORNERS),$(PART_VIEWS)/txs_
 
 # Flat timing and clock reports of the project's checks, remade when a layout,
 # a view or a check script changes
-HANDOFF_FLAT_TIMING := $(addprefix $(CHECK_OUT)/flat/,flat_timing_SS.log flat_timing_FF.log \
+HANDOFF_FLAT_TIMING := $(addprefix $(HANDOFF_CHECK_OUT)/flat/,flat_timing_SS.log flat_timing_FF.log \
   $(foreach corner,ss ff,flat_timing_$(corner).rpt flat_setup_paths_$(corner).rpt \
   flat_hold_paths_$(corner).rpt flat_unannotated_$(corner).rpt))
-HANDOFF_FLAT_CLOCK := $(addprefix $(CHECK_OUT)/flat/,$(foreach corner,$(HANDOFF_CORNERS),flat_clock_$(corner).log) \
+HANDOFF_FLAT_CLOCK := $(addprefix $(HANDOFF_CHECK_OUT)/flat/,$(foreach corner,$(HANDOFF_CORNERS),flat_clock_$(corner).log) \
   $(foreach corner,ss tt ff,flat_clock_$(corner).rpt flat_clock_skew_setup_$(corner).rpt flat_clock_skew_hold_$(corner).rpt))
-HANDOFF_FLAT_INPUTS := $(TOP)/final.odb $(TOP)/final.v $(PART)/final.v $(call sdc_tree,$(CHECK_SDC)) \
+HANDOFF_FLAT_INPUTS := $(HANDOFF_TOP_DIR)/final.odb $(HANDOFF_TOP_DIR)/final.v $(PART)/final.v $(call sdc_tree,$(CHECK_SDC)) \
   flow/check/flat_load.tcl flow/check/load.tcl flow/check/checks.mk
 
 # Keep the reports of a failed check for reading
 .PRECIOUS: $(HANDOFF_FLAT_TIMING) $(HANDOFF_FLAT_CLOCK)
 
 $(HANDOFF_FLAT_TIMING) &: $(HANDOFF_FLAT_INPUTS) $(foreach corner,SS FF,$(call part_spef,$(corner))) flow/check/flat_timing.tcl
-	$(MAKE) check-flat
+	$(MAKE) check-flat CHECK_TOP_DIR=$(HANDOFF_TOP_DIR) CHECK_OUT=$(HANDOFF_CHECK_OUT)
 
 $(HANDOFF_FLAT_CLOCK) &: $(HANDOFF_FLAT_INPUTS) $(foreach corner,$(HANDOFF_CORNERS),$(call part_spef,$(corner))) flow/check/flat_clock.tcl
-	$(MAKE) check-clock-flat
+	$(MAKE) check-clock-flat CHECK_TOP_DIR=$(HANDOFF_TOP_DIR) CHECK_OUT=$(HANDOFF_CHECK_OUT)
 
 # Every file of the hand-off, as its place in the folder and its source
 HANDOFF_PART_FILES := txs_part/txs_part.lef=$(PART)/abstract/txs_part.lef txs_part/txs_part.gds=$(PART)/final.gds \
   txs_part/txs_part.v=$(HANDOFF_PART_VIEWS)/txs_part.v txs_part/txs_part.sdc=$(HANDOFF_PART_VIEWS)/txs_part.sdc \
   $(foreach corner,$(call lower,$(HANDOFF_CORNERS)),txs_part/txs_part_$(corner).lib=$(PART_VIEWS)/txs_part_$(corner).lib \
   txs_part/txs_part_$(corner).spef=$(HANDOFF_PART_VIEWS)/txs_part_$(corner).spef)
-HANDOFF_TOP_FILES := txs_top/txs_top.gds=$(TOP)/final.gds $(foreach file,txs_top.lef txs_top.v txs_top.sdc \
-  $(foreach corner,$(call lower,$(HANDOFF_CORNERS)),txs_top_$(corner).lib txs_top_$(corner).spef),txs_top/$(file)=$(TOP_VIEWS)/$(file))
+HANDOFF_TOP_FILES := txs_top/txs_top.gds=$(HANDOFF_TOP_DIR)/final.gds $(foreach file,txs_top.lef txs_top.v txs_top.sdc \
+  $(foreach corner,$(call lower,$(HANDOFF_CORNERS)),txs_top_$(corner).lib txs_top_$(corner).spef),txs_top/$(file)=$(HANDOFF_TOP_VIEWS)/$(file))
 HANDOFF_HTREE := flow/top/htree.tcl $(shell grep -o 'flow/[a-z/_]*\.tcl' flow/top/htree.tcl) flow/top/top.mk
-HANDOFF_CLOCK_FILES := $(foreach file,$(HANDOFF_HTREE),htree/$(file)=$(file)) clock/clock_final.rpt=$(TOP)/reports/clock_final.rpt \
+HANDOFF_CLOCK_FILES := $(foreach file,$(HANDOFF_HTREE),htree/$(file)=$(file)) clock/clock_final.rpt=$(HANDOFF_TOP_DIR)/reports/clock_final.rpt \
   $(foreach file,$(HANDOFF_FLAT_CLOCK),clock/$(notdir $(file))=$(file))
 HANDOFF_PART_SDC := $(sort $(foreach sdc,constraints/txs_part_func.sdc constraints/txs_part_shift.sdc $(PART_SDC) $(PART_VIEWS_SDC),$(call sdc_tree,$(sdc))))
 HANDOFF_BUDGET_FILES := budgets/budgets.rst=doc/budgets.rst $(foreach file,$(HANDOFF_PART_SDC),budgets/$(file)=$(file))
@@ -128,7 +135,7 @@ endef
 handoff: part-abstract part-views part-gds
 	$(MAKE) handoff-files
 
-handoff-files: views-top $(HANDOFF_SOURCES) $(HANDOFF_TOP_DEF) flow/handoff/handoff.py flow/handoff/pin_table.py
+handoff-files: $(HANDOFF_TOP_VIEWS)/txs_top.v $(HANDOFF_SOURCES) $(HANDOFF_TOP_DEF) flow/handoff/handoff.py flow/handoff/pin_table.py
 	@rm -f $(HANDOFF)/MANIFEST.rst
 	@mkdir -p $(HANDOFF)/txs_top
 	@python3 flow/handoff/pin_table.py --def $(HANDOFF_TOP_DEF) --order '$(TOP_PIN_ORDER)' --out $(HANDOFF)/txs_top/txs_top_pins.rst
@@ -142,7 +149,7 @@ handoff-files: views-top $(HANDOFF_SOURCES) $(HANDOFF_TOP_DEF) flow/handoff/hand
 
 	@python3 flow/handoff/handoff.py manifest --out $(HANDOFF) --signoff $(HANDOFF_SIGNOFF) --spec doc/spec.rst \
 	  --derate $(wildcard constraints/*derate.sdc) --macro-lib $(PART_MACRO_LIB) $(HANDOFF_TOP_MACRO_LIB) \
-	  --layout txs_part=$(PART)/final.def txs_top=$(TOP)/final.def --generated $(HANDOFF_GENERATED) --files $(HANDOFF_FILES)
+	  --layout txs_part=$(PART)/final.def txs_top=$(HANDOFF_TOP_DEF) --generated $(HANDOFF_GENERATED) --files $(HANDOFF_FILES)
 	@echo "handoff: $(HANDOFF) holds $(words $(HANDOFF_FILES) $(HANDOFF_GENERATED)) files and MANIFEST.rst"
 
 # Read the views already in the folder again, without building anything

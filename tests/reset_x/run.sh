@@ -3,18 +3,20 @@
 set -u
 cd "$(dirname "$0")/../.."
 
-# list the design in package order, then the bench
-files=(rtl/txs_pkg.sv)
-for file in rtl/*_pkg.sv; do
-  [ "$file" != rtl/txs_pkg.sv ] && files+=("$file")
+# list the design in package order, then the bench; RESET_X_RTL names
+# another copy of the RTL, such as an ECO's
+rtl=${RESET_X_RTL:-rtl}
+files=("$rtl/txs_pkg.sv")
+for file in "$rtl"/*_pkg.sv; do
+  [ "$file" != "$rtl/txs_pkg.sv" ] && files+=("$file")
 done
-for file in rtl/*.sv; do
+for file in "$rtl"/*.sv; do
   case "$file" in *_pkg.sv) ;; *) files+=("$file") ;; esac
 done
 files+=(models/*.sv sim/asap7_cells.sv tests/reset_x/txs_reset_x_tb.sv)
 
 # simulate; extra arguments go to the bench, and +no_reset must make the check fail
-echo "reset_x: simulating ${#files[@]} files in four states"
+echo "reset_x: simulating ${#files[@]} files of $rtl in four states"
 log=$(mktemp)
 tools/sim.sh txs_reset_x_tb 1 "${files[@]}" "$@" 2>&1 | tee "$log"
 status=${PIPESTATUS[0]}

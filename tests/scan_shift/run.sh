@@ -6,7 +6,7 @@ cd "$(dirname "$0")/../.."
 level=${1:?give the level, part or top, then its netlists}
 shift
 netlists=("$@")
-out=build/scan_shift/$level
+out=${SCAN_OUT:-build/scan_shift/$level}
 mkdir -p "$out"
 
 for netlist in "${netlists[@]}"; do
