@@ -316,16 +316,17 @@ top-equiv-case:
 
 # Bad netlists, each of which the equivalence check must find not
 # equivalent: an inverted gate after global placement, and an inverted gate
-# of a charge product in each final netlist. The budget is doubled because
+# of a charge product in each final netlist, and the ECO top's netlist
+# against the frozen RTL. The budget is doubled because
 # the first case is traced only after 735 to 784 s (r28).
 equiv-bad-cases: export EQUIV_BUDGET := 1800
 equiv-bad-cases:
 	@failed=0; \
-	  for bad_case in "equiv_bad.sh" "equiv_bad_product.sh part" "equiv_bad_product.sh top"; do \
+	  for bad_case in "equiv_bad.sh" "equiv_bad_product.sh part" "equiv_bad_product.sh top" "equiv_bad_eco1.sh"; do \
 	    echo "equiv bad case: $$bad_case"; \
 	    bash tests/cases/$$bad_case || failed=$$((failed + 1)); \
 	  done; \
-	  echo "equiv bad cases: $$((3 - failed)) passed, $$failed failed"; \
+	  echo "equiv bad cases: $$((4 - failed)) passed, $$failed failed"; \
 	  [ $$failed -eq 0 ]
 
 clean-part:
