@@ -5,7 +5,9 @@ The plan of Menkent-TXS was reviewed before design work by reviewers who had
 no part in it. They worked concrete cases through the plan and reported each
 fault they could show with its failing case. Findings R1 to R11 come from
 that review of the plan, and S1 to S6 from a second review of the revised
-selection, charge and restart rules. The design has been changed for every
+selection, charge and restart rules. E1 was found after release 1.1 by a
+probe of the testbench (run r27) and is fixed by the first functional ECO
+of the top. The design has been changed for every
 finding, and the table gives the fix as it now stands in the specification
 and the run that covers it.
 
@@ -311,6 +313,34 @@ it stands in the sign-off pending list until a run catches it.
        stays below 2^15 (specification, Restart).
      - ``+test=corner_cases``
      - passes (commit c7163c5)
+   * - E1
+     - A register request reaches the port by the ``reg_clk`` edge that ends
+       the port's reset, because it is raised 0 to 2 ``reg_clk`` cycles after
+       the release of ``reg_rst_n`` or held high through it. The port raises
+       ``alive`` and ``pending`` on that edge, and the core sees the end of
+       the abort and the request in the same cycle unless the abort's
+       synchronizer resolves a cycle earlier. The abort has disarmed the
+       register engine, which arms again only in an idle cycle with the
+       request low, so it never starts the access. Neither this request nor
+       any later one is acknowledged until a later reset clears the port.
+     - high
+     - The abort no longer disarms the engine. The core reset arms it and it
+       stays armed, while an abort abandons or drains the access in flight
+       and holds off a new start for as long as it lasts. The port clears
+       its request with its own reset, so no request from before the abort
+       can be served (interface, Resets). This replaces the arming in the
+       fix of R9.
+     - The testbench's new directed test ``+test=reg_reset`` and its script
+       ``tests/reg_reset/run.sh``, which are being written: a request in
+       each ``reg_clk`` cycle after the release of each reset and one held
+       through ``reg_rst_n``, each acknowledged within the bounds of the
+       interface (Resets) with its own data.
+
+       Fault ``tests/faults/eco1_frozen_rtl.patch`` (the ECO's copy keeps
+       the frozen engine) must fail ``+test=reg_reset``. The probe of run
+       r33 locked the frozen port in 212 of 824 cases and never with the
+       fix.
+     - fixed by ECO 1 (release 1.2)
 
 The reviews also recomputed the following and found them sound: the macro
 count and area (46 macros, 9,714 um2 a partition), the row mappings for 512
