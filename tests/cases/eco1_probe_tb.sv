@@ -1,8 +1,8 @@
 // Register port reset probe
-// Run: tests/cases/eco1_probe.sh [frozen|eco1]. On the frozen RTL every request that
-// reaches the port on the edge that ends its reset (raised 0 to 2 reg_clk cycles after
-// the release of reg_rst_n, or held through it) is never acknowledged. On ECO 1 every
-// case is acknowledged within its bound with its own data and one access in the core.
+// Run: tests/cases/eco1_probe.sh [frozen|eco1]. On the frozen RTL a request that reaches
+// the port on the edge that ends its reset (raised 0 to 2 reg_clk cycles after the
+// release of reg_rst_n, or held through it) is never acknowledged unless alive reaches
+// the core first. On ECO 1 every request is acknowledged within its bound with its own data.
 `timescale 1ns/1ps
 
 module eco1_probe_tb;
@@ -309,9 +309,9 @@ module eco1_probe_tb;
     else
       expected = remote ? NEIGHBOUR : 32'h0b7;
 
-    // write VWEIGHT, which a port reset alone must keep
+    // write the register, which a port reset alone must keep
     if (!core)
-      access(1, ADDR_VWEIGHT, 32'h0b7, unused, good);
+      access(1, addr, expected, unused, good);
 
     // assert the resets at a varying phase of clk
     @(negedge reg_clk);
@@ -328,6 +328,8 @@ module eco1_probe_tb;
     end
     hold_and_release(port, core);
     released = $realtime;
+    if (trace)
+      $display("  %9.3f ns released", released);
 
     // raise the request k cycles after the release
     if (k >= 0) begin
