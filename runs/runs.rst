@@ -339,3 +339,13 @@ Area is standard-cell area without taps.
      - 0 / 0
      - 9,636 / 3,232
      - ``r31_release.rst``
+   * - r33
+     - top, review of ECO 1's RTL
+     - register port probe in the simulator on the frozen RTL and on ECO 1
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - ``r33_eco1_review.rst``
