@@ -192,7 +192,8 @@ it stands in the sign-off pending list until a run catches it.
        at the DMA lets their completions charge cleared entries after init.
      - medium
      - ``reg_rst_n`` reaches the core as an abort, and the register engine
-       takes no new request until it is idle and has seen ``reg_req`` low.
+       takes no new request until the abort ends and it is idle. Until
+       release 1.2 it also waited to see the request low, which E1 removed.
        Register accesses get a bounded slot. The outstanding vector and the
        epoch drop stray completions (interface, Resets).
      - ``+test=review`` and ``+test=resets``: each reset alone in every
