@@ -304,7 +304,7 @@ part-equiv-final: $(PART)/final.v
 top-equiv-final: $(TOP)/final.v
 	@$(call equiv_final,top,txs_top,$(TOP_RTL),$(TOP)/final.v,$(TOP)/synth/stages,$(TOP)/equiv_final,$(KIT_LIB_SS) $(TOP_MACRO_LIB),$(EQUIV_TOP_JOB))
 
-equiv-final: part-equiv-final top-equiv-final
+equiv-final: part-equiv-final top-equiv-final eco1-equiv-final
 
 # The same proofs of another netlist, for the bad cases in tests/cases
 EQUIV_CASE_DIR ?= $(PART)/equiv_case
