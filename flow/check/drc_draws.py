@@ -59,11 +59,13 @@ def place_clip(path):
 
 
 # Read a draw's windows, from its clips or from the list written at an
-# earlier reading (the clips are large and may be removed after it)
-def draw_windows(folder, workers):
+# earlier reading (the clips are large and may be removed after it). A draw
+# of another worktree is read with write=False, which takes its list when
+# there is one and writes none.
+def draw_windows(folder, workers, write=True):
     listing = folder / "windows.json"
     clips = sorted((folder / "drc").glob("window*.gds"))
-    if not clips and listing.exists():
+    if listing.exists() and (not clips or not write):
         data = json.loads(listing.read_text())
         return [tuple(window) for window in data["windows"]], tuple(data["grid"]), []
     with ProcessPoolExecutor(workers) as pool:
@@ -71,9 +73,52 @@ def draw_windows(folder, workers):
     unplaced = [Path(path).name for path, window, _ in placed if window is None]
     windows = [window for _, window, _ in placed if window is not None]
     grid = placed[0][2] if placed else (0, 0)
-    if not unplaced:
+    if write and not unplaced:
         listing.write_text(json.dumps({"grid": list(grid), "windows": sorted(windows)}) + "\n")
     return windows, grid, unplaced
+
+
+# Check one finished draw and read its windows. Returns the draw, or None
+# when its report cannot be read, and the reasons it fails.
+def read_draw(folder, workers, write=True):
+    misses = []
+    report = folder / "report.json"
+    if not report.exists():
+        return None, [f"{folder}: no report.json"]
+    data = json.loads(report.read_text())
+    check = data.get("checks", {}).get("drc")
+    if not check:
+        return None, [f"{folder}: no drc check in report.json"]
+    notes = " ".join(check.get("notes", []))
+    drawn = re.search(r"ran on (\d+) of the die's (\d+) windows", notes)
+    markers = check.get("figures", {}).get("drc_violations", {}).get("value")
+    if not drawn or markers is None:
+        return None, [f"{folder}: the drc check gives no window count or marker figure"]
+
+    windows, grid, unplaced = draw_windows(folder, workers, write)
+    if unplaced:
+        misses.append(f"{folder}: {len(unplaced)} clips fit no single window, e.g. {unplaced[0]}")
+    if len(set(windows)) != int(drawn.group(1)):
+        misses.append(f"{folder}: {len(set(windows))} distinct windows placed against {drawn.group(1)} drawn")
+    if grid[0] * grid[1] != int(drawn.group(2)):
+        misses.append(f"{folder}: a grid of {grid[0]} x {grid[1]} windows against the die's {drawn.group(2)}")
+    status = check.get("status", "missing")
+    if status != "pass":
+        misses.append(f"{folder}: drc {status}")
+
+    draw = {
+        "folder": folder,
+        "level": data.get("name", folder.name),
+        "drawn": int(drawn.group(1)),
+        "die": int(drawn.group(2)),
+        "grid": tuple(grid),
+        "windows": set(windows),
+        "markers": int(markers),
+        "status": status,
+        "layout": tuple(sorted((name, digest) for name, digest in data.get("inputs", {}).items()
+                               if name.endswith(".gds"))),
+    }
+    return draw, misses
 
 
 def main():
@@ -88,53 +133,24 @@ def main():
     levels = {}
     print(f"{'draw':<44} {'verdict':<8} {'windows':>8} {'new':>5} {'markers':>8}")
     for folder in map(Path, args.folders):
-        report = folder / "report.json"
-        if not report.exists():
-            print(f"miss: {folder}: no report.json")
-            failed = True
+        draw, misses = read_draw(folder, args.workers)
+        for miss in misses:
+            print(f"miss: {miss}")
+        failed = failed or bool(misses)
+        if draw is None:
             continue
-        data = json.loads(report.read_text())
-        check = data.get("checks", {}).get("drc")
-        if not check:
-            print(f"miss: {folder}: no drc check in report.json")
-            failed = True
-            continue
-        notes = " ".join(check.get("notes", []))
-        drawn = re.search(r"ran on (\d+) of the die's (\d+) windows", notes)
-        markers = check.get("figures", {}).get("drc_violations", {}).get("value")
-        if not drawn or markers is None:
-            print(f"miss: {folder}: the drc check gives no window count or marker figure")
-            failed = True
-            continue
-        windows, grid, unplaced = draw_windows(folder, args.workers)
-        if unplaced:
-            print(f"miss: {folder}: {len(unplaced)} clips fit no single window, e.g. {unplaced[0]}")
-            failed = True
-        if len(set(windows)) != int(drawn.group(1)):
-            print(f"miss: {folder}: {len(set(windows))} distinct windows placed against {drawn.group(1)} drawn")
-            failed = True
-        if grid[0] * grid[1] != int(drawn.group(2)):
-            print(f"miss: {folder}: a grid of {grid[0]} x {grid[1]} windows against the die's {drawn.group(2)}")
-            failed = True
 
         # a level's draws count together only on one layout
-        level = data.get("name", folder.name)
-        layout = tuple(sorted((name, digest) for name, digest in data.get("inputs", {}).items()
-                              if name.endswith(".gds")))
-        entry = levels.setdefault(level, {"die": int(drawn.group(2)), "grid": grid, "layout": layout,
-                                          "windows": set(), "markers": 0})
-        if layout != entry["layout"]:
+        entry = levels.setdefault(draw["level"], {"die": draw["die"], "grid": draw["grid"],
+                                                  "layout": draw["layout"], "windows": set(), "markers": 0})
+        if draw["layout"] != entry["layout"]:
             print(f"miss: {folder}: drawn on another GDS than the level's first draw")
             failed = True
             continue
-        new = len(set(windows) - entry["windows"])
-        entry["windows"] |= set(windows)
-        entry["markers"] += int(markers)
-        status = check.get("status", "missing")
-        if status != "pass":
-            print(f"miss: {folder}: drc {status}")
-            failed = True
-        print(f"{str(folder):<44} {status:<8} {drawn.group(1):>8} {new:>5} {int(markers):>8}")
+        new = len(draw["windows"] - entry["windows"])
+        entry["windows"] |= draw["windows"]
+        entry["markers"] += draw["markers"]
+        print(f"{str(folder):<44} {draw['status']:<8} {draw['drawn']:>8} {new:>5} {draw['markers']:>8}")
 
     left = {}
     for level, entry in levels.items():
