@@ -7,6 +7,7 @@ import os
 import signal
 import subprocess
 import sys
+import textwrap
 import time
 from concurrent.futures import ProcessPoolExecutor
 from pathlib import Path
@@ -177,8 +178,9 @@ def draw_map(grid, mark):
             for row in reversed(range(grid[1]))]
 
 
-def window_list(windows):
-    return " ".join(f"({column},{row})" for column, row in sorted(windows))
+def window_list(windows, title=""):
+    text = " ".join(f"({column},{row})" for column, row in sorted(windows))
+    return textwrap.fill(text, 100, initial_indent=title, subsequent_indent="  ") if title else text
 
 
 def compare(args):
@@ -263,7 +265,7 @@ def compare(args):
     print(f"{result['top']}: {len(changed)} changed and {len(identical)} identical windows of {total}, "
           f"clip margin {args.margin} um, {seconds:.0f} s")
     if changed:
-        print(f"changed: {window_list(changed)}")
+        print(window_list(changed, "changed: "))
         for column, row in sorted(changed)[:40]:
             print(f"  ({column},{row}) {' '.join(sorted(changed[(column, row)]))}")
     print("map, north up: # changed, . identical")
@@ -314,7 +316,7 @@ def cover(args):
     print(f"identical windows: {len(identical)}, {len(identical & checked['eco'])} drawn on the ECO layout, "
           f"{len(kept)} keep a release draw, {len(unchecked)} in no draw")
     if args.earlier:
-        print(f"keep a release draw: {window_list(kept)}")
+        print(window_list(kept, "keep a release draw: "))
 
     def mark(window):
         if window in changed:
@@ -346,20 +348,54 @@ def seed_list(text):
     return seeds
 
 
-# Stop a probe and every process of its group, politely first
+# Processes started by a process, at any depth, with their start times
+def descendants(pid):
+    children = {}
+    for stat in Path("/proc").glob("[0-9]*/stat"):
+        try:
+            fields = stat.read_text().rsplit(")", 1)[1].split()
+        except OSError:
+            continue
+        children.setdefault(int(fields[1]), []).append((int(stat.parent.name), fields[19]))
+    found = []
+    queue = [pid]
+    while queue:
+        for child in children.get(queue.pop(), []):
+            found.append(child)
+            queue.append(child[0])
+    return found
+
+
+def still_running(pid, started):
+    try:
+        return Path(f"/proc/{pid}/stat").read_text().rsplit(")", 1)[1].split()[19] == started
+    except OSError:
+        return False
+
+
+# Stop a draw, its group and every process under it. The deck's runs start
+# sessions of their own, so they are found by parentage and signalled by
+# pid, each only while its start time still matches.
 def stop(process):
-    try:
-        os.killpg(process.pid, signal.SIGTERM)
-    except ProcessLookupError:
-        return
-    try:
-        process.wait(30)
-    except subprocess.TimeoutExpired:
-        pass
-    try:
-        os.killpg(process.pid, signal.SIGKILL)
-    except ProcessLookupError:
-        pass
+    targets = set(descendants(process.pid))
+    for number in (signal.SIGTERM, signal.SIGKILL):
+        try:
+            os.killpg(process.pid, number)
+        except ProcessLookupError:
+            pass
+        for pid, started in targets:
+            if still_running(pid, started):
+                try:
+                    os.kill(pid, number)
+                except ProcessLookupError:
+                    pass
+        try:
+            process.wait(30)
+        except subprocess.TimeoutExpired:
+            pass
+        targets = {target for target in targets | set(descendants(process.pid)) if still_running(*target)}
+        if process.poll() is not None and not targets:
+            break
     process.wait()
 
 
@@ -437,7 +473,7 @@ def probe(args):
         left -= hits[best]
     print(f"seeds that draw every changed window: {' '.join(map(str, chosen)) or 'none'}")
     if left:
-        print(f"miss: {len(left)} changed windows in none of the probed seeds: {window_list(left)}")
+        print(window_list(left, f"miss: {len(left)} changed windows in none of the probed seeds: "))
         failed = True
     (out / "probe.json").write_text(json.dumps({
         "config": args.config, "changed": args.changed,

@@ -338,6 +338,7 @@ which is the project's sign-off.
 | `make size` | cell counts of both levels at synthesis, placement and routing, and by unit, into `build/size` |
 | `make sweep` | `corner_cases` and `random` at seeds 1 to 30 (outside CI) |
 | `make drc-draws` | four more draws of the sign-off DRC windows at each level, and the windows covered together (outside CI) |
+| `make eco1-drc-windows` | the top's DRC windows that ECO 1 changed, against the release top, and whether draws on the ECO layout check each of them, into `build/signoff-drc/eco1_windows.txt`; `make eco1-drc-probe` finds seeds whose draws take them (outside CI) |
 
 Each level's flow runs synthesis, floorplan, power grid, placement, clock
 tree, global and detailed routing, an ECO stage and fill. The ECO stage
