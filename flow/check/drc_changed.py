@@ -9,6 +9,7 @@ import subprocess
 import sys
 import textwrap
 import time
+from collections import Counter
 from concurrent.futures import ProcessPoolExecutor
 from pathlib import Path
 
@@ -100,9 +101,9 @@ def difference(indexes, store, texts=False):
 # Boxes (dbu) of the shapes of both layouts that overlap a difference. A
 # clip keeps whole shapes, so a long wire that changed at one end changes
 # the clip of every window it passes.
-def changed_shapes(difference, key):
+def changed_shapes(changes, key):
     boxes = []
-    for polygon in difference.each():
+    for polygon in changes.each():
         area = db.Region(polygon)
         for layout in LAYOUTS.values():
             index = layer_index(layout, *key)
@@ -137,23 +138,28 @@ def compare_layer(key):
     return key, geometry.count() + texts.count(), boxes
 
 
-# Texts of one cell as a sorted list, to find a label renamed in place
+# Texts of one cell, with their origins (dbu)
 def cell_texts(layout, cell):
-    found = []
+    found = Counter()
     for index in layout.layer_indexes():
         info = layout.get_info(index)
         for shape in cell.shapes(index).each(db.Shapes.STexts):
             text = shape.text
-            found.append((info.layer, info.datatype, text.string, str(text.trans)))
-    return sorted(found)
+            found[(info.layer, info.datatype, text.string, str(text.trans), text.x, text.y)] += 1
+    return found
 
 
-# Boxes (dbu) of every placement of the cells whose own texts differ
+# Boxes (dbu) of the texts that differ in a cell of both layouts, such as
+# a label renamed in place, at every placement of the cell
 def renamed_texts(release, eco):
     boxes = []
     for cell in release.each_cell():
         other = eco.cell(cell.name)
-        if other is None or cell_texts(release, cell) == cell_texts(eco, other):
+        if other is None:
+            continue
+        before, after = cell_texts(release, cell), cell_texts(eco, other)
+        changes = (before - after) + (after - before)
+        if not changes:
             continue
         for layout, target in ((release, cell), (eco, other)):
             top = layout.top_cell()
@@ -168,8 +174,9 @@ def renamed_texts(release, eco):
                         placements.append(instances.trans() * instances.inst_trans())
                     instances.next()
             for trans in placements:
-                box = target.bbox().transformed(trans)
-                boxes.append((box.left, box.bottom, box.right, box.top))
+                for *_, x, y in changes:
+                    point = trans * db.Point(x, y)
+                    boxes.append((point.x, point.y, point.x, point.y))
     return boxes
 
 
