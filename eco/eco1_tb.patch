@@ -1,12 +1,14 @@
 --- a/tb/txs_tb.sv
 +++ b/tb/txs_tb.sv
-@@ -2041,6 +2041,388 @@
+@@ -2041,6 +2041,441 @@
      reset_withdrawn_bell();
      reset_test_mode();
    endtask
 +  // Run: register requests after a reset
 +
 +  localparam int SWEEP_WAIT = 60;
++  localparam int ABORT_EDGE = 30;
++  localparam int ABORT_SHIFTS[5] = '{6, 8, 10, 12, 13};
 +
 +  string       sweep_name;
 +  real         sweep_bound = 15.0;
@@ -343,6 +345,51 @@
 +    wait_init();
 +  endtask
 +
++  // Hold a partition access through a core reset, so that it starts as init
++  // ends, and reset the port in a cycle of it. The core release is moved by
++  // whole clk cycles against reg_clk, since the port reset reaches the engine
++  // only at reg_clk edges.
++  task automatic sweep_abort_in_flight(int shift);
++    logic [15:0] addr;
++    logic [31:0] data;
++    bit write;
++
++    core_reset_assert();
++    forget_traffic();
++    forget_registers();
++    write = shift % 4 == 0;
++    pick_request(write, addr, data);
++    addr = 16'(below(QUEUES));
++    @(negedge reg_clk);
++    raise_request(write, addr, data);
++    cycles(16);
++
++    // release the core some clk cycles after a reg_clk edge, and reset the
++    // port a fixed count of reg_clk cycles after that edge
++    @(negedge reg_clk);
++    fork
++      begin
++        repeat (shift)
++          @(negedge clk);
++        rst_n = 1;
++        core_release_at = cycle;
++        core_release_ns = $realtime;
++        epoch_now = epoch_now + 9'd1;
++        reset_checkers(0);
++      end
++      repeat (ABORT_EDGE)
++        @(negedge reg_clk);
++    join
++    reg_reset_assert();
++    repeat (4)
++      @(negedge reg_clk);
++    reg_rst_n = 1;
++    reg_down = 0;
++    port_release_ns = $realtime;
++    finish_sweep_request($sformatf("%s, release moved %0d clk cycles", sweep_name, shift), write, addr, data);
++    wait_init();
++  endtask
++
 +  task automatic run_reg_reset();
 +    mode = MODE_OFF;
 +    sweep_begin("port reset, core idle", 15.0);
@@ -356,6 +403,12 @@
 +    sweep_begin("core reset alone", 42.0);
 +    for (int k = 0; k <= 6; k++)
 +      sweep_core_reset(k);
++    check_epoch();
++    sweep_end();
++
++    sweep_begin("port reset in an access that starts after init", 15.0);
++    foreach (ABORT_SHIFTS[i])
++      sweep_abort_in_flight(ABORT_SHIFTS[i]);
 +    check_epoch();
 +    sweep_end();
 +    restore_registers();
@@ -389,7 +442,7 @@
    // Run: fairness
  
    // serve queues in classes with scarce decisions and compare each class's count with its share
-@@ -3505,6 +3887,7 @@
+@@ -3505,6 +3940,7 @@
        "registers": run_registers();
        "quiescent": run_quiescent();
        "partitions": run_partitions();
