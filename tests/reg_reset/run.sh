@@ -37,6 +37,7 @@ files+=(models/*.sv sim/asap7_cells.sv "$src"/tb/txs_model.sv "$src"/tb/txs_scor
 
 # run the test at each seed
 logs=build/reg_reset/logs
+[ "$src" = build/reg_reset/frozen ] && logs=build/reg_reset/frozen_logs
 mkdir -p "$logs"
 failed=0
 pending_first=0
