@@ -339,3 +339,13 @@ Area is standard-cell area without taps.
      - 0 / 0
      - 9,636 / 3,232
      - ``r31_release.rst``
+   * - r32
+     - top after ECO 1, bench: register requests after a reset
+     - the reg_reset test on the frozen RTL and on the ECO copy, also with jittered synchronizers; lock, design, bench, coverage, mutant and faults checks of the ECO copy
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - ``r32_reg_reset_test.rst``
