@@ -360,6 +360,7 @@ signoff: part part-abstract part-views part-gds part-picture
 	  $(MAKE) eco1-scan || failed="$$failed scan_top_eco1"; \
 	  bash tests/reset_x/run.sh || failed="$$failed reset_x"; \
 	  $(MAKE) eco1-reset || failed="$$failed reset_x_eco1"; \
+	  $(MAKE) eco1-reg-reset || failed="$$failed reg_reset_eco1"; \
 	  $(MAKE) check-part check-top checks || failed="$$failed checks"; \
 	  $(MAKE) eco1-checks || failed="$$failed checks_eco1"; \
 	  $(MAKE) part-equiv-final || failed="$$failed equiv_part"; \
