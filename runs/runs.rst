@@ -359,3 +359,23 @@ Area is standard-cell area without taps.
      - not run
      - not recorded
      - ``r33_eco1_review.rst``
+   * - r34
+     - top after ECO 1, DRC windows
+     - compare of the release and ECO GDS on the DRC window grid, coverage of the changed windows by draws on the ECO layout
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 judged markers
+     - not recorded
+     - ``r34_eco1_drc_windows.rst``
+   * - r35
+     - top, ECO 1 layout
+     - ``make eco1`` on the release database, then a whole sign-off of the ECO configuration and the project's steps
+     - +62.1 (sign-off)
+     - 0
+     - +14.2 (sign-off)
+     - 0
+     - 0 / 0
+     - 3,232
+     - ``r35_eco1_layout.rst``
