@@ -14,8 +14,11 @@ Views
 The project's Makefile builds each view from a clean checkout with
 ``make views``, and ``make handoff`` collects them into one folder with the
 reports and scripts that go with them (see Hand-off). Netlists, layouts and
-parasitics are built, not kept in the repository. The top's views land in
-``build/txs_top/views``, and the partition's in ``build/txs_part/abstract``
+parasitics are built, not kept in the repository. The top of release 1.2
+is the top after its first functional ECO, whose views land in
+``build/txs_top_eco1/views``. The frozen top's views, from which the ECO
+starts, land in ``build/txs_top/views``. The partition's views are in
+``build/txs_part/abstract``
 (LEF), ``build/txs_part/views`` (Liberty, netlist, SPEF and SDC) and
 ``build/txs_part/final.gds``.
 
@@ -403,7 +406,14 @@ A core reset alone advances the epoch. Decisions that the DMA holds at that
 moment become stale, and their completions are dropped and counted in
 ``DROPS``. A register port reset alone makes ``reg_ack`` fall. The access in
 flight is abandoned, and its write may or may not have taken effect, so you
-start again with ``reg_req`` low and repeat the access.
+repeat it. You may raise ``reg_req`` in any ``reg_clk`` cycle after the
+release, or hold it high through the reset, and the request is acknowledged
+within the bounds of the interface (Menkent-TXS interface, Resets).
+Releases 1.0 and 1.1 lock the register port up when a request reaches it by
+the edge that ends its reset, that is 0 to 2 ``reg_clk`` cycles after the
+release of ``reg_rst_n`` or held through it. With those releases you must
+hold ``reg_req`` low through the reset and for 3 ``reg_clk`` cycles after
+its release. Release 1.2, the top after ECO 1, has no such rule.
 
 Power
 -----
