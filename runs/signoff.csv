@@ -38,3 +38,23 @@ txs_top,setup_slack_ns,0.062118
 txs_top,synth_cells,14664
 txs_top,timed_endpoints,18136
 txs_top,wire_length_um,362590
+txs_top_eco1,bench_burst64_next_decisions_cycles,110
+txs_top_eco1,bench_completion_to_decision_max,637
+txs_top_eco1,bench_completion_to_decision_mean,82
+txs_top_eco1,bench_cycles,56052
+txs_top_eco1,bench_decisions_per_kcycle,1000
+txs_top_eco1,bench_doorbells_per_kcycle,648.3
+txs_top_eco1,bench_missed_decision_cycles,0
+txs_top_eco1,cell_area_um2,3231.83
+txs_top_eco1,core_area_um2,6253.71
+txs_top_eco1,die_area_um2,162935
+txs_top_eco1,excepted_endpoints,326
+txs_top_eco1,exceptions,11
+txs_top_eco1,hold_slack_ns,0.01415
+txs_top_eco1,max_delays_ns,1.1198
+txs_top_eco1,period_ns,1.1198
+txs_top_eco1,power_mw,299.793
+txs_top_eco1,setup_slack_ns,0.062119
+txs_top_eco1,synth_cells,14640
+txs_top_eco1,timed_endpoints,18136
+txs_top_eco1,wire_length_um,362551
