@@ -376,11 +376,13 @@ worst-paths:
 	python3 flow/handoff/worst_paths.py --out $(WORST_PATHS) \
 	  --title "partition setup, func, SS (sign-off)" --report build/signoff/txs_part/timing/func/SS/setup.rpt \
 	  --title "partition hold, func, FF (sign-off)" --report build/signoff/txs_part/timing/func/FF/hold.rpt \
-	  --title "top setup, func, SS (sign-off)" --report build/signoff/txs_top/timing/func/SS/setup.rpt \
-	  --title "top hold, func, FF (sign-off)" --report build/signoff/txs_top/timing/func/FF/hold.rpt \
-	  --title "flat setup, SS" --report $(CHECK_OUT)/flat/flat_setup_paths_ss.rpt \
-	  --title "flat hold, SS" --report $(CHECK_OUT)/flat/flat_hold_paths_ss.rpt \
-	  --title "flat hold, FF" --report $(CHECK_OUT)/flat/flat_hold_paths_ff.rpt
+	  --title "frozen top setup, func, SS (sign-off)" --report build/signoff/txs_top/timing/func/SS/setup.rpt \
+	  --title "frozen top hold, func, FF (sign-off)" --report build/signoff/txs_top/timing/func/FF/hold.rpt \
+	  --title "ECO top setup, func, SS (sign-off)" --report build/signoff/txs_top_eco1/timing/func/SS/setup.rpt \
+	  --title "ECO top hold, func, FF (sign-off)" --report build/signoff/txs_top_eco1/timing/func/FF/hold.rpt \
+	  --title "flat setup, SS, ECO top" --report $(ECO1_CHECK_OUT)/flat/flat_setup_paths_ss.rpt \
+	  --title "flat hold, SS, ECO top" --report $(ECO1_CHECK_OUT)/flat/flat_hold_paths_ss.rpt \
+	  --title "flat hold, FF, ECO top" --report $(ECO1_CHECK_OUT)/flat/flat_hold_paths_ff.rpt
 
 # Functional ECO 1 of the top
 include eco/eco1.mk

@@ -214,7 +214,11 @@ release run of release 1.0, repeated all of it from a clean checkout under
 the release bars, rebuilt the same layouts byte for byte and gave the same
 figures, so the runs named below stand for both. Run r31, the release run
 of release 1.1, did the same again on the same layouts and added the
-equivalence proofs of both final netlists. Run r30 drew further sets of
+equivalence proofs of both final netlists. Run r36, the release run of
+release 1.2, rebuilt the same frozen layouts and the top after ECO 1,
+whose views are the block's hand-off, and signed off all three. The ECO
+top's sign-off figures equal the frozen top's, with the setup slack within
+0.001 ps and the wire length within 0.02% (runs r35 and r36). Run r30 drew further sets of
 DRC windows on these layouts: 289 of the partition's 378 windows and 1,300
 of the top's 1,665 have been checked, with no judged marker, and the rest
 have not.

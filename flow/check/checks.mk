@@ -139,8 +139,11 @@ drc-draws:
 # draw on the ECO layout, and an identical one may keep a draw on the
 # release layout. The draws on the ECO layout run with
 # make drc-draws DRC_LEVELS=txs_top_eco1, with seeds that make
-# eco1-drc-probe found to take the changed windows.
-DRC_SEEDS_txs_top_eco1 ?=
+# eco1-drc-probe found to take the changed windows. With the whole run's
+# draw, seeds 4, 11 and 13 take all 16 windows that ECO 1 changed. Of the
+# 16 seeds probed, only 11 took (25,6) and only 13 took (25,5), two
+# windows over a partition (r34).
+DRC_SEEDS_txs_top_eco1 ?= 4 11 13
 ECO1_DRC_RUN := $(shell $(PYTHON_EXE) -c 'import json, sys; \
   sys.exit("drc" not in json.load(open(sys.argv[1])).get("checks", {}))' \
   build/signoff/txs_top_eco1/report.json 2>/dev/null && echo build/signoff/txs_top_eco1)
