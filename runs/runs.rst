@@ -379,3 +379,13 @@ Area is standard-cell area without taps.
      - 0 / 0
      - 3,232
      - ``r35_eco1_layout.rst``
+   * - r36
+     - both and ECO 1, release run of release 1.2
+     - ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of 2b1fabd, then ``make handoff``
+     - +49.4 / +62.1 (sign-off)
+     - 0
+     - +7.6 / +14.2 (sign-off)
+     - 0
+     - 0 / 0
+     - 9,636 / 3,232
+     - ``r36_release.rst``
