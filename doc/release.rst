@@ -16,8 +16,10 @@ everything with two commands:
 
 .. code-block:: text
 
-   make signoff      # both levels to GDS, the sign-off command at each level,
-                     # scan shift, the four-state reset test and the own checks
+   make signoff      # both levels to GDS, from release 1.2 the top's ECOs on
+                     # its routed database, the sign-off command at each level
+                     # and ECO, scan shift, the four-state reset test, the own
+                     # checks and the equivalence proofs
    make handoff      # the hand-off views, the H-tree script and its reports,
                      # the budgets and the flat timing reports, with a manifest
 
@@ -47,6 +49,107 @@ it passed.
    * - SPEF
      - SS, TT and FF
      - SS, TT and FF
+
+Release 1.2
+-----------
+
+Release 1.2 is the top after its first functional ECO, which fixes the
+register port's lock-up after a port reset (erratum E1 below). The RTL,
+bench and flow scripts of release 1.1 are frozen, so ``make`` rebuilds
+release 1.1's databases byte for byte. The ECO is a patch of a copy of the
+RTL and bench (``eco/``) and a scripted stage on the frozen top's routed
+database (``flow/top/eco1.tcl``). The partition is untouched, and its GDS,
+abstract and views are those of release 1.1.
+
+Release 1.2 is commit 2b1fabd, tagged ``v1.2``. Its release run, r36,
+built the frozen levels and the ECO from a clean checkout with an empty
+build folder and an empty HOME. One ``make signoff SIGNOFF_FLAGS=--release``
+gave SIGNOFF PASS for ``txs_part`` (30 checks), ``txs_top`` (31) and
+``txs_top_eco1`` (32, with its ``[frozen]`` table, its goals and the frozen
+RTL as a fault). The scan shift, both reset simulations, the jittered
+register test, ``make checks`` on both tops and the equivalence proofs of
+every final netlist passed, and ``make handoff`` collected the ECO top's
+views with every reader passing. CI (``bash .ci/run``) passed 18 of 18
+steps on 2b1fabd in 25 minutes, from a fresh clone with an empty HOME.
+
+What was run
+~~~~~~~~~~~~
+
+* The release run r36, whose record gives each check's figures and a table
+  of the ECO top against release 1.1's (``runs/r36_release.rst``,
+  ``runs/r36_worst_paths.txt``).
+* The bench's ``reg_reset`` test on the frozen RTL (18 misses) and on the
+  patched copy, the jittered-synchronizer script on both, and the ECO
+  configuration's coverage, mutants and faults (run r32).
+* A review of the fix over 824 probe cases (run r33).
+* The ECO's layout stage and a whole sign-off of it before the release
+  (run r35).
+* The comparison of the release and ECO GDS window by window, and DRC draws
+  on the ECO layout for the windows that changed (run r34).
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+* DRC on the windows that no draw took. Every window of the ECO top that
+  holds a changed shape was checked on its layout, but 319 of its 1,665
+  windows are in no draw on either layout, and the partition's 89 over its
+  memories are unchanged from release 1.1 (``signoff/pending``, row
+  ``drc_coverage``).
+* The sign-off bench sees the port's two flags reach the core together.
+  The other orders ran only in ``tests/reg_reset/run.sh``.
+* Timing of the memories at any corner but the typical one, and their
+  power, which are estimates as in release 1.1.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* ``armed`` is now set by the core reset and never cleared, so the flag and
+  its term in the engine's start are inert. The flop stays, because
+  removing it would take a scan flop out of the frozen netlist and its
+  clock tree. A later RTL revision can remove it.
+* A core reset can cut ``done`` shorter than a ``reg_clk`` cycle. The port
+  then keeps its request and the core serves it again after init, which is
+  harmless for reads and weight writes, but a repeated write to ``DROPS``
+  would clear the drops counted during init (reasoned, not probed).
+* The port's hold registers load while ``reg_req`` is high during a port
+  reset. This is safe because a ``reg_clk`` period is longer than the about
+  three ``clk`` cycles in which the core can still start the old request.
+* The limitations of release 1.1 below stand, since the frozen levels are
+  the same.
+
+Changes since 1.1
+~~~~~~~~~~~~~~~~~
+
+* Register port. An abort no longer disarms the register engine, so a
+  request raised in any ``reg_clk`` cycle after a reset, or held through
+  ``reg_rst_n``, is acknowledged within the interface's bounds (Menkent-TXS
+  interface, Resets). The bench's new ``+test=reg_reset`` raises a request
+  in each cycle 0 to 6 after each reset's release, and
+  ``tests/reg_reset/run.sh`` repeats it with synchronizers that take an
+  extra cycle at random, so that the port's flags reach the core in both
+  orders (run r32). The review of the fix worked 824 cases through it
+  (run r33).
+* Layout. The fix is one gate, the same cell as the gate that it replaces,
+  in the same site. Seven nets are rerouted with every other net held, the
+  base layers are unchanged, and the sign-off figures equal release 1.1's
+  (run r35). The 16 DRC windows that hold a changed shape are checked on
+  the ECO layout (run r34).
+* Hand-off. ``make handoff`` collects the ECO top's views.
+
+Erratum E1 of releases 1.0 and 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register port locks up when a request reaches it by the ``reg_clk``
+edge that ends its reset, that is when ``reg_req`` rises 0 to 2
+``reg_clk`` cycles after the release of ``reg_rst_n`` or is held high
+through it. The port raises its ``alive`` and ``pending`` flags on that
+edge, the core sees the end of the abort and the request in the same cycle,
+and the register engine, which the abort had disarmed, never arms again
+while the request is pending. Neither that request nor any later one is
+acknowledged until a later reset clears the port. A core reset alone does
+not cause it. The severity is high (design review, E1). With releases 1.0
+and 1.1 you must hold ``reg_req`` low through a port reset and for three
+``reg_clk`` cycles after its release.
 
 Release 1.1
 -----------
@@ -204,6 +307,79 @@ Known limitations
   router's own timer, and the difference lies between the two timers.
   The sign-off timer gives the netlist's figures there. The views on main
   are written as it times those gates and agree within 1.37 ps (run r29).
+
+Closure work before release 1.0
+-------------------------------
+
+These items were closed in runs r17 to r23, before release 1.0 was cut.
+
+* The specification's locked limits now carry the outline fixed at RTL
+  freeze as a goal on the die area at both levels, and both layouts meet
+  it (r22).
+* Selection just after a V raise. The partition searches the nodes that V
+  wakes one at a time, in its refresh logic's round-robin order, and
+  offers other ready nodes meanwhile. The specification (Selection,
+  Searches after a wake) now bounds that departure from the exact order,
+  because making the order exact would change the partition's comparison
+  network after sign-off: each search ends within 13 + 3i + 3m cycles of V
+  reaching the partition, so at most 15 + 3i + 3m offers pass a woken node.
+  The reference model checks exactly that bound, and corner 10 of
+  ``corner_cases`` reaches its window (8 offers pass, 15 allowed). ``make
+  sweep`` runs ``corner_cases`` and ``random`` at seeds 1 to 30 and passes all
+  60 runs (r17), after a race in the bench's doorbell and completion
+  hand-off was fixed.
+* Branch-charge order. A partition applies branch charges in its own issue
+  order, which the specification now states (Completion path), and the
+  model follows it. The ``partitions`` run reads every branch's tags after two
+  bursts; 20 of its 64 reads fail on the old model (r18).
+* Mutant survivors. Top survivor 7 (the update queue always takes its
+  single-entry path) breaks that order and step 5 of the ``partitions`` run
+  catches it. Partition survivors 3 and 96 and top survivor 100 add a read
+  of the queue-tag SRAM or the group-tag file whose data no stage takes.
+  Such a read never displaces a needed access: the SRAM's address select
+  takes the pending tag write first, then a follow-on read, and the issue
+  stage's read last, and only the write drives the write enable, so an
+  extra read lands in an idle cycle or yields; the group-tag file has a
+  read port that only the issue stage uses (r18). Top survivor 0 (the
+  idle-lift walk visits the nodes in another order) stays, since the
+  specification leaves that order free.
+* Planned size. The specification's Sizes give the measured counts at
+  fanout 8 as the plan, with the partition by unit: node entries and levels
+  A and B are 55% of the partition, registers alone 13,743 (r20, renewed
+  for this layout). The first estimate of 120,000 cells stays as history.
+  ``cells_limit`` and ``node_fanout`` left ``signoff/pending``.
+* ECO stage. Each level runs ``eco`` between routing and fill (r21).
+* Thin margins at the top (r21). The top's scan chains now keep each clock
+  gate's flops together: stitched by location, they crossed between the
+  candidate queues' gated branches, 40 ps apart, at most flops. Hold
+  buffers fell from 9.67% to 4.57% of the top's cell area, and the ECO's
+  hold floor of 10 ps mended the one joint left near zero. Flat hold at FF
+  rose from +3.6 to +7.8 ps, now set inside the partitions.
+* DRC coverage. ``make drc-draws`` ran the DRC check at four more draws at
+  each level. With the whole run, five draws covered 204 of the
+  partition's 378 windows (54%) and 962 of the top's 1,665 (58%), with no
+  judged marker, so nothing needed a fix (r23). The rest are unchecked.
+* Faults. Each high finding of the design review whose fix lies in the RTL
+  has a fault under ``tests/faults/``, and the sign-off faults check catches
+  all twelve (top 5 of 5, partition 7 of 7, r19). R7's combinational
+  doorbell ready is caught by the top's slack check after the patched top is
+  synthesized and laid out again.
+* Pictures. The README's picture is drawn from the merged GDS, and
+  ``runs/images/part_routed.png`` shows the routed partition.
+* Hand-off. ``make handoff`` builds every view that integration takes, reads
+  each back and writes a manifest; the integration notes have a Hand-off
+  section.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit a456a04, with the partition outline (core
+202.5 x 171.72 um) and the top's spine (16.956 um) fixed in the flow
+settings and recorded in the specification (Floorplan). No RTL change was
+made after the freeze. The changes since then are in the bench, the
+reference model, the specification's wording and the flow. ECO 1 (release
+1.2) changes the RTL through a patch of a copy, and the frozen RTL stays as
+it was.
 
 Rebuilding a view
 -----------------

@@ -1,8 +1,8 @@
 r34: DRC windows changed by ECO 1
 ==================================
 
-Functional ECO 1 adds a few cells next to the register engine of the routed
-top, removes a few and reroutes a few nets. The partition is not touched.
+Functional ECO 1 replaces one gate of the register engine in the routed
+top and reroutes seven nets (r35). The partition is not touched.
 The sign-off DRC of the top checks a drawn fifth of the die's 1,665 windows
 (45 by 37 windows of 9.789 by 9.997 um), so the ECO layout
 (``build/txs_top_eco1/final.gds``) is checked under this rule: every window
@@ -10,9 +10,8 @@ that holds a changed shape must be in a draw on the ECO layout, and a
 window keeps the result of a draw on the release layout only where its clip
 is identical in both layouts. ``flow/check/drc_changed.py`` finds the
 changed windows, checks that draws on the ECO layout take them, and finds
-seeds whose draws do. The ECO layout does not exist yet, so this record
-gives the tool and its tests on the release top (GDS e650a9ed). The ECO's
-results will be added to it.
+seeds whose draws do. The tool was first tested on the release top (GDS
+e650a9ed), and the ECO's results follow at the end.
 
 Comparing the layouts
 ---------------------
@@ -192,12 +191,52 @@ fails.
 Each stopped draw had started the deck on two to four clips, and no
 process of it was left running.
 
+Results on the ECO layout
+-------------------------
+
+The compare of the release top (GDS e650a9ed) with the ECO top (GDS
+1f67dbe6) took 166 to 206 s and found 16 changed windows, all along the
+rerouted nets: eight in the spine's column 23 from row 2 to row 9, and
+eight east of it in columns 24 and 25, where one rerouted net runs on M6
+and M7 over a partition. The changed layers are M2 to M7 and the vias V1
+to V6 (GDS 20, 30, 40, 50, 60, 70 and 21, 25, 35, 45, 55, 65). No layer
+below M2 changed, which agrees with r35's finding that the base layers are
+unchanged.
+
+The whole run's draw on the ECO layout (the release run r36) takes 12 of
+the 16. The probe listed the windows of seeds 1 to 16 (two more were
+stopped before their clips were written). Of those, only seed 11 took
+(25,6) and only seed 13 took (25,5). Seed 4 adds (24,9) and (25,9). Seeds
+4, 11 and 13 were run to the end with ``make drc-draws
+DRC_LEVELS=txs_top_eco1``, 1 to 2.5 hours each at 2 to 3 cores beside the
+release run.
+
+.. code-block:: text
+
+   seed 4:  txs_top_eco1: 333 distinct windows of 1665 (20.0%), 0 judged markers
+   seed 11: txs_top_eco1: 333 distinct windows of 1665 (20.0%), 0 judged markers
+   seed 13: txs_top_eco1: 333 distinct windows of 1665 (20.0%), 0 judged markers
+   eco      /var/cache/release12-build/signoff/txs_top_eco1   333 windows,   12 changed
+   eco      build/signoff-drc/txs_top_eco1-4               333 windows,    9 changed
+   eco      build/signoff-drc/txs_top_eco1-11              333 windows,   11 changed
+   eco      build/signoff-drc/txs_top_eco1-13              333 windows,   11 changed
+   changed windows: 16, 16 drawn on the ECO layout, 0 not
+   identical windows: 1649, 819 drawn on the ECO layout, 511 keep a release draw, 319 in no draw
+   drc_changed: PASS
+
+Every changed window is checked on the ECO layout, with no judged marker.
+Of the 1,649 identical windows, 819 were checked on the ECO layout. Another
+511 keep the result of a draw on the release layout (r26, r30), since their
+clips are identical in both layouts, and ``runs/r34_eco1_windows.txt`` lists
+them. The other 319 are in no draw on either layout. In all, 1,346 of the
+ECO top's 1,665 windows are checked, against 1,300 on the release top.
+
 What is open
 ------------
 
-The ECO layout, its whole run and its draws do not exist yet, so
-``make eco1-drc-windows`` has only been seen to fail on the missing GDS,
-and no ECO window list or seed choice is recorded here. The probe has run
-on the release layout only. The release draws that ``ECO1_DRC_EARLIER``
-names are in the release build, so in a worktree without them the
-coverage fails until you point it at that build.
+The 319 windows in no draw stay unchecked, as on the release top
+(``signoff/pending``, row ``drc_coverage``). The compare counts pin and
+label layers, which the clips leave out, so a window where only a label
+changed would be listed as changed. None was here. The release draws that
+``ECO1_DRC_EARLIER`` names are in the main build, so the coverage step
+must be pointed at a build that holds them.
