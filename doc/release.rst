@@ -72,6 +72,40 @@ every final netlist passed, and ``make handoff`` collected the ECO top's
 views with every reader passing. CI (``bash .ci/run``) passed 18 of 18
 steps on 2b1fabd in 25 minutes, from a fresh clone with an empty HOME.
 
+Changes since 1.1
+~~~~~~~~~~~~~~~~~
+
+* Register port. An abort no longer disarms the register engine, so a
+  request raised in any ``reg_clk`` cycle after a reset, or held through
+  ``reg_rst_n``, is acknowledged within the interface's bounds (Menkent-TXS
+  interface, Resets). The bench's new ``+test=reg_reset`` raises a request
+  in each cycle 0 to 6 after each reset's release, and
+  ``tests/reg_reset/run.sh`` repeats it with synchronizers that take an
+  extra cycle at random, so that the port's flags reach the core in both
+  orders (run r32). The review of the fix worked 824 cases through it
+  (run r33).
+* Layout. The fix is one gate, the same cell as the gate that it replaces,
+  in the same site. Seven nets are rerouted with every other net held, the
+  base layers are unchanged, and the sign-off figures equal release 1.1's
+  (run r35). The 16 DRC windows that hold a changed shape are checked on
+  the ECO layout (run r34).
+* Hand-off. ``make handoff`` collects the ECO top's views.
+
+Erratum E1 of releases 1.0 and 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register port locks up when a request reaches it by the ``reg_clk``
+edge that ends its reset, that is when ``reg_req`` rises 0 to 2
+``reg_clk`` cycles after the release of ``reg_rst_n`` or is held high
+through it. The port raises its ``alive`` and ``pending`` flags on that
+edge, the core sees the end of the abort and the request in the same cycle,
+and the register engine, which the abort had disarmed, never arms again
+while the request is pending. Neither that request nor any later one is
+acknowledged until a later reset clears the port. A core reset alone does
+not cause it. The severity is high (design review, E1). With releases 1.0
+and 1.1 you must hold ``reg_req`` low through a port reset and for three
+``reg_clk`` cycles after its release.
+
 What was run
 ~~~~~~~~~~~~
 
@@ -116,40 +150,6 @@ Known limitations
   three ``clk`` cycles in which the core can still start the old request.
 * The limitations of release 1.1 below stand, since the frozen levels are
   the same.
-
-Changes since 1.1
-~~~~~~~~~~~~~~~~~
-
-* Register port. An abort no longer disarms the register engine, so a
-  request raised in any ``reg_clk`` cycle after a reset, or held through
-  ``reg_rst_n``, is acknowledged within the interface's bounds (Menkent-TXS
-  interface, Resets). The bench's new ``+test=reg_reset`` raises a request
-  in each cycle 0 to 6 after each reset's release, and
-  ``tests/reg_reset/run.sh`` repeats it with synchronizers that take an
-  extra cycle at random, so that the port's flags reach the core in both
-  orders (run r32). The review of the fix worked 824 cases through it
-  (run r33).
-* Layout. The fix is one gate, the same cell as the gate that it replaces,
-  in the same site. Seven nets are rerouted with every other net held, the
-  base layers are unchanged, and the sign-off figures equal release 1.1's
-  (run r35). The 16 DRC windows that hold a changed shape are checked on
-  the ECO layout (run r34).
-* Hand-off. ``make handoff`` collects the ECO top's views.
-
-Erratum E1 of releases 1.0 and 1.1
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The register port locks up when a request reaches it by the ``reg_clk``
-edge that ends its reset, that is when ``reg_req`` rises 0 to 2
-``reg_clk`` cycles after the release of ``reg_rst_n`` or is held high
-through it. The port raises its ``alive`` and ``pending`` flags on that
-edge, the core sees the end of the abort and the request in the same cycle,
-and the register engine, which the abort had disarmed, never arms again
-while the request is pending. Neither that request nor any later one is
-acknowledged until a later reset clears the port. A core reset alone does
-not cause it. The severity is high (design review, E1). With releases 1.0
-and 1.1 you must hold ``reg_req`` low through a port reset and for three
-``reg_clk`` cycles after its release.
 
 Release 1.1
 -----------
