@@ -40,7 +40,6 @@ module top_reg_engine
   } state_t;
 
   state_t      state;
-  logic        armed;
   logic        access_write;
   logic [15:0] access_addr;
   logic [31:0] access_wdata;
@@ -59,8 +58,8 @@ module top_reg_engine
   logic        rdata_load;
   logic        rdata_clock;
 
-  // take a new request once init is over and the port is armed
-  assign start = (state == IDLE) && pending && armed && !abort && init_done;
+  // take a new request once init is over
+  assign start = (state == IDLE) && pending && !abort && init_done;
 
   // The request fields are held stable by the handshake, so they are
   // sampled here once the synchronized request is seen.
@@ -199,12 +198,12 @@ module top_reg_engine
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= IDLE;
-      armed <= 1'b1;
       done <= 1'b0;
     end else if (abort) begin
-      // abandon the access, but let a partition access finish in the station
+      // Abandon the access, but let a partition access finish in the
+      // station. The port clears its request with its own reset, and a new
+      // request may be seen in the same cycle as the end of the abort.
       done <= 1'b0;
-      armed <= 1'b0;
       if (((state == REMOTE || state == DRAIN) && !remote_ack) || (state == DECODE && remote_access))
         state <= DRAIN;
       else
@@ -212,8 +211,6 @@ module top_reg_engine
     end else begin
       case (state)
         IDLE: begin
-          if (!pending)
-            armed <= 1'b1;
           if (start)
             state <= DECODE;
         end

@@ -66,6 +66,8 @@ top_layer = "M7"
 top_supply_layer = "M9"
 
 [power]
+mode = "func"
+workload = "test=workload"      # all queues backlogged
 macro_mw = { fakeregfile_128x64 = 1.5 }
 
 [[goal]]
@@ -75,3 +77,7 @@ min = 666.6                    # two decisions every three cycles, all queues ba
 [[goal]]
 figure = "die_area_um2"
 max = 162935.1                 # outline fixed at RTL freeze from 52% utilization: 440.484 x 369.9 um
+
+[[goal]]
+figure = "power_mw"
+max = 284.8                    # release 2.0: 5% below release 1.2 (299.79 mW at TT on the workload, partitions included)
