@@ -59,6 +59,7 @@ include flow/part/settings.mk
 include flow/check/checks.mk
 include flow/check/size.mk
 include flow/check/sweep.mk
+include flow/power/power.mk
 
 export $(LAYER_SETTINGS) $(FLOORPLAN_SETTINGS) $(PDN_SETTINGS) $(GLOBAL_SETTINGS) $(PLACE_SETTINGS) \
   $(CTS_SETTINGS) $(GROUTE_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS) $(FINAL_SETTINGS) $(REPORT_SETTINGS)
