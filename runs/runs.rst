@@ -389,3 +389,23 @@ Area is standard-cell area without taps.
      - 0 / 0
      - 9,636 / 3,232
      - ``r36_release.rst``
+   * - r37
+     - both and ECO 1, release 1.2 rebuilt from its tag
+     - a clean clone of ``v1.2`` built through GDS in a build folder of its own; GDS equal to r36's
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - ``r37_release12_rebuild.rst``
+   * - r38
+     - both, power breakdown of release 1.2
+     - ``make power-breakdown`` on r36's sign-off output, with a plan of fixes
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - ``r38_power_breakdown.rst``
