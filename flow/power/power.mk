@@ -18,3 +18,37 @@ power-breakdown:
 # show that the breakdown reads a good case and rejects each bad one
 power-bad-cases:
 	bash flow/power/bad_cases.sh
+
+# Power estimate of a partition stage, from the workload's activity of a
+# sign-off run. The route stages read their extracted SPEF, the earlier ones
+# estimate the wires from the placement. POWER_SIGNOFF names a sign-off run
+# to compare with, class by class.
+POWER_STAGE ?= cts
+POWER_ACTIVITY ?= build/signoff/txs_part/activity/activity.tcl
+POWER_SDC ?= constraints/txs_part_func.sdc
+POWER_LIBERTY := $(let KIT_VTS,RVT LVT SLVT,$(call kit_libs,TT))
+POWER_SPEF ?= $(if $(filter route eco final,$(POWER_STAGE)),$(PART)/$(POWER_STAGE).spef)
+POWER_LIMITS ?= signoff/txs_part.limits.toml
+POWER_MIN_REGISTER_SHARE ?= 90
+POWER_SIGNOFF ?=
+POWER_REPORT = $(PART)/reports/power_$(POWER_STAGE).rpt
+power_env = POWER_STAGE=$(POWER_STAGE) POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_SDC=$(POWER_SDC) \
+  POWER_LIBERTY='$(POWER_LIBERTY)' POWER_SPEF=$(POWER_SPEF)
+
+.PHONY: part-power-estimate
+part-power-estimate:
+	@[ -f $(POWER_ACTIVITY) ] || { echo "power: FAIL no activity file $(POWER_ACTIVITY) (set POWER_ACTIVITY)"; exit 1; }
+	@[ -f $(PART)/$(POWER_STAGE).odb ] || { echo "power: FAIL no database $(PART)/$(POWER_STAGE).odb"; exit 1; }
+	@[ -z "$(POWER_SPEF)" ] || [ -f $(POWER_SPEF) ] || { echo "power: FAIL no parasitics $(POWER_SPEF) (set POWER_SPEF)"; exit 1; }
+	@mkdir -p $(PART)/logs $(PART)/reports
+	@echo "power: estimate of txs_part after $(POWER_STAGE)"
+	@rm -f $(POWER_REPORT); \
+	  $(power_env) $(part_env) $(call run_pnr,flow/power/estimate.tcl) > $(PART)/logs/power_$(POWER_STAGE).log 2>&1 \
+	  || { grep -m3 -E "^Error|ERROR" $(PART)/logs/power_$(POWER_STAGE).log; \
+	       echo "power: FAIL the estimate stopped, see $(PART)/logs/power_$(POWER_STAGE).log"; exit 1; }; \
+	  python3 flow/power/estimate.py --stage $(POWER_STAGE) --folder $(PART)/power --limits $(POWER_LIMITS) \
+	    --min-register-share $(POWER_MIN_REGISTER_SHARE) $(if $(POWER_SIGNOFF),--signoff $(POWER_SIGNOFF)) \
+	    --json $(PART)/power/$(POWER_STAGE).json > $(POWER_REPORT).new || { cat $(POWER_REPORT).new; exit 1; }; \
+	  mv $(POWER_REPORT).new $(POWER_REPORT); \
+	  cat $(POWER_REPORT); \
+	  echo "power_$(POWER_STAGE): $$SECONDS s" | tee -a $(PART)/logs/times.log
