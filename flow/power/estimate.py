@@ -14,7 +14,7 @@ import breakdown  # noqa: E402
 SUMMARY_KEYS = [
     "activity", "activity_entries", "database", "parasitics", "clock", "clock_tree", "registers", "memories",
     "annotated_register", "annotated_register_missing", "annotated_memory", "annotated_memory_missing",
-    "annotated_input", "annotated_port_missing", "constant_outputs", "gone_names",
+    "annotated_input", "annotated_port_missing", "annotated_drivers", "constant_outputs", "gone_names",
     "gates", "enable_from_register", "enable_from_propagated", "corrected_gates", "corrected_below",
     "design_power_w",
 ]
@@ -125,7 +125,8 @@ def report_stage(args):
           f"{count['annotated_memory_missing']} without activity")
     print(f"ports            {count['annotated_input']} inputs annotated, "
           f"{count['annotated_port_missing']} ports without activity")
-    print(f"constants        {count['constant_outputs']} outputs of constant cells held still")
+    print(f"net drivers      {count['annotated_drivers']} annotated from a data pin, memory input or output "
+          f"port on their net, {count['constant_outputs']} constant outputs")
     print(f"gone names       {count['gone_names']} register, memory or port names of the workload "
           f"not in the design ({args.stage}_gone.txt)")
 

@@ -176,11 +176,13 @@ note memories [llength $memories]
 # clock and the input ports by name. Every other pin is left to propagation.
 set used [dict create]
 set known [dict create]
+set loads {}
 set unannotated [open [file join $out_dir ${stage}_without_activity.txt] w]
 set counts [dict create register 0 register_missing 0 memory 0 memory_missing 0 input 0 port_missing 0]
 foreach inst $registers {
   foreach pin [get_pins -of_objects $inst] {
-    if {[get_property $pin lib_pin_name] ni {D Q QN}} {
+    set pin_name [get_property $pin lib_pin_name]
+    if {$pin_name ni {D Q QN}} {
       continue
     }
     set name [activity_name $pin]
@@ -189,6 +191,9 @@ foreach inst $registers {
       annotate $pin {*}$::activity($name)
       dict set used $name 1
       dict incr counts register
+      if {$pin_name eq "D"} {
+        lappend loads [$pin net] $name
+      }
     } else {
       puts $unannotated "register $name"
       dict incr counts register_missing
@@ -206,6 +211,9 @@ foreach inst $memories {
       annotate $pin {*}$::activity($name)
       dict set used $name 1
       dict incr counts memory
+      if {[get_property $pin direction] eq "input"} {
+        lappend loads [$pin net] $name
+      }
     } else {
       puts $unannotated "memory $name"
       dict incr counts memory_missing
@@ -225,12 +233,43 @@ foreach port [get_ports *] {
     annotate $port {*}$::activity($name) port
     dict set used $name 1
     dict incr counts input
+  } else {
+    lappend loads [get_nets -of_objects $port] $name
   }
 }
 close $unannotated
 dict for {key value} $counts {
   note annotated_$key $value
 }
+
+# Give the driver of each net that ends at an annotated data pin, memory
+# input or output port that pin's activity, back through buffers and
+# inverters. A net has one activity, and OpenSTA takes its switching power
+# from the driver, whose propagated activity grows with the depth of logic.
+set drivers 0
+foreach {net name} $loads {
+  lassign $::activity($name) density duty
+  set pin [driver_pin $net]
+  while {$pin ne ""} {
+    set pin_name [activity_name $pin]
+    if {[dict exists $used $pin_name]} {
+      break
+    }
+    annotate $pin $density $duty
+    dict set used $pin_name 1
+    incr drivers
+    set inst [$pin instance]
+    set inverter [lib_cell_is $inst is_inverter]
+    if {!$inverter && ![lib_cell_is $inst is_buffer]} {
+      break
+    }
+    if {$inverter} {
+      set duty [expr {1.0 - $duty}]
+    }
+    set pin [driver_pin [[only_pin $inst input] net]]
+  }
+}
+note annotated_drivers $drivers
 
 # Hold the outputs of constant cells still. OpenSTA gives a cell without
 # inputs the default activity of an input (0.1 a cycle).
