@@ -35,7 +35,7 @@ POWER_REPORT = $(PART)/reports/power_$(POWER_STAGE).rpt
 power_env = POWER_STAGE=$(POWER_STAGE) POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_SDC=$(POWER_SDC) \
   POWER_LIBERTY='$(POWER_LIBERTY)' POWER_SPEF=$(POWER_SPEF)
 
-.PHONY: part-power-estimate
+.PHONY: part-power-estimate power-calibration power-estimate-cases
 part-power-estimate:
 	@[ -f $(POWER_ACTIVITY) ] || { echo "power: FAIL no activity file $(POWER_ACTIVITY) (set POWER_ACTIVITY)"; exit 1; }
 	@[ -f $(PART)/$(POWER_STAGE).odb ] || { echo "power: FAIL no database $(PART)/$(POWER_STAGE).odb"; exit 1; }
@@ -52,3 +52,26 @@ part-power-estimate:
 	  mv $(POWER_REPORT).new $(POWER_REPORT); \
 	  cat $(POWER_REPORT); \
 	  echo "power_$(POWER_STAGE): $$SECONDS s" | tee -a $(PART)/logs/times.log
+
+# Calibrate the estimate on release 1.2: its layouts after placement, the
+# clock tree and fill, against its own sign-off. The ECO stage of that build
+# passed the routed database on unchanged and fill adds no nets, so the
+# routed extraction serves the final database.
+CALIBRATION_LAYOUTS ?= /var/cache/txs-build/txs_part
+CALIBRATION_SIGNOFF ?= /var/cache/release12-build/signoff/txs_part
+CALIBRATION_PART ?= build/calibration/txs_part
+power-calibration:
+	@mkdir -p $(CALIBRATION_PART)
+	@for stage in place cts final; do \
+	  cp -u $(CALIBRATION_LAYOUTS)/$$stage.odb $(CALIBRATION_PART)/ || exit 1; \
+	  $(MAKE) --no-print-directory part-power-estimate PART=$(CALIBRATION_PART) POWER_STAGE=$$stage \
+	    POWER_ACTIVITY=$(CALIBRATION_SIGNOFF)/activity/activity.tcl POWER_SIGNOFF=$(CALIBRATION_SIGNOFF) \
+	    $$([ $$stage = final ] && echo POWER_SPEF=$(CALIBRATION_LAYOUTS)/route.spef) || exit 1; \
+	done
+	@python3 flow/power/estimate.py --stages $(foreach stage,place cts final,$(CALIBRATION_PART)/power/$(stage).json) \
+	  | tee $(CALIBRATION_PART)/reports/power_calibration.rpt
+
+# Show that the estimate fails on an unreadable activity line, a missing
+# activity file and the activity of another design
+power-estimate-cases:
+	bash flow/power/estimate_cases.sh $(PART) $(POWER_STAGE)
