@@ -173,3 +173,32 @@ eco1-drc-probe:
 # window, which the compare must list alone and the coverage must reject
 eco1-drc-windows-case:
 	@bash flow/check/drc_changed_case.sh $(TOP)/final.gds $(CHECK_OUT)/cases/drc_changed
+
+# The partition's LEF and the top's DEF against release 1.2's abstract:
+# outlines, pins, their shapes and placement, the pin order along each edge
+# and the partition instances' placement, with no tolerance
+ABSTRACT_REFERENCE ?= tests/cases/abstract_1.2
+ABSTRACT_LEF ?= $(PART)/abstract/txs_part.lef
+ABSTRACT_TOP_DEF ?= $(TOP)/final.def
+ABSTRACT_BLOCK ?= txs_part
+.PHONY: abstract-compare abstract-reference
+abstract-compare:
+	@status=0; \
+	python3 flow/check/abstract_compare.py lef $(ABSTRACT_LEF) --reference $(ABSTRACT_REFERENCE)/txs_part_lef.txt \
+	  || status=1; \
+	python3 flow/check/abstract_compare.py def $(ABSTRACT_TOP_DEF) --block $(ABSTRACT_BLOCK) \
+	  --reference $(ABSTRACT_REFERENCE)/txs_top_def.txt || status=1; \
+	exit $$status
+
+# Write the references from a clean build of tag v1.2
+ABSTRACT_RELEASE_BUILD ?= /var/cache/v12-build
+ABSTRACT_RELEASE := 1.2
+ABSTRACT_COMMIT := 2b1fabd
+abstract-reference:
+	@mkdir -p $(ABSTRACT_REFERENCE)
+	python3 flow/check/abstract_compare.py lef $(ABSTRACT_RELEASE_BUILD)/txs_part/abstract/txs_part.lef \
+	  --reference $(ABSTRACT_REFERENCE)/txs_part_lef.txt --write-reference \
+	  --release $(ABSTRACT_RELEASE) --commit $(ABSTRACT_COMMIT)
+	python3 flow/check/abstract_compare.py def $(ABSTRACT_RELEASE_BUILD)/txs_top/final.def --block $(ABSTRACT_BLOCK) \
+	  --reference $(ABSTRACT_REFERENCE)/txs_top_def.txt --write-reference \
+	  --release $(ABSTRACT_RELEASE) --commit $(ABSTRACT_COMMIT)
