@@ -181,7 +181,7 @@ ABSTRACT_REFERENCE ?= tests/cases/abstract_1.2
 ABSTRACT_LEF ?= $(PART)/abstract/txs_part.lef
 ABSTRACT_TOP_DEF ?= $(TOP)/final.def
 ABSTRACT_BLOCK ?= txs_part
-.PHONY: abstract-compare abstract-reference
+.PHONY: abstract-compare abstract-reference abstract-cases
 abstract-compare:
 	@status=0; \
 	python3 flow/check/abstract_compare.py lef $(ABSTRACT_LEF) --reference $(ABSTRACT_REFERENCE)/txs_part_lef.txt \
@@ -202,3 +202,10 @@ abstract-reference:
 	python3 flow/check/abstract_compare.py def $(ABSTRACT_RELEASE_BUILD)/txs_top/final.def --block $(ABSTRACT_BLOCK) \
 	  --reference $(ABSTRACT_REFERENCE)/txs_top_def.txt --write-reference \
 	  --release $(ABSTRACT_RELEASE) --commit $(ABSTRACT_COMMIT)
+
+# Show that the comparison passes on release 1.2's own LEF and DEF and
+# fails on copies with a pin moved by one track, a pin moved past its
+# neighbour, a partition turned and a garbled statement
+abstract-cases:
+	@bash flow/check/abstract_cases.sh $(ABSTRACT_RELEASE_BUILD)/txs_part/abstract/txs_part.lef \
+	  $(ABSTRACT_RELEASE_BUILD)/txs_top/final.def $(ABSTRACT_REFERENCE) $(CHECK_OUT)/cases/abstract $(ABSTRACT_BLOCK)
