@@ -139,6 +139,8 @@ and nothing built is committed.
 | `make checks`, `make eco1-checks` | SLVT share, hold-buffer area, utilization, flat timing and flat clock of the frozen or the ECO top with the four partitions |
 | `make equiv-final` | proves each final netlist against its RTL, the ECO top's against the patched RTL |
 | `make eco1-drc-windows` | compares the release and ECO GDS window by window and checks that draws on the ECO layout take every changed window |
+| `make part-power-estimate POWER_STAGE=cts` | estimates the partition's power after a stage from a sign-off run's workload activity (`POWER_ACTIVITY`), by class of cell, into `build/txs_part/reports/power_cts.rpt`; `POWER_SIGNOFF` adds a sign-off run's classes beside it, and `make power-calibration` compares release 1.2's layouts with its sign-off |
+| `make abstract-compare` | compares the partition's LEF and the top's DEF with release 1.2's outlines, pins, pin order and partition placement in `tests/cases/abstract_1.2`; `make abstract-cases` shows it failing on a pin moved by one track |
 
 `doc/` holds the specification, the interface, the partition budgets, the
 integration notes, the design review and the release notes, and `runs/`
