@@ -270,6 +270,7 @@ def def_records(path, blocks):
             raise ReadError(f"{path}: {statements[section]} statements in {section}, {count} declared")
     if found_blocks == 0:
         raise ReadError(f"{path}: no instance of {', '.join(blocks)}")
+    # Order the signal pins from the die's corner
     x0, y0 = die[0], die[1]
     moved = {name: [(x1 - x0, y1 - y0, x2 - x0, y2 - y0) for x1, y1, x2, y2 in boxes] for name, boxes in pins.items()}
     return records + edge_order(moved, die[2] - x0, die[3] - y0)
@@ -447,6 +448,7 @@ def main():
     if args.kind == "def" and not args.block:
         parser.error("a DEF needs --block")
 
+    # Read the layout
     print(f"abstract: reading {args.layout}", flush=True)
     try:
         records = lef_records(args.layout) if args.kind == "lef" else def_records(args.layout, set(args.block))
@@ -456,6 +458,7 @@ def main():
     pins = sum(1 for record in records if record[0] == "pin")
     shapes = sum(1 for record in records if record[0] == "shape")
 
+    # Write the reference
     if args.write_reference:
         if not (args.release and args.commit):
             parser.error("--write-reference needs --release and --commit")
@@ -469,6 +472,7 @@ def main():
         print(f"abstract: wrote {args.reference}, {pins} pins and {shapes} shapes")
         return
 
+    # Compare with the reference
     try:
         header, reference = read_reference(args.reference)
     except (OSError, ReadError) as error:

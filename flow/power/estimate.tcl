@@ -21,7 +21,7 @@ proc activity_of {pin} {
   return [lrange [get_property $pin activity] 0 1]
 }
 
-# Give a pin or input port a toggle rate (per second) and duty
+# Set toggles per second and duty
 proc annotate {object density duty {kind pin}} {
   set per_unit [expr {$density * [sta::time_ui_sta 1.0]}]
   if {$kind eq "port"} {
@@ -47,8 +47,7 @@ proc only_pin {inst direction} {
   return [lindex [get_pins -of_objects $inst -filter "direction == $direction"] 0]
 }
 
-# Follow a driver back through buffers and inverters to the pin that makes
-# the signal, and tell whether it arrives inverted
+# Trace a driver back through buffers
 proc through_buffers {pin} {
   set inverted 0
   while {$pin ne ""} {
@@ -63,8 +62,7 @@ proc through_buffers {pin} {
   return [list $pin $inverted]
 }
 
-# Find the pins below a gated clock's driver: the buffers' pins and the
-# sinks, each with whether it sees the clock inverted
+# Collect the pins below a gated clock
 proc gated_pins {output inverted} {
   set found {}
   set net [$output net]
@@ -124,15 +122,14 @@ note activity $activity_file
 note activity_entries $entries
 note activity_applier_lines $trailer
 
-# Read the typical views of every threshold voltage, the memories and the stage
+# Read the typical views and the stage
 foreach lib [concat $::env(POWER_LIBERTY) $::env(FLOW_MACRO_LIB)] {
   read_liberty $lib
 }
 read_db [flow_out $stage.odb]
 note database [flow_out $stage.odb]
 
-# Estimate the wires from the placement before routing, and read the
-# extracted ones after it
+# Estimate or read the parasitics
 if {$::env(POWER_SPEF) eq ""} {
   flow_wires
   estimate_parasitics -placement
@@ -142,7 +139,7 @@ if {$::env(POWER_SPEF) eq ""} {
   note parasitics $::env(POWER_SPEF)
 }
 
-# Define the clock. Before the tree is built its pins are ideal.
+# Define the clock, ideal before the tree
 set ::clock_tree_built 0
 read_sdc $::env(POWER_SDC)
 if {$stage in {floorplan global place}} {
@@ -156,7 +153,7 @@ foreach port $clock_ports {
   note clock "[get_full_name $port] [activity_of $port]"
 }
 
-# Sort the memories from the registers
+# Sort memories from registers
 set memory_cells $::env(PART_MACROS)
 set memories {}
 foreach macro $memory_cells {
@@ -172,8 +169,7 @@ foreach inst [all_registers -cells] {
 note registers [llength $registers]
 note memories [llength $memories]
 
-# Annotate the registers' data and output pins, the memories' pins off the
-# clock and the input ports by name. Every other pin is left to propagation.
+# Annotate named pins and inputs
 set used [dict create]
 set known [dict create]
 set loads {}
@@ -292,9 +288,9 @@ foreach lib_cell [get_lib_cells */*] {
 }
 note constant_outputs $constants
 
-# List the workload's register, memory and port names that the design no
-# longer has. An instance of the workload is a register where it has a clock
-# pin and an output Q or QN, and a memory where its pins are the memories'.
+# List the workload's names that are gone. An instance of the workload is a
+# register where it has a clock pin and an output Q or QN, and a memory
+# where all its pins are the memories'.
 set memory_pins [dict create]
 foreach macro $memory_cells {
   foreach lib_pin [get_lib_pins -quiet */$macro/*] {
@@ -381,8 +377,7 @@ foreach level [lsort -integer [dict keys $depth]] {
     set scan [get_pins -of_objects $gate -filter "lib_pin_name == SE"]
     set output [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"]
 
-    # Take the enable's duty from its register where it is one (through
-    # buffers), else from propagation
+    # Take the enable's duty
     lassign [through_buffers [driver_pin [$enable net]]] source inverted
     set source_name [expr {$source eq "" ? "" : [activity_name $source]}]
     if {$source_name ne "" && [info exists ::activity($source_name)] && [dict exists $known $source_name]} {
@@ -420,8 +415,7 @@ foreach level [lsort -integer [dict keys $depth]] {
     dict incr corrected gates
   }
 
-  # Check each pin below the gates against its gate's output, and annotate
-  # only those that propagation got wrong
+  # Check the pins below the gates
   set wrong {}
   foreach {output pins} $targets {
     lassign [activity_of $output] density duty
@@ -448,7 +442,7 @@ dict for {key value} $corrected {
   note corrected_$key $value
 }
 
-# Write the power of each instance, the design's total and the netlist
+# Write the instances' power and the netlist
 set table [open [file join $out_dir ${stage}_instances.tsv] w]
 puts $table "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
 set without_liberty 0
