@@ -145,7 +145,17 @@ module part_pipe
       s1_valid <= issue;
   end
 
-  always_ff @(posedge clk) begin
+  logic s1_clk;
+
+  // load stage registers only with an operation
+  txs_clock_gate u_s1_gate (
+    .clk(clk),
+    .enable(issue),
+    .scan_en(scan_en),
+    .gated_clk(s1_clk)
+  );
+
+  always_ff @(posedge s1_clk) begin
     s1_op <= issue_op;
   end
 
@@ -168,7 +178,16 @@ module part_pipe
       s2_valid <= s1_valid;
   end
 
-  always_ff @(posedge clk) begin
+  logic s2_clk;
+
+  txs_clock_gate u_s2_gate (
+    .clk(clk),
+    .enable(s1_valid),
+    .scan_en(scan_en),
+    .gated_clk(s2_clk)
+  );
+
+  always_ff @(posedge s2_clk) begin
     s2_op <= s1_op;
     s2_flag_row <= flag_rdata[s1_op.group[0]];
     s2_group_weights <= weight_rdata;
@@ -226,8 +245,17 @@ module part_pipe
       s3_valid <= s2_valid;
   end
 
+  logic s3_clk;
+
+  txs_clock_gate u_s3_gate (
+    .clk(clk),
+    .enable(s2_valid),
+    .scan_en(scan_en),
+    .gated_clk(s3_clk)
+  );
+
   // take differences to V a stage early so that the write stage only adds
-  always_ff @(posedge clk) begin
+  always_ff @(posedge s3_clk) begin
     s3_op <= s2_op;
     s3_vt <= vt;
     s3_flag_row <= s2_flag_row;
@@ -450,7 +478,7 @@ module part_pipe
 
   always_comb begin
     access_data = '0;
-    if (s3_op.kind == OP_READ && s3_op.mapped) begin
+    if (s3_valid && s3_op.kind == OP_READ && s3_op.mapped) begin
       case (s3_op.space)
         SPACE_QUEUE_WEIGHT: access_data = {flag_old, 19'd0, s3_flag_row[16 * s3_op.queue_index +: 12]};
         SPACE_QUEUE_TAGS: access_data = s3_queue_tags;
@@ -506,14 +534,26 @@ module part_pipe
   logic [7:0]       s4_mask;
   logic [15:0]      s4_node_start;
 
+  logic             s4_load;
+  logic             s4_clk;
+
+  assign s4_load = s3_valid && (s3_op.kind == OP_COMPLETE || s3_op.kind == OP_REFRESH);
+
   always_ff @(posedge clk) begin
     if (rst)
       s4_valid <= 1'b0;
     else
-      s4_valid <= s3_valid && (s3_op.kind == OP_COMPLETE || s3_op.kind == OP_REFRESH);
+      s4_valid <= s4_load;
   end
 
-  always_ff @(posedge clk) begin
+  txs_clock_gate u_s4_gate (
+    .clk(clk),
+    .enable(s4_load),
+    .scan_en(scan_en),
+    .gated_clk(s4_clk)
+  );
+
+  always_ff @(posedge s4_clk) begin
     s4_kind <= s3_op.kind;
     s4_node <= s3_op.node;
     s4_group <= s3_op.group;
@@ -576,7 +616,16 @@ module part_pipe
       s5_valid <= s4_valid;
   end
 
-  always_ff @(posedge clk) begin
+  logic s5_clk;
+
+  txs_clock_gate u_s5_gate (
+    .clk(clk),
+    .enable(s4_valid),
+    .scan_en(scan_en),
+    .gated_clk(s5_clk)
+  );
+
+  always_ff @(posedge s5_clk) begin
     s5_kind <= s4_kind;
     s5_node <= s4_node;
     s5_group <= s4_group;
@@ -709,8 +758,28 @@ module part_pipe
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic f1_clk;
+  logic f2_clk;
+
+  txs_clock_gate u_f1_gate (
+    .clk(clk),
+    .enable(read_follow),
+    .scan_en(scan_en),
+    .gated_clk(f1_clk)
+  );
+
+  txs_clock_gate u_f2_gate (
+    .clk(clk),
+    .enable(f1_valid),
+    .scan_en(scan_en),
+    .gated_clk(f2_clk)
+  );
+
+  always_ff @(posedge f1_clk) begin
     {f1_node, f1_group, f1_mask, f1_path_base, f1_eligible_base, f1_wake_valid, f1_wake} <= read_word;
+  end
+
+  always_ff @(posedge f2_clk) begin
     f2_node <= f1_node;
     f2_group <= f1_group;
     f2_mask <= f1_mask;
@@ -739,7 +808,17 @@ module part_pipe
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic             search_clk;
+
+  // The finish stage reads the search a cycle after a follow-on read or a group search.
+  txs_clock_gate u_search_gate (
+    .clk(clk),
+    .enable(f1_valid || s4_valid),
+    .scan_en(scan_en),
+    .gated_clk(search_clk)
+  );
+
+  always_ff @(posedge search_clk) begin
     search_row <= search_source;
     search_flags <= search_source_flags;
     for (int entry = 0; entry < 8; entry++) begin
@@ -807,7 +886,16 @@ module part_pipe
       done_valid <= done_load;
   end
 
-  always_ff @(posedge clk) begin
+  logic done_clk;
+
+  txs_clock_gate u_done_gate (
+    .clk(clk),
+    .enable(done_load),
+    .scan_en(scan_en),
+    .gated_clk(done_clk)
+  );
+
+  always_ff @(posedge done_clk) begin
     if (f2_valid) begin
       done_node <= f2_node;
       done_group <= f2_group;
@@ -926,7 +1014,16 @@ module part_pipe
       tag_pending <= tag_store;
   end
 
-  always_ff @(posedge clk) begin
+  logic tag_pending_clk;
+
+  txs_clock_gate u_tag_pending_gate (
+    .clk(clk),
+    .enable(tag_store),
+    .scan_en(scan_en),
+    .gated_clk(tag_pending_clk)
+  );
+
+  always_ff @(posedge tag_pending_clk) begin
     tag_pending_index <= {s3_op.group[0], s3_op.queue_index[2]};
     tag_pending_row <= s3_row;
     tag_pending_data <= tag_row_new[128 * s3_op.queue_index[2] +: 128];
