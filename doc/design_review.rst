@@ -355,3 +355,39 @@ at the slow corner. These are estimates until the runs confirm them.
 
 When you change the architecture, the change gets the same review before work
 on it starts, and its findings are added to this table.
+
+Power changes of release 2.0
+----------------------------
+
+Release 2.0 takes power out of the logic at the same function, pipeline,
+interfaces, throughput and latency. Each change comes from the breakdown of
+release 1.2's power (run r38) and was reviewed by working cases through it
+(idle to busy and back, stalls and back-pressure, each reset alone in
+mid-traffic, the first cycle after each reset, and scan shift). None alters
+the pipeline, a table, an interface's timing, the throughput or the
+latency, so none needed the design review of the requirements. The
+severity gives the power at stake in a partition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 20 8
+
+   * - change
+     - case
+     - severity
+     - fix in the design
+     - covered by
+     - result
+   * - P1
+     - The pipeline's stage registers (2,754 flops of ``u_pipe``) load in
+       every cycle, while the stages hold an operation in 17 to 29% of the
+       workload's cycles. Each such flop draws 1.17 uW, nearly all in its
+       clock pin.
+     - 3.3 mW
+     - Each stage's data registers sit behind a clock gate enabled by the
+       stage's valid operation (Partition, Pipeline). Register read data is
+       formed only for a valid read, so ``cfg_rdata`` is 0 outside the
+       acknowledge cycle.
+     - Every bench run, the four-state reset simulation, the scan shift of
+       the partition, and the review of run r40.
+     - 70.76 to 67.22 mW

@@ -508,7 +508,9 @@ Clocks and modes
      - scan_en = 1, test_mode = 1
 
 Every flop array with an enable sits behind a clock gate (``txs_clock_gate``)
-whose test enable is ``scan_en``. Every flop is a scan flop. Synchronizers and
+whose test enable is ``scan_en``. The data registers of each pipeline stage
+count as such an array: they load only with the stage's valid operation and
+hold their value otherwise, so no reader may use them without that valid. Every flop is a scan flop. Synchronizers and
 reset synchronizers are bypassed when ``test_mode`` is 1. Each partition has
 four chains on ``scan_in[3:0]`` and ``scan_out[3:0]``; the top has four of
 its own (three on ``clk``, one on ``reg_clk``), so the top ports are
