@@ -72,8 +72,12 @@ PART_DENSITY = 0.45
 PART_SCAN_CHAINS = {scan_in[0] scan_out[0] clk} {scan_in[1] scan_out[1] clk} \
   {scan_in[2] scan_out[2] clk} {scan_in[3] scan_out[3] clk}
 PART_SCAN_AVOID_LAST = *stage1*
+# Keep each clock gate's flops together on a chain. Stitched by location
+# alone, 8,116 shifts crossed from one gated branch to another, and hold
+# repair gave each about one buffer (r39).
+PART_SCAN_BY_CLOCK_NET = 1
 PART_SEED = 1
-GLOBAL_SETTINGS = PART_DENSITY PART_SCAN_CHAINS PART_SCAN_AVOID_LAST PART_SEED
+GLOBAL_SETTINGS = PART_DENSITY PART_SCAN_CHAINS PART_SCAN_AVOID_LAST PART_SCAN_BY_CLOCK_NET PART_SEED
 
 # Placement and repair
 PART_SETUP_MARGIN = 30
