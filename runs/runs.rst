@@ -409,3 +409,13 @@ Area is standard-cell area without taps.
      - not run
      - not recorded
      - ``r38_power_breakdown.rst``
+   * - r39
+     - partition, pipeline stage gating and scan order
+     - routed with the release flow; sign-off power check alone (67.22 mW), then chains kept by clock gate
+     - +35.0
+     - 0
+     - +6.9
+     - 0
+     - 0 / 0
+     - 9,211
+     - ``r39_pipeline_gating.rst``
