@@ -50,6 +50,25 @@ it passed.
      - SS, TT and FF
      - SS, TT and FF
 
+Rebuilding an older release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each release stays buildable from its tag, in a clone and a build folder
+of its own. Release 1.2's ECO reads views that only the top's own make call
+writes, so build it in this order:
+
+.. code-block:: text
+
+   git clone <repository> txs-1.2 && cd txs-1.2 && git checkout v1.2
+   make part-gds
+   make views && make gds-top && make eco1-gds
+
+The GDS files then equal those of release 1.2's release run r36 to the
+byte: 3bfff85a (partition), e650a9ed (frozen top) and 1f67dbe6 (ECO top,
+the released top), by SHA-256 (run r37). ``make signoff`` on the same
+checkout rebuilds and signs off everything as r36 did. Releases 1.0 and
+1.1 build with ``make signoff`` from their tags ``v1.0`` and ``v1.1``.
+
 Release 1.2
 -----------
 
