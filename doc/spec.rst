@@ -898,9 +898,15 @@ static drops at the typical corner (0.7 V).
      - 17.5 mV
      - the M9 supply pins
 
-The cells' power comes from the activity of the sustained workload on the
-final netlist. The macros' power is fixed for the analysis as below. These
-figures rest on abstract models and are estimates.
+The cells' power comes from the activity of the sustained workload
+(``+test=workload``) on the final netlist, at the typical corner. The
+macros' power is fixed for the analysis as below, and it is added to what
+their Liberty views give, which is an energy on each clock edge whether
+the macro is accessed or not. These figures rest on abstract models and are
+estimates. The power goals are 67.2 mW for a partition and 284.8 mW for the
+block, 5% below release 1.2. Most of the logic's power is in the clock
+pins of flops that load in every cycle, so every register group that the
+workload leaves idle sits behind a clock gate (Clocks and modes).
 
 .. list-table::
    :header-rows: 1
