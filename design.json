@@ -30,7 +30,8 @@
       "+test=corner_cases",
       "+test=registers",
       "+test=quiescent",
-      "+test=partitions"
+      "+test=partitions",
+      "+test=reg_reset"
     ]
   },
   "spec": "doc/spec.rst",

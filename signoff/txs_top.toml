@@ -56,17 +56,17 @@ model = ["rtl/txs_pkg.sv", "rtl/part_pkg.sv", "rtl/part_*[!g].sv", "rtl/txs_cloc
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_port.pending"]
-reason = "the register request, held high by the four-phase handshake until the acknowledge"
+reason = "the register request, set when the port takes reg_req and held until the port sees done or is reset; the core starts an access on it only while idle, out of init and without an abort, so it may arrive before, after or with alive"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_port.alive"]
-reason = "the register port's reset, which the core takes as an abort"
+reason = "the register port's reset, which the core takes as an abort that abandons or drains the access in flight and holds off new starts while it lasts; the engine takes the next request as soon as the abort ends, so the order of alive and pending at the core does not matter"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_engine.done"]
-reason = "the core's completion of an access, held high until the request falls"
+reason = "the core's completion of an access, held high until the synchronized request falls or a reset clears it; a core reset can cut it shorter than a reg_clk cycle, and the port then keeps its request, which the core serves again after init"
 
 [[crossing]]
 scheme = "qualified"
@@ -139,3 +139,9 @@ fails = "bench:run/test=corner_cases"
 name = "s5_one_bit_epoch"
 patch = "tests/faults/s5_one_bit_epoch.patch"
 fails = "bench:run/test=corner_cases"
+
+# Finding E1 put back, an abort that disarms the register engine
+[[fault]]
+name = "reg_reset_disarm"
+patch = "tests/faults/reg_reset_disarm.patch"
+fails = "bench:run/test=reg_reset"
