@@ -335,6 +335,23 @@ clean-part:
 	  $(PART)/equiv_final $(PART)/equiv_bad_product $(PART)/*.odb $(PART)/*.def \
 	  $(PART)/*.v $(PART)/*.spef $(PART)/*.gds
 
+# Register requests after each reset with jittered synchronizers, on the RTL
+# and on a copy with finding E1 put back. The second target passes only when
+# the test rejects that copy with failing checks of its own.
+REG_RESET_FAULT := tests/faults/reg_reset_disarm.patch
+.PHONY: reg-reset reg-reset-fault
+reg-reset:
+	bash tests/reg_reset/run.sh
+
+reg-reset-fault:
+	@mkdir -p build/reg_reset
+	@status=0; bash tests/reg_reset/run.sh --fault $(REG_RESET_FAULT) > build/reg_reset/fault.log 2>&1 || status=$$?; \
+	  failures=$$(grep -c 'BENCH FAIL' build/reg_reset/fault.log || true); \
+	  tail -2 build/reg_reset/fault.log; \
+	  if [ $$status -ne 1 ] || [ $$failures -eq 0 ]; then \
+	    echo "reg_reset: $(REG_RESET_FAULT) was not rejected (exit $$status, $$failures BENCH FAIL lines)"; exit 1; fi; \
+	  echo "reg_reset: $(REG_RESET_FAULT) rejected with $$failures BENCH FAIL lines"
+
 # Whole sign-off: every level to GDS, the sign-off command at each level, and
 # the project's own checks of what it does not measure
 .PHONY: signoff views
@@ -360,7 +377,7 @@ signoff: part part-abstract part-views part-gds part-picture
 	  $(MAKE) eco1-scan || failed="$$failed scan_top_eco1"; \
 	  bash tests/reset_x/run.sh || failed="$$failed reset_x"; \
 	  $(MAKE) eco1-reset || failed="$$failed reset_x_eco1"; \
-	  $(MAKE) eco1-reg-reset || failed="$$failed reg_reset_eco1"; \
+	  $(MAKE) reg-reset || failed="$$failed reg_reset"; \
 	  $(MAKE) check-part check-top checks || failed="$$failed checks"; \
 	  $(MAKE) eco1-checks || failed="$$failed checks_eco1"; \
 	  $(MAKE) part-equiv-final || failed="$$failed equiv_part"; \

@@ -150,14 +150,3 @@ eco1-scan: $(ECO1)/final.v
 
 eco1-reset: eco1-sources
 	RESET_X_RTL=$(ECO1_SRC)/rtl bash tests/reset_x/run.sh
-
-# Register requests after each reset with jittered synchronizers, on the
-# patched copy, and on the frozen RTL, which must fail
-.PHONY: eco1-reg-reset eco1-reg-reset-frozen
-eco1-reg-reset: eco1-sources
-	bash tests/reg_reset/run.sh
-
-eco1-reg-reset-frozen: eco1-sources
-	@if bash tests/reg_reset/run.sh --frozen > build/reg_reset_frozen.log 2>&1; then \
-	  tail -3 build/reg_reset_frozen.log; echo "reg_reset: the frozen RTL passed, so the test misses the lock-up"; exit 1; fi
-	@grep -c 'BENCH FAIL' build/reg_reset_frozen.log | sed 's/^/reg_reset: frozen RTL rejected, BENCH FAIL lines: /'

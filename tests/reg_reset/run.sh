@@ -1,43 +1,42 @@
 #!/bin/bash
 # Register requests after a reset, with jittered synchronizers
-# tests/reg_reset/run.sh [--frozen] [SEED...]
+# tests/reg_reset/run.sh [--fault PATCH] [SEED...]
 set -u
 cd "$(dirname "$0")/../.."
 
-# take the ECO copy, or with --frozen the frozen RTL with the ECO bench
-src=build/txs_top_eco1/src
-if [ "${1:-}" = --frozen ]; then
-  shift
-  src=build/reg_reset/frozen
-  rm -rf "$src" && mkdir -p "$src" && cp -r rtl tb "$src"/
-  if ! patch -d "$src" -p1 --batch --no-backup-if-mismatch -s < eco/eco1_tb.patch; then
-    echo "reg_reset: the bench patch does not apply to the frozen sources"
-    exit 1
+# take rtl/, or with --fault a copy of it with the fault's patch applied
+rtl=rtl
+logs=build/reg_reset/logs
+if [ "${1:-}" = --fault ]; then
+  fault=${2:?give the fault patch after --fault}
+  shift 2
+  name=$(basename "$fault" .patch)
+  copy=build/reg_reset/$name
+  rm -rf "$copy" && mkdir -p "$copy" && cp -r rtl "$copy"/
+  if ! patch -d "$copy" -p1 --batch --no-backup-if-mismatch -s < "$fault"; then
+    echo "reg_reset: $fault does not apply to rtl/"
+    exit 2
   fi
-  echo "reg_reset: frozen RTL with the ECO bench in $src"
-fi
-if [ ! -f "$src/tb/txs_tb.sv" ] || ! grep -q run_reg_reset "$src/tb/txs_tb.sv"; then
-  echo "reg_reset: no bench with the reg_reset test in $src (run make eco1-sources)"
-  exit 1
+  rtl=$copy/rtl
+  logs=build/reg_reset/${name}_logs
+  echo "reg_reset: rtl/ with $fault in $copy"
 fi
 seeds=("$@")
 [ ${#seeds[@]} -eq 0 ] && seeds=(1 2 3 4 5 6)
 
 # list the design in package order, with the jittered synchronizer model
-files=("$src/rtl/txs_pkg.sv" "$src/rtl/part_pkg.sv" "$src/rtl/top_pkg.sv")
-for file in "$src"/rtl/part_*.sv "$src"/rtl/top_*.sv "$src"/rtl/txs_*.sv; do
+files=("$rtl/txs_pkg.sv" "$rtl/part_pkg.sv" "$rtl/top_pkg.sv")
+for file in "$rtl"/part_*.sv "$rtl"/top_*.sv "$rtl"/txs_*.sv; do
   case "$file" in
     *_pkg.sv) ;;
     */txs_sync.sv) files+=(tests/cases/txs_sync_jitter.sv) ;;
     *) files+=("$file") ;;
   esac
 done
-files+=(models/*.sv sim/asap7_cells.sv "$src"/tb/txs_model.sv "$src"/tb/txs_scoreboard.sv "$src"/tb/txs_tb.sv
+files+=(models/*.sv sim/asap7_cells.sv tb/txs_model.sv tb/txs_scoreboard.sv tb/txs_tb.sv
   tests/reg_reset/txs_reg_reset_probe.sv)
 
 # run the test at each seed
-logs=build/reg_reset/logs
-[ "$src" = build/reg_reset/frozen ] && logs=build/reg_reset/frozen_logs
 mkdir -p "$logs"
 failed=0
 pending_first=0

@@ -10,7 +10,7 @@ module txs_reg_reset_probe;
   wire       clk = bench.clk;
   wire       alive = bench.dut.port_alive_core;
   wire       pending = bench.dut.pending_core;
-  wire       armed = bench.dut.u_reg_engine.armed;
+  wire       done = bench.dut.u_reg_engine.done;
   wire [2:0] state = bench.dut.u_reg_engine.state;
   wire       rst = bench.dut.rst;
 
@@ -34,8 +34,8 @@ module txs_reg_reset_probe;
     string names[3];
     names = '{"pending first", "alive first", "together"};
     count++;
-    history.push_back($sformatf("cycle %0d: abort=%b pending=%b armed=%b state=%0d rst=%b",
-                                count, !alive, pending, armed, state, rst));
+    history.push_back($sformatf("cycle %0d: abort=%b pending=%b state=%0d done=%b rst=%b",
+                                count, !alive, pending, state, done, rst));
     if (history.size() > HISTORY)
       void'(history.pop_front());
     if (alive === 1'b1 && !alive_last)
@@ -54,7 +54,7 @@ module txs_reg_reset_probe;
         1: alive_first++;
         default: together++;
       endcase
-      $display("ORDER %s at cycle %0d, armed=%b three cycles later", names[order], last, armed);
+      $display("ORDER %s at cycle %0d, state=%0d three cycles later", names[order], last, state);
       if (traced[order] < 2) begin
         traced[order]++;
         foreach (history[i])
