@@ -1,11 +1,11 @@
 // Register port reset probe
-// Run: tests/cases/eco1_probe.sh [frozen|eco1]. On the frozen RTL a request that reaches
-// the port on the edge that ends its reset (raised 0 to 2 reg_clk cycles after the
+// Run: tests/cases/reg_port_probe.sh [rtl|fault]. With the disarm fault a request that
+// reaches the port on the edge that ends its reset (raised 0 to 2 reg_clk cycles after the
 // release of reg_rst_n, or held through it) is never acknowledged unless alive reaches
-// the core first. On ECO 1 every request is acknowledged within its bound with its own data.
+// the core first. On the RTL every request is acknowledged within its bound with its own data.
 `timescale 1ns/1ps
 
-module eco1_probe_tb;
+module reg_port_probe_tb;
 
   localparam logic [15:0] ADDR_ID = 16'hf000;
   localparam logic [15:0] ADDR_VWEIGHT = 16'hf003;
@@ -138,11 +138,11 @@ module eco1_probe_tb;
       drain_run = 0;
     end
     watched = {dut.u_reg_engine.rst, dut.init_done, dut.u_reg_engine.pending, dut.u_reg_engine.abort,
-               dut.u_reg_engine.armed, dut.u_reg_engine.state, dut.u_reg_engine.done};
+               dut.u_reg_engine.start, dut.u_reg_engine.state, dut.u_reg_engine.done};
     if (trace && watched !== watched_last)
-      $display("  %9.3f ns rst=%b init_done=%b pending=%b abort=%b armed=%b state=%s done=%b",
+      $display("  %9.3f ns rst=%b init_done=%b pending=%b abort=%b start=%b state=%s done=%b",
                $realtime, dut.u_reg_engine.rst, dut.init_done, dut.u_reg_engine.pending,
-               dut.u_reg_engine.abort, dut.u_reg_engine.armed, state_name(dut.u_reg_engine.state),
+               dut.u_reg_engine.abort, dut.u_reg_engine.start, state_name(dut.u_reg_engine.state),
                dut.u_reg_engine.done);
     watched_last = watched;
   end
@@ -343,9 +343,8 @@ module eco1_probe_tb;
     wait_ack(acked);
     if (acked < 0) begin
       locked++;
-      verdict(name, 0, $sformatf("no reg_ack within %0d reg_clk cycles, pending=%b armed=%b state=%s",
-                                 LOCK_LIMIT, dut.u_reg_port.pending, dut.u_reg_engine.armed,
-                                 state_name(dut.u_reg_engine.state)));
+      verdict(name, 0, $sformatf("no reg_ack within %0d reg_clk cycles, pending=%b state=%s",
+                                 LOCK_LIMIT, dut.u_reg_port.pending, state_name(dut.u_reg_engine.state)));
       recover();
       return;
     end
@@ -433,8 +432,8 @@ module eco1_probe_tb;
     wait_ack(acked);
     if (acked < 0) begin
       locked++;
-      verdict(name, 0, $sformatf("no reg_ack for the read after the release (k=%0d), armed=%b state=%s",
-                                 k, dut.u_reg_engine.armed, state_name(dut.u_reg_engine.state)));
+      verdict(name, 0, $sformatf("no reg_ack for the read after the release (k=%0d), pending=%b state=%s",
+                                 k, dut.u_reg_engine.pending, state_name(dut.u_reg_engine.state)));
       recover();
       return;
     end
