@@ -304,25 +304,27 @@ part-equiv-final: $(PART)/final.v
 top-equiv-final: $(TOP)/final.v
 	@$(call equiv_final,top,txs_top,$(TOP_RTL),$(TOP)/final.v,$(TOP)/synth/stages,$(TOP)/equiv_final,$(KIT_LIB_SS) $(TOP_MACRO_LIB),$(EQUIV_TOP_JOB))
 
-equiv-final: part-equiv-final top-equiv-final eco1-equiv-final
+equiv-final: part-equiv-final top-equiv-final
 
-# The same proofs of another netlist, for the bad cases in tests/cases
+# The same proofs of another netlist, for the bad cases in tests/cases. The
+# top's case may take the RTL from a copy of rtl/ in EQUIV_CASE_SRC.
 EQUIV_CASE_DIR ?= $(PART)/equiv_case
+EQUIV_CASE_SRC ?= rtl
 part-equiv-case:
 	@$(call equiv_final,part,txs_part,$(PART_RTL),$(EQUIV_NETLIST),$(PART)/synth/stages,$(EQUIV_CASE_DIR),$(KIT_LIB_SS) $(PART_MACRO_LIB))
 
 top-equiv-case:
-	@$(call equiv_final,top,txs_top,$(TOP_RTL),$(EQUIV_NETLIST),$(TOP)/synth/stages,$(EQUIV_CASE_DIR),$(KIT_LIB_SS) $(TOP_MACRO_LIB),$(EQUIV_TOP_JOB))
+	@$(call equiv_final,top,txs_top,$(patsubst rtl/%,$(EQUIV_CASE_SRC)/%,$(TOP_RTL)),$(EQUIV_NETLIST),$(TOP)/synth/stages,$(EQUIV_CASE_DIR),$(KIT_LIB_SS) $(TOP_MACRO_LIB),$(EQUIV_TOP_JOB))
 
 # Bad netlists, each of which the equivalence check must find not
-# equivalent: an inverted gate after global placement, and an inverted gate
-# of a charge product in each final netlist, and the ECO top's netlist
-# against the frozen RTL. The budget is doubled because
-# the first case is traced only after 735 to 784 s (r28).
+# equivalent: an inverted gate after global placement, an inverted gate of a
+# charge product in each final netlist, and the top's final netlist against
+# the RTL with the disarm fault. The budget is doubled because the first case
+# is traced only after 735 to 784 s (r28).
 equiv-bad-cases: export EQUIV_BUDGET := 1800
 equiv-bad-cases:
 	@failed=0; \
-	  for bad_case in "equiv_bad.sh" "equiv_bad_product.sh part" "equiv_bad_product.sh top" "equiv_bad_eco1.sh"; do \
+	  for bad_case in "equiv_bad.sh" "equiv_bad_product.sh part" "equiv_bad_product.sh top" "equiv_bad_disarm.sh"; do \
 	    echo "equiv bad case: $$bad_case"; \
 	    bash tests/cases/$$bad_case || failed=$$((failed + 1)); \
 	  done; \
@@ -367,22 +369,16 @@ views: part-abstract part-views part-gds part-picture
 SIGNOFF_FLAGS ?=
 signoff: part part-abstract part-views part-gds part-picture
 	$(MAKE) top gds-top views-top picture-top
-	$(MAKE) eco1
 	@failed=""; \
 	  signoff run signoff/txs_part.toml $(SIGNOFF_FLAGS) --out build/signoff/txs_part || failed="$$failed txs_part"; \
 	  signoff run signoff/txs_top.toml $(SIGNOFF_FLAGS) --out build/signoff/txs_top || failed="$$failed txs_top"; \
-	  signoff run signoff/txs_top_eco1.toml $(SIGNOFF_FLAGS) --out build/signoff/txs_top_eco1 || failed="$$failed txs_top_eco1"; \
 	  bash tests/scan_shift/run.sh part $(PART)/final.v || failed="$$failed scan_part"; \
 	  bash tests/scan_shift/run.sh top $(TOP)/final.v $(PART)/final.v || failed="$$failed scan_top"; \
-	  $(MAKE) eco1-scan || failed="$$failed scan_top_eco1"; \
 	  bash tests/reset_x/run.sh || failed="$$failed reset_x"; \
-	  $(MAKE) eco1-reset || failed="$$failed reset_x_eco1"; \
 	  $(MAKE) reg-reset || failed="$$failed reg_reset"; \
 	  $(MAKE) check-part check-top checks || failed="$$failed checks"; \
-	  $(MAKE) eco1-checks || failed="$$failed checks_eco1"; \
 	  $(MAKE) part-equiv-final || failed="$$failed equiv_part"; \
 	  $(MAKE) top-equiv-final || failed="$$failed equiv_top"; \
-	  $(MAKE) eco1-equiv-final || failed="$$failed equiv_top_eco1"; \
 	  if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	  echo "signoff: every step ended without failure"
 
@@ -393,16 +389,23 @@ worst-paths:
 	python3 flow/handoff/worst_paths.py --out $(WORST_PATHS) \
 	  --title "partition setup, func, SS (sign-off)" --report build/signoff/txs_part/timing/func/SS/setup.rpt \
 	  --title "partition hold, func, FF (sign-off)" --report build/signoff/txs_part/timing/func/FF/hold.rpt \
-	  --title "frozen top setup, func, SS (sign-off)" --report build/signoff/txs_top/timing/func/SS/setup.rpt \
-	  --title "frozen top hold, func, FF (sign-off)" --report build/signoff/txs_top/timing/func/FF/hold.rpt \
-	  --title "ECO top setup, func, SS (sign-off)" --report build/signoff/txs_top_eco1/timing/func/SS/setup.rpt \
-	  --title "ECO top hold, func, FF (sign-off)" --report build/signoff/txs_top_eco1/timing/func/FF/hold.rpt \
-	  --title "flat setup, SS, ECO top" --report $(ECO1_CHECK_OUT)/flat/flat_setup_paths_ss.rpt \
-	  --title "flat hold, SS, ECO top" --report $(ECO1_CHECK_OUT)/flat/flat_hold_paths_ss.rpt \
-	  --title "flat hold, FF, ECO top" --report $(ECO1_CHECK_OUT)/flat/flat_hold_paths_ff.rpt
+	  --title "top setup, func, SS (sign-off)" --report build/signoff/txs_top/timing/func/SS/setup.rpt \
+	  --title "top hold, func, FF (sign-off)" --report build/signoff/txs_top/timing/func/FF/hold.rpt \
+	  --title "flat setup, SS" --report $(CHECK_OUT)/flat/flat_setup_paths_ss.rpt \
+	  --title "flat hold, SS" --report $(CHECK_OUT)/flat/flat_hold_paths_ss.rpt \
+	  --title "flat hold, FF" --report $(CHECK_OUT)/flat/flat_hold_paths_ff.rpt
 
-# Functional ECO 1 of the top
-include eco/eco1.mk
+# Patch of the routed top for a functional ECO: the endpoints whose logic a
+# netlist synthesized from the changed RTL ($(ECO_TOP)/synth.v) changes,
+# found by simulating it and the routed netlist on the same random words, and
+# the cells of that netlist that drive them. The ECO's own layout stage
+# places and routes the cells that the patch lists.
+ECO_CELL_PREFIX ?= eco_
+.PHONY: eco-patch
+eco-patch:
+	@test -f "$(ECO_TOP)/synth.v" || { echo "eco-patch: give ECO_TOP, a folder with the netlist of the changed RTL"; exit 1; }
+	python3 flow/eco/patch.py $(TOP)/final.v $(ECO_TOP)/synth.v --liberty $(KIT_LIB_SS) --lef $(TOP_MACRO_LEF) \
+	  --ignore 'scan_out*' --prefix $(ECO_CELL_PREFIX) --out $(ECO_TOP)/patch.txt | tee $(ECO_TOP)/patch.log
 
 # Hand-off to chip integration, after the views that it collects
 include flow/handoff/handoff.mk

@@ -2,7 +2,7 @@
 
 CHECK_OUT ?= build/checks
 
-# The routed top that the checks read: the frozen top, or an ECO's
+# The routed top that the checks read, which may be a functional ECO's folder
 CHECK_TOP_DIR ?= $(TOP)
 CHECK_PNR = $(call run_pnr,)
 
@@ -121,8 +121,7 @@ DRC_JOBS ?= $(THREADS)
 drc-draws:
 	@mkdir -p build/signoff-drc; status=0; \
 	for level in $(DRC_LEVELS); do \
-	  case $$level in txs_part) seeds="$(DRC_SEEDS_txs_part)" ;; txs_top_eco1) seeds="$(DRC_SEEDS_txs_top_eco1)" ;; \
-    *) seeds="$(DRC_SEEDS_txs_top)" ;; esac; \
+	  case $$level in txs_part) seeds="$(DRC_SEEDS_txs_part)" ;; *) seeds="$(DRC_SEEDS_txs_top)" ;; esac; \
 	  for seed in $$seeds; do \
 	    echo "drc draw: $$level, seed $$seed"; \
 	    signoff run signoff/$$level.toml --only drc --seed $$seed -j $(DRC_JOBS) --out build/signoff-drc/$$level-$$seed \
@@ -135,41 +134,38 @@ drc-draws:
 	  $(foreach level,$(DRC_LEVELS),$(foreach seed,$(DRC_SEEDS_$(level)),build/signoff-drc/$(level)-$(seed))) || status=1; \
 	exit $$status
 
-# DRC windows of the top that ECO 1 changed. A changed window must be in a
-# draw on the ECO layout, and an identical one may keep a draw on the
-# release layout. The draws on the ECO layout run with
-# make drc-draws DRC_LEVELS=txs_top_eco1, with seeds that make
-# eco1-drc-probe found to take the changed windows. With the whole run's
-# draw, seeds 4, 11 and 13 take all 16 windows that ECO 1 changed. Of the
-# 16 seeds probed, only 11 took (25,6) and only 13 took (25,5), two
-# windows over a partition (r34).
-DRC_SEEDS_txs_top_eco1 ?= 4 11 13
-ECO1_DRC_RUN := $(shell $(PYTHON_EXE) -c 'import json, sys; \
-  sys.exit("drc" not in json.load(open(sys.argv[1])).get("checks", {}))' \
-  build/signoff/txs_top_eco1/report.json 2>/dev/null && echo build/signoff/txs_top_eco1)
-ECO1_DRC_DRAWS = $(ECO1_DRC_RUN) $(foreach seed,$(DRC_SEEDS_txs_top_eco1),build/signoff-drc/txs_top_eco1-$(seed))
-ECO1_DRC_EARLIER ?= $(wildcard build/signoff/txs_top) $(foreach seed,$(DRC_SEEDS_txs_top),build/signoff-drc/txs_top-$(seed))
-ECO1_DRC_CHANGED := build/signoff-drc/eco1_changed.json
-.PHONY: eco1-drc-windows eco1-drc-probe eco1-drc-windows-case
-eco1-drc-windows:
+# DRC windows that a functional ECO changed on the routed top, for the ECO's
+# build folder in ECO_TOP. A changed window must be in one of the finished
+# sign-off runs on the ECO layout listed in ECO_DRC_DRAWS, and an identical
+# one may keep a draw on the release layout. make eco-drc-probe, with the
+# ECO's sign-off configuration in ECO_CONFIG, finds the seeds whose draws take
+# the changed windows.
+ECO_TOP ?=
+ECO_CONFIG ?=
+ECO_DRC_DRAWS ?=
+ECO_DRC_EARLIER ?= $(wildcard build/signoff/txs_top) $(foreach seed,$(DRC_SEEDS_txs_top),build/signoff-drc/txs_top-$(seed))
+ECO_DRC_CHANGED = build/signoff-drc/$(notdir $(ECO_TOP))_changed.json
+.PHONY: eco-drc-windows eco-drc-probe drc-changed-case
+eco-drc-windows:
+	@test -f "$(ECO_TOP)/final.gds" || { echo "eco-drc-windows: give ECO_TOP, a folder with the ECO's final.gds"; exit 1; }
 	@mkdir -p build/signoff-drc; status=0; \
-	{ $(PYTHON_EXE) flow/check/drc_changed.py compare $(TOP)/final.gds $(ECO1)/final.gds --out $(ECO1_DRC_CHANGED) \
+	{ $(PYTHON_EXE) flow/check/drc_changed.py compare $(TOP)/final.gds $(ECO_TOP)/final.gds --out $(ECO_DRC_CHANGED) \
 	    || status=1; \
-	  [ $$status -eq 0 ] && $(PYTHON_EXE) flow/check/drc_changed.py cover $(ECO1_DRC_CHANGED) $(ECO1_DRC_DRAWS) \
-	    --earlier $(ECO1_DRC_EARLIER) --out build/signoff-drc/eco1_cover.json || status=1; \
-	  exit $$status; } 2>&1 | tee build/signoff-drc/eco1_windows.txt
+	  [ $$status -eq 0 ] && $(PYTHON_EXE) flow/check/drc_changed.py cover $(ECO_DRC_CHANGED) $(ECO_DRC_DRAWS) \
+	    --earlier $(ECO_DRC_EARLIER) --out $(ECO_DRC_CHANGED:_changed.json=_cover.json) || status=1; \
+	  exit $$status; } 2>&1 | tee $(ECO_DRC_CHANGED:_changed.json=_windows.txt)
 
 # Start draws on the ECO layout at seeds 1 to N, stop each once its clips
 # are cut, and list the changed windows that each would check. Two at a
 # time, since a top draw needs about 5 GB while it cuts.
-DRC_PROBE_CONFIG ?= signoff/txs_top_eco1.toml
 DRC_PROBE_SEEDS ?= 1-8
-eco1-drc-probe:
-	@test -f $(ECO1_DRC_CHANGED) || { echo "eco1-drc-probe: no $(ECO1_DRC_CHANGED), run make eco1-drc-windows"; exit 1; }
-	$(PYTHON_EXE) flow/check/drc_changed.py probe $(ECO1_DRC_CHANGED) --config $(DRC_PROBE_CONFIG) \
+eco-drc-probe:
+	@test -f "$(ECO_DRC_CHANGED)" || { echo "eco-drc-probe: no changed windows for ECO_TOP, run make eco-drc-windows"; exit 1; }
+	@test -f "$(ECO_CONFIG)" || { echo "eco-drc-probe: give ECO_CONFIG, the ECO's sign-off configuration"; exit 1; }
+	$(PYTHON_EXE) flow/check/drc_changed.py probe $(ECO_DRC_CHANGED) --config $(ECO_CONFIG) \
 	  --seeds $(DRC_PROBE_SEEDS) --out build/signoff-drc-probe --parallel 2 --jobs 2
 
 # A copy of the release top with one shape moved and one added in a known
 # window, which the compare must list alone and the coverage must reject
-eco1-drc-windows-case:
+drc-changed-case:
 	@bash flow/check/drc_changed_case.sh $(TOP)/final.gds $(CHECK_OUT)/cases/drc_changed

@@ -183,7 +183,7 @@ def main():
     parser.add_argument('patched', help='netlist synthesized from the patched RTL')
     parser.add_argument('--liberty', nargs='+', required=True)
     parser.add_argument('--lef', nargs='*', default=[])
-    parser.add_argument('--prefix', default='eco1_')
+    parser.add_argument('--prefix', default='eco_', help='name of the new cells, before their number')
     parser.add_argument('--ignore', nargs='*', default=[], help='output ports that the layout adds or rewires')
     parser.add_argument('--out', required=True)
     args = parser.parse_args()

@@ -3,12 +3,11 @@
 HANDOFF ?= build/handoff
 HANDOFF_PART_VIEWS ?= $(PART_VIEWS)
 
-# The top that is handed off is ECO 1's. HANDOFF_TOP_DIR=$(TOP) with
-# HANDOFF_TOP_VIEWS=$(TOP_VIEWS) and HANDOFF_CHECK_OUT=build/checks hands off
-# the frozen top instead.
-HANDOFF_TOP_DIR ?= $(ECO1)
+# The top that is handed off. A functional ECO's top is handed off with its
+# own folder in HANDOFF_TOP_DIR, and its checks in HANDOFF_CHECK_OUT.
+HANDOFF_TOP_DIR ?= $(TOP)
 HANDOFF_TOP_VIEWS ?= $(HANDOFF_TOP_DIR)/views
-HANDOFF_CHECK_OUT ?= $(ECO1_CHECK_OUT)
+HANDOFF_CHECK_OUT ?= $(CHECK_OUT)
 HANDOFF_TOP_DEF ?= $(HANDOFF_TOP_DIR)/final.def
 HANDOFF_SIGNOFF ?= build/signoff
 HANDOFF_PINS := doc/south_edge_pins.rst

@@ -108,7 +108,7 @@ def main():
                 "figures": {"drc_violations": {"value": 0}},
                 "notes": [f"the deck ran on {drawn} of the die's {columns * rows} windows; --seed draws others"],
             }},
-            "inputs": {"build/txs_top_eco1/final.gds": digest},
+            "inputs": {str(bad): digest},
         }
         (folder / "report.json").write_text(json.dumps(report) + "\n")
         (folder / "windows.json").write_text(json.dumps({"grid": [columns, rows],
