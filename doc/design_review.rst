@@ -6,10 +6,10 @@ no part in it. They worked concrete cases through the plan and reported each
 fault they could show with its failing case. Findings R1 to R11 come from
 that review of the plan, and S1 to S6 from a second review of the revised
 selection, charge and restart rules. E1 was found after release 1.1 by a
-probe of the testbench (run r27) and is fixed by the first functional ECO
-of the top. The design has been changed for every
-finding, and the table gives the fix as it now stands in the specification
-and the run that covers it.
+probe of the testbench (run r27). Release 1.2 fixed it with a functional
+ECO of the routed top, and the RTL now holds the fix. The design has been
+changed for every finding, and the table gives the fix as it now stands in
+the specification and the run that covers it.
 
 Runs of the top-level testbench are named by their plusarg (for example
 ``+test=review``). The floorplan check runs in CI on the placed partition
@@ -325,23 +325,27 @@ it stands in the sign-off pending list until a run catches it.
        request low, so it never starts the access. Neither this request nor
        any later one is acknowledged until a later reset clears the port.
      - high
-     - The abort no longer disarms the engine. The core reset arms it and it
-       stays armed, while an abort abandons or drains the access in flight
-       and holds off a new start for as long as it lasts. The port clears
-       its request with its own reset, so no request from before the abort
-       can be served (interface, Resets). This replaces the arming in the
-       fix of R9.
-     - The testbench's new directed test ``+test=reg_reset`` and its script
-       ``tests/reg_reset/run.sh``, which are being written: a request in
-       each ``reg_clk`` cycle after the release of each reset and one held
+     - An abort abandons or drains the access in flight and holds off a new
+       start for as long as it lasts, and the engine takes the next request
+       as soon as the abort ends. The engine's armed flag, which only the
+       abort cleared, is removed with its term in the start condition. The
+       port clears its request with its own reset, so no request from
+       before the abort can be served (interface, Resets). This replaces
+       the arming in the fix of R9.
+     - The testbench's directed test ``+test=reg_reset``: a request in each
+       ``reg_clk`` cycle after the release of each reset and one held
        through ``reg_rst_n``, each acknowledged within the bounds of the
-       interface (Resets) with its own data.
+       interface (Resets) with its own data. ``tests/reg_reset/run.sh``
+       runs it on six seeds with jittered synchronizers, so that both
+       orders of ``pending`` and ``alive`` reach the engine.
 
-       Fault ``tests/faults/eco1_frozen_rtl.patch`` (the ECO's copy keeps
-       the frozen engine) must fail ``+test=reg_reset``. The probe of run
-       r33 locked the frozen port in 212 of 824 cases and never with the
-       fix.
-     - fixed by ECO 1 (release 1.2)
+       Fault ``tests/faults/reg_reset_disarm.patch`` (the abort disarms the
+       engine again) must fail ``+test=reg_reset``, and
+       ``make reg-reset-fault`` checks that the jittered script rejects it.
+       The probe ``tests/cases/reg_port_probe.sh`` locks the port with the
+       fault in 212 of 824 cases and never on the RTL, as in run r33.
+     - fixed by a functional ECO in release 1.2, merged into the RTL for
+       release 2.0
 
 The reviews also recomputed the following and found them sound: the macro
 count and area (46 macros, 9,714 um2 a partition), the row mappings for 512

@@ -14,13 +14,10 @@ Views
 The project's Makefile builds each view from a clean checkout with
 ``make views``, and ``make handoff`` collects them into one folder with the
 reports and scripts that go with them (see Hand-off). Netlists, layouts and
-parasitics are built, not kept in the repository. The top of release 1.2
-is the top after its first functional ECO, whose views land in
-``build/txs_top_eco1/views``. The frozen top's views, from which the ECO
-starts, land in ``build/txs_top/views``. The partition's views are in
-``build/txs_part/abstract``
-(LEF), ``build/txs_part/views`` (Liberty, netlist, SPEF and SDC) and
-``build/txs_part/final.gds``.
+parasitics are built, not kept in the repository. The top's views, its GDS
+included, land in ``build/txs_top/views``. The partition's views are in
+``build/txs_part/abstract`` (LEF), ``build/txs_part/views`` (Liberty,
+netlist, SPEF and SDC) and ``build/txs_part/final.gds``.
 
 .. list-table::
    :header-rows: 1
@@ -215,13 +212,17 @@ the release bars, rebuilt the same layouts byte for byte and gave the same
 figures, so the runs named below stand for both. Run r31, the release run
 of release 1.1, did the same again on the same layouts and added the
 equivalence proofs of both final netlists. Run r36, the release run of
-release 1.2, rebuilt the same frozen layouts and the top after ECO 1,
-whose views are the block's hand-off, and signed off all three. The ECO
-top's sign-off figures equal the frozen top's, with the setup slack within
-0.001 ps and the wire length within 0.02% (runs r35 and r36). Run r30 drew further sets of
-DRC windows on these layouts: 289 of the partition's 378 windows and 1,300
-of the top's 1,665 have been checked, with no judged marker, and the rest
-have not.
+release 1.2, rebuilt the same layouts, and the top that a functional ECO
+made of them gave the same sign-off figures, with the setup slack within
+0.001 ps and the wire length within 0.02% (runs r35 and r36). Run r30 drew
+further sets of DRC windows on these layouts: 289 of the partition's 378
+windows and 1,300 of the top's 1,665 have been checked, with no judged
+marker, and the rest have not.
+
+The RTL now holds the fix of finding E1 (Menkent-TXS design review), which
+changes the top's netlist. A top built from it is a new layout, which none
+of these runs has signed off. It will be signed off as release 2.0, and
+until then the table gives what the views of release 1.2 passed.
 
 .. list-table::
    :header-rows: 1
@@ -417,7 +418,8 @@ Releases 1.0 and 1.1 lock the register port up when a request reaches it by
 the edge that ends its reset, that is 0 to 2 ``reg_clk`` cycles after the
 release of ``reg_rst_n`` or held through it. With those releases you must
 hold ``reg_req`` low through the reset and for 3 ``reg_clk`` cycles after
-its release. Release 1.2, the top after ECO 1, has no such rule.
+its release. Release 1.2 carries the fix as a functional ECO of the routed
+top, and later releases carry it in the RTL, so they have no such rule.
 
 Power
 -----
