@@ -380,6 +380,8 @@ signoff: part part-abstract part-views part-gds part-picture
 	  $(MAKE) check-part check-top checks || failed="$$failed checks"; \
 	  $(MAKE) part-equiv-final || failed="$$failed equiv_part"; \
 	  $(MAKE) top-equiv-final || failed="$$failed equiv_top"; \
+	  $(MAKE) abstract-compare abstract-cases || failed="$$failed abstract"; \
+	  $(MAKE) power-breakdown || failed="$$failed power_breakdown"; \
 	  if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	  echo "signoff: every step ended without failure"
 

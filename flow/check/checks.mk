@@ -186,8 +186,9 @@ abstract-compare:
 	  --reference $(ABSTRACT_REFERENCE)/txs_top_def.txt || status=1; \
 	exit $$status
 
-# Write the references from a clean build of tag v1.2
-ABSTRACT_RELEASE_BUILD ?= /var/cache/v12-build
+# Write the references from a clean build of tag v1.2, whose build folder
+# ABSTRACT_RELEASE_BUILD must name
+ABSTRACT_RELEASE_BUILD ?= build/release-1.2
 ABSTRACT_RELEASE := 1.2
 ABSTRACT_COMMIT := 2b1fabd
 abstract-reference:
@@ -199,9 +200,9 @@ abstract-reference:
 	  --reference $(ABSTRACT_REFERENCE)/txs_top_def.txt --write-reference \
 	  --release $(ABSTRACT_RELEASE) --commit $(ABSTRACT_COMMIT)
 
-# Show that the comparison passes on release 1.2's own LEF and DEF and
-# fails on copies with a pin moved by one track, a pin moved past its
+# Show that the comparison passes on this build's LEF and DEF, which must
+# equal release 1.2's, and fails on copies with a pin moved by one track, a pin moved past its
 # neighbour, a partition turned and a garbled statement
 abstract-cases:
-	@bash flow/check/abstract_cases.sh $(ABSTRACT_RELEASE_BUILD)/txs_part/abstract/txs_part.lef \
-	  $(ABSTRACT_RELEASE_BUILD)/txs_top/final.def $(ABSTRACT_REFERENCE) $(CHECK_OUT)/cases/abstract $(ABSTRACT_BLOCK)
+	@bash flow/check/abstract_cases.sh $(ABSTRACT_LEF) $(ABSTRACT_TOP_DEF) $(ABSTRACT_REFERENCE) \
+	  $(CHECK_OUT)/cases/abstract $(ABSTRACT_BLOCK)

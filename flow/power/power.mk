@@ -53,12 +53,13 @@ part-power-estimate:
 	  cat $(POWER_REPORT); \
 	  echo "power_$(POWER_STAGE): $$SECONDS s" | tee -a $(PART)/logs/times.log
 
-# Calibrate the estimate on release 1.2: its layouts after placement, the
+# Calibrate the estimate on release 1.2, built from tag v1.2 with its sign-off
+# in build/release-1.2: its layouts after placement, the
 # clock tree and fill, against its own sign-off. The ECO stage of that build
 # passed the routed database on unchanged and fill adds no nets, so the
 # routed extraction serves the final database.
-CALIBRATION_LAYOUTS ?= /var/cache/txs-build/txs_part
-CALIBRATION_SIGNOFF ?= /var/cache/release12-build/signoff/txs_part
+CALIBRATION_LAYOUTS ?= build/release-1.2/txs_part
+CALIBRATION_SIGNOFF ?= build/release-1.2/signoff/txs_part
 CALIBRATION_PART ?= build/calibration/txs_part
 power-calibration:
 	@mkdir -p $(CALIBRATION_PART)
