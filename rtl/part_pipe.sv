@@ -810,10 +810,11 @@ module part_pipe
 
   logic             search_clk;
 
-  // The finish stage reads the search a cycle after a follow-on read or a group search.
+  // The finish stage reads the search a cycle after a follow-on read or a completion's group search. A
+  // refresh's own group is never searched, since it finds no winner there or reads the winner's rows.
   txs_clock_gate u_search_gate (
     .clk(clk),
-    .enable(f1_valid || s4_valid),
+    .enable(f1_valid || (s4_valid && s4_kind == OP_COMPLETE)),
     .scan_en(scan_en),
     .gated_clk(search_clk)
   );
