@@ -419,3 +419,13 @@ Area is standard-cell area without taps.
      - 0 / 0
      - 9,211
      - ``r39_pipeline_gating.rst``
+   * - r40
+     - partition, review of the pipeline's stage gating
+     - cases worked through the RTL, a four-state probe of every gated register, both benches, the reset simulation and scan shift
+     - +40.1
+     - 0
+     - +6.9
+     - 0
+     - 0 / 0
+     - not recorded
+     - ``r40_pipe_gating_review.rst``
