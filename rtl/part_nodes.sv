@@ -146,6 +146,7 @@ module part_nodes
     logic        finish_clk;
     logic        weight_clk;
     logic        winner_clk;
+    logic        control_clk;
     logic [23:0] start_q;
     logic [15:0] finish_q;
     logic [11:0] weight_q;
@@ -161,6 +162,8 @@ module part_nodes
     logic        busy_q;
     logic        eligible_q;
     logic        woken;
+    logic        path_eligible;
+    logic        control_load;
 
     // gate each field group on its own write port
     txs_clock_gate u_start_gate (
@@ -214,9 +217,28 @@ module part_nodes
 
     // search again once V reaches the wake time
     assign woken = state_q == STATE_READY && wake_valid_q && tag_le(wake_q, vt);
+    assign path_eligible = tag_le(path_q, vt);
+
+    // clock the control fields on a write to any of them, on reset, and when eligibility changes
+    assign control_load = rst
+                       || (finish_node == 6'(node) && (finish_state_write || finish_mask_write || finish_release))
+                       || (update_node == 6'(node)
+                           && (update_state_write || update_mask_write || update_rung_write || update_release))
+                       || (lock && lock_node == 6'(node))
+                       || (offer && offer_node == 6'(node))
+                       || woken
+                       || (winner_write && winner_node == 6'(node))
+                       || eligible_q != path_eligible;
+
+    txs_clock_gate u_control_gate (
+      .clk(clk),
+      .enable(control_load),
+      .scan_en(scan_en),
+      .gated_clk(control_clk)
+    );
 
     // update state, backlog mask, rung and interlock
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
       if (rst) begin
         state_q <= STATE_IDLE;
         mask_q <= '0;
@@ -248,11 +270,11 @@ module part_nodes
     end
 
     // track eligibility of the path time against V
-    always_ff @(posedge clk) begin
+    always_ff @(posedge control_clk) begin
       if (winner_write && winner_node == 6'(node))
         eligible_q <= winner_eligible;
       else
-        eligible_q <= tag_le(path_q, vt);
+        eligible_q <= path_eligible;
     end
 
     assign node_start[node] = start_q;
