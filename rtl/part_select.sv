@@ -5,6 +5,7 @@ module part_select
 (
   input  logic              clk,
   input  logic              rst,
+  input  logic              scan_en,
   input  logic [15:0]       vt,
   input  logic [63:0]       offerable,
   input  logic [63:0]       eligible,
@@ -59,6 +60,7 @@ module part_select
   logic [NODE_FANOUT-1:0]       path_other_first;
   logic [7:0][PAIRS-1:0]        finish_swap;
   logic [7:0][PAIRS-1:0]        path_swap;
+  logic                         finish_clk;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -67,7 +69,15 @@ module part_select
       finish_written <= tag_write;
   end
 
-  always_ff @(posedge clk) begin
+  // hold the written F for the compare, which reads it only after a write
+  txs_clock_gate u_finish_gate (
+    .clk(clk),
+    .enable(tag_write),
+    .scan_en(scan_en),
+    .gated_clk(finish_clk)
+  );
+
+  always_ff @(posedge finish_clk) begin
     finish_node <= tag_node;
     finish_value <= tag_finish;
   end
@@ -90,16 +100,36 @@ module part_select
 
   // keep the pairwise order of each branch, where a swap bit puts the upper node first
   for (genvar branch = 0; branch < BRANCHES_PER_PART; branch++) begin : g_order
+    logic finish_order_clk;
+    logic path_order_clk;
+
+    // gate each order on a write to a node of the branch
+    txs_clock_gate u_finish_order_gate (
+      .clk(clk),
+      .enable(finish_written && finish_node[5:3] == 3'(branch)),
+      .scan_en(scan_en),
+      .gated_clk(finish_order_clk)
+    );
+
+    txs_clock_gate u_path_order_gate (
+      .clk(clk),
+      .enable(winner_write && winner_node[5:3] == 3'(branch)),
+      .scan_en(scan_en),
+      .gated_clk(path_order_clk)
+    );
+
     for (genvar lower = 0; lower < NODE_FANOUT; lower++) begin : g_lower
       for (genvar upper = lower + 1; upper < NODE_FANOUT; upper++) begin : g_upper
         localparam int PAIR = lower * NODE_FANOUT - lower * (lower + 1) / 2 + upper - lower - 1;
 
-        always_ff @(posedge clk) begin
+        always_ff @(posedge finish_order_clk) begin
           if (finish_written && finish_node == {3'(branch), 3'(lower)})
             finish_swap[branch][PAIR] <= finish_other_first[upper];
           else if (finish_written && finish_node == {3'(branch), 3'(upper)})
             finish_swap[branch][PAIR] <= finish_new_first[lower];
+        end
 
+        always_ff @(posedge path_order_clk) begin
           if (winner_write && winner_node == {3'(branch), 3'(lower)})
             path_swap[branch][PAIR] <= path_other_first[upper];
           else if (winner_write && winner_node == {3'(branch), 3'(upper)})

@@ -445,6 +445,7 @@ module txs_part
   part_select u_select (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .vt(vt_q),
     .offerable(offerable),
     .eligible(eligible),
