@@ -48,6 +48,8 @@ module part_select
   logic       masked_valid;
   logic [2:0] masked_branch;
   logic [2:0] credits;
+  logic       credit_next;
+  logic       cand_clk;
 
   // compare a written path time with the other nodes of its branch at once, and a written F a cycle later
   // The delay is safe because a node whose F changes is claimed or not ready in the following cycle.
@@ -139,6 +141,9 @@ module part_select
     end
   end
 
+  // level B can offer in the next cycle only with a credit in hand or returning now
+  assign credit_next = credits != '0 || credit_return;
+
   // pick the best ready node of each branch (level A)
   for (genvar branch = 0; branch < BRANCHES_PER_PART; branch++) begin : g_level_a
     logic [NODE_FANOUT-1:0][A_PAYLOAD-1:0] payload;
@@ -148,6 +153,7 @@ module part_select
     logic [A_PAYLOAD-1:0] chosen;
     logic [15:0]         chosen_path;
     logic                branch_ahead;
+    logic                choice_clk;
     logic                unused_wake_found;
     logic [15:0]         unused_wake;
 
@@ -188,7 +194,15 @@ module part_select
 
     assign branch_ahead = !tag_le(branch_start[branch], vt);
 
-    always_ff @(posedge clk) begin
+    // load the choice only when level B can offer it, since it is read only under a_found and a credit
+    txs_clock_gate u_choice_gate (
+      .clk(clk),
+      .enable(found && credit_next),
+      .scan_en(scan_en),
+      .gated_clk(choice_clk)
+    );
+
+    always_ff @(posedge choice_clk) begin
       a_index[branch] <= index;
       a_time[branch] <= path_extend(branch_ahead ? branch_start[branch] : vt, chosen_path, !found_eligible);
       a_queue[branch] <= chosen[37:32];
@@ -253,14 +267,31 @@ module part_select
     end
   end
 
-  // load the output register
-  always_ff @(posedge clk) begin
-    masked_branch <= b_index;
-    cand_node <= offer_node;
-    cand_queue <= b_chosen[53:48];
-    cand_start <= b_chosen[47:32];
-    cand_finish <= b_chosen[31:16];
-    cand_time <= b_chosen[15:0];
+  // load the output register on an offer, since the top takes the candidate only under cand_valid
+  // The candidate is reset so that the outputs are known from reset to the first offer.
+  txs_clock_gate u_cand_gate (
+    .clk(clk),
+    .enable(rst || offer),
+    .scan_en(scan_en),
+    .gated_clk(cand_clk)
+  );
+
+  always_ff @(posedge cand_clk) begin
+    if (rst) begin
+      masked_branch <= '0;
+      cand_node <= '0;
+      cand_queue <= '0;
+      cand_start <= '0;
+      cand_finish <= '0;
+      cand_time <= '0;
+    end else begin
+      masked_branch <= b_index;
+      cand_node <= offer_node;
+      cand_queue <= b_chosen[53:48];
+      cand_start <= b_chosen[47:32];
+      cand_finish <= b_chosen[31:16];
+      cand_time <= b_chosen[15:0];
+    end
   end
 
   // the top never returns more credits than it was given
