@@ -60,6 +60,10 @@ module txs_part
   logic [15:0] cfg_addr_q;
   logic [11:0] cfg_wdata_q;
   logic        cand_credit_q;
+  logic        vt_clk;
+  logic        upd_clk;
+  logic        db_clk;
+  logic        cfg_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -77,15 +81,54 @@ module txs_part
     end
   end
 
-  always_ff @(posedge clk) begin
+  // load V only when it moves
+  txs_clock_gate u_vt_gate (
+    .clk(clk),
+    .enable(vt != vt_q),
+    .scan_en(scan_en),
+    .gated_clk(vt_clk)
+  );
+
+  always_ff @(posedge vt_clk) begin
     vt_q <= vt;
+  end
+
+  // load each input word with its valid, since the queues and the access register read it only then
+  txs_clock_gate u_upd_gate (
+    .clk(clk),
+    .enable(upd_valid),
+    .scan_en(scan_en),
+    .gated_clk(upd_clk)
+  );
+
+  txs_clock_gate u_db_gate (
+    .clk(clk),
+    .enable(db_valid),
+    .scan_en(scan_en),
+    .gated_clk(db_clk)
+  );
+
+  txs_clock_gate u_cfg_gate (
+    .clk(clk),
+    .enable(cfg_valid),
+    .scan_en(scan_en),
+    .gated_clk(cfg_clk)
+  );
+
+  always_ff @(posedge upd_clk) begin
     upd_node_q <= upd_node;
     upd_queue_q <= upd_queue;
     upd_bytes_q <= upd_bytes;
     upd_empty_q <= upd_empty;
+  end
+
+  always_ff @(posedge db_clk) begin
     db_queue_q <= db_queue;
     db_restart_q <= db_restart;
     db_stop_q <= db_stop;
+  end
+
+  always_ff @(posedge cfg_clk) begin
     cfg_write_q <= cfg_write;
     cfg_addr_q <= cfg_addr;
     cfg_wdata_q <= cfg_wdata;
@@ -141,6 +184,8 @@ module txs_part
   logic [11:0] access_data;
   logic [2:0]  access_wait;
   logic        access_take;
+  logic        access_load;
+  logic        access_clk;
 
   assign access_start = cfg_valid_q && !cfg_seen_q;
 
@@ -161,12 +206,19 @@ module txs_part
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (access_start && !access_pending) begin
-      access_write <= cfg_write_q;
-      access_address <= cfg_addr_q;
-      access_data <= cfg_wdata_q;
-    end
+  assign access_load = access_start && !access_pending;
+
+  txs_clock_gate u_access_gate (
+    .clk(clk),
+    .enable(access_load),
+    .scan_en(scan_en),
+    .gated_clk(access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    access_write <= cfg_write_q;
+    access_address <= cfg_addr_q;
+    access_data <= cfg_wdata_q;
   end
 
   // node and branch entries
