@@ -5,6 +5,7 @@ module part_select
 (
   input  logic              clk,
   input  logic              rst,
+  input  logic              scan_en,
   input  logic [15:0]       vt,
   input  logic [63:0]       offerable,
   input  logic [63:0]       eligible,
@@ -47,6 +48,8 @@ module part_select
   logic       masked_valid;
   logic [2:0] masked_branch;
   logic [2:0] credits;
+  logic       credit_next;
+  logic       cand_clk;
 
   // compare a written path time with the other nodes of its branch at once, and a written F a cycle later
   // The delay is safe because a node whose F changes is claimed or not ready in the following cycle.
@@ -59,6 +62,7 @@ module part_select
   logic [NODE_FANOUT-1:0]       path_other_first;
   logic [7:0][PAIRS-1:0]        finish_swap;
   logic [7:0][PAIRS-1:0]        path_swap;
+  logic                         finish_clk;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -67,7 +71,15 @@ module part_select
       finish_written <= tag_write;
   end
 
-  always_ff @(posedge clk) begin
+  // hold the written F for the compare, which reads it only after a write
+  txs_clock_gate u_finish_gate (
+    .clk(clk),
+    .enable(tag_write),
+    .scan_en(scan_en),
+    .gated_clk(finish_clk)
+  );
+
+  always_ff @(posedge finish_clk) begin
     finish_node <= tag_node;
     finish_value <= tag_finish;
   end
@@ -90,16 +102,36 @@ module part_select
 
   // keep the pairwise order of each branch, where a swap bit puts the upper node first
   for (genvar branch = 0; branch < BRANCHES_PER_PART; branch++) begin : g_order
+    logic finish_order_clk;
+    logic path_order_clk;
+
+    // gate each order on a write to a node of the branch
+    txs_clock_gate u_finish_order_gate (
+      .clk(clk),
+      .enable(finish_written && finish_node[5:3] == 3'(branch)),
+      .scan_en(scan_en),
+      .gated_clk(finish_order_clk)
+    );
+
+    txs_clock_gate u_path_order_gate (
+      .clk(clk),
+      .enable(winner_write && winner_node[5:3] == 3'(branch)),
+      .scan_en(scan_en),
+      .gated_clk(path_order_clk)
+    );
+
     for (genvar lower = 0; lower < NODE_FANOUT; lower++) begin : g_lower
       for (genvar upper = lower + 1; upper < NODE_FANOUT; upper++) begin : g_upper
         localparam int PAIR = lower * NODE_FANOUT - lower * (lower + 1) / 2 + upper - lower - 1;
 
-        always_ff @(posedge clk) begin
+        always_ff @(posedge finish_order_clk) begin
           if (finish_written && finish_node == {3'(branch), 3'(lower)})
             finish_swap[branch][PAIR] <= finish_other_first[upper];
           else if (finish_written && finish_node == {3'(branch), 3'(upper)})
             finish_swap[branch][PAIR] <= finish_new_first[lower];
+        end
 
+        always_ff @(posedge path_order_clk) begin
           if (winner_write && winner_node == {3'(branch), 3'(lower)})
             path_swap[branch][PAIR] <= path_other_first[upper];
           else if (winner_write && winner_node == {3'(branch), 3'(upper)})
@@ -108,6 +140,9 @@ module part_select
       end
     end
   end
+
+  // level B can offer in the next cycle only with a credit in hand or returning now
+  assign credit_next = credits != '0 || credit_return;
 
   // pick the best ready node of each branch (level A)
   for (genvar branch = 0; branch < BRANCHES_PER_PART; branch++) begin : g_level_a
@@ -118,6 +153,7 @@ module part_select
     logic [A_PAYLOAD-1:0] chosen;
     logic [15:0]         chosen_path;
     logic                branch_ahead;
+    logic                choice_clk;
     logic                unused_wake_found;
     logic [15:0]         unused_wake;
 
@@ -158,7 +194,15 @@ module part_select
 
     assign branch_ahead = !tag_le(branch_start[branch], vt);
 
-    always_ff @(posedge clk) begin
+    // load the choice only when level B can offer it, since it is read only under a_found and a credit
+    txs_clock_gate u_choice_gate (
+      .clk(clk),
+      .enable(found && credit_next),
+      .scan_en(scan_en),
+      .gated_clk(choice_clk)
+    );
+
+    always_ff @(posedge choice_clk) begin
       a_index[branch] <= index;
       a_time[branch] <= path_extend(branch_ahead ? branch_start[branch] : vt, chosen_path, !found_eligible);
       a_queue[branch] <= chosen[37:32];
@@ -223,14 +267,31 @@ module part_select
     end
   end
 
-  // load the output register
-  always_ff @(posedge clk) begin
-    masked_branch <= b_index;
-    cand_node <= offer_node;
-    cand_queue <= b_chosen[53:48];
-    cand_start <= b_chosen[47:32];
-    cand_finish <= b_chosen[31:16];
-    cand_time <= b_chosen[15:0];
+  // load the output register on an offer, since the top takes the candidate only under cand_valid
+  // The candidate is reset so that the outputs are known from reset to the first offer.
+  txs_clock_gate u_cand_gate (
+    .clk(clk),
+    .enable(rst || offer),
+    .scan_en(scan_en),
+    .gated_clk(cand_clk)
+  );
+
+  always_ff @(posedge cand_clk) begin
+    if (rst) begin
+      masked_branch <= '0;
+      cand_node <= '0;
+      cand_queue <= '0;
+      cand_start <= '0;
+      cand_finish <= '0;
+      cand_time <= '0;
+    end else begin
+      masked_branch <= b_index;
+      cand_node <= offer_node;
+      cand_queue <= b_chosen[53:48];
+      cand_start <= b_chosen[47:32];
+      cand_finish <= b_chosen[31:16];
+      cand_time <= b_chosen[15:0];
+    end
   end
 
   // the top never returns more credits than it was given
