@@ -1,5 +1,5 @@
-Clock gates outside the operation pipeline
-==========================================
+r41: clock gates outside the operation pipeline
+===============================================
 
 Release 1.2 clocked 4,810 of the partition's 13,743 flops in every cycle,
 and these took 5.6 mW of its 70.76 mW on the workload. The register groups
