@@ -395,3 +395,43 @@ severity gives the power at stake in a partition.
      - Every bench run, the four-state reset simulation, the scan shift of
        the partition, and the review of run r40.
      - 70.76 to 67.22 mW
+   * - P2
+     - Each node's control fields (``state_q``, ``mask_q``, ``rung_q``,
+       ``busy_q``, ``eligible_q``, 832 flops) are rewritten in every cycle
+       through hold multiplexers, and ``eligible_q`` reloads its compare
+       with V, while their values change in under 1% of the workload's
+       cycles.
+     - 0.9 mW
+     - One clock gate per node, enabled by the reset, any write condition
+       of the fields, or a change of the eligibility compare.
+     - Every bench run, the reset simulation, scan shift, and the review of
+       run r43.
+     - 1.08 mW less (r41)
+   * - P3
+     - The selection's pairwise order bits (448 flops), its level-A choice
+       (456) and the candidate register load in every cycle, while they
+       change with a tag write, a winner write or an offer.
+     - 1.1 mW
+     - Order bits behind two gates per branch on the branch's tag or winner
+       write, level-A choice per branch on a find with a credit held or
+       returning, and the candidate register on an offer. The candidate
+       ports now hold the last candidate while ``cand_valid`` is low
+       (Partition ports).
+     - As P2.
+     - 1.11 mW less (r41)
+   * - P4
+     - The partition's input words, V and the held register access load in
+       every cycle.
+     - 0.3 mW
+     - Input words load on their valid, V when it changes, the register
+       access on its start.
+     - As P2.
+     - 0.31 mW less (r41)
+   * - P5
+     - The queue search loads for every refresh, whose own group is never
+       searched (review r40).
+     - small
+     - The search loads for a follow-on read or a completion's group
+       search only.
+     - Every bench run and the review of run r43.
+     - with P1 to P4, 64.69 mW a partition (r42)

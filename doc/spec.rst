@@ -598,6 +598,11 @@ register stage each way.
      - 1, 32
      - the access is done (one cycle), with read data
 
+A data port is defined only in the cycles of its valid or acknowledge.
+Outside them ``cand_node``, ``cand_queue``, ``cand_start``, ``cand_finish``
+and ``cand_time`` hold the last candidate (zero after reset), and
+``cfg_rdata`` is zero from the second cycle of a reset on.
+
 ``cfg_addr`` is ``{space[3:0], index[11:0]}``. The spaces are 0 queue
 weight, 1 queue tags, 2 group weight, 3 group tags, 4 node weight, 5 node
 tags, 6 node state, 7 branch weight and 8 branch tags, with the contents of
