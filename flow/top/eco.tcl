@@ -41,6 +41,12 @@ detailed_route -output_drc [report_file eco_drc.rpt] -droute_end_iter [flow_sett
   -top_routing_layer [flow_setting TOP_MAX_LAYER] -verbose 1
 lappend lines [format "router markers %d" [detailed_route_num_drvs]]
 
+# Stop on markers left by the ECO's route, which would reach the GDS
+if {[detailed_route_num_drvs] > 0} {
+  eco_report [report_file eco.rpt] $lines $changes
+  error "eco: the ECO's route left [detailed_route_num_drvs] markers"
+}
+
 flow_hook eco_end
 save_stage eco
 extract_parasitics -ext_model_file $::env(KIT_RCX) -for_timing

@@ -168,7 +168,11 @@ TOP_ROUTE_SETTINGS := TOP_SETUP_MARGIN TOP_HOLD_MARGIN TOP_CLOCK_LAYERS TOP_ROUT
 export TOP_ECO_SETUP_FLOOR := 0
 export TOP_ECO_HOLD_FLOOR := 10
 export TOP_ECO_SETUP_MARGIN := 10
-export TOP_ECO_HOLD_MARGIN := 12
+# The hold margin equals the floor, so that the ECO mends only the
+# endpoints under it. Aiming at 12 ps it buffered 300 endpoints, and at
+# 11 ps 243, for two under the floor, and its route then left a short at a
+# memory pin each time (r42).
+export TOP_ECO_HOLD_MARGIN := 10
 # When it repairs, the ECO also keeps 5% of each slew limit in hand: the
 # sign-off found one pin 1.1 ps over its 320 ps limit at SS, which the flow's
 # extraction put just under it (release check of commit 3356a81).
