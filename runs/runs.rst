@@ -429,3 +429,13 @@ Area is standard-cell area without taps.
      - 0 / 0
      - not recorded
      - ``r40_pipe_gating_review.rst``
+   * - r43
+     - partition, review of the select, node and input-register gating
+     - cases worked through the RTL, the probe extended to every new gate, both benches and the reset simulation; no layout
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - ``r43_gating_review.rst``

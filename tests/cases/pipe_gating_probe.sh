@@ -1,5 +1,5 @@
 #!/bin/bash
-# Pipeline gating probe
+# Partition gating probe
 # tests/cases/pipe_gating_probe.sh [TEST...]; PIPE_PROBE_PATCH=FILE runs a scratch copy of rtl/ with FILE applied
 set -u
 cd "$(dirname "$0")/../.."
@@ -36,14 +36,14 @@ for file in "$rtl"/*.sv; do
   case "$file" in *_pkg.sv) ;; *) files+=("$file") ;; esac
 done
 files+=(models/*.sv sim/asap7_cells.sv tb/txs_model.sv tb/txs_scoreboard.sv tb/txs_tb.sv
-        tests/cases/pipe_gating_probe.sv)
+        tests/cases/pipe_gating_probe.sv tests/cases/part_gating_probe.sv)
 
 # list the partition's own bench, which drives its rst and cfg ports directly
 unit_files=()
 while read -r file; do
   unit_files+=("${file/#rtl\//$rtl/}")
 done < tb/unit/part_tb.f
-unit_files+=(tests/cases/pipe_gating_probe.sv)
+unit_files+=(tests/cases/pipe_gating_probe.sv tests/cases/part_gating_probe.sv)
 
 mkdir -p "$out"
 passed=0
@@ -59,16 +59,16 @@ for test in "${tests[@]}"; do
     plusargs=("${plusargs[@]:1}")
     nice -n 10 tools/sim.sh part_tb 1 "${unit_files[@]}" "${plusargs[@]}" > "$log" 2>&1
     status=$?
-    probes=2
+    probes=6
   else
     nice -n 10 tools/sim.sh txs_tb 1 "${files[@]}" "${plusargs[@]}" > "$log" 2>&1
     status=$?
-    probes=8
+    probes=24
   fi
   bench=$(grep -m1 -E '^BENCH (PASS|FAIL)' "$log" || echo "no bench verdict")
   probe_errors=$(grep -c 'PIPE_PROBE ERROR' "$log")
   bound=$(grep -cE '^pipe_probe: .* [0-9]+ errors' "$log")
-  grep -E '^pipe_probe: .*(u_part0|part_tb).*(loads/holds|cases|credit)' "$log" | sed 's/^/  /'
+  grep -E '^pipe_probe: .*(u_part0|part_tb).*(loads/holds|cases|credit|cycles|V moved)' "$log" | sed 's/^/  /'
   if [ "$status" -eq 0 ] && [ "$bench" = "BENCH PASS" ] && [ "$probe_errors" -eq 0 ] && [ "$bound" -eq "$probes" ]; then
     echo "pipe_probe: $test passed ($bench, no x reached a checked port)"
     passed=$((passed + 1))

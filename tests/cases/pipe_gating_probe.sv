@@ -43,7 +43,7 @@ module pipe_gating_probe;
     load_s5 = part_pipe.s4_valid;
     load_f1 = part_pipe.read_follow;
     load_f2 = part_pipe.f1_valid;
-    load_search = part_pipe.f1_valid || part_pipe.s4_valid;
+    load_search = part_pipe.f1_valid || (part_pipe.s4_valid && part_pipe.s4_kind == part_pkg::OP_COMPLETE);
     load_done = part_pipe.done_load;
     load_tag = part_pipe.tag_store;
   end
