@@ -429,6 +429,16 @@ Area is standard-cell area without taps.
      - 0 / 0
      - not recorded
      - ``r40_pipe_gating_review.rst``
+   * - r42
+     - both, all gating changes and the top's ECO
+     - the partition routed with P1 to P5 and its sign-off power alone (64.69 mW); the top rebuilt, its ECO aimed at its floor
+     - +31.5 / +50.6
+     - 0
+     - +8.5 / +14.0
+     - 0
+     - 0 / 0
+     - 9,349 / 3,177
+     - ``r42_merged_gating.rst``
    * - r43
      - partition, review of the select, node and input-register gating
      - cases worked through the RTL, the probe extended to every new gate, both benches and the reset simulation; no layout
