@@ -946,9 +946,7 @@ Sizes
 
 The planned sizes are the measured cell counts of the design at
 ``NODE_FANOUT`` = 8, with 46 macros (11 in each partition and 2 in the
-top). Run r20 counted the build of r16, and the top's placed and routed
-counts below are those of its layout since run r21, whose chains keep each
-clock gate's flops together. A count takes every standard cell,
+top), counted on the build of release 2.0 (run record Cell counts). A count takes every standard cell,
 including the clock tree, the hold buffers and the tie cells, and leaves out
 macros, partition instances, tap cells and fillers. The routed count is
 taken after fill, with the fillers left out.
@@ -961,24 +959,24 @@ taken after fill, with the fillers left out.
      - placement
      - routing
    * - ``txs_part`` (each)
-     - 43,225
-     - 48,150
-     - 57,030
+     - 43,998
+     - 48,671
+     - 52,143
    * - ``txs_top`` (own logic)
-     - 14,664
-     - 17,654
-     - 21,168
+     - 14,649
+     - 17,249
+     - 20,335
    * - total (4 partitions and the top)
-     - 187,564
-     - 210,254
-     - 249,288
+     - 190,641
+     - 211,933
+     - 228,907
 
 The first estimate, made before the RTL was written, was 26,000 cells for
 the partition and 16,000 for the top's own logic, 120,000 in all.
 
-From synthesis to routing the layout adds hold buffers (8,686 in the
-partition, 1,835 in the top), the clock tree (817 and 422 cells) and repair
-and port buffers, and it removes or renames 1,150 and 642 of the
+From synthesis to routing the layout adds hold buffers (2,362 in the
+partition, 1,565 in the top), the clock tree (1,109 and 377 cells) and repair
+and port buffers, and it removes or renames 1,581 and 529 of the
 synthesized cells.
 
 The sign-off ceilings stay at 52,000 cells for the partition and 32,000 for
@@ -998,13 +996,13 @@ and changes the macro shapes.
 Partition by unit
 ~~~~~~~~~~~~~~~~~
 
-The flat netlist has no hierarchy, so run r20 synthesized the partition
-again with every module kept. Optimised across the module borders, with each
+The flat netlist has no hierarchy, so the partition is synthesized again
+with every module kept (run record Cell counts). Optimised across the module borders, with each
 cell then put back into a module, that run gives the flat count, and its
 figures are the breakdown below. It folds the searches into the modules
 around them and leaves logic that it shared between modules at the
-partition's own level. Built module by module, the partition comes to 50,944
-cells instead, 17.9% more, mostly because every register bit that leaves
+partition's own level. Built module by module, the partition comes to 51,549
+cells instead, 17.2% more, mostly because every register bit that leaves
 its module then needs an inverter (the flops that synthesis may use give
 only the inverted output). Those figures are given beside, and neither
 column is scaled.
@@ -1020,53 +1018,53 @@ column is scaled.
    * - node entries
      - 64 node and 8 branch entries, their compares and write decode, the
        pipeline's read ports
-     - 15,891
+     - 16,519
      - 9,126
-     - 23,783
+     - 24,280
    * - levels A and B
      - pairwise orders, 8 level-A searches, the level-B search, choice and
        output registers
-     - 8,029
+     - 8,003
      - 1,003
-     - 10,266
+     - 10,144
    * - charge multipliers
      - 4 products of 16 x 12 bits
-     - 1,363
+     - 1,400
      - 0
-     - 1,437
+     - 1,640
    * - queues
      - update, doorbell and follow-on read queues
-     - 1,038
+     - 1,040
      - 621
-     - 1,664
+     - 1,675
    * - pipeline control
      - issue and refresh
-     - 682
+     - 652
      - 69
-     - 1,121
+     - 1,124
    * - rest of the pipeline
      - group and queue searches, pipeline registers, tag arithmetic, memory
        access, init walk, register reads
-     - 12,376
+     - 12,401
      - 2,795
-     - 12,307
+     - 12,264
    * - port registers and shared logic
      - port registers, and the logic left at the partition's own level
-     - 3,846
+     - 3,983
      - 129
-     - 366
+     - 422
    * - total
      -
-     - 43,225
+     - 43,998
      - 13,743
-     - 50,944
+     - 51,549
 
 The partition has no stations, which sit in the top (1,584 cells module by
 module, 760 of them registers), and the completion file is a register-file
 macro of the top.
 
 The top's own logic is 8% under its first estimate, so the whole difference
-lies in the partitions, each 66% over its 26,000. The first estimate had no
+lies in the partitions, each 69% over its 26,000. The first estimate had no
 split by unit, so it cannot show which unit it under-counted. The breakdown
 shows where the cells go, and each large unit follows from a rule of this
 specification:

@@ -29,9 +29,10 @@ PART_UNITS = (
     ("rest", "memory wrappers", ("u_pipe/g_tag", "u_pipe/g_flag", "u_pipe/g_group", "u_pipe/u_group_weight")),
     ("node entries", "clock gates of the entries", ("u_nodes/",)),
     ("node entries", "node and branch entries", ("u_nodes",)),
-    ("level A and B", "levels A and B", ("u_select",)),
+    ("level A and B", "clock gates of the selection", ("u_select",)),
     ("rest", "pipeline registers, tag arithmetic, memory access", ("u_pipe/",)),
-    ("port registers", "port registers and register access hold", ("",)),
+    ("port registers", "port registers and register access hold",
+     ("", "u_vt_gate", "u_upd_gate", "u_db_gate", "u_cfg_gate", "u_access_gate")),
 )
 
 # Instances whose own cells are split further. Each part takes the cells
@@ -78,6 +79,7 @@ PART_ORDER = (
     ("level A and B", "level A searches (8)"),
     ("level A and B", "level B search"),
     ("level A and B", "choice, credit and output registers"),
+    ("level A and B", "clock gates of the selection"),
     ("multipliers", "charge products (4)"),
     ("queues", "update queue"),
     ("queues", "doorbell queue"),
