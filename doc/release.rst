@@ -16,10 +16,10 @@ everything with two commands:
 
 .. code-block:: text
 
-   make signoff      # both levels to GDS, from release 1.2 the top's ECOs on
-                     # its routed database, the sign-off command at each level
-                     # and ECO, scan shift, the four-state reset test, the own
-                     # checks and the equivalence proofs
+   make signoff      # both levels to GDS, the sign-off command at each level,
+                     # scan shift, the four-state reset test, the register
+                     # test, the own checks, the equivalence proofs, the
+                     # abstract comparison and the power breakdown
    make handoff      # the hand-off views, the H-tree script and its reports,
                      # the budgets and the flat timing reports, with a manifest
 
@@ -68,6 +68,123 @@ byte: 3bfff85a (partition), e650a9ed (frozen top) and 1f67dbe6 (ECO top,
 the released top), by SHA-256 (run r37). ``make signoff`` on the same
 checkout rebuilds and signs off everything as r36 did. Releases 1.0 and
 1.1 build with ``make signoff`` from their tags ``v1.0`` and ``v1.1``.
+
+Release 2.0
+-----------
+
+Release 2.0 takes power out of the logic at the same clock, corners,
+outline, pins and targets as release 1.2, so that you can take it in the
+place of 1.2 with no change on your side. It keeps 1.2's abstract: the
+partition's LEF and the top's pins, pin order, outline and partition
+placement equal release 1.2's (``make abstract-compare``). It merges ECO 1
+into the RTL, so the register port's fix of erratum E1 is now part of the
+design, and the engine's inert ``armed`` flag is gone. Both levels are a
+new netlist and a new layout.
+
+Release 2.0 is commit 2ddb533, tagged ``v2.0``. Its release run, r44,
+built both levels from a clean checkout with an empty build folder and an
+empty HOME. One ``make signoff SIGNOFF_FLAGS=--release`` gave SIGNOFF PASS
+for ``txs_part`` (30 checks) and ``txs_top`` (31), and the scan
+shift, the reset simulation, the register test, ``make checks``, the
+equivalence proofs, the abstract comparison and the power breakdown all
+passed. ``make handoff`` collected the views with every reader passing.
+CI passed 18 of 18 steps on 2ddb533.
+
+Power
+~~~~~
+
+The figures are the sign-off's, on the bench's ``+test=workload`` at TT,
+with ``workload_ns`` 62,778 as in release 1.2. Memory power is counted as
+in release 1.2 and was not changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (r36)
+     - release 2.0 (r44)
+     - goal
+   * - partition
+     - 70.76 mW
+     - 64.69 mW (-8.6%)
+     - at most 67.2 mW
+   * - its logic (all but the memories)
+     - 11.23 mW
+     - 5.16 mW
+     -
+   * - block, each partition at its own figure
+     - 299.79 mW
+     - 275.48 mW (-8.1%)
+     - at most 284.8 mW
+
+The partition's flops without a clock gate fell from 5.61 to 0.24 mW, its
+clock buffers from 2.97 to 1.80 mW, and its logic and repair buffers from
+2.13 to 1.58 mW. The run record r44 gives every class at both levels.
+
+Changes since 1.2
+~~~~~~~~~~~~~~~~~
+
+* Clock gates. The pipeline's stage registers load only with their stage's
+  valid operation, and the node control fields, the selection's order bits,
+  level-A choice and candidate register, and the partition's input
+  registers load only when they must (design review, P1 to P5). The
+  partition has 404 clock gates against 299, and 185 free flops against
+  4,810. The candidate ports now hold their last value while
+  ``cand_valid`` is low, and ``cfg_rdata`` is zero outside an acknowledge
+  (specification, Partition ports), which no reader sees.
+* Scan order. The partition's chains keep each clock gate's flops
+  together, as the top's already did, which removed 6,300 hold buffers.
+* ECO stage. It stops when its route leaves a marker, and the top's ECO
+  aims its hold repair at its floor of 10 ps (r42).
+* ECO 1 is merged. ``eco/``, the ECO's sign-off configuration and its
+  layout stage are gone. ``tests/faults/reg_reset_disarm.patch`` puts the
+  defect back, and the top's sign-off expects ``+test=reg_reset`` to catch
+  it. The netlist comparison of a functional ECO stays as
+  ``make eco-patch``.
+* Power tools. ``make power-breakdown`` and ``make part-power-estimate``
+  (an estimate after placement or the clock tree), and
+  ``make abstract-compare``.
+
+What was run
+~~~~~~~~~~~~
+
+* The release run r44, with its before-and-after table against release
+  1.2, the power by class at both levels and the worst path of each timing
+  report (``runs/r44_release.rst``, ``runs/r44_worst_paths.txt``).
+* The power breakdown of release 1.2 and the plan (r38), the stage gating
+  of the pipeline and the scan order (r39), the gating of the node,
+  selection and port registers (r41), and all of them together with the
+  top's ECO (r42).
+* Two reviews that worked cases through every gating change, with
+  four-state probes that poison each held register (r40, r43).
+* Release 1.2 built again from its tag, to the same GDS (r37).
+* CI (``bash .ci/run``): 18 of 18 steps on 2ddb533 from a fresh clone with
+  an empty HOME.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+* DRC on the windows that no draw took (``signoff/pending``, row
+  ``drc_coverage``). The draws of earlier releases were on other layouts.
+* The probes of r40 and r43 run outside CI and ``make signoff``, with one
+  seed a test.
+* Timing of the memories at any corner but the typical one, and their
+  power, which are estimates as before.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* The memories draw 59.5 of a partition's 64.69 mW, 37.5 mW of it as
+  Liberty energy on every clock edge, which gating their clocks would cut.
+  Memory power was not a lever in this release.
+* The clock tree above the gates is the largest logic consumer left, at
+  1.31 mW a partition, and the top's own free flops draw 1.16 mW.
+* The candidate ports hold their last value while ``cand_valid`` is low,
+  and a partition reset can leave one cycle of read data on ``cfg_rdata``
+  with ``cfg_ack`` low, inside the reset. No reader sees either.
+* The finish stage's heal path is in no bench run (r40, r43).
+* The limitations of release 1.2 below stand, but for ``armed``, which is
+  gone.
 
 Release 1.2
 -----------

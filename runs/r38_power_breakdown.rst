@@ -147,3 +147,62 @@ same.
 
 Fixes 1 to 3 together are expected to bring a partition from 70.76 to
 about 65 mW, and the top to about 277 mW.
+
+Estimate after placement and the clock tree
+-------------------------------------------
+
+Ideas are judged before a whole run with ``make part-power-estimate``,
+which times a stage's database at TT with the workload's activity of a
+sign-off run annotated on the registers, memories and ports by name, lets
+the timer carry it through the logic, and corrects the clock gates'
+outputs to the clock's rate times their enable's probability. Run on
+release 1.2's own layouts against r36's sign-off (``make
+power-calibration``), in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - placement
+     - after the clock tree
+     - final
+     - sign-off
+   * - clock buffers
+     - none yet
+     - 3.075 (+3.6%)
+     - 3.025 (+1.9%)
+     - 2.969
+   * - flops without a gate
+     - 5.627 (+0.4%)
+     - 5.610 (+0.1%)
+     - 5.618 (+0.2%)
+     - 5.606
+   * - flops behind a gate
+     - 0.328 (+0.4%)
+     - 0.328 (+0.4%)
+     - 0.327 (+0.3%)
+     - 0.326
+   * - repair buffers
+     - 1.186 (+27%)
+     - 1.144 (+22%)
+     - 1.263 (+35%)
+     - 0.937
+   * - logic
+     - 1.844 (+55%)
+     - 1.913 (+60%)
+     - 1.986 (+67%)
+     - 1.193
+   * - all but the memories
+     - 9.12 (-19%)
+     - 12.25 (+9.1%)
+     - 12.42 (+10.6%)
+     - 11.23
+
+The clock and register classes agree within a few percent. The logic and
+repair buffers read high because the timer's propagated toggle rates grow
+with logic depth (1.5 times at five or six gates, 2.2 times at ten or
+more), so the estimate ranks ideas that change the clocking and is not a
+forecast of the sign-off's total. For a new clock gate the enable's
+probability is propagated too, which was off by up to 17 times on single
+gates of release 1.2. On the stage-gated layout of r39 the estimate after
+the clock tree was 1.0% over the sign-off's total.

@@ -429,6 +429,16 @@ Area is standard-cell area without taps.
      - 0 / 0
      - not recorded
      - ``r40_pipe_gating_review.rst``
+   * - r41
+     - partition, gating of the node, selection and port registers
+     - routed on commit 29ff99c without the pipeline's gating; sign-off power, slack and clocks (68.17 mW)
+     - +43.0 (sign-off)
+     - 0
+     - +5.2 (sign-off)
+     - 0
+     - not recorded
+     - not recorded
+     - ``r41_select_nodes_gating.rst``
    * - r42
      - both, all gating changes and the top's ECO
      - the partition routed with P1 to P5 and its sign-off power alone (64.69 mW); the top rebuilt, its ECO aimed at its floor
@@ -449,3 +459,13 @@ Area is standard-cell area without taps.
      - not run
      - not recorded
      - ``r43_gating_review.rst``
+   * - r44
+     - both, release run of release 2.0
+     - ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of 2ddb533, then ``make handoff``
+     - +38.8 / +58.4 (sign-off)
+     - 0
+     - +8.5 / +13.9 (sign-off)
+     - 0
+     - 0 / 0
+     - 9,349 / 3,177
+     - ``r44_release.rst``

@@ -11,116 +11,116 @@ flop-held nodes.
 
 ![Routed top from its merged GDS](runs/images/top_merged.png)
 
-The picture is drawn from the GDS of release 1.2's top (run r36), with
+The picture is drawn from the GDS of release 2.0's top (run r44), with
 the four routed partitions merged in (the east ones mirrored), the memories
 outlined in orange and the H-tree in red, rising from the clock pin on the
 south edge up the spine of top logic. `runs/images/part_routed.png` shows
 the routed partition alone.
 
-## Release 1.2
+## Release 2.0
 
-Release 1.2 is commit 2b1fabd, tagged `v1.2`. It is the top after its
-first functional ECO, which fixes the register port's lock-up after a port
-reset, an erratum of releases 1.0 and 1.1. The frozen RTL, bench and flow
-rebuild release 1.1's databases byte for byte. The ECO is a patch of a
-copy of the RTL and bench (`eco/`) and a scripted stage on the routed top
-(`flow/top/eco1.tcl`), and the partition is untouched. Its release run,
-r36, built everything from a clean checkout with an empty build folder
-and an empty HOME, and one `make signoff SIGNOFF_FLAGS=--release` gave
-SIGNOFF PASS for `txs_part`, `txs_top` and `txs_top_eco1`, with every
-project step passing. `make handoff` in the same build collected the ECO
-top's views with every reader passing, and CI (`bash .ci/run`) passed 18
-of 18 steps on 2b1fabd. The commits after 2b1fabd change only documents,
-run records, the ECO's DRC seed list, the `worst-paths` target and the
-`drc_coverage` row. `doc/release.rst` holds the release
-notes and the history of earlier releases, and `doc/integration.rst` tells
-the integrator how to take the block.
+Release 2.0 is commit 2ddb533, tagged `v2.0`. It takes power out of the
+logic at the same clock, corners, outline, pins and targets as release 1.2,
+so that it can take 1.2's place with no change on the integrator's side,
+and it merges ECO 1 into the RTL. It is a new netlist and a new layout at
+both levels. Registers that the workload leaves idle, the pipeline's stage
+registers first, now sit behind clock gates, and the partition's scan
+chains keep each gate's flops together. The partition's power on the
+workload falls from 70.76 to 64.69 mW and the block's from 299.79 to
+275.48 mW. Its release run, r44, built everything from a clean checkout
+with an empty build folder and an empty HOME, and one
+`make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for `txs_part`
+and `txs_top`, with every project step passing. `make handoff` in the same
+build collected the views with every reader passing, and CI
+(`bash .ci/run`) passed 18 of 18 steps on 2ddb533. `doc/release.rst` holds
+the release notes and the history of earlier releases, and how to rebuild
+them from their tags, and `doc/integration.rst` tells the integrator how to
+take the block.
 
 ## Targets and results
 
-Figures of the top are those of the ECO top. Each names the run that made
-it (records in `runs/`).
+Each figure names the run that made it (records in `runs/`).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, all queues backlogged | 666.6 decisions a kilocycle | 1,000.0 | bench `+test=workload`, r36 |
+| power, workload at TT | partition at most 67.2 mW, block at most 284.8 mW (5% under release 1.2) | partition 64.69 mW, block 275.48 mW (70.76 and 299.79 in release 1.2) | r44 |
+| abstract | outline, pins and pin order of release 1.2 at both levels | equal, by `make abstract-compare` | r44 |
+| throughput, all queues backlogged | 666.6 decisions a kilocycle | 1,000.0 | bench `+test=workload`, r44 |
 | completion to decision, no contention | 18 cycles | 16 at most | bench `+test=corner_cases` (case 3) |
-| register acknowledge after a reset | interface bounds: 12 `reg_clk` cycles, 15 after `reg_rst_n`, 42 after `rst_n` | worst 5.5, 7.5 and 34.2 cycles with jittered synchronizers; 18 misses on the frozen RTL, none on the ECO | r32, `+test=reg_reset` |
-| setup at SS, 0.63 V, 100 C, 5% OCV | met | partition +49.4 ps, ECO top +62.1 ps (sign-off); flat +40.4 ps | r36 |
-| hold at SS and FF | met | partition +7.6 ps, ECO top +14.2 ps at FF (sign-off); flat +7.8 ps at FF | r36 |
-| port budgets (completions 560 ps, doorbells 615 ps, decisions 505 ps, register port 4 ns) | in the constraints | sdc, constrained and exceptions pass at every level | r36 |
-| flat timing with extracted parasitics | met at SS and FF | met, 0 unannotated nets | r36, `make eco1-checks` |
-| SLVT share | at most 35% of cells | partition 11.7%, top 21.6% | r36 |
-| H-tree tap arrivals | within 15 ps | 13.8 ps flat at SS | r36 |
-| clock insertion / skew | 600 ps / 100 ps | 416.6 ps / 47.6 ps flat at SS | r36 |
-| hold buffers | under 10% of cell area | partition 7.3%, top 4.6% | r36 |
-| starting utilization, channels | 52%, at most 12 um | partition 52.0%, spine 51.2%; 10.0 um channel | `make checks` |
-| outline | about 1.2:1, fixed at RTL freeze | 440.484 x 369.9 um; the die-area goals pass | r36 |
-| static IR drop | partition 1.0%, top 1.5% | partition 0.83%, top 1.45% (VDD) | r36 |
-| power, workload at TT | none | partition 70.76 mW, top 299.79 mW | r36 |
-| DRC, LVS | clean | clean; DRC windows as in `signoff/pending` (`drc_coverage`) | r36, r34, r30 |
-| ECO: cells added, removed, moved; nets rerouted | at most 3, 3, 0; 12 | 1, 1, 0; 7 | r36 |
-| ECO: ports, pins, pin order, outline, clock tree, placement | unchanged | unchanged; the one removed gate is excepted | r36 |
-| cells at synthesis | ceilings 52,000 and 32,000 | partition 43,225, ECO top 14,640 | r36 |
-| mutants | 85% of 30, 70% of 20 in control logic | 29 of 30 and 19 of 20 at every level | r36 |
-| coverage | 90% of lines and branches | partition 99.4% / 98.8%, ECO top 99.0% / 97.9% | r36 |
-| faults | each caught | partition 8 of 8, top 5 of 5, ECO 1 of 1 (the frozen RTL) | r36 |
-| equivalence | proved | every final netlist, the ECO top's against the patched RTL | r36 |
-| sign-off | SIGNOFF PASS under the release bars | `txs_part`, `txs_top`, `txs_top_eco1` | r36 |
+| register acknowledge after a reset | 12 `reg_clk` cycles, 15 after `reg_rst_n`, 42 after `rst_n` | worst 5.5, 7.5 and 34.2 cycles with jittered synchronizers | r32, `+test=reg_reset` |
+| setup at SS, 0.63 V, 100 C, 5% OCV | met | partition +38.8 ps, top +58.4 ps (sign-off); flat +31.5 ps | r44 |
+| hold at SS and FF | met | partition +8.5 ps, top +13.9 ps at FF (sign-off); flat +8.5 ps at FF | r44 |
+| port budgets (completions 560 ps, doorbells 615 ps, decisions 505 ps, register port 4 ns) | in the constraints | sdc, constrained and exceptions pass at both levels | r44 |
+| flat timing with extracted parasitics | met at SS and FF | met, 0 unannotated nets | r44, `make checks` |
+| SLVT share | at most 35% of cells | partition 13.4%, top 16.7% | r44 |
+| H-tree tap arrivals | within 15 ps | 11.0 ps flat at SS | r44 |
+| clock insertion / skew | 600 ps / 100 ps | 428.8 ps / 55.2 ps flat at SS | r44 |
+| hold buffers | under 10% of cell area | partition 2.1%, top 4.0% | r44 |
+| starting utilization, channels | 52%, at most 12 um | partition 52.3%, spine 51.2%; 10.0 um channel | `make checks`, r44 |
+| outline | about 1.2:1, fixed at RTL freeze | 440.484 x 369.9 um; the die-area goals pass | r44 |
+| static IR drop | partition 1.0%, top 1.5% | partition 0.83%, top 1.33% (VDD) | r44 |
+| DRC, LVS | clean | clean; DRC windows as in `signoff/pending` (`drc_coverage`) | r44 |
+| cells at synthesis | ceilings 52,000 and 32,000 | partition 43,998, top 14,649 | r44 |
+| mutants | 85% of 30, 70% of 20 in control logic | partition 29 of 30 and 17 of 20, top 28 of 30 and 19 of 20 | r44 |
+| coverage | 90% of lines and branches | partition 99.3% / 97.8%, top 98.9% / 97.3% | r44 |
+| faults | each caught | partition 8 of 8, top 6 of 6 | r44 |
+| equivalence | proved | both final netlists against the RTL | r44 |
+| sign-off | SIGNOFF PASS under the release bars | `txs_part`, `txs_top` | r44 |
 
 ## Closed and open
 
-Closed for release 1.2 (r32 to r36):
+Closed for release 2.0 (r37 to r44):
 
-* The lock-up. An abort no longer disarms the register engine (one line
-  of RTL), and a request raised in any `reg_clk` cycle after a reset, or
-  held through `reg_rst_n`, is acknowledged within the bounds that the
-  interface now gives (Resets). The bench's `+test=reg_reset` fails 18
-  times on the frozen RTL and passes on the patched one, and
-  `tests/reg_reset/run.sh` shows both orders of the port's flags at the
-  core under jittered synchronizers (r32). A review worked 824 cases
-  through the fix (r33). The frozen RTL is a fault of the ECO's sign-off
-  configuration.
-* The ECO. The patch is one gate, the same cell as the gate it replaces,
-  placed in the same site. Seven nets are rerouted with every other net
-  held, and the base layers are unchanged. `[frozen]` and the ECO's goals
-  pass, and its final netlist is proved equivalent to the patched RTL
-  (r35). Each of the 16 DRC windows that hold a changed shape is checked on
-  the ECO layout (r34).
+* Power. The breakdown of release 1.2 (r38, `make power-breakdown`) showed
+  that the logic carried 11.2 of a partition's 70.76 mW, half of it in
+  4,810 flops clocked in every cycle. Gating the pipeline's stage
+  registers with their stage's valid (r39), then the node, selection and
+  port registers (r41), brought the partition to 64.69 mW and the block to
+  275.48 mW, 8.6% and 8.1% under release 1.2 against goals of 5%. Two
+  reviews worked cases through every change (r40, r43).
+* Hold repair at its cause. The partition's chains crossed between gated
+  branches 8,116 times, and each crossing took a hold buffer. Keeping each
+  gate's flops together took the partition from 8,686 hold buffers to
+  2,362 (r39).
+* ECO 1 is in the RTL, the inert `armed` flag is gone, and the ECO's flow
+  and configuration left main. Its defect is a fault of the top's sign-off
+  (`reg_reset_disarm`). Release 1.2 still builds from its tag to the same
+  GDS (r37).
+* The abstract equals release 1.2's, by `make abstract-compare`, which
+  fails on a pin moved by one track.
 
 Open, with the reason (details in `doc/release.rst`):
 
-* DRC. On the release layouts 89 of the partition's 378 windows (all over
-  its memories) and 365 of the top's 1,665 are in no draw (r30). On the ECO
-  top every window that holds a changed shape is checked, and 319 of its
-  other windows are in no draw (r34, `signoff/pending`, row `drc_coverage`).
-* `armed` is now set by the core reset and never cleared, so it and its
-  term in the engine's start are inert. The flop is kept, since removing it
-  would take a scan flop out of the frozen netlist (r33).
-* The sign-off bench sees the port's two flags reach the core together.
-  The other orders are tested by `tests/reg_reset/run.sh` alone (r32).
-* A core reset can cut `done` shorter than a `reg_clk` cycle, and the
-  access is then repeated after init. A repeated write to `DROPS` would
-  clear the drops counted during init (reasoned, not probed, r33).
-* The port's hold registers load while `reg_req` is high during a port
-  reset. This is safe because a `reg_clk` period is longer than the three
-  `clk` cycles in which the core can still start the old request (r33).
-* The bench's run time stays over its 32 s aim (r27, r32).
-* The scoreboard's restart window starts at the V that it knew at the
-  doorbell, so a wrong restart slightly behind V can still pass (r27).
-* Thin margins: top IR drop 1.45% against 1.5% (four grid variants in r21,
-  none taken) and the flat tap spread 13.8 ps against 15 ps.
-* A node's share is capped at about 1/213 of the decisions by the
-  one-outstanding rule (specification, Outstanding decisions).
-* The bound on searches after a wake rests on an estimate of three cycles
-  for each other operation (r17).
-* The memories have a typical timing view only and a fixed power figure,
-  so their timing, the power and the IR drop are estimates.
-* The sign-off's own netlist comparison samples the charge products, which
-  the project's proof covers (r28). The model follows the update path for
-  completions alone (r18).
-* The four reset synchronizer flops are off the scan chains, and test mode
-  bypasses them.
+* DRC. On the layouts of release 2.0, 153 of the partition's 378 DRC
+  windows and 333 of the top's 1,665 have been checked, with no judged
+  marker, and the rest are in no draw (r44, `signoff/pending`, row
+  `drc_coverage`). The draws of earlier releases were on other layouts.
+* Power. The memories draw 59.5 of a partition's 64.69 mW, 37.5 mW of it
+  as Liberty energy on every clock edge whether accessed or not. Memory
+  power was not a lever in this release. The largest logic consumer left
+  is the clock tree above the gates (1.31 mW a partition, r42), and the
+  top's own free flops (1.16 mW) were not gated, since the goals were met.
+  The stage estimate reads logic and repair buffers 22 to 67% high, so it
+  ranks ideas rather than predicting the sign-off (r38).
+* The four-state probes of the gated registers run outside CI and
+  `make signoff`, one seed a test (r40, r43). The finish stage's heal path
+  is in no bench run, as in release 1.2.
+* Control mutants of the partition fell to 17 of 20 (bar 14); survivors
+  90, 97 and 102 reach only registers whose values the gating leaves
+  unchanged or, for 97, an unused memory read (r43).
+* The partition's clock-gate enables for `upd_valid`, `db_valid`,
+  `cfg_valid` and V come straight from its pins. They meet the 50% input
+  budget in the sign-off's timing.
+* The top's ECO adds 199 hold buffers to scan joints between gated
+  branches, where the routed hold fell to 9.9 ps under its floor of 10 ps
+  (r42).
+* Carried from earlier releases: a repeated `DROPS` write after a core
+  reset that cuts `done` short (reasoned, r33), the hold registers loading
+  during a port reset (safe by the clock ratio), the bench's run time over
+  its aim, the scoreboard's restart window, the share cap of about 1/213,
+  the estimate behind the selection bound, the memories' typical-only
+  timing and fixed power, the sampled charge products in the sign-off's
+  own netlist comparison, and the reset synchronizers off the scan chains.
 
 ## Using the repository
 
@@ -132,15 +132,15 @@ and nothing built is committed.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: bench, design and mutant checks of both levels, the ECO's patch with its lock, design and bench checks and the jittered register test, the partition flow through global placement with equivalence and scan shift, early sign-off at both levels, the top through placement and the floorplan checks |
-| `make signoff` | both levels to GDS, ECO 1 on the routed top, the sign-off command for `txs_part`, `txs_top` and `txs_top_eco1`, then scan shift, reset simulation, `make checks` and the equivalence proofs of every final netlist (outside CI) |
-| `make handoff` | collects the partition's and the ECO top's views, the H-tree script and its reports, the budgets and the flat timing reports into `build/handoff`, reads every view back and writes `MANIFEST.rst` |
-| `make eco1` | ECO 1 alone: patched copy, synthesis, patch, layout stage, GDS, views and picture |
-| `make checks`, `make eco1-checks` | SLVT share, hold-buffer area, utilization, flat timing and flat clock of the frozen or the ECO top with the four partitions |
-| `make equiv-final` | proves each final netlist against its RTL, the ECO top's against the patched RTL |
-| `make eco1-drc-windows` | compares the release and ECO GDS window by window and checks that draws on the ECO layout take every changed window |
-| `make part-power-estimate POWER_STAGE=cts` | estimates the partition's power after a stage from a sign-off run's workload activity (`POWER_ACTIVITY`), by class of cell, into `build/txs_part/reports/power_cts.rpt`; `POWER_SIGNOFF` adds a sign-off run's classes beside it, and `make power-calibration` compares release 1.2's layouts with its sign-off |
-| `make abstract-compare` | compares the partition's LEF and the top's DEF with release 1.2's outlines, pins, pin order and partition placement in `tests/cases/abstract_1.2`; `make abstract-cases` shows it failing on a pin moved by one track |
+| `bash .ci/run` | the test command: bench, design and mutant checks of both levels, the jittered register test and its fault, the power breakdown's bad cases, the partition flow through global placement with equivalence and scan shift, early sign-off at both levels, the top through placement and the floorplan checks |
+| `make signoff` | both levels to GDS, the sign-off command for `txs_part` and `txs_top`, then scan shift, reset simulation, the register test, `make checks`, the equivalence proofs, the abstract comparison and the power breakdown (outside CI) |
+| `make handoff` | collects the partition's and the top's views, the H-tree script and its reports, the budgets and the flat timing reports into `build/handoff`, reads every view back and writes `MANIFEST.rst` |
+| `make power-breakdown` | each level's sign-off power by class of cell and by unit, checked against the sign-off's figure |
+| `make part-power-estimate POWER_STAGE=cts` | the partition's power after a stage, from a sign-off run's workload activity (`POWER_ACTIVITY`), by class of cell |
+| `make abstract-compare` | compares the partition's LEF and the top's DEF with release 1.2's outlines, pins, pin order and partition placement; `make abstract-cases` shows it failing on bad copies |
+| `make checks` | SLVT share, hold-buffer area, utilization, flat timing and flat clock of the top with the four partitions |
+| `make equiv-final` | proves each final netlist against the RTL |
+| `make size` | the cell counts by level, stage and unit (`runs/sizes.rst`) |
 
 `doc/` holds the specification, the interface, the partition budgets, the
 integration notes, the design review and the release notes, and `runs/`
