@@ -105,14 +105,14 @@ Open, with the reason (details in `doc/release.rst`):
 * The four-state probes of the gated registers run outside CI and
   `make signoff`, one seed a test (r40, r43). The finish stage's heal path
   is in no bench run, as in release 1.2.
-* Control mutants of the partition fell to 17 of 20 (bar 14); survivors
-  90, 97 and 102 reach only registers whose values the gating leaves
-  unchanged or, for 97, an unused memory read (r43).
+* Control mutants of the partition fell to 17 of 20 (bar 14). Survivor 90
+  is corrected a cycle later by the eligibility compare, as before the
+  gating, and 97 adds an unused memory read; 102 was not traced (r43).
 * The partition's clock-gate enables for `upd_valid`, `db_valid`,
   `cfg_valid` and V come straight from its pins. They meet the 50% input
   budget in the sign-off's timing.
-* The top's ECO adds 199 hold buffers to scan joints between gated
-  branches, where the routed hold fell to 9.9 ps under its floor of 10 ps
+* The top's ECO adds 199 hold buffers, because a scan joint between gated
+  branches kept 9.9 ps of hold after routing, under its floor of 10 ps
   (r42).
 * Carried from earlier releases: a repeated `DROPS` write after a core
   reset that cuts `done` short (reasoned, r33), the hold registers loading
