@@ -113,6 +113,57 @@ From ``make power-breakdown`` on this run and on r36, in mW.
      - 299.793
      - 275.482
 
+Cells by class, from the same breakdown (tap and filler cells left out):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - partition, 1.2
+     - partition, 2.0
+     - top's own, 1.2
+     - top's own, 2.0
+   * - flops behind a clock gate
+     - 8,933
+     - 13,558
+     - 3,114
+     - 3,114
+   * - flops without one
+     - 4,810
+     - 185
+     - 1,018
+     - 1,017
+   * - clock gates
+     - 299
+     - 404
+     - 89
+     - 89
+   * - clock buffers
+     - 809
+     - 1,101
+     - 420
+     - 375
+   * - hold buffers
+     - 8,686
+     - 2,362
+     - 1,835
+     - 1,565
+   * - port buffers
+     - 199
+     - 199
+     - 241
+     - 241
+   * - repair buffers
+     - 5,231
+     - 6,034
+     - 4,578
+     - 3,959
+   * - logic and ties
+     - 28,063
+     - 28,300
+     - 9,876
+     - 9,975
+
 The block's figure counts each partition at its own run's power. The
 partition's logic draws 5.16 mW against 11.23 mW in release 1.2, and the
 top's own logic 3.85 mW against 3.91 mW.
