@@ -57,7 +57,9 @@ equal to release 1.2's. The goals' check:
 Power by class
 --------------
 
-From ``make power-breakdown`` on this run and on r36, in mW.
+From ``make power-breakdown`` on this run and on r36, in mW. Release 1.2's top
+columns are r36's frozen top, whose power equals the ECO top's and whose
+cells differ from it by one gate.
 
 .. list-table::
    :header-rows: 1
