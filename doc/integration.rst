@@ -211,7 +211,7 @@ reset and register tests, ``make checks``, which give the flat figures, the
 equivalence proofs of both final netlists and the comparison of the
 abstract with release 1.2's. These are new layouts, so the runs of earlier
 releases (r22 to r36) stand for release 1.2 and before only. DRC draws on
-the new layouts have checked 153 of the partition's 378 windows and
+the new layouts have checked 217 of the partition's 378 windows and
 333 of the top's 1,665, with no judged marker, and the rest have not
 been checked (r44).
 
@@ -223,7 +223,7 @@ been checked (r44).
      - caveats
    * - GDS, both levels
      - DRC and LVS of r44 (partition, and block with the partitions merged)
-     - DRC covered 153 of the partition's 378 windows and 333 of
+     - DRC covered 217 of the partition's 378 windows and 333 of
        the block's 1,665 on these layouts (r44), and the rest are
        unchecked. The GDS is streamed without dates, so the same layout
        gives the same checksum.

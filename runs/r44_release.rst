@@ -280,7 +280,10 @@ DRC windows
 Each whole run draws a fifth of the DRC windows. On the layouts of this
 release the release run's draws and further draws of the partition, on the
 same layouts in another build, checked the windows below with no judged
-marker (``flow/check/drc_draws.py``).
+marker (``flow/check/drc_draws.py``). The further draws ran in the main build,
+whose GDS equals the release run's by SHA-256, with ``--seed`` and
+``-j 2``, and took 28 to 37 minutes each. A top draw (seed 6) was started
+too and had not ended when this record was written.
 
 .. code-block:: text
 
@@ -289,7 +292,11 @@ marker (``flow/check/drc_draws.py``).
    release run, txs_top                         pass          333   333        0
    txs_part, seed 1                             pass           76    47        0
    txs_part, seed 2                             pass           76    30        0
-   txs_part: 153 distinct windows of 378 (40.5%), 0 judged markers
+   txs_part, seed 3                             pass           76    26        0
+   txs_part, seed 4                             pass           76    18        0
+   txs_part, seed 6                             pass           76    14        0
+   txs_part, seed 7                             pass           76     6        0
+   txs_part: 217 distinct windows of 378 (57.4%), 0 judged markers
    txs_top: 333 distinct windows of 1665 (20.0%), 0 judged markers
 
 What was not run

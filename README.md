@@ -91,7 +91,7 @@ Closed for release 2.0 (r37 to r44):
 
 Open, with the reason (details in `doc/release.rst`):
 
-* DRC. On the layouts of release 2.0, 153 of the partition's 378 DRC
+* DRC. On the layouts of release 2.0, 217 of the partition's 378 DRC
   windows and 333 of the top's 1,665 have been checked, with no judged
   marker, and the rest are in no draw (r44, `signoff/pending`, row
   `drc_coverage`). The draws of earlier releases were on other layouts.
