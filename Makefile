@@ -35,13 +35,15 @@ SYNTH_LEF := $(KIT_TECH_LEF) $(filter-out %_R_1x_220121a.lef,$(KIT_CELL_LEF))
 # only) and flops without a scan twin
 export KIT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1*
 
-# The one exception to that list. The reset synchronizers (txs_reset_sync) need an
-# asynchronous clear, and DFFASRHQNx1, the kit's only flop with one, has no scan
-# twin. Synthesis of the top may use it, and the scan swap leaves it in these
-# instances alone, which test mode bypasses and no chain takes. Any other
+# The one exception to that list. The reset synchronizers (txs_reset_sync) and
+# the core's port flops that must clear as soon as rst_n falls (dec_valid,
+# db0_ready, db1_ready) need an asynchronous clear, and DFFASRHQNx1, the kit's
+# only flop with one, has no scan twin. Synthesis of the top may use it, and the
+# scan swap leaves it in these instances alone, which no chain takes. Any other
 # instance of it stops the floorplan.
 export ASYNC_FLOP := DFFASRHQNx1*
-export ASYNC_FLOP_INSTS := u_core_reset_sync.* u_port_reset_sync.*
+export ASYNC_FLOP_INSTS := u_core_reset_sync.* u_port_reset_sync.* u_core_live_sync.* \
+  u_dec_out.dec_valid* u_db_intake.db0_ready* u_db_intake.db1_ready*
 KIT_DONT_USE_ASYNC := $(filter-out $(ASYNC_FLOP),$(KIT_DONT_USE))
 
 # Partition

@@ -7,6 +7,14 @@ module part_issue
   input  logic        rst,
   input  logic        init_done,
   input  logic [63:0] busy,
+  input  logic [63:0] offerable,
+  input  logic [63:0] stale,
+
+  // interlock releases from the write and finish stages
+  input  logic        update_release,
+  input  logic [5:0]  update_node,
+  input  logic        finish_release,
+  input  logic [5:0]  finish_node,
 
   // follow-on read of a winning group
   input  logic        follow_valid,
@@ -79,6 +87,16 @@ module part_issue
   logic  doorbell_starved;
   logic [4:0] refresh_wait;
   logic [4:0] doorbell_wait;
+
+  logic [1:0]      update_released;
+  logic [1:0][5:0] update_released_node;
+  logic [1:0]      finish_released;
+  logic [1:0][5:0] finish_released_node;
+  logic [63:0]     waiting;
+  logic            doorbell_released;
+  logic            access_released;
+  logic            doorbell_held;
+  logic            access_held;
 
   // a completion or refresh holds the finish stage for a search of its own
   function automatic plan_t search_plan();
@@ -223,6 +241,48 @@ module part_issue
     end
   end
 
+  // Keep the nodes whose interlock was released in the last two cycles. A
+  // node that comes out of its interlock ready or stale is seen by level A
+  // in the next cycle and offered by level B in the one after, and a stale
+  // one is picked by the refresh in the next cycle and issued in the one
+  // after. A doorbell or a weight write below such a node waits for those
+  // two cycles, so that a stream of them cannot claim the node in every
+  // cycle it is free and keep it from being offered or searched.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      update_released <= '0;
+      finish_released <= '0;
+    end else begin
+      update_released <= {update_released[0], update_release};
+      finish_released <= {finish_released[0], finish_release};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    update_released_node <= {update_released_node[0], update_node};
+    finish_released_node <= {finish_released_node[0], finish_node};
+  end
+
+  // tell whether the doorbell's node and the access's node were released lately
+  always_comb begin
+    doorbell_released = 1'b0;
+    access_released = 1'b0;
+    for (int age = 0; age < 2; age++) begin
+      if (update_released[age] && update_released_node[age] == doorbell_op.node)
+        doorbell_released = 1'b1;
+      if (finish_released[age] && finish_released_node[age] == doorbell_op.node)
+        doorbell_released = 1'b1;
+      if (update_released[age] && update_released_node[age] == access_op.node)
+        access_released = 1'b1;
+      if (finish_released[age] && finish_released_node[age] == access_op.node)
+        access_released = 1'b1;
+    end
+  end
+
+  assign waiting = offerable | stale;
+  assign doorbell_held = doorbell_released && waiting[doorbell_op.node];
+  assign access_held = access_op.locks && access_released && waiting[access_op.node];
+
   // check each candidate against the table and the node interlock
   // Follow-on reads wait while a late one is pending, so that nodes finish their searches in order.
   assign follow_ready = follow_valid && follow_late_free && (follow_plan & reserved) == '0;
@@ -231,8 +291,9 @@ module part_issue
                        && !busy[complete_op.node];
   assign second_ready = second_valid && follow_room && (second_plan & reserved) == '0 && !busy[second_op.node];
   assign refresh_ready = refresh_valid && follow_room && (refresh_plan & reserved) == '0 && !busy[refresh_op.node];
-  assign doorbell_ready = doorbell_valid && (doorbell_plan & reserved) == '0 && !busy[doorbell_op.node];
-  assign access_ready = access_valid && (access_plan & reserved) == '0
+  assign doorbell_ready = doorbell_valid && !doorbell_held && (doorbell_plan & reserved) == '0
+                       && !busy[doorbell_op.node];
+  assign access_ready = access_valid && !access_held && (access_plan & reserved) == '0
                      && !(access_op.locks && busy[access_op.node]);
 
   // count how long a refresh or doorbell has waited
@@ -248,13 +309,15 @@ module part_issue
 
       if (!doorbell_valid || doorbell_take)
         doorbell_wait <= '0;
-      else if (!doorbell_starved)
+      else if (!doorbell_wait[4])
         doorbell_wait <= doorbell_wait + 1'b1;
     end
   end
 
+  // A held doorbell or access gives up its priority while it is held, so
+  // that the pick falls through to the refresh and the completions.
   assign refresh_starved = refresh_wait[4];
-  assign doorbell_starved = doorbell_wait[4];
+  assign doorbell_starved = doorbell_wait[4] && !doorbell_held;
 
   // pick by priority
   // Follow-on reads go first because their search is already under way. A register access that has
@@ -277,7 +340,7 @@ module part_issue
       else if (late_ready) begin
         follow_take = 1'b1;
         follow_late = 1'b1;
-      end else if (access_urgent)
+      end else if (access_urgent && !access_held)
         access_take = access_ready;
       else if (refresh_starved)
         refresh_take = refresh_ready;

@@ -37,8 +37,7 @@ module top_control
 
   // The epoch survives a core reset, so it has no reset of its own. It is
   // cleared while both resets are asserted and advances when the core reset
-  // is released without a register-port reset during it. Only the reset
-  // register reads the synchronizer, so the raw reset reaches no other flop.
+  // is released without a register-port reset during it.
   always_ff @(posedge clk) begin
     if (rst && !port_alive) begin
       epoch <= '0;

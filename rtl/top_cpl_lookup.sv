@@ -13,6 +13,9 @@ module top_cpl_lookup
   input  logic         issue_valid,
   input  logic [7:0]   issue_tag,
   input  logic [5:0]   issue_queue,
+  input  logic         dec_valid,
+  input  logic         dec_ready,
+  input  logic [7:0]   dec_tag,
   input  logic         drops_clear,
   output logic         accept,
   output logic [7:0]   tag,
@@ -44,6 +47,9 @@ module top_cpl_lookup
   logic [63:0]  record_mask;
   logic [31:0]  record_word;
   logic         unused_record;
+  logic         sent_valid;
+  logic [7:0]   sent_tag;
+  logic         sent_clock;
 
   // register the completion port
   always_ff @(posedge clk) begin
@@ -58,13 +64,38 @@ module top_cpl_lookup
   assign port_epoch = port_data[39:31];
   assign port_weight = part_weight[12 * port_tag[7:6] +: 12];
 
-  // The lookup stage sees the outstanding vector one cycle late, so an
-  // issue or a clear landing on the same tag this cycle is forwarded.
+  // A decision is outstanding from its transfer at the port, not from its
+  // issue into the output register, so that a completion for the node's
+  // last decision is dropped while the next one waits at the port. The
+  // transfer is registered with its tag, which is taken while dec_valid is
+  // high, since dec_data holds still until the transfer.
+  always_ff @(posedge clk) begin
+    if (rst)
+      sent_valid <= 1'b0;
+    else
+      sent_valid <= dec_valid && dec_ready;
+  end
+
+  txs_clock_gate u_sent_gate (
+    .clk(clk),
+    .enable(dec_valid),
+    .scan_en(scan_en),
+    .gated_clk(sent_clock)
+  );
+
+  always_ff @(posedge sent_clock) begin
+    sent_tag <= dec_tag;
+  end
+
+  // The lookup stage sees the outstanding vector one cycle late, so a
+  // transfer or a clear landing on the same tag this cycle is forwarded. A
+  // completion taken in the cycle of its decision's transfer thus finds it
+  // outstanding.
   always_comb begin
     outstanding_bit = outstanding[port_tag];
     if (accept && tag == port_tag)
       outstanding_bit = 1'b0;
-    if (issue_valid && issue_tag == port_tag)
+    if (sent_valid && sent_tag == port_tag)
       outstanding_bit = 1'b1;
   end
 
@@ -123,12 +154,14 @@ module top_cpl_lookup
     end else begin
       if (accept)
         outstanding[tag] <= 1'b0;
-      if (issue_valid)
-        outstanding[issue_tag] <= 1'b1;
+      if (sent_valid)
+        outstanding[sent_tag] <= 1'b1;
     end
   end
 
-  // A node has at most one decision outstanding.
+  // A node has at most one decision outstanding, and the root decides a
+  // node again only after its completion is accepted.
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(sent_valid && outstanding[sent_tag]));
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(issue_valid && outstanding[issue_tag]));
 
   // count dropped completions

@@ -3,6 +3,7 @@ module top_db_intake
   import top_pkg::*;
 (
   input  logic        clk,
+  input  logic        core_rst_n,
   input  logic        rst,
   input  logic        scan_en,
   input  logic        init_done,
@@ -31,6 +32,8 @@ module top_db_intake
   logic [3:0]  room0;
   logic [3:0]  room1;
   logic [1:0]  open_lanes;
+  logic        single;
+  logic        turn;
 
   // register the lanes
   always_ff @(posedge clk) begin
@@ -88,14 +91,31 @@ module top_db_intake
     end
   end
 
-  // raise each ready only after init
+  // With room for one more doorbell only, the place goes to one lane, in
+  // turn, so that a lane that keeps a queue full cannot hold the other off.
+  assign single = (&room0) && !(&room1);
+
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst)
+      turn <= 1'b0;
+    else if (init_done && single)
+      turn <= !turn;
+  end
+
+  // Raise each ready only after init. The readies clear as soon as the
+  // synchronized reset asserts, so that no doorbell is taken at a clock
+  // edge while rst_n is low, and stay clear through the reset register's
+  // cycle and init.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      db0_ready <= 1'b0;
+      db1_ready <= 1'b0;
+    end else if (rst) begin
       db0_ready <= 1'b0;
       db1_ready <= 1'b0;
     end else begin
-      db0_ready <= init_done && (&room0);
-      db1_ready <= init_done && (&room1);
+      db0_ready <= init_done && ((&room1) || (single && !turn));
+      db1_ready <= init_done && ((&room1) || (single && turn));
     end
   end
 

@@ -1,6 +1,7 @@
 // Decision output register and skid
 module top_dec_out (
   input  logic        clk,
+  input  logic        core_rst_n,
   input  logic        rst,
   input  logic        scan_en,
   input  logic        issue,
@@ -37,17 +38,25 @@ module top_dec_out (
   // the root never issues into a full skid
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(issue && skid_valid));
 
-  // move the skid or the new word into the output register
-  always_ff @(posedge clk) begin
-    if (rst) begin
+  // Move the skid or the new word into the output register. dec_valid
+  // clears as soon as the synchronized reset asserts, so that no decision
+  // is taken at a clock edge while rst_n is low.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n)
       dec_valid <= 1'b0;
-      skid_valid <= 1'b0;
-    end else if (out_free) begin
+    else if (rst)
+      dec_valid <= 1'b0;
+    else if (out_free)
       dec_valid <= skid_valid || issue;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
       skid_valid <= 1'b0;
-    end else if (issue) begin
+    else if (out_free)
+      skid_valid <= 1'b0;
+    else if (issue)
       skid_valid <= 1'b1;
-    end
   end
 
   // The output register takes no clock gate, so that it stays on the same

@@ -11,6 +11,7 @@ module top_reg_port (
   output logic [31:0] reg_rdata,
   input  logic        done,
   input  logic [31:0] done_rdata,
+  input  logic        core_live,
   output logic        alive,
   output logic        pending,
   output logic        hold_write,
@@ -20,14 +21,25 @@ module top_reg_port (
 
   logic start;
   logic finish;
+  logic cut;
   logic hold_clock;
   logic rdata_clock;
 
-  // A request is pending from its start until the core's done flag is seen.
-  // Dropping it then, while reg_req is still high, keeps the core from
-  // repeating an access that a core reset interrupted after it finished.
+  // A request is pending from its start until the core's done flag is seen
+  // with the core out of reset. core_live falls at once with rst_n, so a
+  // core reset that starts before the acknowledge keeps the request
+  // pending, and the core serves it again after init, since the reset may
+  // have undone it. cut holds off a done that the core raised before the
+  // reset and that reaches the port after it, until done has fallen.
   assign start = reg_req && !pending && !reg_ack && !done;
-  assign finish = pending && done;
+  assign finish = pending && done && core_live && !cut;
+
+  always_ff @(posedge reg_clk) begin
+    if (!reg_rst_n)
+      cut <= 1'b0;
+    else
+      cut <= !core_live || (cut && done);
+  end
 
   // tell the core that the port is out of reset
   always_ff @(posedge reg_clk) begin

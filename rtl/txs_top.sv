@@ -29,6 +29,7 @@ module txs_top (
 
   // resets and control
   logic         core_rst_n;
+  logic         core_live;
   logic         port_rst_n;
   logic         port_alive;
   logic         port_alive_core;
@@ -156,6 +157,14 @@ module txs_top (
     .rst_n_out(core_rst_n)
   );
 
+  // the core reset as the register port sees it
+  txs_reset_sync u_core_live_sync (
+    .clk(reg_clk),
+    .test_mode(test_mode),
+    .rst_n_in(rst_n),
+    .rst_n_out(core_live)
+  );
+
   txs_reset_sync u_port_reset_sync (
     .clk(reg_clk),
     .test_mode(test_mode),
@@ -186,6 +195,7 @@ module txs_top (
     .reg_rdata(reg_rdata),
     .done(done_port),
     .done_rdata(done_rdata),
+    .core_live(core_live),
     .alive(port_alive),
     .pending(pending),
     .hold_write(hold_write),
@@ -257,6 +267,9 @@ module txs_top (
     .issue_valid(issue_valid),
     .issue_tag(issue_tag),
     .issue_queue(issue_queue),
+    .dec_valid(dec_valid),
+    .dec_ready(dec_ready),
+    .dec_tag(dec_data[7:0]),
     .drops_clear(drops_clear),
     .accept(accept),
     .tag(cpl_tag),
@@ -357,6 +370,7 @@ module txs_top (
   // hold decisions for the DMA
   top_dec_out u_dec_out (
     .clk(clk),
+    .core_rst_n(core_rst_n),
     .rst(rst),
     .scan_en(scan_en),
     .issue(issue),
@@ -370,6 +384,7 @@ module txs_top (
   // take doorbells into the partition queues
   top_db_intake u_db_intake (
     .clk(clk),
+    .core_rst_n(core_rst_n),
     .rst(rst),
     .scan_en(scan_en),
     .init_done(init_done),

@@ -110,3 +110,9 @@ fails = "bench:run/test=corner_cases"
 name = "race_restart_skipped"
 patch = "tests/faults/race_restart_skipped.patch"
 fails = "bench:run/test=corner_cases"
+
+# Port defects of release 2.0 put back in the partition's RTL
+[[fault]]
+name = "d1_doorbell_claims_released_node"
+patch = "tests/faults/d1_doorbell_claims_released_node.patch"
+fails = "bench:run/test=doorbell_stream"

@@ -66,7 +66,7 @@ reason = "the register port's reset, which the core takes as an abort that aband
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_engine.done"]
-reason = "the core's completion of an access, held high until the synchronized request falls or a reset clears it; a core reset can cut it shorter than a reg_clk cycle, and the port then keeps its request, which the core serves again after init"
+reason = "the core's completion of an access, held high until the synchronized request falls or a reset clears it; the port takes it only while u_core_live_sync shows the core out of reset and no done from before a core reset is left, so an access that a core reset interrupts, before or after the core finished it, stays pending and the core serves it again after init"
 
 [[crossing]]
 scheme = "qualified"
@@ -81,12 +81,31 @@ reason = "read data, stable while done is high, captured when the synchronized d
 # Resets, asserted asynchronously and released through txs_reset_sync. Test
 # mode bypasses the synchronizers, but the shift mode is not searched, since
 # it holds every scan enable at 1.
+# The core's port flops clear at once when rst_n falls, and the register
+# port holds off an acknowledge as soon as it does. The raw reset reaches them
+# through the synchronizers' clear, by design, so they form no chain. The
+# testbench's reset_edges and reset_write runs test the behaviour, and the
+# slack check times their recovery and removal.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_dec_out.dec_valid", "u_db_intake.db0_ready", "u_db_intake.db1_ready", "u_reg_port.pending",
+  "u_reg_port.reg_ack", "u_reg_port.cut", "u_reg_port.u_rdata_gate.u_icg.ENA"]
+modes = ["func"]
+reason = "asynchronous assertion of the core reset at the port: u_core_reset_sync's output clears dec_valid, db0_ready and db1_ready, so that no transfer is taken at a clk edge while rst_n is low, and u_core_live_sync's output keeps the register port from finishing an access, so that an access whose acknowledge had not risen when rst_n fell is served again after init; both are released synchronously, two clock edges after rst_n"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_live_sync.*"]
+modes = ["func"]
+reason = "outside pin, asynchronous to reg_clk, released into reg_clk through u_core_live_sync, which tells the register port that the core is in reset"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-stages = 3
-reason = "outside pin, asynchronous to clk, released through u_core_reset_sync and the reset register in u_control"
+reason = "outside pin, asynchronous to clk, released through u_core_reset_sync, whose output feeds the reset register in u_control and clears the core's port flops"
 
 [[crossing]]
 scheme = "reset"
@@ -145,3 +164,25 @@ fails = "bench:run/test=corner_cases"
 name = "reg_reset_disarm"
 patch = "tests/faults/reg_reset_disarm.patch"
 fails = "bench:run/test=reg_reset"
+
+# Port defects of release 2.0 put back in the top's RTL, one patch each. The
+# ports run takes the five cases in turn.
+[[fault]]
+name = "d2_lane_one_starved"
+patch = "tests/faults/d2_lane_one_starved.patch"
+fails = "bench:run/test=ports"
+
+[[fault]]
+name = "d3_port_flops_clear_late"
+patch = "tests/faults/d3_port_flops_clear_late.patch"
+fails = "bench:run/test=ports"
+
+[[fault]]
+name = "d4_done_taken_in_reset"
+patch = "tests/faults/d4_done_taken_in_reset.patch"
+fails = "bench:run/test=ports"
+
+[[fault]]
+name = "d5_outstanding_at_issue"
+patch = "tests/faults/d5_outstanding_at_issue.patch"
+fails = "bench:run/test=ports"

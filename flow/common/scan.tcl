@@ -44,14 +44,14 @@ proc async_flop {inst} {
 }
 
 # Replace each flop by its scan twin under the same name, with SE on the enable.
-# The reset synchronizers' asynchronous flops stay as they are, off the chains.
+# The flops with an asynchronous clear stay as they are, off the chains.
 proc scan_swap {scan_enable} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set enable_net [port_net $scan_enable]
   set swapped 0
   set kept {}
-  set synchronizers 0
+  set cleared 0
 
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -60,7 +60,7 @@ proc scan_swap {scan_enable} {
     }
     switch [async_flop $inst] {
       allowed {
-        incr synchronizers
+        incr cleared
         continue
       }
       barred {
@@ -99,8 +99,8 @@ proc scan_swap {scan_enable} {
   }
 
   puts "scan: $swapped flops swapped for scan flops"
-  if {$synchronizers > 0} {
-    puts "scan: $synchronizers reset synchronizer flops stay off the chains"
+  if {$cleared > 0} {
+    puts "scan: $cleared flops with an asynchronous clear stay off the chains"
   }
   foreach name $kept {
     puts "scan: warning: $name has no scan twin and stays off the chains"
