@@ -31,7 +31,8 @@
       "+test=registers",
       "+test=quiescent",
       "+test=partitions",
-      "+test=reg_reset"
+      "+test=reg_reset",
+      "+test=ports"
     ]
   },
   "spec": "doc/spec.rst",

@@ -36,7 +36,8 @@
       "+test=corner_cases",
       "+test=registers",
       "+test=quiescent",
-      "+test=partitions"
+      "+test=partitions",
+      "+test=doorbell_stream"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1300,6 +1300,10 @@ module txs_tb;
     dma_max_bytes = 9216;
     dma_min_delay = 2;
     dma_max_delay = 300;
+    // take a fixed DMA latency and frame size to measure the DMA's budget
+    if ($value$plusargs("dma_delay=%d", dma_min_delay))
+      dma_max_delay = dma_min_delay;
+    void'($value$plusargs("dma_bytes=%d", dma_fixed_bytes));
     // ring every queue with dec_ready low, because decisions in flight starve the doorbells
     ready_mode = READY_LOW;
     // spread the doorbells over partitions and nodes
@@ -3916,6 +3920,664 @@ module txs_tb;
     partitions_falling();
   endtask
 
+  // Run: doorbell streams on a backlogged node
+
+  localparam int STREAM_CYCLES = 1000;
+  localparam int DECISION_BOUND = 64;
+
+  longint stream_longest = 0;
+
+  // ring the first queues of a node from a fresh core, with the DMA answering two cycles after each transfer
+  task automatic stream_setup(int node, int count);
+    core_reset(16);
+    start_traffic();
+    dma_auto = 1;
+    dma_drain = 0;
+    dma_empty_percent = 0;
+    dma_fixed_bytes = 64;
+    dma_min_delay = 2;
+    dma_max_delay = 2;
+    ready_mode = READY_HIGH;
+    lane_gap_percent = 0;
+    for (int k = 0; k < count; k++) begin
+      ring(node * 64 + k, 0, 0, k % 2);
+      add_active(node * 64 + k);
+    end
+    lanes_wait(200);
+  endtask
+
+  // Offer doorbells to a node every few cycles and check that the node, whenever it is free, is
+  // decided within the bound. With toggling set, lane 0 sets and stops queues 2 to 9 of the node
+  // in turn while queues 0 and 1 stay backlogged; otherwise both lanes ring queues 0 to 3 again.
+  task automatic stream_case(int node, bit toggling, int spacing);
+    string what;
+    longint start;
+    longint next_bell;
+    longint count;
+    longint waited;
+    longint longest;
+    longint bells_before;
+    int turn;
+    bit flags[8];
+    what = $sformatf("node %02h, %s every %0d cycles", node,
+                     toggling ? "set and stop doorbells on lane 0" : "doorbells on both lanes", spacing);
+    stream_setup(node, toggling ? 2 : 4);
+
+    // take the first decision before the stream starts
+    start = cycle;
+    while (node_dec_at[node] < 0 && cycle - start < 200)
+      @(posedge clk);
+    if (node_dec_at[node] < 0) begin
+      fail($sformatf("%s: no first decision within 200 cycles of the doorbells", what));
+      return;
+    end
+
+    // stream
+    foreach (flags[i])
+      flags[i] = 0;
+    turn = 0;
+    longest = 0;
+    count = taken_count;
+    bells_before = bells_taken;
+    start = cycle;
+    next_bell = cycle;
+    while (cycle < start + STREAM_CYCLES) begin
+      @(posedge clk);
+      if (cycle >= next_bell) begin
+        next_bell = cycle + spacing;
+        if (toggling) begin
+          if (lane0.size() == 0) begin
+            ring(node * 64 + 2 + turn, 0, flags[turn], 0);
+            add_active(node * 64 + 2 + turn);
+            flags[turn] = !flags[turn];
+            turn = (turn + 1) % 8;
+          end
+        end else begin
+          if (lane0.size() == 0)
+            ring(node * 64 + below(4), 0, 0, 0);
+          if (lane1.size() == 0)
+            ring(node * 64 + below(4), 0, 0, 1);
+        end
+      end
+
+      // a node is free from its completion until its next decision
+      if (node_cpl_at[node] > node_dec_at[node] && cycle > node_cpl_at[node]) begin
+        waited = cycle - node_cpl_at[node];
+        if (waited > longest)
+          longest = waited;
+        if (waited > DECISION_BOUND) begin
+          fail($sformatf("%s: node %02h backlogged and free since its completion at cycle %0d, no decision for %0d cycles with dec_ready high (bound %0d)",
+                         what, node, node_cpl_at[node], waited, DECISION_BOUND));
+          break;
+        end
+      end
+    end
+    note($sformatf("%s: %0d decisions, %0d doorbells taken, longest wait of the free node %0d cycles",
+                   what, taken_count - count, bells_taken - bells_before, longest));
+    if (longest > stream_longest)
+      stream_longest = longest;
+
+    // let the lanes empty before the next reset
+    lanes_wait(400);
+  endtask
+
+  task automatic run_doorbell_stream();
+    int spacings[$];
+    int first;
+    int node;
+    spacings = '{1, 2, 4, 8, 16};
+    first = below(PARTS);
+    for (int k = 0; k < 3; k++) begin
+      node = ((first + k) % PARTS) * 64 + below(64);
+      note($sformatf("doorbell stream on node %02h of partition %0d", node, node >> 6));
+      foreach (spacings[i])
+        stream_case(node, 0, spacings[i]);
+      stream_case(node, 1, 12);
+      stream_case(node, 1, 16);
+    end
+    $display("FIGURE doorbell_stream_longest_wait %0d", stream_longest);
+  endtask
+
+  // Run: both lanes against a busy partition
+
+  // A lane that gets its turns waits for the other lane's take and its own, and either can need two
+  // doorbells to leave the partition's queue. Under this load one leaves about every 14 cycles and
+  // within 40, so the bound is 4 x 40 cycles.
+  localparam int LANE_WAIT_BOUND = 160;
+  localparam int LANE_CYCLES = 3000;
+
+  longint lane_longest = 0;
+
+  task automatic lane_turns_case(int part);
+    int queues[64];
+    longint taken[2];
+    longint waited[2];
+    longint longest[2];
+    longint start;
+    longint last_take;
+    longint gap;
+    bit missed[2];
+    bit offered;
+    bit ready;
+    core_reset(16);
+    start_traffic();
+    dma_auto = 0;
+    ready_mode = READY_LOW;
+
+    // one backlogged queue under every node of the partition
+    for (int n = 0; n < 64; n++) begin
+      queues[n] = part * 4096 + n * 64 + below(64);
+      ring(queues[n], 0, 0, n % 2);
+      add_active(queues[n]);
+    end
+    lanes_wait(2000);
+
+    // keep the pipeline busy with completions within three cycles of each decision
+    dma_auto = 1;
+    dma_drain = 0;
+    dma_empty_percent = 0;
+    dma_fixed_bytes = 64;
+    dma_min_delay = 0;
+    dma_max_delay = 3;
+    ready_mode = READY_HIGH;
+    lane_gap_percent = 0;
+    cycles(100);
+
+    // offer on both lanes in every cycle, counting takes and waits at each edge
+    note($sformatf("partition %0d: both lanes offer a doorbell in every cycle for %0d cycles", part, LANE_CYCLES));
+    foreach (taken[k]) begin
+      taken[k] = 0;
+      waited[k] = 0;
+      longest[k] = 0;
+      missed[k] = 0;
+    end
+    for (int k = 0; k < 2; k++)
+      while ((k == 0 ? lane0.size() : lane1.size()) < 2)
+        ring(queues[below(64)], 0, 0, k);
+    @(posedge clk);
+    start = cycle;
+    last_take = cycle;
+    gap = 0;
+    while (cycle < start + LANE_CYCLES) begin
+      @(posedge clk);
+      for (int k = 0; k < 2; k++) begin
+        offered = k == 0 ? db0_valid : db1_valid;
+        ready = (k == 0 ? db0_ready : db1_ready) === 1'b1;
+        if (offered && ready) begin
+          taken[k]++;
+          waited[k] = 0;
+          if (cycle - last_take > gap)
+            gap = cycle - last_take;
+          last_take = cycle;
+        end else if (offered) begin
+          waited[k]++;
+          if (waited[k] > longest[k])
+            longest[k] = waited[k];
+          if (waited[k] > LANE_WAIT_BOUND && !missed[k]) begin
+            missed[k] = 1;
+            fail($sformatf("partition %0d: lane %0d has waited %0d cycles with db%0d_valid high and db%0d_ready low (bound %0d), while lane %0d took %0d doorbells",
+                           part, k, waited[k], k, k, LANE_WAIT_BOUND, 1 - k, taken[1 - k]));
+          end
+        end
+        if ((k == 0 ? lane0.size() : lane1.size()) < 2)
+          ring(queues[below(64)], 0, 0, k);
+      end
+    end
+    note($sformatf("partition %0d: lane 0 took %0d doorbells, lane 1 took %0d, longest waits %0d and %0d cycles, longest gap between takes %0d",
+                   part, taken[0], taken[1], longest[0], longest[1], gap));
+    for (int k = 0; k < 2; k++)
+      if (3 * taken[k] < taken[0] + taken[1])
+        fail($sformatf("partition %0d: lane %0d took %0d of %0d doorbells with both lanes offering in every cycle, less than a third",
+                       part, k, taken[k], taken[0] + taken[1]));
+    if (longest[0] > lane_longest)
+      lane_longest = longest[0];
+    if (longest[1] > lane_longest)
+      lane_longest = longest[1];
+
+    // drop a doorbell that a starved lane still offers, since the failure is already reported
+    if (missed[0] || missed[1]) begin
+      lanes_withdrawn = 1;
+      cycles(2);
+      lanes_withdrawn = 0;
+    end
+    lanes_wait(400);
+  endtask
+
+  task automatic run_lane_turns();
+    int part;
+    part = below(PARTS);
+    lane_turns_case(part);
+    lane_turns_case((part + 2) % PARTS);
+    $display("FIGURE lane_longest_wait %0d", lane_longest);
+  endtask
+
+  // Run: transfers at the edges of a core reset
+
+  bit     edge_watch = 0;
+  int     edge_reset = 0;
+  int     edge_number = 0;
+  int     edge_transfers = 0;
+  int     edge_resets_hit = 0;
+  real    edge_fall_ns = 0.0;
+
+  // sample the handshakes at each clk edge while rst_n is low, as the DMA and the host do
+  always @(posedge clk) begin
+    if (edge_watch && rst_n === 1'b0) begin
+      edge_number++;
+      if (dec_valid === 1'b1 && dec_ready === 1'b1)
+        edge_fail("decision", dec_data);
+      if (db0_valid === 1'b1 && db0_ready === 1'b1)
+        edge_fail("lane 0 doorbell", 64'(db0_data));
+      if (db1_valid === 1'b1 && db1_ready === 1'b1)
+        edge_fail("lane 1 doorbell", 64'(db1_data));
+    end
+  end
+
+  function automatic void edge_fail(string what, logic [63:0] word);
+    edge_transfers++;
+    fail($sformatf("reset %0d: %s %h transferred at clk edge %0d after rst_n fell (%0.3f ns after the fall); no port may accept a transfer while the core is in reset",
+                   edge_reset, what, word, edge_number, $realtime - edge_fall_ns));
+  endfunction
+
+  bit edge_feeding = 0;
+
+  // Keep both lanes offering doorbells that the scoreboard can follow: stops to queues outside the
+  // active set, which change nothing, and sets to idle active queues. A backlogged queue is not
+  // rung, because under this load its doorbell can land after the node's next empty completion
+  // and restart the queue, an order the scoreboard does not follow.
+  task automatic edge_feeder();
+    int queue;
+    while (edge_feeding) begin
+      @(posedge clk);
+      for (int k = 0; k < 2; k++) begin
+        if ((k == 0 ? lane0.size() : lane1.size()) >= 3)
+          continue;
+        queue = active_queues[below(active_queues.size())];
+        if (chance(30) && board.flag[queue] == 0 && board.may_ring(cycle, queue, 0, 0)) begin
+          ring(queue, 0, 0, k);
+        end else begin
+          do
+            queue = below(QUEUES);
+          while (active_mark[queue]);
+          ring(queue, 0, 1, k);
+        end
+      end
+    end
+  endtask
+
+  // Run traffic, wait for an edge at which a decision and both doorbells transfer, and assert
+  // rst_n at a fraction of the period after it.
+  task automatic edge_reset_case(int index, real phase);
+    longint start;
+    bit busy;
+    int transfers_before;
+    edge_reset = index;
+    transfers_before = edge_transfers;
+    start_traffic();
+    pick_active(between(6, 40), 6);
+    foreach (active_queues[i])
+      ring(active_queues[i], 0, 0, i % 2);
+    dma_auto = 1;
+    dma_drain = 0;
+    dma_fixed_bytes = -1;
+    dma_empty_percent = between(0, 30);
+    dma_min_bytes = 0;
+    dma_max_bytes = 9216;
+    dma_min_delay = 2;
+    dma_max_delay = between(10, 200);
+    ready_mode = READY_RANDOM;
+    ready_percent = between(30, 100);
+    lane_guard = 1;
+    lane_gap_percent = 0;
+    edge_feeding = 1;
+    fork
+      edge_feeder();
+    join_none
+    cycles(between(100, 600));
+
+    // wait for an edge with all three transfers
+    ready_mode = READY_HIGH;
+    start = cycle;
+    do begin
+      @(posedge clk);
+      busy = dec_valid === 1'b1 && dec_ready === 1'b1 && db0_valid && db0_ready === 1'b1
+             && db1_valid && db1_ready === 1'b1;
+    end while (!busy && cycle - start < 1000);
+    if (!busy) begin
+      fail($sformatf("reset %0d: no edge with a decision and two doorbells transferring in 1000 cycles", index));
+      edge_feeding = 0;
+      return;
+    end
+
+    // assert rst_n between edges
+    #(period_ns * phase);
+    edge_number = 0;
+    edge_fall_ns = $realtime;
+    edge_watch = 1;
+    core_reset_assert();
+    note($sformatf("reset %0d: rst_n falls %0.2f of a period after an edge with %0d decisions outstanding",
+                   index, phase, board.outstanding()));
+    cycles(3);
+
+    // withdraw the doorbells and forget the traffic
+    edge_feeding = 0;
+    lane_guard = 0;
+    forget_traffic();
+    lanes_withdrawn = 1;
+    cycles(2);
+    lanes_withdrawn = 0;
+    cycles(11);
+    core_reset_release();
+    edge_watch = 0;
+    note($sformatf("reset %0d: %0d edges sampled with rst_n low, %0d transfers", index, edge_number,
+                   edge_transfers - transfers_before));
+    if (edge_transfers != transfers_before)
+      edge_resets_hit++;
+    epoch_now = epoch_now + 9'd1;
+    reset_checkers(0);
+    wait_init();
+    check_epoch();
+  endtask
+
+  task automatic run_reset_edges();
+    for (int i = 0; i < 12; i++)
+      edge_reset_case(i, (2.0 * real'((5 * i) % 12) + 1.0) / 24.0);
+    note($sformatf("%0d of 12 resets with transfers, %0d transfers in all at clk edges with rst_n low",
+                   edge_resets_hit, edge_transfers));
+
+    // finish with traffic through the last reset
+    start_traffic();
+    traffic_burst(500, 10);
+    traffic_drain();
+    traffic_final(6);
+  endtask
+
+  // Run: a weight write pending at a core reset
+
+  longint reg_ack_rose_cycle = -1;
+
+  always @(posedge reg_ack)
+    reg_ack_rose_cycle = cycle;
+
+  int  write_before = 0;
+  int  write_after = 0;
+  real write_worst = 0.0;
+
+  // Raise a write of QUEUE_WEIGHT[q] and assert rst_n for 16 cycles, starting a number of core
+  // cycles after reg_req rose.
+  task automatic reset_write_case(int delay);
+    int queue;
+    logic [11:0] weight;
+    logic [11:0] expected;
+    logic [31:0] value;
+    real request_ns;
+    real fall_ns;
+    real release_ns;
+    real ack_ns;
+    real taken;
+    longint fall_cycle;
+    longint ack_cycle;
+    bit acked;
+    bit early;
+    string when;
+
+    queue = below(QUEUES);
+    do
+      weight = 12'(between(1, 4095));
+    while (weight == 12'd512);
+    wait (!reg_busy);
+    reg_busy = 1;
+    @(negedge reg_clk);
+    reg_write = 1;
+    reg_addr = 16'(queue);
+    reg_wdata = {20'd0, weight};
+    @(negedge reg_clk);
+    reg_req = 1;
+    request_ns = $realtime;
+    acked = 0;
+    ack_ns = 0.0;
+    ack_cycle = -1;
+    fork
+      begin
+        cycles(delay);
+        #(period_ns / 4.0);
+        fall_ns = $realtime;
+        fall_cycle = cycle;
+        core_reset_assert();
+        cycles(16);
+        core_reset_release();
+        release_ns = $realtime;
+        epoch_now = epoch_now + 9'd1;
+        reset_checkers(0);
+        wait_init();
+      end
+      begin
+        // the host side of the handshake
+        for (int waited = 0; waited < 100 && !acked; waited++) begin
+          @(negedge reg_clk);
+          if (reg_ack === 1'b1) begin
+            acked = 1;
+            ack_ns = reg_ack_rose_ns;
+            ack_cycle = reg_ack_rose_cycle;
+          end
+        end
+        reg_req = 0;
+        for (int waited = 0; waited < 100 && acked && reg_ack !== 1'b0; waited++)
+          @(negedge reg_clk);
+        if (acked && reg_ack !== 1'b0)
+          fail($sformatf("delay %0d: reg_ack stuck high after the write to QUEUE_WEIGHT[%04h]", delay, queue));
+      end
+    join
+    reg_busy = 0;
+    reg_accesses++;
+
+    // judge the acknowledge against the reset and init
+    if (!acked) begin
+      fail($sformatf("delay %0d: no reg_ack for the write to QUEUE_WEIGHT[%04h] within 100 reg_clk cycles", delay, queue));
+      return;
+    end
+    early = ack_ns < fall_ns;
+    if (early) begin
+      write_before++;
+      when = $sformatf("%0.1f ns before rst_n fell", fall_ns - ack_ns);
+      taken = (ack_ns - request_ns) / 10.0;
+      if (taken > 12.0)
+        fail($sformatf("delay %0d: reg_ack rose %0.1f reg_clk cycles after reg_req, bound 12", delay, taken));
+    end else begin
+      write_after++;
+      if (ack_cycle < core_release_at)
+        when = $sformatf("at cycle %0d, during the reset (cycles %0d to %0d)", ack_cycle, fall_cycle, core_release_at);
+      else
+        when = $sformatf("%0d cycles after the release of rst_n, with init ending %0d cycles after it",
+                         ack_cycle - core_release_at, init_end_at - core_release_at);
+      if (ack_cycle <= init_end_at)
+        fail($sformatf("delay %0d: reg_ack for the write to QUEUE_WEIGHT[%04h], pending when rst_n fell, rose %s; a pending access must complete after init",
+                       delay, queue, when));
+      taken = (ack_ns - release_ns) / 10.0;
+      if (taken > write_worst)
+        write_worst = taken;
+      if (taken > 42.0)
+        fail($sformatf("delay %0d: reg_ack rose %0.1f reg_clk cycles after the release of rst_n, bound 42", delay, taken));
+    end
+
+    // read the weight back after init
+    expected = early ? 12'd512 : weight;
+    reg_read(16'(queue), value);
+    if (value[11:0] !== expected)
+      fail($sformatf("delay %0d: QUEUE_WEIGHT[%04h] reads %0d after init, expected %0d (write of %0d acknowledged %s)",
+                     delay, queue, value[11:0], expected, weight, when));
+    if (verbose)
+      note($sformatf("delay %0d: write of %0d acknowledged %s, reads %0d", delay, weight, when, value[11:0]));
+  endtask
+
+  task automatic run_reset_write();
+    mode = MODE_OFF;
+    dma_auto = 0;
+    ready_mode = READY_LOW;
+    for (int delay = 0; delay < 64; delay++) begin
+      reset_write_case(delay);
+      if (delay % 16 == 15)
+        note($sformatf("delays up to %0d: %0d writes acknowledged before rst_n fell, %0d after, worst %0.1f reg_clk cycles after the release",
+                       delay, write_before, write_after, write_worst));
+    end
+    check_epoch();
+  endtask
+
+  // Run: a copy of a completion while the node's next decision waits
+
+  int copies_waiting = 0;
+
+  // Transfer the decision waiting at the port and send its completion a number of cycles after
+  // the transfer, 0 for the same cycle. The decision must be waiting so that the transfer cycle
+  // is known one cycle ahead.
+  task automatic stray_transfer(input string what, input int offset, input int bytes, input bit empty,
+                                output logic [63:0] word, output longint answered);
+    longint start;
+    longint count;
+    ready_mode = READY_ONE;
+    ready_shot = 0;
+    start = cycle;
+    while (dec_valid !== 1'b1 && cycle - start < 300)
+      @(posedge clk);
+    if (dec_valid !== 1'b1) begin
+      fail($sformatf("%s: no decision at the port within 300 cycles", what));
+      word = '0;
+      answered = -1;
+      return;
+    end
+    @(negedge clk);
+    word = dec_data;
+    count = taken_count;
+    ready_shot = 1;
+    answered = cycle + 1 + offset;
+    send_completion(completion_word(word, bytes, empty), answered);
+    @(posedge clk);
+    @(posedge clk);
+    @(negedge clk);
+    if (taken_count != count + 1 || last_taken_at != cycle - 1 || last_word != word)
+      fail($sformatf("%s: decision %h not transferred in the cycle after dec_ready rose", what, word));
+  endtask
+
+  task automatic stray_read_tags(input string what, input string rule, input int queue, input logic [15:0] start,
+                                 input logic [15:0] finish, input logic [31:0] drops);
+    logic [31:0] value;
+    reg_read(16'h4000 + 16'(queue), value);
+    if (value !== {finish, start})
+      fail($sformatf("%s: QUEUE_TAGS[%04h] reads S=%0d F=%0d, expected S=%0d F=%0d; %s", what, queue,
+                     value[15:0], value[31:16], start, finish, rule));
+    reg_read(ADDR_DROPS, value);
+    if (value !== drops)
+      fail($sformatf("%s: DROPS reads %0d, expected %0d; %s", what, value, drops, rule));
+  endtask
+
+  // Ring a queue, complete its decision with 100 bytes, and send the same completion word again
+  // a number of cycles later, while the node's next decision waits at the port. Complete that
+  // decision empty, in the cycle of its transfer or after it.
+  task automatic stray_copy_case(int queue, int copy_offset, int first_offset, int second_offset);
+    string what;
+    logic [63:0] first;
+    logic [63:0] second;
+    logic [39:0] answer;
+    logic [31:0] drops;
+    logic [15:0] start;
+    logic [15:0] charge;
+    longint answered;
+    longint done;
+    int failures_before;
+    bit waiting;
+    what = $sformatf("queue %04h, copy %0d cycles after the completion", queue, copy_offset);
+    failures_before = failures;
+    reg_read(ADDR_DROPS, drops);
+    ring(queue);
+    lanes_wait(200);
+
+    // first decision and its completion
+    stray_transfer(what, first_offset, 100, 0, first, answered);
+    if (answered < 0)
+      return;
+    charge = 16'(charge_whole(100, 512));
+    start = first[37:22] + charge;
+
+    // the copy
+    answer = completion_word(first, 100, 0);
+    send_completion(answer, answered + copy_offset, 1);
+    while (cycle < answered + copy_offset)
+      @(posedge clk);
+    waiting = dec_valid === 1'b1;
+    cycles(40);
+    if (dec_valid === 1'b1 && dec_data[21:8] == queue[13:0]
+        && (dec_data[37:22] != start || dec_data[53:38] != start + charge))
+      fail($sformatf("%s: the next decision carries S=%0d F=%0d, expected S=%0d F=%0d", what,
+                     dec_data[37:22], dec_data[53:38], start, start + charge));
+    stray_read_tags($sformatf("%s, next decision %s", what, waiting ? "waiting" : "not yet at the port"),
+                    "a completion whose tag is not outstanding must be dropped and counted, and change nothing else",
+                    queue, start, start + charge, drops + 1);
+    if (waiting)
+      copies_waiting++;
+    else if (copy_offset >= 20)
+      fail($sformatf("%s: the next decision was not at the port when the copy came, so the case is not exercised", what));
+
+    // second decision, completed empty
+    stray_transfer(what, second_offset, 100, 1, second, done);
+    if (done < 0)
+      return;
+    if (second[21:8] != queue[13:0])
+      fail($sformatf("%s: the second decision is for queue %04h", what, second[21:8]));
+    cycles(40);
+    stray_read_tags($sformatf("%s, second completion %0d cycles after its transfer", what, second_offset),
+                    "a completion for an outstanding decision must be taken and charged once",
+                    queue, start + charge, start + 2 * charge, drops + 1);
+    if (failures == failures_before)
+      note($sformatf("%s (next decision %s): copy dropped, completions %0d and %0d cycles after their transfers taken",
+                     what, waiting ? "waiting" : "not yet at the port", first_offset, second_offset));
+  endtask
+
+  task automatic run_stray_copy();
+    int offsets[$];
+    int node;
+    mode = MODE_OFF;
+    dma_auto = 0;
+    offsets = '{1, 8, 14, 15, 16, 20, 30, 50, 100, 200};
+    node = below(NODES);
+    foreach (offsets[i]) begin
+      node = (node + 37) % NODES;
+      stray_copy_case(node * 64 + below(64), offsets[i], i % 3, (i + 1) % 2);
+    end
+    note($sformatf("%0d of %0d copies came while the next decision waited at the port", copies_waiting, offsets.size()));
+  endtask
+
+  // Run: the port cases one after another, each from a core reset
+
+  task automatic ports_next();
+    mode = MODE_OFF;
+    traffic_running = 0;
+    dma_auto = 0;
+    dma_drain = 0;
+    dma_empty_percent = 25;
+    dma_min_bytes = 0;
+    dma_max_bytes = 9216;
+    dma_fixed_bytes = -1;
+    dma_min_delay = 2;
+    dma_max_delay = 300;
+    ready_mode = READY_LOW;
+    ready_percent = 100;
+    lane_gap_percent = 0;
+    cycles(20);
+    core_reset();
+  endtask
+
+  task automatic run_ports();
+    run_doorbell_stream();
+    ports_next();
+    run_lane_turns();
+    ports_next();
+    run_reset_edges();
+    ports_next();
+    run_reset_write();
+    ports_next();
+    run_stray_copy();
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -3941,6 +4603,12 @@ module txs_tb;
       "quiescent": run_quiescent();
       "partitions": run_partitions();
       "reg_reset": run_reg_reset();
+      "doorbell_stream": run_doorbell_stream();
+      "lane_turns": run_lane_turns();
+      "reset_edges": run_reset_edges();
+      "reset_write": run_reset_write();
+      "stray_copy": run_stray_copy();
+      "ports": run_ports();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
