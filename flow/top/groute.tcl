@@ -24,6 +24,33 @@ foreach inst [all_macros] {
     [microns [expr {$edge + $m5_pitch / 2}]] [microns [$box yMax]]]
 }
 
+# Keep room for the H-tree's wide wires. The global router takes the tree
+# without its rule, as one track a wire, so the detailed router had to jog
+# level 1's wide M7 wire round signals in its column, which breaks M7's
+# rect-only rule. Cut the capacity of the gcells under each tree wire by the
+# tracks that the rule adds: the trunk and level 1 run in an M7 column over
+# their driver and level 2 in an M6 row through its driver.
+set adjustment [flow_setting TOP_HTREE_ROUTE_ADJUSTMENT]
+foreach net [htree_nets] {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [pin_centre $iterm] x y
+    lappend xs $x
+    lappend ys $y
+    if {[$iterm isOutputSignal]} {
+      lassign [list $x $y] driver_x driver_y
+    }
+  }
+  if {[string match *_level2_* [$net getName]]} {
+    set_global_routing_region_adjustment [list [tcl::mathfunc::min {*}$xs] [expr {$driver_y - 0.05}] \
+      [tcl::mathfunc::max {*}$xs] [expr {$driver_y + 0.05}]] -layer M6 -adjustment $adjustment
+  } else {
+    set_global_routing_region_adjustment [list [expr {$driver_x - 0.05}] [tcl::mathfunc::min {*}$ys] \
+      [expr {$driver_x + 0.05}] [tcl::mathfunc::max {*}$ys]] -layer M7 -adjustment $adjustment
+  }
+}
+
 # Route globally on M2 to M7, clock trunks on M6 and M7. The partitions'
 # views block M1 to M5, so signals cross them on M6 and M7 only.
 set signal_layers [flow_setting TOP_MIN_SIGNAL_LAYER]-[flow_setting TOP_MAX_LAYER]
