@@ -435,3 +435,76 @@ severity gives the power at stake in a partition.
        search only.
      - Every bench run and the review of run r43.
      - with P1 to P4, 64.69 mW a partition (r42)
+
+Port defects of release 2.0
+---------------------------
+
+Five defects were seen at the ports of release 2.0 by driving them with
+inputs of the kind that a host and a DMA can give. Each mend is at the
+defect's cause, and each has a fault under ``tests/faults/`` that puts the
+defect back, which the named bench run must catch. None alters a table, the
+pipeline's stages, the throughput or the completion-to-decision latency.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 20 8
+
+   * - defect
+     - failing case
+     - severity
+     - fix in the design
+     - covered by
+     - result
+   * - D1
+     - Doorbells to one node every 1 to 12 cycles, for queues already
+       backlogged or toggled by set and stop doorbells. Each doorbell holds
+       the node's interlock from its issue to its write stage, and a waiting
+       doorbell issues in the cycle of the release, before levels A and B or
+       the refresh logic can see the node, so the node is never offered
+       again while the stream lasts.
+     - high
+     - A doorbell, or a weight write below a node, waits two cycles after
+       an operation releases the node ready or stale, and gives up its
+       priority while it waits (Completion path).
+     - ``+test=doorbell_stream`` and ``+test=ports``, fault
+       ``d1_doorbell_claims_released_node``.
+     - fixed, r45
+   * - D2
+     - Both lanes offer doorbells for a partition whose pipeline is busy.
+       Lane 1's ready needs room for two doorbells, and each place that the
+       partition frees goes to lane 0, so lane 1 is never ready.
+     - high
+     - With room for one doorbell only, the lanes get it in turn (interface,
+       Doorbell word).
+     - ``+test=ports`` (lane_turns), fault ``d2_lane_one_starved``.
+     - fixed, r45
+   * - D3
+     - ``rst_n`` falls between two clock edges while a decision and two
+       doorbells are offered. The port flops clear on the registered reset,
+       so transfers happen at the first two edges of the reset.
+     - medium
+     - ``dec_valid``, ``db0_ready`` and ``db1_ready`` clear asynchronously
+       from the core reset synchronizer's output (interface, Resets).
+     - ``+test=ports`` (reset_edges), fault ``d3_port_flops_clear_late``.
+     - fixed, r45
+   * - D4
+     - A weight write with a core reset 25 to 43 cycles after the request.
+       The core performs the write and raises done, the reset clears it, and
+       the port still takes the done and acknowledges an access that the
+       init walk then undoes.
+     - medium
+     - The register port sees the core reset through its own synchronizer,
+       which asserts with ``rst_n``, and takes done only with the core out
+       of reset and no done from before the reset left, so the core serves
+       the access again after init (interface, Resets).
+     - ``+test=ports`` (reset_write), fault ``d4_done_taken_in_reset``.
+     - fixed, r45
+   * - D5
+     - A copy of a completion sent while the node's next decision waits at
+       the port. The decision is outstanding from its issue, so the copy is
+       accepted and charged a second time.
+     - medium
+     - A decision is outstanding from its transfer at the port (Completion
+       path).
+     - ``+test=ports`` (stray_copy), fault ``d5_outstanding_at_issue``.
+     - fixed, r45

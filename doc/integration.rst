@@ -395,9 +395,11 @@ At power-up you assert both resets together for at least 40 ns and release
 them, in either order. The epoch then starts at 0, because it is cleared
 only while the core sees both resets asserted at once (Menkent-TXS
 interface, Resets). After the release of ``rst_n`` the core runs its
-256-cycle init walk, during which ``dec_valid``, ``db0_ready`` and
-``db1_ready`` stay 0 and completions are dropped. ``STATUS[0]`` reads 1 once
-init is done, and a register access made earlier completes after it.
+256-cycle init walk. ``dec_valid``, ``db0_ready`` and ``db1_ready`` fall as
+soon as ``rst_n`` is asserted and stay 0 until init ends, and completions
+are dropped. ``STATUS[0]`` reads 1 once init is done. A register access made
+earlier completes after it, and one whose ``reg_ack`` had not risen when
+``rst_n`` was asserted is performed again after init.
 
 A core reset alone advances the epoch. Decisions that the DMA holds at that
 moment become stale, and their completions are dropped and counted in
@@ -485,13 +487,31 @@ The decision rate of two every three cycles (666.6 per 1,000 cycles, with
 every queue backlogged) depends on how fast the DMA returns completions.
 Each of the 256 nodes has at most one decision outstanding (Menkent-TXS
 specification, Outstanding decisions), so the rate is at most 256 decisions
-per round trip, and the round trip is the DMA's latency plus the 18-cycle
-path from completion to decision. Two decisions every three cycles therefore
-need a round trip of at most 384 cycles, so the DMA must return each
-completion within 366 cycles of taking the decision. The specification
-plans for a round trip of about 320 cycles. The same rule limits the queues
-of one node to one decision per round trip, and the 4,096 queues of one
-partition to 64.
+per round trip, and the round trip is the DMA's latency plus the path from
+completion to decision. That path takes 18 cycles only without contention.
+Under full load a completion's path back to a decision averages about 21
+cycles, so the DMA must return each completion within 360 cycles of taking
+the decision. The table gives the rate that the testbench measured with
+every queue backlogged, 64-byte frames and every completion returned at a
+fixed latency (run r46). The specification plans for a round trip of about
+320 cycles. The same rule limits the queues of one node to one decision per
+round trip, and the 4,096 queues of one partition to 64.
+
+.. list-table::
+   :header-rows: 1
+
+   * - DMA latency
+     - decisions a kilocycle
+   * - 340 cycles
+     - 707.6
+   * - 360 cycles
+     - 670.7
+   * - 362 cycles
+     - 667.1
+   * - 363 cycles
+     - 665.1
+   * - 366 cycles
+     - 660.5
 
 The host
 --------

@@ -155,7 +155,7 @@ Decision word
 A decision is transferred in a cycle with ``dec_valid`` and ``dec_ready``
 both 1. ``dec_valid`` stays 1 and ``dec_data`` stays stable until the
 transfer. ``dec_ready`` may be held low for any time; decisions then wait.
-The tags are those the queue has when the decision is made.
+The tags are those the queue had at its node's last search.
 
 Completion word
 ---------------
@@ -180,7 +180,10 @@ The DMA returns exactly one completion for each decision, in any order, at
 most one per cycle. A completion is taken in every cycle with ``cpl_valid``
 at 1, and is dropped (counted in ``DROPS``) when its tag has no outstanding
 decision, its queue bits or epoch differ from the decision's, or the core is
-in reset or init.
+in reset or init. A decision is outstanding from the cycle of its transfer,
+so its completion may be taken in that cycle or any later one. Those that
+arrive during init are counted, those that arrive while ``rst_n`` is
+asserted or within three ``clk`` cycles of its release are not.
 
 Doorbell word
 -------------
@@ -199,14 +202,22 @@ Doorbell word
 
 A doorbell is transferred in a cycle with valid and ready both 1, on each lane
 independently; two doorbells can enter in one cycle. The top holds a doorbell
-queue of 8 entries for each partition. ``dbK_ready`` is a flop output and is
-1 only when every partition's queue has room for ``K + 1`` more doorbells
-after those already taken, so that a doorbell taken on any lane always fits.
+queue of 8 entries for each partition. ``db0_ready`` and ``db1_ready`` are
+flop outputs. Both are 1 when every partition's queue has room for two more
+doorbells after those already taken. When the queues have room for one more
+only, one ready is 1, lane 0's and lane 1's in turn, so that both lanes are
+served while both offer. A doorbell taken on either lane therefore always
+fits. Doorbells apply in the order they are taken, lane 0 first within a
+cycle. A doorbell takes effect at most 600 cycles after its transfer
+(Menkent-TXS specification, Completion path).
+
 A doorbell for a queue whose flag is already set changes nothing, unless its
-node is offered or outstanding, when it sets the node's rung bit. A doorbell
-that sets a queue's flag while its node is offered or outstanding sets the
-rung bit too. An empty completion for the node's outstanding queue then keeps
-that queue's flag, and the queue's next decision can complete with 0 bytes.
+restart bit is set (the start tag takes V and the node is searched again) or
+its node is offered or outstanding, when it sets the node's rung bit. A
+doorbell that sets a queue's flag while its node is offered or outstanding
+sets the rung bit too. A stop doorbell never sets the rung bit. An empty
+completion for the node's outstanding queue then keeps that queue's flag,
+and the queue's next decision can complete with 0 bytes.
 
 Register port
 -------------
@@ -276,7 +287,8 @@ address that maps to nothing reads 0 and ignores writes.
    * - ``0xF001``
      - ``STATUS``
      - RO
-     - [0] init done, [1] core in reset, [24:16] epoch
+     - [0] init done, [1] core in reset, [24:16] epoch. A read waits for
+       init, so it returns [0] = 1 and [1] = 0.
    * - ``0xF002``
      - ``VTIME``
      - RO
@@ -292,7 +304,8 @@ address that maps to nothing reads 0 and ignores writes.
    * - ``0xF005``
      - ``DECISIONS``
      - RO
-     - [31:0] decisions issued since reset
+     - [31:0] decisions issued since reset, counted as the root issues them,
+       so up to two counted decisions can still wait at the port
    * - ``0xF008 + p``
      - ``PART_WEIGHT[p]``
      - RW
@@ -354,8 +367,11 @@ released through two-flop synchronizers.
      - 16 ``clk`` cycles
      - clears V, tags, flags, outstanding decisions and queues; advances the
        epoch; runs the 256-cycle init walk. ``dec_valid`` and
-       ``db0_ready``/``db1_ready`` stay 0 until init ends, and completions
-       are dropped. A register access that is pending is completed after init.
+       ``db0_ready``/``db1_ready`` fall as soon as ``rst_n`` is asserted, so
+       that no transfer happens at a ``clk`` edge while it is low, and stay
+       0 until init ends. Completions are dropped. A register access that is
+       pending, that is whose ``reg_ack`` has not risen when ``rst_n`` is
+       asserted, is performed again and completed after init.
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles
      - clears the register port: ``reg_ack`` falls. The core abandons any
@@ -365,7 +381,10 @@ released through two-flop synchronizers.
      - as at power-up: the epoch is cleared to 0
 
 The epoch counter is cleared only while both resets are asserted, and
-advances by one at each release of ``rst_n`` alone.
+advances by one at each release of ``rst_n`` alone. Whenever the two resets
+overlap, the epoch is 0 once both are released, in either order. A release
+of ``rst_n`` that a new assertion follows within three ``clk`` cycles is not
+seen by the core, and the two resets count as one.
 
 A request may be raised in any ``reg_clk`` cycle, including the cycle in which
 a reset is released, and may be held high through ``reg_rst_n``. A request

@@ -102,8 +102,11 @@ Restart
 
 An entity that becomes backlogged restarts its tags. It keeps its start tag
 when that tag is ahead of V by at most the level's restart bound, and takes V
-otherwise; F then equals S. A doorbell with the restart bit set takes V at
-the queue in every case.
+otherwise; F then equals S. A start tag whose integer part equals V's is kept
+at nodes and branches and takes V at a partition node. A doorbell with the
+restart bit set takes V at the queue in every case. At nodes and branches a
+tag that takes V or ``V - L``, by a restart, the clamp or the idle lift, gets
+V's integer part and a zero fraction.
 
 .. list-table::
    :header-rows: 1
@@ -244,7 +247,8 @@ Within a node (the refresh of that node):
 
 A node whose winner is known is *ready*. A ready node becomes *stale* (its
 winner is searched again) when V reaches its wake time, when a doorbell sets
-a backlog flag below it, or when a register write changes a weight below it.
+or clears a backlog flag or restarts a queue below it, or when a register
+write changes a weight below it.
 
 Above the node, the path rule applies. A ready node's path time is
 ``max(S_node, e)``; a branch's is ``max(S_branch, path time of its chosen
@@ -263,16 +267,20 @@ when its path time is not ahead of V.
   with the smallest partition F issues; ties go to the lower partition. When
   no head is eligible but some head is waiting, V is raised to the smallest
   ``max(S_partition, candidate time)`` over the heads, and that head issues
-  in the same cycle.
+  in the same cycle. A raise clears V's fraction.
+
+Ties go to the lower index at levels A and B, and a raise takes the lower
+partition.
 
 A partition offers a candidate that is not eligible only while all its
 candidate credits are home, so such a candidate never waits behind another.
 
 Quiescent rule. With no completion, doorbell or register access for 64
-cycles and ``dec_ready`` low, the first decision after ``dec_ready`` rises is
-exactly the one that the rules above give for the tags, flags and V at that
-moment, except that candidates offered while a woken node waited for its
-search keep their order (below). The reference model predicts it.
+cycles and ``dec_ready`` low, the first decision that the root issues after
+``dec_ready`` rises is exactly the one that the rules above give for the
+tags, flags and V at that moment, except that candidates offered while a
+woken node waited for its search keep their order (below). The reference
+model predicts it.
 
 Searches after a wake
 ~~~~~~~~~~~~~~~~~~~~~
@@ -281,7 +289,8 @@ When V reaches the wake time of ready nodes, they turn stale together, but
 their partition searches them again one at a time. Its refresh logic takes
 stale nodes in round-robin order of node number, starting from the node
 after the last one it refreshed, and a node made stale by a doorbell or a
-register write takes its turn in the same order. A woken node is offered
+register write takes its turn in the same order. After a core reset it starts
+at node 0. A woken node is offered
 only after its search ends. Until then, levels A and B go on choosing by the
 rules above among the nodes that the partition holds ready: nodes that were
 not woken, woken nodes whose searches have ended, and nodes that a
@@ -302,7 +311,9 @@ from the exact order in this way and in no other:
   most one node a cycle, so at most ``15 + 3i + 3m`` offers pass it.
 * In the cycle that V reaches the partition, level B still works from level
   A's choices of the cycle before, so a woken node can be offered in that
-  cycle with the winner of its last search.
+  cycle with the winner of its last search. The issued candidate's credit is
+  back when the raised V reaches the partition, which can offer in that cycle
+  from level A's choices of the cycle before.
 
 A charge of V reaches the partitions five cycles after the completion port
 takes its completion, and a raise reaches them four cycles after the
@@ -352,13 +363,36 @@ A completion is never stalled. In arrival order, the top
 
 A completion is dropped, and counted in ``DROPS``, when its tag is not
 outstanding, its queue bits differ from the decision's, or its epoch differs
-from the current one.
+from the current one. A decision is outstanding from the cycle it is
+transferred at the port, so a completion taken in that cycle or later finds
+it, and a copy of the node's last completion is dropped while the node's
+next decision waits at the port.
 
 In the partition one pipeline serves completions, refreshes, doorbells and
 register accesses, in that priority, with a register access given a slot at
 least every 16 cycles. An operation is held while an earlier one on the same
 node, or on the same SRAM row, lies between its read and its write, and is
-issued only when every macro it needs is free in each of its cycles.
+issued only when every macro it needs is free in each of its cycles. A node
+that an operation leaves ready or stale is seen by level A and the refresh
+logic in the next cycle, and can be offered or refreshed in the one after.
+A doorbell or a weight write below such a node waits for those two cycles,
+so that a stream of them cannot hold the node from one operation to the
+next and keep it from being offered or searched.
+
+A doorbell takes effect in its partition's write stage, 7 cycles after its
+transfer without contention. Under load it waits in the top's queue of its
+partition (8 entries) and in the partition's own queue (4 entries), which
+the top fills on credit, so at most 11 doorbells are ahead of it. A doorbell
+at the head of the partition's queue goes ahead of completions and
+refreshes once it has waited 16 cycles. It then waits at most for an
+operation already in flight on its node (a search ends 11 cycles after its
+issue), for the two cycles after the node's release, and for one refresh and
+one register access that have waited longer (13 and 5 cycles with their own
+hold). That is at most 47 cycles for each doorbell, so a doorbell takes
+effect at most ``12 * 47 + 7 = 571`` cycles after its transfer, which the
+interface rounds up to 600. Like the search bound, this is an estimate from
+the slots rather than a proof. The longest seen in the bench was 223 cycles,
+with both lanes ringing one busy partition in every cycle (run r46).
 
 The partition applies a completion's charges in its write stage, against V
 as the top had it in the cycle the completion was issued into the pipeline.
