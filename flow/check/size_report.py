@@ -102,7 +102,7 @@ TOP_UNITS = (
     ("ports", "doorbell intake and queues", ("u_db_intake",)),
     ("register port", "register port, engine and synchronizers",
      ("u_reg_port", "u_reg_engine", "u_abort_sync", "u_pending_sync", "u_done_sync")),
-    ("control", "control and reset synchronizers", ("u_control", "u_core_reset_sync", "u_port_reset_sync")),
+    ("control", "control and reset synchronizers", ("u_control", "u_core_reset_sync", "u_port_reset_sync", "u_core_live_sync")),
     ("rest", "top's own logic", ("",)),
 )
 TOP_SPLITS = {
