@@ -183,7 +183,7 @@ decision, its queue bits or epoch differ from the decision's, or the core is
 in reset or init. A decision is outstanding from the cycle of its transfer,
 so its completion may be taken in that cycle or any later one. Those that
 arrive during init are counted, those that arrive while ``rst_n`` is
-asserted or within three ``clk`` cycles of its release are not.
+asserted or at the first two rising ``clk`` edges after its release are not.
 
 Doorbell word
 -------------
@@ -208,7 +208,7 @@ doorbells after those already taken. When the queues have room for one more
 only, one ready is 1, lane 0's and lane 1's in turn, so that both lanes are
 served while both offer. A doorbell taken on either lane therefore always
 fits. Doorbells apply in the order they are taken, lane 0 first within a
-cycle. A doorbell takes effect at most 600 cycles after its transfer
+cycle. A doorbell takes effect at most 1,100 cycles after its transfer
 (Menkent-TXS specification, Completion path).
 
 A doorbell for a queue whose flag is already set changes nothing, unless its
@@ -227,8 +227,8 @@ sets ``reg_write``, ``reg_addr`` and ``reg_wdata`` and then raises
 ``reg_req``; it holds them until ``reg_ack`` rises. The block performs the
 access and raises ``reg_ack``, with ``reg_rdata`` valid for a read. The host
 then lowers ``reg_req``, and the block lowers ``reg_ack``. The next request
-may start once ``reg_ack`` is low. An access waits at most 16 core cycles for
-its slot in a partition pipeline. A round trip takes about 10 ``reg_clk``
+may start once ``reg_ack`` is low. An access waits at most about 24 core
+cycles for its slot in a partition pipeline. A round trip takes about 10 ``reg_clk``
 cycles, and ``reg_ack`` rises at most 12 ``reg_clk`` cycles after ``reg_req``
 when both clocks run at their rated frequencies. The bounds after a reset are
 given under Resets.
@@ -383,8 +383,8 @@ released through two-flop synchronizers.
 The epoch counter is cleared only while both resets are asserted, and
 advances by one at each release of ``rst_n`` alone. Whenever the two resets
 overlap, the epoch is 0 once both are released, in either order. A release
-of ``rst_n`` that a new assertion follows within three ``clk`` cycles is not
-seen by the core, and the two resets count as one.
+of ``rst_n`` that a new assertion follows before the third rising ``clk``
+edge after it is not seen by the core, and the two resets count as one.
 
 A request may be raised in any ``reg_clk`` cycle, including the cycle in which
 a reset is released, and may be held high through ``reg_rst_n``. A request

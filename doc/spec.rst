@@ -369,8 +369,10 @@ it, and a copy of the node's last completion is dropped while the node's
 next decision waits at the port.
 
 In the partition one pipeline serves completions, refreshes, doorbells and
-register accesses, in that priority, with a register access given a slot at
-least every 16 cycles. An operation is held while an earlier one on the same
+register accesses, in that priority. A register access goes ahead of the
+others once it has waited 4 cycles, and then waits only for its memories
+and, for a weight write, for its node, so it issues within about 24 cycles
+(21 seen in run r47). An operation is held while an earlier one on the same
 node, or on the same SRAM row, lies between its read and its write, and is
 issued only when every macro it needs is free in each of its cycles. A node
 that an operation leaves ready or stale is seen by level A and the refresh
@@ -384,15 +386,25 @@ transfer without contention. Under load it waits in the top's queue of its
 partition (8 entries) and in the partition's own queue (4 entries), which
 the top fills on credit, so at most 11 doorbells are ahead of it. A doorbell
 at the head of the partition's queue goes ahead of completions and
-refreshes once it has waited 16 cycles. It then waits at most for an
-operation already in flight on its node (a search ends 11 cycles after its
-issue), for the two cycles after the node's release, and for one refresh and
-one register access that have waited longer (13 and 5 cycles with their own
-hold). That is at most 47 cycles for each doorbell, so a doorbell takes
-effect at most ``12 * 47 + 7 = 571`` cycles after its transfer, which the
-interface rounds up to 600. Like the search bound, this is an estimate from
-the slots rather than a proof. The longest seen in the bench was 223 cycles,
-with both lanes ringing one busy partition in every cycle (run r46).
+refreshes once it has waited 16 cycles. Three operations on its node can
+still go first, each followed by the two cycles of hold:
+
+* one already in flight, at most a search, which holds the node up to 20
+  cycles when completions hold its follow-on read back;
+* the refresh that the hold lets in when that operation leaves the node
+  stale, up to 20 cycles;
+* one register access that has waited 4 cycles, whose weight write takes
+  the node for up to 6 cycles and leaves it stale, so that its refresh
+  follows.
+
+That is at most ``16 + 22 + 22 + 8 + 22 = 90`` cycles for each doorbell, so a
+doorbell takes effect at most ``12 * 90 + 7 = 1,087`` cycles after its
+transfer, which the interface rounds up to 1,100. Like the search bound,
+this is an estimate from the slots rather than a proof. The longest seen in
+the top's bench was 223 cycles, with both lanes ringing one busy partition
+in every cycle (run r46), and the longest wait at the head of a partition's
+queue was 77 cycles, with a weight write to the node every 7 cycles, which
+only the partition's own bench can give (run r47).
 
 The partition applies a completion's charges in its write stage, against V
 as the top had it in the cycle the completion was issued into the pipeline.

@@ -41,7 +41,7 @@ Doorbell bound
 that queues each doorbell taken at a lane for its partition and takes it off
 when that partition's write stage applies a doorbell, since a partition
 applies them in the order taken. It fails when any doorbell takes longer
-than the interface's 600 cycles, or when a write stage applies a doorbell
+than the interface's 1,100 cycles, or when a write stage applies a doorbell
 that no lane took.
 
 .. list-table::
@@ -72,17 +72,22 @@ The worst case comes from the lane_turns case of the ports run, in which
 both lanes ring one partition in every cycle while its pipeline applies a
 completion about every 1.5 cycles. Each doorbell there waits about 16
 cycles at the head of the partition's queue before it goes ahead of the
-completions, and 11 are ahead of the last one taken. The specification
-derives 571 cycles as the estimate from the slots (Completion path). With
-``tests/cases/doorbell_bad_unstarved.patch``, which takes the starvation
-priority away from doorbells, the ports run reached 674 cycles and the
-probe failed:
+completions, and 11 are ahead of the last one taken. The interface first
+gave 600 cycles, from a sum that review r47 found short, and now gives
+1,100 from the corrected sum in the specification (Completion path).
+
+The probe was seen to fail on two bad inputs. With
+``tests/cases/doorbell_bad_held_while_ready.patch``, in which a doorbell
+waits for as long as its node is ready or stale rather than for the two
+cycles after a release, the ports run reached 1,350 cycles and the workload
+59,901. A copy that took the starvation priority away from doorbells
+reached 674 cycles in the ports run, which failed the first bound of 600
+but not the present one, so that patch was dropped.
 
 .. code-block:: text
 
-   doorbell_probe: ports failed (simulator exit 0, BENCH FAIL [ports] ... lane 0 has waited 161 cycles ...,
-                   0 probe errors, worst 674 cycles, bound 600)
+   doorbell_probe: ports failed (... 0 probe errors, worst 1350 cycles, bound 1100)
+   doorbell_probe: workload failed (... 0 probe errors, worst 59901 cycles, bound 1100)
 
-The probe runs outside CI and ``make signoff``, like the other probes under
-``tests/cases``. No load heavier than the ports run was searched for, so
-the 600 cycles rest on the derivation.
+CI runs the probe and its bad case. No load heavier than the ports run was
+searched for at the top, so the 1,100 cycles rest on the derivation.

@@ -5,7 +5,7 @@ set -u
 cd "$(dirname "$0")/../.."
 
 # The interface's bound from a doorbell's transfer to its effect
-bound=600
+bound=1100
 tests=("$@")
 [ ${#tests[@]} -eq 0 ] && tests=("ports" "random +seed=1" "random +seed=2" "workload" "partitions")
 
