@@ -225,7 +225,9 @@ Not checked
 * The epoch rules for overlapping resets, beyond ``resets`` and
   ``reg_reset`` at seeds 2 to 4.
 * The fault patches ``d1`` to ``d5`` and the gating probes on the mended
-  RTL.
+  RTL. After the review, each fault alone failed the ports run (r45), and
+  ``tests/cases/pipe_gating_probe.sh`` passed all 16 of its runs on the
+  mended RTL.
 * ``test_mode``, in which the reset synchronizers are bypassed.
 
 The probes were run as follows. ``SEED`` sets the partition probe's seed,
