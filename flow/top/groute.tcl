@@ -27,9 +27,9 @@ foreach inst [all_macros] {
 # Keep room for the H-tree's wide wires. The global router takes the tree
 # without its rule, as one track a wire, so the detailed router had to jog
 # level 1's wide M7 wire round signals in its column, which breaks M7's
-# rect-only rule. Cut the capacity of the gcells under each tree wire by the
-# tracks that the rule adds: the trunk and level 1 run in an M7 column over
-# their driver and level 2 in an M6 row through its driver.
+# rect-only rule. Keep the signals out of the gcells under each tree wire:
+# the trunk and level 1 run in an M7 column over their driver and level 2 in
+# an M6 row through its driver.
 set adjustment [flow_setting TOP_HTREE_ROUTE_ADJUSTMENT]
 foreach net [htree_nets] {
   set xs {}

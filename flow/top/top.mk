@@ -154,9 +154,12 @@ export TOP_HOLD_MARGIN := 15
 export TOP_CLOCK_LAYERS := M6-M7
 export TOP_ROUTE_ADJUSTMENT := 0.10
 # The tree's 0.16 um M7 wire with 0.072 um spacing keeps out 0.304 um where a
-# plain wire keeps out one 0.064 um pitch, so it takes about four tracks more,
-# of the nine that a 0.57 um gcell holds
-export TOP_HTREE_ROUTE_ADJUSTMENT := 0.45
+# plain wire keeps out one 0.064 um pitch, about four of the nine tracks that
+# a 0.57 um gcell holds. Cutting only those left signal stubs and vias in
+# level 1's column, round which its north half jogged ten times, and the
+# north partitions' taps came 7 ps late. With 0.9 the signals keep out of the
+# column and the tree runs straight.
+export TOP_HTREE_ROUTE_ADJUSTMENT := 0.9
 export TOP_ROUTE_ITERATIONS := 64
 export TOP_ROUTE_TIME_LIMIT := 900
 TOP_ROUTE_SETTINGS := TOP_SETUP_MARGIN TOP_HOLD_MARGIN TOP_CLOCK_LAYERS TOP_ROUTE_ADJUSTMENT TOP_HTREE_ROUTE_ADJUSTMENT \
