@@ -3643,6 +3643,49 @@ module txs_tb;
     step_take_none();
   endtask
 
+  // Four waiting nodes of branch 3 in partition 0, ready together behind seven eligible fillers, so
+  // that level A orders them by the path-time order bits of the branch alone. The charges put the
+  // upper node first in some pairs and the lower node first in others.
+  task automatic corner_branch_waiting();
+    logic [63:0] word;
+    logic [63:0] words[int];
+    int charged[$];
+    int paths[$];
+    int order[$];
+    string seen;
+    note("corner 12: waiting nodes of one branch by path time");
+    step_fresh();
+    start_steps();
+
+    // take a decision from each node under test, then fill the slots
+    charged = '{25, 27, 28, 30};
+    paths = '{5, 3, 6, 2};
+    foreach (charged[i])
+      step_ring(charged[i] * 64 + below(64), 0, 0, 20);
+    foreach (charged[i]) begin
+      step_decide(word);
+      words[int'(word[7:0])] = word;
+    end
+    for (int node = 0; node < 7; node++)
+      step_ring(node * 64 + below(64), 0, 0, 20);
+
+    // charge them below 8 tags each, then check that they leave by path time
+    foreach (charged[i])
+      step_complete(words[charged[i]], 8 * paths[i], 0, 20);
+    for (int i = 0; i < 11; i++) begin
+      step_decide(word);
+      if (word[7:0] >= 8'd24 && word[7:0] < 8'd32)
+        order.push_back(int'(word[7:0]));
+    end
+    if (order != '{30, 27, 25, 28}) begin
+      seen = "";
+      foreach (order[i])
+        seen = {seen, $sformatf(" %02h", order[i])};
+      fail($sformatf("corner 12: branch 3 offered nodes%s, expected 1e 1b 19 1c", seen));
+    end
+    step_read(ADDR_VTIME);
+  endtask
+
   task automatic run_corner_cases();
     corner_raise_hang();
     corner_clamp();
@@ -3655,6 +3698,7 @@ module txs_tb;
     corner_wake_sweep();
     corner_search_window();
     corner_restart_race();
+    corner_branch_waiting();
   endtask
 
   // Run: every partition alike
