@@ -3652,6 +3652,8 @@ module txs_tb;
     int charged[$];
     int paths[$];
     int order[$];
+    int expected[$];
+    bit differs;
     string seen;
     note("corner 12: waiting nodes of one branch by path time");
     step_fresh();
@@ -3677,7 +3679,12 @@ module txs_tb;
       if (word[7:0] >= 8'd24 && word[7:0] < 8'd32)
         order.push_back(int'(word[7:0]));
     end
-    if (order != '{30, 27, 25, 28}) begin
+    expected = '{30, 27, 25, 28};
+    differs = order.size() != expected.size();
+    foreach (order[i])
+      if (i < expected.size() && order[i] != expected[i])
+        differs = 1;
+    if (differs) begin
       seen = "";
       foreach (order[i])
         seen = {seen, $sformatf(" %02h", order[i])};
