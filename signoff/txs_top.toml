@@ -142,11 +142,14 @@ fails = "bench:run/test=workload"
 
 # A timing fault, which no bench run sees. The patched top is synthesized and
 # laid out again, and its ready then misses the doorbell budget at the slow
-# corner (615 ps outside on the data and 615 ps on the ready).
+# corner (615 ps outside on the data and 615 ps on the ready). The routed top
+# misses setup by about 360 ps there, which the ECO cannot mend, and its
+# attempt left router markers that stop the build, so the ECO's setup floor
+# is put out of reach and the routed layout goes on unchanged.
 [[fault]]
 name = "r7_combinational_ready"
 patch = "tests/faults/r7_combinational_ready.patch"
-build = "make final-top"
+build = "make final-top TOP_ECO_SETUP_FLOOR=-1000"
 fails = "slack:output_setup/func/SS"
 
 [[fault]]
