@@ -69,6 +69,200 @@ the released top), by SHA-256 (run r37). ``make signoff`` on the same
 checkout rebuilds and signs off everything as r36 did. Releases 1.0 and
 1.1 build with ``make signoff`` from their tags ``v1.0`` and ``v1.1``.
 
+Release 2.1
+-----------
+
+Release 2.1 mends five defects that release 2.0 showed at its ports, at
+the same clock, corners, outline, pins and targets, so that you can take it
+in the place of 2.0 with no change on your side. It keeps the abstract of
+releases 1.2 and 2.0 (``make abstract-compare``). Both levels are a new
+netlist and a new layout.
+
+Release 2.1 is commit 472ecc8, tagged ``v2.1``. Its release run, r48,
+built both levels from a clean checkout with an empty build folder and an
+empty HOME. One ``make signoff SIGNOFF_FLAGS=--release`` gave SIGNOFF PASS
+for ``txs_part`` (30 checks) and ``txs_top`` (31), and the
+scan shift, the reset simulation, the register test, ``make checks``, the
+equivalence proofs, the abstract comparison and the power breakdown all
+passed. ``make handoff`` collected the views with every reader passing.
+CI passed 22 of 22 steps on 472ecc8.
+
+Defects of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each is a row of the design review (D1 to D5). With release 2.0 you avoid
+them as the last column says.
+
+.. list-table::
+   :header-rows: 1
+
+   * - defect
+     - what you see with release 2.0
+     - how to avoid it with release 2.0
+   * - D1
+     - doorbells to one node every 12 cycles or faster, for queues already
+       backlogged or toggled, keep the node from being decided
+     - ring a queue that is already backlogged no more than once every 16
+       cycles a node
+   * - D2
+     - ``db1_ready`` stays low while lane 0 keeps a busy partition's queue
+       full
+     - once lane 1 has waited, hold lane 0's valid low until lane 1's
+       doorbell is taken
+   * - D3
+     - a decision and two doorbells transfer at the first two ``clk``
+       edges after ``rst_n`` falls
+     - hold ``dec_ready`` and the doorbell valids low for two ``clk``
+       cycles before you assert ``rst_n``
+   * - D4
+     - a weight write pending when ``rst_n`` falls is acknowledged and
+       then undone by the init walk
+     - after a core reset, repeat each write whose ``reg_ack`` rose after
+       ``rst_n`` fell
+   * - D5
+     - a copy of a completion sent while the node's next decision waits
+       at the port is charged again
+     - never send a completion twice
+
+Changes since 2.0
+~~~~~~~~~~~~~~~~~
+
+* Partition. A doorbell, or a weight write below a node, waits two cycles
+  after an operation leaves its node ready or stale, so that levels A and B
+  and the refresh logic see the node first (specification, Completion
+  path).
+* Doorbell lanes. With room for one more doorbell only, the lanes get it in
+  turn (interface, Doorbell word).
+* Resets. ``dec_valid``, ``db0_ready`` and ``db1_ready`` clear as soon as
+  ``rst_n`` is asserted. They are off the scan chains, like the reset
+  synchronizers. A new synchronizer shows the register port the core
+  reset, and an access whose ``reg_ack`` had not risen at a core reset is
+  performed again after init (interface, Resets).
+* Completions. A decision is outstanding from its transfer at the port
+  (specification, Completion path).
+* Documents. The DMA's budget is 360 cycles from a measurement (r46), and
+  the interface gives the doorbell bound (1,100 cycles), the uncounted
+  completions and the epoch after back-to-back resets in edges, the
+  register access's wait (about 24 cycles) and seventeen other points that
+  it left open.
+* Layout. The top's global route keeps the signals out of the H-tree's
+  gcells, which kept its wide M7 wire straight (r45).
+* Bench. ``+test=ports`` runs five directed cases, one per defect, each of
+  which fails on release 2.0's RTL. The faults ``d1`` to ``d5`` put the
+  defects back, and the sign-off catches each.
+* Probes. ``tests/cases/doorbell_latency_probe.sh`` and
+  ``tests/cases/port_review_hold.sh`` run in CI with their bad cases, and
+  three more probes of review r47 run outside it.
+
+Figures
+~~~~~~~
+
+The figures are the sign-off's of r48 and ``make checks``, against release
+2.0's of r44.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0 (r44)
+     - release 2.1 (r48)
+     - limit or goal
+   * - partition power, workload at TT
+     - 64.69 mW
+     - 65.37 mW
+     - at most 67.2 mW
+   * - block power, workload at TT
+     - 275.48 mW
+     - 278.68 mW
+     - at most 284.8 mW
+   * - workload length (``workload_ns``)
+     - 62,778 ns
+     - 52,408 ns
+     -
+   * - setup at SS, partition and top
+     - +38.8, +58.4 ps
+     - +38.1, +50.9 ps
+     - met
+   * - hold at FF, partition and top
+     - +8.5, +13.9 ps
+     - +9.0, +9.8 ps
+     - met
+   * - flat setup at SS, hold at FF
+     - +31.5, +8.5 ps
+     - +28.6, +9.2 ps
+     - met
+   * - tap spread, insertion and skew, flat at SS
+     - 11.0, 428.8, 55.2 ps
+     - 13.5, 452.8, 84.0 ps
+     - 15, 600, 100 ps
+   * - static drop on VDD, partition and top grid
+     - 0.83%, 1.33%
+     - 0.83%, 1.38%
+     - 1.0%, 1.5%
+   * - SLVT share, partition and top
+     - 13.4%, 16.7%
+     - 13.4%, 24.8%
+     - at most 35%
+   * - hold buffers, partition and top
+     - 2.1%, 4.0% of cell area
+     - 1.8%, 5.3%
+     - under 10%
+   * - cells at synthesis, partition and top
+     - 43,998, 14,649
+     - 44,491, 14,866
+     - 52,000, 32,000
+
+The power rose because the workload's opening phase, which rings every
+queue with ``dec_ready`` low, now takes doorbells on both lanes (1,026
+against 648 a kilocycle) and ends 9,260 cycles sooner. The busy phase is
+then a larger share of the run. The run's energy fell from 4,061 to
+3,426 nJ in a partition. The memories' 59.5 mW are unchanged, and the
+partition's cells draw 5.83 mW against 5.16 mW. The skew is set by the
+partition's new release registers at the root of its tree, which are the
+earliest sinks (368.9 ps).
+
+What was run
+~~~~~~~~~~~~
+
+* The release run r48 (``runs/r48_release.rst``,
+  ``runs/r48_worst_paths.txt``).
+* The defects on release 2.0's RTL, the mends, the faults and the layout,
+  with two record runs (r45); the DMA budget and the doorbell bound (r46);
+  a review of the mends with four probes (r47).
+* CI (``bash .ci/run``): 22 of 22 steps on 472ecc8 from a fresh clone with an
+  empty HOME.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+* DRC on the windows that no draw took (``signoff/pending``, row
+  ``drc_coverage``).
+* The doorbell bound at the top under a doorbell stream and weight writes
+  to one node together. It rests on the derivation.
+* Gate-level or metastability runs of the raw reset's path into the
+  register port (below).
+* Timing of the memories at any corner but the typical one, and their
+  power, which are estimates as before.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* The register port reads ``core_live``, the output of a synchronizer that
+  ``rst_n`` clears at once, as data. If ``rst_n`` falls inside the setup
+  window of a ``reg_clk`` edge, ``pending`` and ``reg_ack`` can resolve
+  differently, and the acknowledge may then come with an access that init
+  undoes. The sign-off lists this crossing as not verified.
+* ``dec_valid``, ``db0_ready`` and ``db1_ready`` are off the scan chains.
+* A ``DROPS`` write pending at a core reset is performed again after init
+  and clears the completions counted during init, as the interface's rule
+  for a pending access gives.
+* Doorbells to one node are applied about once every 6.5 cycles, however
+  fast they come.
+* The scoreboard expects a doorbell taken just before a node's decision to
+  land before that decision's empty completion, which the interface leaves
+  free; one bench case avoids the order (r45).
+* The limitations of release 2.0 below stand.
+
 Release 2.0
 -----------
 

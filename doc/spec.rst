@@ -992,7 +992,7 @@ Sizes
 
 The planned sizes are the measured cell counts of the design at
 ``NODE_FANOUT`` = 8, with 46 macros (11 in each partition and 2 in the
-top), counted on the build of release 2.0 (run record Cell counts). A count takes every standard cell,
+top), counted on the build of release 2.1 (run record Cell counts). A count takes every standard cell,
 including the clock tree, the hold buffers and the tie cells, and leaves out
 macros, partition instances, tap cells and fillers. The routed count is
 taken after fill, with the fillers left out.
@@ -1005,24 +1005,24 @@ taken after fill, with the fillers left out.
      - placement
      - routing
    * - ``txs_part`` (each)
-     - 43,998
-     - 48,671
-     - 52,143
+     - 44,491
+     - 49,967
+     - 53,006
    * - ``txs_top`` (own logic)
-     - 14,649
-     - 17,249
-     - 20,335
+     - 14,866
+     - 17,641
+     - 22,215
    * - total (4 partitions and the top)
-     - 190,641
-     - 211,933
-     - 228,907
+     - 192,830
+     - 217,509
+     - 234,239
 
 The first estimate, made before the RTL was written, was 26,000 cells for
 the partition and 16,000 for the top's own logic, 120,000 in all.
 
-From synthesis to routing the layout adds hold buffers (2,362 in the
-partition, 1,565 in the top), the clock tree (1,109 and 377 cells) and repair
-and port buffers, and it removes or renames 1,581 and 529 of the
+From synthesis to routing the layout adds hold buffers (1,990 in the
+partition, 2,269 in the top), the clock tree (959 and 436 cells) and repair
+and port buffers, and it removes or renames 1,714 and 680 of the
 synthesized cells.
 
 The sign-off ceilings stay at 52,000 cells for the partition and 32,000 for
@@ -1047,8 +1047,8 @@ with every module kept (run record Cell counts). Optimised across the module bor
 cell then put back into a module, that run gives the flat count, and its
 figures are the breakdown below. It folds the searches into the modules
 around them and leaves logic that it shared between modules at the
-partition's own level. Built module by module, the partition comes to 51,549
-cells instead, 17.2% more, mostly because every register bit that leaves
+partition's own level. Built module by module, the partition comes to 51,355
+cells instead, 15.4% more, mostly because every register bit that leaves
 its module then needs an inverter (the flops that synthesis may use give
 only the inverted output). Those figures are given beside, and neither
 column is scaled.
@@ -1064,46 +1064,46 @@ column is scaled.
    * - node entries
      - 64 node and 8 branch entries, their compares and write decode, the
        pipeline's read ports
-     - 16,519
+     - 16,536
      - 9,126
-     - 24,280
+     - 24,333
    * - levels A and B
      - pairwise orders, 8 level-A searches, the level-B search, choice and
        output registers
-     - 8,003
+     - 8,045
      - 1,003
-     - 10,144
+     - 9,946
    * - charge multipliers
      - 4 products of 16 x 12 bits
-     - 1,400
+     - 1,472
      - 0
-     - 1,640
+     - 1,410
    * - queues
      - update, doorbell and follow-on read queues
-     - 1,040
+     - 1,045
      - 621
-     - 1,675
+     - 1,669
    * - pipeline control
-     - issue and refresh
-     - 652
-     - 69
-     - 1,124
+     - issue, with the release registers of the hold, and refresh
+     - 597
+     - 97
+     - 1,408
    * - rest of the pipeline
      - group and queue searches, pipeline registers, tag arithmetic, memory
        access, init walk, register reads
-     - 12,401
+     - 12,381
      - 2,795
-     - 12,264
+     - 12,211
    * - port registers and shared logic
      - port registers, and the logic left at the partition's own level
-     - 3,983
+     - 4,415
      - 129
-     - 422
+     - 378
    * - total
      -
-     - 43,998
-     - 13,743
-     - 51,549
+     - 44,491
+     - 13,771
+     - 51,355
 
 The partition has no stations, which sit in the top (1,584 cells module by
 module, 760 of them registers), and the completion file is a register-file

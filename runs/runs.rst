@@ -469,3 +469,43 @@ Area is standard-cell area without taps.
      - 0 / 0
      - 9,349 / 3,177
      - ``r44_release.rst``
+   * - r45
+     - both, mends of the five port defects
+     - both levels laid out again; the top's global route keeps signals out of the H-tree's gcells; two record runs of the sign-off command
+     - +28.6 / +42.9 (flow, route)
+     - 0
+     - +9.2 / +10.3
+     - 0
+     - 0 / 0
+     - 9,404 / 3,282
+     - ``r45_port_defects.rst``
+   * - r46
+     - top, the DMA's latency budget and the doorbell bound
+     - bench workload at fixed DMA latencies, and the doorbell latency probe; no layout
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - ``r46_dma_doorbell_budgets.rst``
+   * - r47
+     - both, review of the port mends
+     - cases worked through the RTL with four probes and the bench at further seeds; no layout
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - ``r47_port_review.rst``
+   * - r48
+     - both, release run of release 2.1
+     - ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of 472ecc8, then ``make handoff``
+     - +38.1 / +50.9 (sign-off)
+     - 0
+     - +9.0 / +9.8 (sign-off)
+     - 0
+     - 0 / 0
+     - 9,404 / 3,282
+     - ``r48_release.rst``

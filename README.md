@@ -11,31 +11,28 @@ flop-held nodes.
 
 ![Routed top from its merged GDS](runs/images/top_merged.png)
 
-The picture is drawn from the GDS of release 2.0's top (run r44), with
+The picture is drawn from the GDS of release 2.1's top (run r48), with
 the four routed partitions merged in (the east ones mirrored), the memories
 outlined in orange and the H-tree in red, rising from the clock pin on the
 south edge up the spine of top logic. `runs/images/part_routed.png` shows
 the routed partition alone.
 
-## Release 2.0
+## Release 2.1
 
-Release 2.0 is commit 2ddb533, tagged `v2.0`. It takes power out of the
-logic at the same clock, corners, outline, pins and targets as release 1.2,
-so that it can take 1.2's place with no change on the integrator's side,
-and it merges ECO 1 into the RTL. It is a new netlist and a new layout at
-both levels. Registers that the workload leaves idle, the pipeline's stage
-registers first, now sit behind clock gates, and the partition's scan
-chains keep each gate's flops together. The partition's power on the
-workload falls from 70.76 to 64.69 mW and the block's from 299.79 to
-275.48 mW. Its release run, r44, built everything from a clean checkout
-with an empty build folder and an empty HOME, and one
-`make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for `txs_part`
-and `txs_top`, with every project step passing. `make handoff` in the same
-build collected the views with every reader passing, and CI
-(`bash .ci/run`) passed 18 of 18 steps on 2ddb533. `doc/release.rst` holds
-the release notes and the history of earlier releases, and how to rebuild
-them from their tags, and `doc/integration.rst` tells the integrator how to
-take the block.
+Release 2.1 is commit 472ecc8, tagged `v2.1`. It mends five defects that
+release 2.0 showed at its ports (design review, D1 to D5), at the same
+clock, corners, outline, pins and targets, so that it can take 2.0's place
+with no change on the integrator's side. Its abstract equals releases 1.2
+and 2.0's. It is a new netlist and a new layout at both levels, not an ECO,
+so no ECO script or patch comes with it. Its release run, r48, built
+everything from a clean checkout with an empty build folder and an empty
+HOME, and one `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for
+`txs_part` and `txs_top`, with every project step passing. `make handoff`
+in the same build collected the views with every reader passing, and CI
+(`bash .ci/run`) passed 22 of 22 steps on 472ecc8. `doc/release.rst` holds the
+release notes, with each defect and how to avoid it with release 2.0, and
+how to rebuild earlier releases from their tags, and `doc/integration.rst`
+tells the integrator how to take the block.
 
 ## Targets and results
 
@@ -43,84 +40,94 @@ Each figure names the run that made it (records in `runs/`).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| power, workload at TT | partition at most 67.2 mW, block at most 284.8 mW (5% under release 1.2) | partition 64.69 mW, block 275.48 mW (70.76 and 299.79 in release 1.2) | r44 |
-| abstract | outline, pins and pin order of release 1.2 at both levels | equal, by `make abstract-compare` | r44 |
-| throughput, all queues backlogged | 666.6 decisions a kilocycle | 1,000.0 | bench `+test=workload`, r44 |
-| completion to decision, no contention | 18 cycles | 16 at most | bench `+test=corner_cases` (case 3) |
-| register acknowledge after a reset | 12 `reg_clk` cycles, 15 after `reg_rst_n`, 42 after `rst_n` | worst 5.5, 7.5 and 34.2 cycles with jittered synchronizers | r32, `+test=reg_reset` |
-| setup at SS, 0.63 V, 100 C, 5% OCV | met | partition +38.8 ps, top +58.4 ps (sign-off); flat +31.5 ps | r44 |
-| hold at SS and FF | met | partition +8.5 ps, top +13.9 ps at FF (sign-off); flat +8.5 ps at FF | r44 |
-| port budgets (completions 560 ps, doorbells 615 ps, decisions 505 ps, register port 4 ns) | in the constraints | sdc, constrained and exceptions pass at both levels | r44 |
-| flat timing with extracted parasitics | met at SS and FF | met, 0 unannotated nets | r44, `make checks` |
-| SLVT share | at most 35% of cells | partition 13.4%, top 16.7% | r44 |
-| H-tree tap arrivals | within 15 ps | 11.0 ps flat at SS | r44 |
-| clock insertion / skew | 600 ps / 100 ps | 428.8 ps / 55.2 ps flat at SS | r44 |
-| hold buffers | under 10% of cell area | partition 2.1%, top 4.0% | r44 |
-| starting utilization, channels | 52%, at most 12 um | partition 52.3%, spine 51.2%; 10.0 um channel | `make checks`, r44 |
-| outline | about 1.2:1, fixed at RTL freeze | 440.484 x 369.9 um; the die-area goals pass | r44 |
-| static IR drop | partition 1.0%, top 1.5% | partition 0.83%, top 1.33% (VDD) | r44 |
-| DRC, LVS | clean | clean; DRC windows as in `signoff/pending` (`drc_coverage`) | r44 |
-| cells at synthesis | ceilings 52,000 and 32,000 | partition 43,998, top 14,649 | r44 |
-| mutants | 85% of 30, 70% of 20 in control logic | partition 29 of 30 and 17 of 20, top 28 of 30 and 19 of 20 | r44 |
-| coverage | 90% of lines and branches | partition 99.3% / 97.8%, top 98.9% / 97.3% | r44 |
-| faults | each caught | partition 8 of 8, top 6 of 6 | r44 |
-| equivalence | proved | both final netlists against the RTL | r44 |
-| sign-off | SIGNOFF PASS under the release bars | `txs_part`, `txs_top` | r44 |
+| power, workload at TT | partition at most 67.2 mW, block at most 284.8 mW | partition 65.37 mW, block 278.68 mW | r48 |
+| abstract | outline, pins and pin order of release 1.2 at both levels | equal, by `make abstract-compare` | r48 |
+| throughput, all queues backlogged | 666.6 decisions a kilocycle | 1,000.0 | bench `+test=workload`, r48 |
+| DMA latency for 666.6 decisions a kilocycle | none (integration notes) | up to 362 cycles; 360 asked of the DMA | r46 |
+| completion to decision, no contention | 18 cycles | 16 at most | bench `+test=corner_cases` (corner 3) |
+| register acknowledge after a reset | 12 `reg_clk` cycles, 15 after `reg_rst_n`, 42 after `rst_n` | worst 5.5, 7.5 and 34.2 cycles with jittered synchronizers | r48, `make reg-reset` |
+| a node under a doorbell stream | decided within 64 cycles | 20 cycles at most | bench `+test=ports`, r45 |
+| doorbell from transfer to effect | 1,100 cycles (interface) | 223 at most | r46 |
+| no transfer while `rst_n` is low | none at any `clk` edge | none in 12 resets, and in pulses down to 0.05 ns | r45, r47 |
+| setup at SS, 0.63 V, 100 C, 5% OCV | met | partition +38.1 ps, top +50.9 ps (sign-off); flat +28.6 ps | r48 |
+| hold at SS and FF | met | partition +9.0 ps, top +9.8 ps at FF (sign-off); flat +9.2 ps at FF | r48 |
+| port budgets (completions 560 ps, doorbells 615 ps, decisions 505 ps, register port 4 ns) | in the constraints | sdc, constrained and exceptions pass at both levels | r48 |
+| flat timing with extracted parasitics | met at SS and FF | met, 0 unannotated nets | r48, `make checks` |
+| SLVT share | at most 35% of cells | partition 13.4%, top 24.8% | r48 |
+| H-tree tap arrivals | within 15 ps | 13.5 ps flat at SS | r48 |
+| clock insertion / skew | 600 ps / 100 ps | 452.8 ps / 84.0 ps flat at SS | r48 |
+| hold buffers | under 10% of cell area | partition 1.8%, top 5.3% | r48 |
+| starting utilization, channels | 52%, at most 12 um | partition 52.5%, spine 51.5%; 10.0 um channel | `make checks`, r48 |
+| outline | about 1.2:1, fixed at RTL freeze | 440.484 x 369.9 um; the die-area goals pass | r48 |
+| static IR drop | partition 1.0%, top 1.5% | partition 0.83%, top 1.38% (VDD) | r48 |
+| DRC, LVS | clean | clean; DRC windows as in `signoff/pending` (`drc_coverage`) | r48 |
+| cells at synthesis | ceilings 52,000 and 32,000 | partition 44,491, top 14,866 | r48 |
+| mutants | 85% of 30, 70% of 20 in control logic | partition 29 of 30 and 16 of 20, top 28 of 30 and 17 of 20 | r48 |
+| coverage | 90% of lines and branches | partition 99.3% / 97.6%, top 99.0% / 97.2% | r48 |
+| faults | each caught | partition 9 of 9, top 10 of 10 | r48 |
+| equivalence | proved | both final netlists against the RTL | r48 |
+| sign-off | SIGNOFF PASS under the release bars | `txs_part`, `txs_top` | r48 |
 
 ## Closed and open
 
-Closed for release 2.0 (r37 to r44):
+Closed for release 2.1 (r45 to r48):
 
-* Power. The breakdown of release 1.2 (r38, `make power-breakdown`) showed
-  that the logic carried 11.2 of a partition's 70.76 mW, half of it in
-  4,810 flops clocked in every cycle. Gating the pipeline's stage
-  registers with their stage's valid (r39), then the node, selection and
-  port registers (r41), brought the partition to 64.69 mW and the block to
-  275.48 mW, 8.6% and 8.1% under release 1.2 against goals of 5%. Two
-  reviews worked cases through every change (r40, r43).
-* Hold repair at its cause. The partition's chains crossed between gated
-  branches 8,116 times, and each crossing took a hold buffer. Keeping each
-  gate's flops together took the partition from 8,686 hold buffers to
-  2,362 (r39).
-* ECO 1 is in the RTL, the inert `armed` flag is gone, and the ECO's flow
-  and configuration left main. Its defect is a fault of the top's sign-off
-  (`reg_reset_disarm`). Release 1.2 still builds from its tag to the same
-  GDS (r37).
-* The abstract equals release 1.2's, by `make abstract-compare`, which
-  fails on a pin moved by one track.
+* The five port defects of release 2.0, each mended at its cause: a stream
+  of doorbells to one node no longer keeps it from being decided, both
+  doorbell lanes are served while both offer, no decision or doorbell
+  transfers while `rst_n` is low, a register access interrupted by a core
+  reset is completed after init, and a copy of a completion is dropped
+  while the node's next decision waits. `+test=ports` fails on release
+  2.0's RTL and passes on 2.1's, and the faults `d1` to `d5` put each
+  defect back for the sign-off to catch (r45). A review that did not write
+  the mends worked cases through them with four probes and found no fault
+  in the RTL (r47).
+* The documents: the DMA's budget from a measurement (360 cycles, r46), the
+  epoch after back-to-back core resets, the doorbell bound, and the other
+  points of the interface and specification that were open.
+* The top's H-tree stays straight on the new netlist, because the global
+  route keeps signals out of its gcells (r45).
 
 Open, with the reason (details in `doc/release.rst`):
 
-* DRC. On the layouts of release 2.0, 217 of the partition's 378 DRC
-  windows and 333 of the top's 1,665 have been checked, with no judged
-  marker, and the rest are in no draw (r44, `signoff/pending`, row
-  `drc_coverage`). The draws of earlier releases were on other layouts.
-* Power. The memories draw 59.5 of a partition's 64.69 mW, 37.5 mW of it
-  as Liberty energy on every clock edge whether accessed or not. Memory
-  power was not a lever in this release. The largest logic consumer left
-  is the clock tree above the gates (1.31 mW a partition, r42), and the
-  top's own free flops (1.16 mW) were not gated, since the goals were met.
-  The stage estimate reads logic and repair buffers 22 to 67% high, so it
-  ranks ideas rather than predicting the sign-off (r38).
-* The four-state probes of the gated registers run outside CI and
-  `make signoff`, one seed a test (r40, r43). The finish stage's heal path
-  is in no bench run, as in release 1.2.
-* Control mutants of the partition fell to 17 of 20 (bar 14). Survivor 90
-  is corrected a cycle later by the eligibility compare, as before the
-  gating, and 97 adds an unused memory read; 102 was not traced (r43).
-* The partition's clock-gate enables for `upd_valid`, `db_valid`,
-  `cfg_valid` and V come straight from its pins. They meet the 50% input
-  budget in the sign-off's timing.
-* The top's ECO adds 199 hold buffers, because a scan joint between gated
-  branches kept 9.9 ps of hold after routing, under its floor of 10 ps
-  (r42).
-* Carried from earlier releases: a repeated `DROPS` write after a core
-  reset that cuts `done` short (reasoned, r33), the hold registers loading
-  during a port reset (safe by the clock ratio), the bench's run time over
-  its aim, the scoreboard's restart window, the share cap of about 1/213,
-  the estimate behind the selection bound, the memories' typical-only
-  timing and fixed power, the sampled charge products in the sign-off's
-  own netlist comparison, and the reset synchronizers off the scan chains.
+* DRC. On the layouts of release 2.1, 248 of the partition's 378 DRC
+  windows (10 draws) and 333 of the top's 1,665 (the release run's draw)
+  have been checked, with no judged marker, and the rest are in no draw
+  (r48, `signoff/pending`, row `drc_coverage`). A further top draw was
+  stopped to give the release run the cores.
+* The register port reads the output of the synchronizer that `rst_n`
+  clears at once. If `rst_n` falls inside the setup window of a `reg_clk`
+  edge, the acknowledge can come with an access that init then undoes. The
+  sign-off lists that crossing under scheme other, as not verified (r47).
+* The doorbell bound of 1,100 cycles is a sum of slots, as is the bound on
+  searches after a wake; the longest seen is 223 (r46). A register access
+  can wait about 24 cycles for its slot, not 16 (r47).
+* Mutant survivors (r45): in the new logic, 92 only lengthens a hold, 25 is
+  a synchronizer stage that simulation cannot tell apart, and 94 (top) and
+  99 (partition) show only at write rates that the top's register port
+  cannot give, so the partition hold probe in CI catches them. Partition
+  103 and 90 differ only in cycle timing, and no case was built for them.
+  The others are extra memory reads that no stage uses, or the idle lift's
+  visiting order, which the specification leaves free. Top survivor 10 of
+  the record runs is killed by a new corner of `corner_cases`.
+* Power rose from 64.69 to 65.37 mW a partition, because the workload's
+  opening phase, which rings every queue with `dec_ready` low, now takes
+  doorbells on both lanes and ends sooner, so the busy phase is a larger
+  share of a shorter run (52,408 ns against 62,778). The energy of the run
+  fell. Both goals still hold. Memory power was not a lever, as in 2.0.
+* The scoreboard expects a doorbell taken just before a node's decision to
+  land before that decision's empty completion, which the interface leaves
+  free (r45).
+* `dec_valid`, `db0_ready` and `db1_ready` are off the scan chains, like
+  the reset synchronizers.
+* The four-state and review probes other than the doorbell and hold probes
+  run outside CI and `make signoff`. The finish stage's heal path is in no
+  bench run.
+* Carried from earlier releases: the hold registers loading during a port
+  reset (safe by the clock ratio), the bench's run time over its aim, the
+  scoreboard's restart window, the share cap of about 1/213, the memories'
+  typical-only timing and fixed power, and the sampled charge products in
+  the sign-off's own netlist comparison.
 
 ## Using the repository
 
@@ -132,7 +139,7 @@ and nothing built is committed.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: bench, design and mutant checks of both levels, the jittered register test and its fault, the power breakdown's bad cases, the partition flow through global placement with equivalence and scan shift, early sign-off at both levels, the top through placement and the floorplan checks |
+| `bash .ci/run` | the test command: bench, design and mutant checks of both levels, the jittered register test and its fault, the power breakdown's bad cases, the doorbell latency and partition hold probes with their bad cases, the partition flow through global placement with equivalence and scan shift, early sign-off at both levels, the top through placement and the floorplan checks |
 | `make signoff` | both levels to GDS, the sign-off command for `txs_part` and `txs_top`, then scan shift, reset simulation, the register test, `make checks`, the equivalence proofs, the abstract comparison and the power breakdown (outside CI) |
 | `make handoff` | collects the partition's and the top's views, the H-tree script and its reports, the budgets and the flat timing reports into `build/handoff`, reads every view back and writes `MANIFEST.rst` |
 | `make power-breakdown` | each level's sign-off power by class of cell and by unit, checked against the sign-off's figure |
