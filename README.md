@@ -32,7 +32,8 @@ in the same build collected the views with every reader passing, and CI
 (`bash .ci/run`) passed 22 of 22 steps on 472ecc8. `doc/release.rst` holds the
 release notes, with each defect and how to avoid it with release 2.0, and
 how to rebuild earlier releases from their tags, and `doc/integration.rst`
-tells the integrator how to take the block.
+tells the integrator how to take the block. The commits after 472ecc8
+change only documents, run records, pictures and the `drc_coverage` row.
 
 ## Targets and results
 
