@@ -16,6 +16,9 @@ module part_issue
   input  logic        finish_release,
   input  logic [5:0]  finish_node,
 
+  // the first of two doorbells taken in one cycle for one node has written
+  input  logic        update_handover,
+
   // follow-on read of a winning group
   input  logic        follow_valid,
   input  logic        follow_bank,
@@ -42,6 +45,7 @@ module part_issue
   input  logic [11:0] doorbell_queue,
   input  logic        doorbell_restart,
   input  logic        doorbell_stop,
+  input  logic        doorbell_pair,
   output logic        doorbell_take,
 
   // register access
@@ -54,7 +58,8 @@ module part_issue
 
   // issued operation
   output logic        issue,
-  output op_t         issue_op
+  output op_t         issue_op,
+  output logic        issue_handed
 );
 
   typedef logic [HORIZON-1:0][RESOURCES-1:0] plan_t;
@@ -97,6 +102,8 @@ module part_issue
   logic            access_released;
   logic            doorbell_held;
   logic            access_held;
+  logic            handed;
+  logic [5:0]      handed_node;
 
   // a completion or refresh holds the finish stage for a search of its own
   function automatic plan_t search_plan();
@@ -175,6 +182,7 @@ module part_issue
     doorbell_op.queue_index = doorbell_queue[2:0];
     doorbell_op.restart = doorbell_restart;
     doorbell_op.stop = doorbell_stop;
+    doorbell_op.keep = doorbell_pair;
 
     doorbell_plan = '0;
     doorbell_plan[AT_FLAG_READ][RES_FLAG + 32'(doorbell_op.group[0])] = 1'b1;
@@ -279,6 +287,33 @@ module part_issue
     end
   end
 
+  // Two doorbells taken in one cycle for one node reach the head of the
+  // queue one after the other, the first marked. The first keeps the node
+  // claimed when it has written and hands the claim to the second, which
+  // issues next on that claim alone, so that no refresh, offer or other
+  // update reaches the node between them, and the pair acts as the two
+  // doorbells applied at once. The second releases the node as usual.
+  always_ff @(posedge clk) begin
+    if (rst)
+      handed <= 1'b0;
+    else if (update_handover)
+      handed <= 1'b1;
+    else if (doorbell_take)
+      handed <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (update_handover)
+      handed_node <= update_node;
+  end
+
+  assign issue_handed = doorbell_take && handed;
+
+  // the second doorbell of a pair is the next one to reach the head
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+                   (handed && doorbell_valid) |-> doorbell_op.node == handed_node);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) update_handover |-> !handed);
+
   assign waiting = offerable | stale;
   assign doorbell_held = doorbell_released && waiting[doorbell_op.node];
   assign access_held = access_op.locks && access_released && waiting[access_op.node];
@@ -291,8 +326,9 @@ module part_issue
                        && !busy[complete_op.node];
   assign second_ready = second_valid && follow_room && (second_plan & reserved) == '0 && !busy[second_op.node];
   assign refresh_ready = refresh_valid && follow_room && (refresh_plan & reserved) == '0 && !busy[refresh_op.node];
-  assign doorbell_ready = doorbell_valid && !doorbell_held && (doorbell_plan & reserved) == '0
-                       && !busy[doorbell_op.node];
+  assign doorbell_ready = doorbell_valid && (doorbell_plan & reserved) == '0
+                       && (handed ? doorbell_op.node == handed_node
+                                  : !doorbell_held && !busy[doorbell_op.node]);
   assign access_ready = access_valid && !access_held && (access_plan & reserved) == '0
                      && !(access_op.locks && busy[access_op.node]);
 

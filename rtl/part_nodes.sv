@@ -59,6 +59,7 @@ module part_nodes
 
   // interlock and selection
   input  logic              lock,
+  input  logic              lock_handed,
   input  logic [5:0]        lock_node,
   input  logic              offer,
   input  logic [5:0]        offer_node,
@@ -362,8 +363,10 @@ module part_nodes
 
   assign backlogged = node_backlogged != '0;
 
-  // a node is never claimed while claimed, nor written from two stages at once
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) lock |-> !busy[lock_node]);
+  // a node is never claimed while claimed, nor written from two stages at once, except that the
+  // second of two doorbells taken in one cycle takes the first one's claim over
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (lock && !lock_handed) |-> !busy[lock_node]);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) lock_handed |-> (lock && busy[lock_node]));
   assert property (@(posedge clk) disable iff (rst !== 1'b0)
                    (finish_state_write && update_state_write) |-> finish_node != update_node);
 

@@ -73,6 +73,7 @@ module part_pipe
   output logic        update_rung_write,
   output logic        update_rung,
   output logic        update_release,
+  output logic        update_handover,
 
   // node control from the finish stage
   output logic [5:0]  finish_node,
@@ -392,6 +393,7 @@ module part_pipe
     update_rung_write = 1'b0;
     update_rung = 1'b0;
     update_release = 1'b0;
+    update_handover = 1'b0;
 
     if (is_complete) begin
       for (int entry = 0; entry < 8; entry++) begin
@@ -430,7 +432,10 @@ module part_pipe
       branch_start_new = branch_start_restarted;
       branch_finish_new = branch_start_restarted[23:8];
       update_mask_write = 1'b1;
-      update_release = 1'b1;
+      // the first of two doorbells taken in one cycle for this node hands
+      // the interlock to the second instead of releasing it
+      update_release = !s3_op.keep;
+      update_handover = s3_op.keep;
       if (node_state == STATE_OFFERED) begin
         update_rung_write = !s3_op.stop;
         update_rung = 1'b1;

@@ -56,6 +56,7 @@ package part_pkg;
     logic        empty;
     logic        restart;
     logic        stop;
+    logic        keep;
     logic [3:0]  space;
     logic        mapped;
     logic [11:0] data;

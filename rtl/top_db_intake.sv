@@ -3,7 +3,7 @@ module top_db_intake
   import top_pkg::*;
 (
   input  logic        clk,
-  input  logic        core_rst_n,
+  input  logic        clear_n,
   input  logic        rst,
   input  logic        scan_en,
   input  logic        init_done,
@@ -17,7 +17,8 @@ module top_db_intake
   output logic [3:0]  db_valid,
   output logic [47:0] db_queue,
   output logic [3:0]  db_restart,
-  output logic [3:0]  db_stop
+  output logic [3:0]  db_stop,
+  output logic [3:0]  db_pair
 );
 
   logic        lane0_valid;
@@ -28,6 +29,7 @@ module top_db_intake
   logic        lane1_ready;
   logic        taken0;
   logic        taken1;
+  logic        paired;
   logic [3:0]  count_next [4];
   logic [3:0]  room0;
   logic [3:0]  room1;
@@ -57,24 +59,30 @@ module top_db_intake
   assign taken0 = lane0_valid && lane0_ready;
   assign taken1 = lane1_valid && lane1_ready;
 
+  // Two doorbells taken in one cycle for one node go to the same partition,
+  // one after the other. Lane 0's is marked, so that the partition applies
+  // lane 1's next, before anything else reaches the node.
+  assign paired = taken0 && taken1 && lane0_data[13:6] == lane1_data[13:6];
+
   // queue each doorbell in its partition, lane 0 first
   for (genvar p = 0; p < 4; p++) begin : g_queue
-    logic [13:0] data;
+    logic [14:0] data;
 
     top_db_queue u_queue (
       .clk(clk),
       .rst(rst),
       .scan_en(scan_en),
       .push0(taken0 && lane0_data[13:12] == 2'(p)),
-      .data0({lane0_data[15:14], lane0_data[11:0]}),
+      .data0({paired, lane0_data[15:14], lane0_data[11:0]}),
       .push1(taken1 && lane1_data[13:12] == 2'(p)),
-      .data1({lane1_data[15:14], lane1_data[11:0]}),
+      .data1({1'b0, lane1_data[15:14], lane1_data[11:0]}),
       .db_credit(db_credit[p]),
       .count_next(count_next[p]),
       .db_valid(db_valid[p]),
       .db_data(data)
     );
 
+    assign db_pair[p] = data[14];
     assign db_stop[p] = data[13];
     assign db_restart[p] = data[12];
     assign db_queue[12 * p +: 12] = data[11:0];
@@ -106,8 +114,8 @@ module top_db_intake
   // synchronized reset asserts, so that no doorbell is taken at a clock
   // edge while rst_n is low, and stay clear through the reset register's
   // cycle and init.
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge clk or negedge clear_n) begin
+    if (!clear_n) begin
       db0_ready <= 1'b0;
       db1_ready <= 1'b0;
     end else if (rst) begin

@@ -6,16 +6,16 @@ module top_db_queue
   input  logic        rst,
   input  logic        scan_en,
   input  logic        push0,
-  input  logic [13:0] data0,
+  input  logic [14:0] data0,
   input  logic        push1,
-  input  logic [13:0] data1,
+  input  logic [14:0] data1,
   input  logic        db_credit,
   output logic [3:0]  count_next,
   output logic        db_valid,
-  output logic [13:0] db_data
+  output logic [14:0] db_data
 );
 
-  logic [13:0] entry [DB_DEPTH];
+  logic [14:0] entry [DB_DEPTH];
   logic [3:0]  count;
   logic [2:0]  read_index;
   logic [2:0]  write_index;
@@ -54,7 +54,7 @@ module top_db_queue
     logic        write0;
     logic        write1;
     logic        entry_clock;
-    logic [13:0] stored;
+    logic [14:0] stored;
 
     assign write0 = push0 && write_index == 3'(i);
     assign write1 = push1 && second_index == 3'(i);

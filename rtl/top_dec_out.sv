@@ -1,7 +1,7 @@
 // Decision output register and skid
 module top_dec_out (
   input  logic        clk,
-  input  logic        core_rst_n,
+  input  logic        clear_n,
   input  logic        rst,
   input  logic        scan_en,
   input  logic        issue,
@@ -41,8 +41,8 @@ module top_dec_out (
   // Move the skid or the new word into the output register. dec_valid
   // clears as soon as the synchronized reset asserts, so that no decision
   // is taken at a clock edge while rst_n is low.
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n)
+  always_ff @(posedge clk or negedge clear_n) begin
+    if (!clear_n)
       dec_valid <= 1'b0;
     else if (rst)
       dec_valid <= 1'b0;

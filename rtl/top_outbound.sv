@@ -13,6 +13,7 @@ module top_outbound (
   input  logic [11:0] db_queue_in,
   input  logic        db_restart_in,
   input  logic        db_stop_in,
+  input  logic        db_pair_in,
   input  logic        cfg_valid_in,
   input  logic        cfg_write_in,
   input  logic [15:0] cfg_addr_in,
@@ -29,6 +30,7 @@ module top_outbound (
   output logic [11:0] db_queue,
   output logic        db_restart,
   output logic        db_stop,
+  output logic        db_pair,
   output logic        cfg_valid,
   output logic        cfg_write,
   output logic [15:0] cfg_addr,
@@ -88,6 +90,7 @@ module top_outbound (
     db_queue <= db_queue_in;
     db_restart <= db_restart_in;
     db_stop <= db_stop_in;
+    db_pair <= db_pair_in;
   end
 
   // register the access fields

@@ -21,24 +21,34 @@ module top_reg_port (
 
   logic start;
   logic finish;
+  logic capture;
   logic cut;
+  logic live;
   logic hold_clock;
   logic rdata_clock;
 
-  // A request is pending from its start until the core's done flag is seen
-  // with the core out of reset. core_live falls at once with rst_n, so a
-  // core reset that starts before the acknowledge keeps the request
-  // pending, and the core serves it again after init, since the reset may
-  // have undone it. cut holds off a done that the core raised before the
-  // reset and that reaches the port after it, until done has fallen.
+  // reg_ack alone decides whether an access ends before a core reset:
+  // finish, which takes core_live, feeds no other flop. core_live falls at
+  // once with rst_n, so an access whose acknowledge has not risen when
+  // rst_n falls stays pending, and the core serves it again after init,
+  // since the reset may have undone it. Where rst_n falls within the setup
+  // time of a reg_clk edge, reg_ack may take either value there, and
+  // pending follows it a cycle later, so the two cannot disagree.
   assign start = reg_req && !pending && !reg_ack && !done;
   assign finish = pending && done && core_live && !cut;
+
+  // live takes core_live straight as the synchronizer's next stage, and cut
+  // holds off, through live, a done that the core raised before the reset
+  // and that reaches the port after it, until done has fallen.
+  always_ff @(posedge reg_clk) begin
+    live <= core_live;
+  end
 
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n)
       cut <= 1'b0;
     else
-      cut <= !core_live || (cut && done);
+      cut <= !live || (cut && done);
   end
 
   // tell the core that the port is out of reset
@@ -54,7 +64,7 @@ module top_reg_port (
     end else begin
       if (start)
         pending <= 1'b1;
-      else if (finish)
+      else if (reg_ack)
         pending <= 1'b0;
       if (finish)
         reg_ack <= 1'b1;
@@ -77,10 +87,13 @@ module top_reg_port (
     hold_wdata <= reg_wdata;
   end
 
-  // capture the read data with the acknowledge
+  // Capture the read data while the access waits for its acknowledge,
+  // whatever core_live shows, so that it is in place when reg_ack rises.
+  assign capture = pending && done && !cut && !reg_ack;
+
   txs_clock_gate u_rdata_gate (
     .clk(reg_clk),
-    .enable(finish),
+    .enable(capture),
     .scan_en(scan_en),
     .gated_clk(rdata_clock)
   );

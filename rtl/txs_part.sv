@@ -28,6 +28,7 @@ module txs_part
   input  logic [11:0] db_queue,
   input  logic        db_restart,
   input  logic        db_stop,
+  input  logic        db_pair,
   output logic        db_credit,
   input  logic        cfg_valid,
   input  logic        cfg_write,
@@ -54,6 +55,7 @@ module txs_part
   logic [11:0] db_queue_q;
   logic        db_restart_q;
   logic        db_stop_q;
+  logic        db_pair_q;
   logic        cfg_valid_q;
   logic        cfg_seen_q;
   logic        cfg_write_q;
@@ -126,6 +128,7 @@ module txs_part
     db_queue_q <= db_queue;
     db_restart_q <= db_restart;
     db_stop_q <= db_stop;
+    db_pair_q <= db_pair;
   end
 
   always_ff @(posedge cfg_clk) begin
@@ -142,7 +145,7 @@ module txs_part
   logic [28:0] second_word;
   logic        second_take;
   logic        doorbell_valid;
-  logic [13:0] doorbell_word;
+  logic [14:0] doorbell_word;
   logic        doorbell_take;
 
   part_lookahead_queue #(
@@ -163,14 +166,14 @@ module txs_part
   );
 
   part_queue #(
-    .WIDTH(14),
+    .WIDTH(15),
     .DEPTH(DOORBELL_DEPTH)
   ) u_doorbell_queue (
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
     .push(db_valid_q),
-    .push_data({db_queue_q, db_restart_q, db_stop_q}),
+    .push_data({db_pair_q, db_queue_q, db_restart_q, db_stop_q}),
     .take(doorbell_take),
     .head_valid(doorbell_valid),
     .head_data(doorbell_word)
@@ -283,6 +286,8 @@ module txs_part
   logic        update_rung_write;
   logic        update_rung;
   logic        update_release;
+  logic        update_handover;
+  logic        issue_handed;
   logic [5:0]  finish_node;
   logic        finish_state_write;
   logic [1:0]  finish_state;
@@ -346,6 +351,7 @@ module txs_part
     .finish_mask(finish_mask),
     .finish_release(finish_release),
     .lock(issue && issue_op.locks),
+    .lock_handed(issue_handed),
     .lock_node(issue_op.node),
     .offer(offer),
     .offer_node(offer_node),
@@ -399,6 +405,7 @@ module txs_part
     .update_node(update_node),
     .finish_release(finish_release),
     .finish_node(finish_node),
+    .update_handover(update_handover),
     .follow_valid(follow_valid),
     .follow_bank(follow_bank),
     .follow_room(follow_room),
@@ -418,6 +425,7 @@ module txs_part
     .doorbell_queue(doorbell_word[13:2]),
     .doorbell_restart(doorbell_word[1]),
     .doorbell_stop(doorbell_word[0]),
+    .doorbell_pair(doorbell_word[14]),
     .doorbell_take(doorbell_take),
     .access_valid(access_pending),
     .access_write(access_write),
@@ -426,7 +434,8 @@ module txs_part
     .access_urgent(access_wait[2]),
     .access_take(access_take),
     .issue(issue),
-    .issue_op(issue_op)
+    .issue_op(issue_op),
+    .issue_handed(issue_handed)
   );
 
   // run operations through the memories
@@ -489,6 +498,7 @@ module txs_part
     .update_rung_write(update_rung_write),
     .update_rung(update_rung),
     .update_release(update_release),
+    .update_handover(update_handover),
     .finish_node(finish_node),
     .finish_state_write(finish_state_write),
     .finish_state(finish_state),

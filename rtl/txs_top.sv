@@ -29,6 +29,7 @@ module txs_top (
 
   // resets and control
   logic         core_rst_n;
+  logic         port_clear_n;
   logic         core_live;
   logic         port_rst_n;
   logic         port_alive;
@@ -96,6 +97,7 @@ module txs_top (
   logic [47:0]  db_queue;
   logic [3:0]   db_restart;
   logic [3:0]   db_stop;
+  logic [3:0]   db_pair;
   logic [3:0]   cfg_valid;
   logic         cfg_write;
   logic [15:0]  cfg_addr;
@@ -135,6 +137,7 @@ module txs_top (
   logic [11:0]  part_db_queue [4];
   logic         part_db_restart [4];
   logic         part_db_stop [4];
+  logic         part_db_pair [4];
   logic         part_db_credit [4];
   logic         part_cfg_valid [4];
   logic         part_cfg_write [4];
@@ -156,6 +159,11 @@ module txs_top (
     .rst_n_in(rst_n),
     .rst_n_out(core_rst_n)
   );
+
+  // The port flops that the core reset clears at once stay on the scan
+  // chains, behind a scan multiplexer, so their clear is held off in test
+  // mode, as the synchronizers are bypassed there.
+  assign port_clear_n = core_rst_n || test_mode;
 
   // the core reset as the register port sees it
   txs_reset_sync u_core_live_sync (
@@ -370,7 +378,7 @@ module txs_top (
   // hold decisions for the DMA
   top_dec_out u_dec_out (
     .clk(clk),
-    .core_rst_n(core_rst_n),
+    .clear_n(port_clear_n),
     .rst(rst),
     .scan_en(scan_en),
     .issue(issue),
@@ -384,7 +392,7 @@ module txs_top (
   // take doorbells into the partition queues
   top_db_intake u_db_intake (
     .clk(clk),
-    .core_rst_n(core_rst_n),
+    .clear_n(port_clear_n),
     .rst(rst),
     .scan_en(scan_en),
     .init_done(init_done),
@@ -398,7 +406,8 @@ module txs_top (
     .db_valid(db_valid),
     .db_queue(db_queue),
     .db_restart(db_restart),
-    .db_stop(db_stop)
+    .db_stop(db_stop),
+    .db_pair(db_pair)
   );
 
   // partition 0 and its stations
@@ -416,6 +425,7 @@ module txs_top (
     .db_queue_in(db_queue[11:0]),
     .db_restart_in(db_restart[0]),
     .db_stop_in(db_stop[0]),
+    .db_pair_in(db_pair[0]),
     .cfg_valid_in(cfg_valid[0]),
     .cfg_write_in(cfg_write),
     .cfg_addr_in(cfg_addr),
@@ -432,6 +442,7 @@ module txs_top (
     .db_queue(part_db_queue[0]),
     .db_restart(part_db_restart[0]),
     .db_stop(part_db_stop[0]),
+    .db_pair(part_db_pair[0]),
     .cfg_valid(part_cfg_valid[0]),
     .cfg_write(part_cfg_write[0]),
     .cfg_addr(part_cfg_addr[0]),
@@ -465,6 +476,7 @@ module txs_top (
     .db_queue(part_db_queue[0]),
     .db_restart(part_db_restart[0]),
     .db_stop(part_db_stop[0]),
+    .db_pair(part_db_pair[0]),
     .db_credit(part_db_credit[0]),
     .cfg_valid(part_cfg_valid[0]),
     .cfg_write(part_cfg_write[0]),
@@ -517,6 +529,7 @@ module txs_top (
     .db_queue_in(db_queue[23:12]),
     .db_restart_in(db_restart[1]),
     .db_stop_in(db_stop[1]),
+    .db_pair_in(db_pair[1]),
     .cfg_valid_in(cfg_valid[1]),
     .cfg_write_in(cfg_write),
     .cfg_addr_in(cfg_addr),
@@ -533,6 +546,7 @@ module txs_top (
     .db_queue(part_db_queue[1]),
     .db_restart(part_db_restart[1]),
     .db_stop(part_db_stop[1]),
+    .db_pair(part_db_pair[1]),
     .cfg_valid(part_cfg_valid[1]),
     .cfg_write(part_cfg_write[1]),
     .cfg_addr(part_cfg_addr[1]),
@@ -566,6 +580,7 @@ module txs_top (
     .db_queue(part_db_queue[1]),
     .db_restart(part_db_restart[1]),
     .db_stop(part_db_stop[1]),
+    .db_pair(part_db_pair[1]),
     .db_credit(part_db_credit[1]),
     .cfg_valid(part_cfg_valid[1]),
     .cfg_write(part_cfg_write[1]),
@@ -618,6 +633,7 @@ module txs_top (
     .db_queue_in(db_queue[35:24]),
     .db_restart_in(db_restart[2]),
     .db_stop_in(db_stop[2]),
+    .db_pair_in(db_pair[2]),
     .cfg_valid_in(cfg_valid[2]),
     .cfg_write_in(cfg_write),
     .cfg_addr_in(cfg_addr),
@@ -634,6 +650,7 @@ module txs_top (
     .db_queue(part_db_queue[2]),
     .db_restart(part_db_restart[2]),
     .db_stop(part_db_stop[2]),
+    .db_pair(part_db_pair[2]),
     .cfg_valid(part_cfg_valid[2]),
     .cfg_write(part_cfg_write[2]),
     .cfg_addr(part_cfg_addr[2]),
@@ -667,6 +684,7 @@ module txs_top (
     .db_queue(part_db_queue[2]),
     .db_restart(part_db_restart[2]),
     .db_stop(part_db_stop[2]),
+    .db_pair(part_db_pair[2]),
     .db_credit(part_db_credit[2]),
     .cfg_valid(part_cfg_valid[2]),
     .cfg_write(part_cfg_write[2]),
@@ -719,6 +737,7 @@ module txs_top (
     .db_queue_in(db_queue[47:36]),
     .db_restart_in(db_restart[3]),
     .db_stop_in(db_stop[3]),
+    .db_pair_in(db_pair[3]),
     .cfg_valid_in(cfg_valid[3]),
     .cfg_write_in(cfg_write),
     .cfg_addr_in(cfg_addr),
@@ -735,6 +754,7 @@ module txs_top (
     .db_queue(part_db_queue[3]),
     .db_restart(part_db_restart[3]),
     .db_stop(part_db_stop[3]),
+    .db_pair(part_db_pair[3]),
     .cfg_valid(part_cfg_valid[3]),
     .cfg_write(part_cfg_write[3]),
     .cfg_addr(part_cfg_addr[3]),
@@ -768,6 +788,7 @@ module txs_top (
     .db_queue(part_db_queue[3]),
     .db_restart(part_db_restart[3]),
     .db_stop(part_db_stop[3]),
+    .db_pair(part_db_pair[3]),
     .db_credit(part_db_credit[3]),
     .cfg_valid(part_cfg_valid[3]),
     .cfg_write(part_cfg_write[3]),

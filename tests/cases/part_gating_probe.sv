@@ -374,9 +374,11 @@ module part_inputs_probe;
         force txs_part.db_queue_q = 'x;
         force txs_part.db_restart_q = 'x;
         force txs_part.db_stop_q = 'x;
+        force txs_part.db_pair_q = 'x;
         release txs_part.db_queue_q;
         release txs_part.db_restart_q;
         release txs_part.db_stop_q;
+        release txs_part.db_pair_q;
       end
 
       if (!load_config) begin

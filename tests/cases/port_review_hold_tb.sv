@@ -66,6 +66,7 @@ module port_review_hold_tb;
     .db_queue(db_queue),
     .db_restart(db_restart),
     .db_stop(db_stop),
+    .db_pair(1'b0),
     .db_credit(db_credit),
     .cfg_valid(cfg_valid),
     .cfg_write(cfg_write),

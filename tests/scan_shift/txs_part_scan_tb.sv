@@ -36,6 +36,7 @@ module txs_part_scan_tb;
     .db_queue(12'd0),
     .db_restart(1'b0),
     .db_stop(1'b0),
+    .db_pair(1'b0),
     .db_credit(),
     .cfg_valid(1'b0),
     .cfg_write(1'b0),
