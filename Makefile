@@ -38,12 +38,14 @@ export KIT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFA
 # The one exception to that list. The reset synchronizers (txs_reset_sync) and
 # the core's port flops that must clear as soon as rst_n falls (dec_valid,
 # db0_ready, db1_ready) need an asynchronous clear, and DFFASRHQNx1, the kit's
-# only flop with one, has no scan twin. Synthesis of the top may use it, and the
-# scan swap leaves it in these instances alone, which no chain takes. Any other
-# instance of it stops the floorplan.
+# only flop with one, has no scan twin. Synthesis of the top may use it in these
+# instances, and any other instance of it stops the floorplan. The scan swap
+# puts a scan multiplexer in front of the port flops (ASYNC_SCAN_INSTS), whose
+# clear test mode holds off, and leaves the synchronizers, which test mode
+# bypasses, off the chains.
 export ASYNC_FLOP := DFFASRHQNx1*
-export ASYNC_FLOP_INSTS := u_core_reset_sync.* u_port_reset_sync.* u_core_live_sync.* \
-  u_dec_out.dec_valid* u_db_intake.db0_ready* u_db_intake.db1_ready*
+export ASYNC_SCAN_INSTS := u_dec_out.dec_valid* u_db_intake.db0_ready* u_db_intake.db1_ready*
+export ASYNC_FLOP_INSTS := u_core_reset_sync.* u_port_reset_sync.* u_core_live_sync.* $(ASYNC_SCAN_INSTS)
 KIT_DONT_USE_ASYNC := $(filter-out $(ASYNC_FLOP),$(KIT_DONT_USE))
 
 # Partition

@@ -406,7 +406,16 @@ def check_scan(report, design, macros, level):
 
     def is_scan_flop(owner):
         component = design["components"].get(owner)
+        if component is not None and owner + "_scan_mux" in design["components"]:
+            return True
         return component is not None and {"SI", "SE"} <= set(macros[component["master"]]["pins"])
+
+    # Take a scan multiplexer's A2 as the SI of the flop behind it
+    def chain_input(sink):
+        owner, pin = sink
+        if owner != "PIN" and pin == "A2" and owner.endswith("_scan_mux"):
+            return owner[:-len("_scan_mux")], "SI"
+        return sink
 
     # Find the loads of a net through buffers and inverters
     def sinks(net, depth=0):
@@ -426,8 +435,9 @@ def check_scan(report, design, macros, level):
         if not port.startswith("scan_in"):
             continue
         net = net_of.get(("PIN", port))
-        targets = [sink for sink in sinks(net) if sink[1] == "SI" or sink[0] != "PIN" and
-                   design["components"][sink[0]]["master"] == PARTITION] if net else []
+        targets = [chain_input(sink) for sink in sinks(net)] if net else []
+        targets = [sink for sink in targets if sink[1] == "SI" or sink[0] != "PIN" and
+                   design["components"][sink[0]]["master"] == PARTITION]
         if len(targets) != 1:
             problems.append(f"{port} reaches {len(targets)} chain starts")
             continue
@@ -450,7 +460,8 @@ def check_scan(report, design, macros, level):
             seen.add(owner)
             length += 1
             output = "QN" if "QN" in master_of(owner)["pins"] else "Q"
-            following = [sink for sink in sinks(net_of.get((owner, output), ""))
+            following = [chain_input(sink) for sink in sinks(net_of.get((owner, output), ""))]
+            following = [sink for sink in following
                          if sink[1] == "SI" or sink[0] == "PIN" and sink[1].startswith("scan_out")]
             if len(following) != 1:
                 end = f"{owner} feeds {len(following)} scan inputs or ports"

@@ -159,8 +159,8 @@ proc buffered_nets {net} {
   return $found
 }
 
-# Check that each chain runs from its scan input through SI and QN, and the
-# buffers between, to its scan output, that the chains take every scan flop
+# Check that each chain runs from its scan input through SI (or a scan
+# multiplexer's A2) and QN, and the buffers between, to its scan output, that the chains take every scan flop
 # once, and that none ends on a name to avoid
 proc check_chains {chains avoid_last} {
   set block [ord::get_db_block]
@@ -181,8 +181,12 @@ proc check_chains {chains avoid_last} {
           set reached 1
         }
         foreach iterm [$reached_net getITerms] {
-          if {[[$iterm getMTerm] getName] eq "SI"} {
-            set next [$iterm getInst]
+          set inst [$iterm getInst]
+          set pin [[$iterm getMTerm] getName]
+          if {$pin eq "SI"} {
+            set next $inst
+          } elseif {$pin eq "A2" && [string match *_scan_mux [$inst getName]]} {
+            set next [$block findInst [string range [$inst getName] 0 end-9]]
           }
         }
       }
@@ -207,7 +211,7 @@ proc check_chains {chains avoid_last} {
     lappend lengths $length
   }
   foreach inst [$block getInsts] {
-    if {[is_scan_flop $inst] && ![dict exists $seen [$inst getName]]} {
+    if {([is_scan_flop $inst] || [scan_mux_of $inst] ne "NULL") && ![dict exists $seen [$inst getName]]} {
       lappend faults "[$inst getName] is on no chain"
     }
   }

@@ -43,8 +43,56 @@ proc async_flop {inst} {
   return [expr {[name_matches [$inst getName] $::env(ASYNC_FLOP_INSTS)] ? "allowed" : "barred"}]
 }
 
+# Invert the scan enable once for the scan multiplexers
+proc scan_enable_inverse {enable_net flop_master} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  regexp {_ASAP7_75t_[A-Z]+$} $flop_master flavour
+  set master [$db findMaster INVx1$flavour]
+  if {$master eq "NULL"} {
+    error "scan: no master INVx1$flavour"
+  }
+  set inverse [odb::dbNet_create $block "[$enable_net getName]_inverse"]
+  set inverter [odb::dbInst_create $block $master "scan_enable_inverter"]
+  [$inverter findITerm A] connect $enable_net
+  [$inverter findITerm Y] connect $inverse
+  return $inverse
+}
+
+# Put a scan multiplexer in front of a flop with an asynchronous clear, which
+# has no scan twin: an AO22 passes SI while the enable is high and D while its
+# inverse is. The chain joins the multiplexer's A2 pin, which waits on the
+# enable until the stitch.
+proc scan_mux {inst enable_net inverse_net} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  regexp {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] flavour
+  set master [$db findMaster AO22x1$flavour]
+  if {$master eq "NULL"} {
+    error "scan: no master AO22x1$flavour"
+  }
+  set name [$inst getName]
+  set data [[$inst findITerm D] getNet]
+  set muxed [odb::dbNet_create $block "${name}_scan_d"]
+  set mux [odb::dbInst_create $block $master "${name}_scan_mux"]
+  [$mux findITerm A1] connect $enable_net
+  [$mux findITerm A2] connect $enable_net
+  [$mux findITerm B1] connect $inverse_net
+  [$mux findITerm B2] connect $data
+  [$mux findITerm Y] connect $muxed
+  [$inst findITerm D] disconnect
+  [$inst findITerm D] connect $muxed
+  return $mux
+}
+
+# Find the multiplexer that scan_mux put in front of a flop
+proc scan_mux_of {inst} {
+  return [[ord::get_db_block] findInst "[$inst getName]_scan_mux"]
+}
+
 # Replace each flop by its scan twin under the same name, with SE on the enable.
-# The flops with an asynchronous clear stay as they are, off the chains.
+# The flops with an asynchronous clear in ASYNC_SCAN_INSTS get a scan
+# multiplexer instead; the synchronizers stay as they are, off the chains.
 proc scan_swap {scan_enable} {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -52,6 +100,8 @@ proc scan_swap {scan_enable} {
   set swapped 0
   set kept {}
   set cleared 0
+  set muxed 0
+  set inverse_net "NULL"
 
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -60,7 +110,15 @@ proc scan_swap {scan_enable} {
     }
     switch [async_flop $inst] {
       allowed {
-        incr cleared
+        if {[info exists ::env(ASYNC_SCAN_INSTS)] && [name_matches [$inst getName] $::env(ASYNC_SCAN_INSTS)]} {
+          if {$inverse_net eq "NULL"} {
+            set inverse_net [scan_enable_inverse $enable_net [[$inst getMaster] getName]]
+          }
+          scan_mux $inst $enable_net $inverse_net
+          incr muxed
+        } else {
+          incr cleared
+        }
         continue
       }
       barred {
@@ -99,8 +157,11 @@ proc scan_swap {scan_enable} {
   }
 
   puts "scan: $swapped flops swapped for scan flops"
+  if {$muxed > 0} {
+    puts "scan: $muxed flops with an asynchronous clear take a scan multiplexer"
+  }
   if {$cleared > 0} {
-    puts "scan: $cleared flops with an asynchronous clear stay off the chains"
+    puts "scan: $cleared synchronizer flops stay off the chains"
   }
   foreach name $kept {
     puts "scan: warning: $name has no scan twin and stays off the chains"
@@ -271,7 +332,7 @@ proc scan_stitch {chains avoid_last {column_um 4.0} {by_clock_net 0}} {
   # Gather the scan flops by clock port
   set by_clock [dict create]
   foreach inst [$block getInsts] {
-    if {![is_scan_flop $inst]} {
+    if {![is_scan_flop $inst] && [scan_mux_of $inst] eq "NULL"} {
       continue
     }
     set clock [clock_source [$inst findITerm CLK]]
@@ -314,7 +375,13 @@ proc scan_stitch {chains avoid_last {column_um 4.0} {by_clock_net 0}} {
       set order [move_off_end $order $avoid_last]
       set previous [port_net $scan_in]
       foreach inst $order {
-        [$inst findITerm SI] connect $previous
+        set mux [scan_mux_of $inst]
+        if {$mux eq "NULL"} {
+          [$inst findITerm SI] connect $previous
+        } else {
+          [$mux findITerm A2] disconnect
+          [$mux findITerm A2] connect $previous
+        }
         set previous [output_net $inst QN]
       }
       move_output_port $scan_out $previous

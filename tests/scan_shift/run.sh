@@ -45,3 +45,30 @@ SIM_GATES=1 tools/sim.sh txs_${level}_scan_tb 1 \
   "$cells" models/*.sv "${netlists[@]}" \
   tests/scan_shift/txs_scan_checker.sv tests/scan_shift/txs_${level}_scan_tb.sv | tee "$out/scan.log"
 grep -q '^SCAN PASS' "$out/scan.log"
+
+# Count the flops that the chains shift through against the netlists' flops.
+# Only the reset synchronizers, which test mode bypasses, may stay off the
+# chains, and a top counts each of its four partitions' flops.
+python3 - "$level" "$out/scan.log" "${netlists[@]}" <<'PY'
+import re, sys
+level, log, netlists = sys.argv[1], sys.argv[2], sys.argv[3:]
+flop = re.compile(r"^\s*((SDF|DFF)\w*)\s+(\\?\S+)")
+synchronizer = re.compile(r"^\\?u_\w+_reset_sync\.stage\d|^\\?u_core_live_sync\.stage\d")
+def count(path):
+    total = kept = 0
+    for line in open(path):
+        match = flop.match(line)
+        if match:
+            total += 1
+            kept += match.group(1).startswith("DFFASR") and bool(synchronizer.match(match.group(3)))
+    return total, kept
+lengths = [int(m.group(1)) for m in re.finditer(r"shifts through (\d+) flops", open(log).read())]
+total, kept = count(netlists[0])
+if level == "top":
+    part_total, part_kept = count(netlists[1])
+    total, kept = total + 4 * part_total, kept + 4 * part_kept
+print(f"scan: chains shift through {sum(lengths)} flops; the netlists hold {total}, of which {kept} are synchronizer stages")
+if sum(lengths) != total - kept:
+    print(f"scan: {total - kept - sum(lengths)} flops are on no chain")
+    sys.exit(1)
+PY
