@@ -7,6 +7,10 @@ def=$2
 references=${3:-tests/cases/abstract_1.2}
 out=${4:-build/checks/cases/abstract}
 block=${5:-txs_part}
+added=()
+for name in ${ABSTRACT_ADDED:-}; do
+  added+=(--added "$name")
+done
 mkdir -p "$out"
 failed=0
 cases=0
@@ -14,7 +18,7 @@ cases=0
 compare() {
   local kind=$1 layout=$2
   if [ "$kind" = lef ]; then
-    python3 flow/check/abstract_compare.py lef "$layout" --reference "$references/txs_part_lef.txt"
+    python3 flow/check/abstract_compare.py lef "$layout" --reference "$references/txs_part_lef.txt" "${added[@]}"
   else
     python3 flow/check/abstract_compare.py def "$layout" --block "$block" --reference "$references/txs_top_def.txt"
   fi
@@ -73,6 +77,21 @@ expect_fail lef_reordered_pins lef "differs: order E" lef-pin "$lef" cand_credit
 expect_fail def_turned_block def "differs: block u_part1: reference txs_part FIXED 229824 6000 FN" \
   def-turn "$def" u_part1 N
 expect_fail lef_garbled lef "FAIL cannot read" garble "$lef" "DIRECTION OUTPUT ;"
+
+# Compare the LEF without naming its added pins, which must then count
+if [ ${#added[@]} -gt 0 ]; then
+  cases=$((cases + 1))
+  echo "case: lef_added_unnamed"
+  output=$(python3 flow/check/abstract_compare.py lef "$lef" --reference "$references/txs_part_lef.txt" 2>&1)
+  status=$?
+  echo "$output" | grep -E '^abstract: (differs|FAIL)' | head -3
+  if [ $status -ne 0 ] && grep -qF "differs: pin ${added[1]}: not in the reference" <<< "$output"; then
+    echo "case: lef_added_unnamed rejected, as it should be"
+  else
+    echo "case: lef_added_unnamed gave exit $status without the added pin's line"
+    failed=$((failed + 1))
+  fi
+fi
 
 echo "abstract cases: $((cases - failed)) of $cases as expected"
 [ $failed -eq 0 ]

@@ -416,6 +416,20 @@ def compare(reference, current):
     return differences
 
 
+def drop_added(records, added):
+    """Take the pins added since the reference out of the records, and close up their edges' order."""
+    kept = [r for r in records if not (r[0] in ("pin", "shape", "place") and r[1] in added)
+            and not (r[0] == "order" and r[3] in added)]
+    index = collections.Counter()
+    result = []
+    for record in kept:
+        if record[0] == "order":
+            record = ("order", record[1], str(index[record[1]]), record[3])
+            index[record[1]] += 1
+        result.append(record)
+    return result
+
+
 def read_reference(path):
     header = []
     records = []
@@ -444,6 +458,8 @@ def main():
     parser.add_argument("--write-reference", action="store_true", help="write the reference from the layout")
     parser.add_argument("--release", help="release that the layout belongs to, for the reference's header")
     parser.add_argument("--commit", help="commit of that release, for the reference's header")
+    parser.add_argument("--added", action="append", default=[],
+                        help="a pin added since the reference, which must be new and is left out of the comparison")
     args = parser.parse_args()
     if args.kind == "def" and not args.block:
         parser.error("a DEF needs --block")
@@ -478,7 +494,14 @@ def main():
     except (OSError, ReadError) as error:
         print(f"abstract: FAIL cannot read the reference: {error}")
         sys.exit(1)
-    differences = compare(reference, records)
+    present = {record[1] for record in records if record[0] == "pin"}
+    known = {record[1] for record in reference if record[0] == "pin"}
+    differences = [f"pin {name}: named as added but not in the layout" for name in args.added if name not in present]
+    differences += [f"pin {name}: named as added but already in the reference" for name in args.added if name in known]
+    for name in args.added:
+        if name in present and name not in known:
+            print(f"abstract: pin {name} is new since the reference and is left out of the comparison")
+    differences += compare(reference, drop_added(records, set(args.added)))
     for line in differences:
         print(f"abstract: differs: {line}")
     source = header[0].split(", generated")[0]

@@ -177,11 +177,14 @@ ABSTRACT_REFERENCE ?= tests/cases/abstract_1.2
 ABSTRACT_LEF ?= $(PART)/abstract/txs_part.lef
 ABSTRACT_TOP_DEF ?= $(TOP)/final.def
 ABSTRACT_BLOCK ?= txs_part
+# The partition's doorbell pair mark of release 2.2, placed after every pin of
+# the reference so that they keep their places
+ABSTRACT_ADDED ?= db_pair
 .PHONY: abstract-compare abstract-reference abstract-cases
 abstract-compare:
 	@status=0; \
 	python3 flow/check/abstract_compare.py lef $(ABSTRACT_LEF) --reference $(ABSTRACT_REFERENCE)/txs_part_lef.txt \
-	  || status=1; \
+	  $(addprefix --added ,$(ABSTRACT_ADDED)) || status=1; \
 	python3 flow/check/abstract_compare.py def $(ABSTRACT_TOP_DEF) --block $(ABSTRACT_BLOCK) \
 	  --reference $(ABSTRACT_REFERENCE)/txs_top_def.txt || status=1; \
 	exit $$status
@@ -204,5 +207,5 @@ abstract-reference:
 # equal release 1.2's, and fails on copies with a pin moved by one track, a pin moved past its
 # neighbour, a partition turned and a garbled statement
 abstract-cases:
-	@bash flow/check/abstract_cases.sh $(ABSTRACT_LEF) $(ABSTRACT_TOP_DEF) $(ABSTRACT_REFERENCE) \
+	@ABSTRACT_ADDED="$(ABSTRACT_ADDED)" bash flow/check/abstract_cases.sh $(ABSTRACT_LEF) $(ABSTRACT_TOP_DEF) $(ABSTRACT_REFERENCE) \
 	  $(CHECK_OUT)/cases/abstract $(ABSTRACT_BLOCK)

@@ -1,6 +1,8 @@
 # Pin placement in named groups along one edge
 
-# Sort the signal ports into the groups, by name and then bit within each
+# Sort the signal ports into the groups, by name and then bit within each.
+# A port joins the group of the longest prefix that it starts with, so a
+# group of its own can follow the group that a shorter prefix gathers.
 proc pin_groups {prefixes} {
   set block [ord::get_db_block]
   set groups [dict create]
@@ -18,7 +20,7 @@ proc pin_groups {prefixes} {
     regexp {^(.*)\[([0-9]+)\]$} $name -> base bit
     set entry [list $base $bit $name]
     set placed 0
-    foreach prefix $prefixes {
+    foreach prefix [lsort -command longer_first $prefixes] {
       if {[string match "$prefix*" $name]} {
         dict lappend groups $prefix $entry
         set placed 1
@@ -44,6 +46,10 @@ proc pin_groups {prefixes} {
     lappend result [lmap entry $others {lindex $entry 2}]
   }
   return $result
+}
+
+proc longer_first {a b} {
+  return [expr {[string length $b] - [string length $a]}]
 }
 
 proc track_pattern {layer_name} {

@@ -43,7 +43,8 @@ PART_TAP_DISTANCE = 25
 PART_PIN_LAYER = M4
 PART_PIN_PITCH = 0.288
 PART_PIN_GROUP_GAP = 1.44
-PART_PIN_GROUPS = vt upd_ cand_ clk db_ cfg_ rst scan_en test_mode scan_in scan_out
+# db_pair goes last, after the pins of release 1.2, which keep their places
+PART_PIN_GROUPS = vt upd_ cand_ clk db_ cfg_ rst scan_en test_mode scan_in scan_out db_pair
 PART_PIN_CENTRE = clk
 PART_SCAN_ENABLE = scan_en
 FLOORPLAN_SETTINGS = PART_UTILIZATION PART_CORE_MARGIN PART_CORE_SIZE PART_TOP_ASPECT \
