@@ -381,6 +381,7 @@ signoff: part part-abstract part-views part-gds part-picture
 	  bash tests/scan_shift/run.sh top $(TOP)/final.v $(PART)/final.v || failed="$$failed scan_top"; \
 	  bash tests/reset_x/run.sh || failed="$$failed reset_x"; \
 	  $(MAKE) reg-reset || failed="$$failed reg_reset"; \
+	  bash tests/reg_race/run.sh || failed="$$failed reg_race"; \
 	  $(MAKE) check-part check-top checks || failed="$$failed checks"; \
 	  $(MAKE) part-equiv-final || failed="$$failed equiv_part"; \
 	  $(MAKE) top-equiv-final || failed="$$failed equiv_top"; \

@@ -197,6 +197,7 @@ package txs_model_pkg;
     bit          trace;
     bit          lag_pick;
     bit          lag_pending;
+    bit          pair_open;
     logic [15:0] lag_vtime;
     cand_t       held[$];
     int          held_part[$];
@@ -310,6 +311,7 @@ package txs_model_pkg;
       path_clear();
       lag_pick = 0;
       lag_pending = 0;
+      pair_open = 0;
       lag_vtime = 0;
       held.delete();
       held_part.delete();
@@ -802,7 +804,9 @@ package txs_model_pkg;
 
     // Doorbells
 
-    function void doorbell(int queue, bit restart, bit stop);
+    // A doorbell paired with the next one, taken in the same cycle for the same node, leaves the
+    // node unsearched, and the next one applies before any search.
+    function void doorbell(int queue, bit restart, bit stop, bit paired = 0);
       bit refresh;
       int group;
       int node;
@@ -814,14 +818,17 @@ package txs_model_pkg;
       branch = queue >> 9;
       part = queue >> 12;
       vt = vtime[27:12];
-      catch_up();
+      if (pair_open)
+        pair_open = 0;
+      else
+        catch_up();
       operation(part);
 
       if (stop) begin
         refresh = q_flag[queue];
         set_flag(queue, 0);
         mark_stale(node, 0, refresh);
-        settle();
+        finish_doorbell(paired);
         return;
       end
 
@@ -840,7 +847,7 @@ package txs_model_pkg;
           q_finish[queue] = vt;
         end
         mark_stale(node, 0, restart);
-        settle();
+        finish_doorbell(paired);
         return;
       end
 
@@ -870,7 +877,14 @@ package txs_model_pkg;
       end
       set_flag(queue, 1);
       mark_stale(node, 2, 1);
-      settle();
+      finish_doorbell(paired);
+    endfunction
+
+    function void finish_doorbell(bit paired);
+      if (paired)
+        pair_open = 1;
+      else
+        settle();
     endfunction
 
     // Completions

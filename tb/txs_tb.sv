@@ -396,7 +396,7 @@ module txs_tb;
     if (took0 && took1 && db0_data[13:0] == db1_data[13:0])
       bell_pairs++;
     if (took0) begin
-      on_bell(db0_data);
+      on_bell(db0_data, took1 && db0_data[13:6] == db1_data[13:6]);
       void'(lane0.pop_front());
     end
     if (took1) begin
@@ -446,7 +446,8 @@ module txs_tb;
     drive_lanes(took0, took1);
   end
 
-  function automatic void on_bell(logic [15:0] word);
+  // paired: lane 1's doorbell of this cycle is for the same node, and the two apply as one
+  function automatic void on_bell(logic [15:0] word, bit paired = 0);
     int queue;
     queue = word[13:0];
     bells_taken++;
@@ -462,7 +463,7 @@ module txs_tb;
         drain_board();
       end
       MODE_STEP:
-        step_event(EVENT_BELL, word, 0, cycle);
+        step_event(EVENT_BELL, {47'd0, paired, word}, 0, cycle);
       default: ;
     endcase
   endfunction
@@ -716,7 +717,7 @@ module txs_tb;
                                      output cand_t cand);
     cand = '0;
     case (kind)
-      EVENT_BELL: model.doorbell(data[13:0], data[14], data[15]);
+      EVENT_BELL: model.doorbell(data[13:0], data[14], data[15], data[16]);
       EVENT_COMPLETION: return model.completion(data[39:0]);
       EVENT_TAKE: return model.take(cand);
       EVENT_WRITE: model.reg_write(data[15:0], value);
@@ -4597,6 +4598,653 @@ module txs_tb;
     note($sformatf("%0d of %0d copies came while the next decision waited at the port", copies_waiting, offsets.size()));
   endtask
 
+  // Run: two doorbells taken in one cycle
+
+  int pair_cases = 0;
+  int pair_cases_failed = 0;
+
+  // offer two doorbell words on the two lanes together and check that both are taken at one edge
+  task automatic pair_bells(string what, logic [15:0] first, logic [15:0] second, int settle = 64);
+    longint start;
+    bit together;
+    lane0.push_back(first);
+    lane1.push_back(second);
+    together = 0;
+    start = cycle;
+    while ((lane0.size() != 0 || lane1.size() != 0) && cycle - start < 200) begin
+      @(posedge clk);
+      if (db0_valid && db0_ready === 1'b1 && db0_data == first
+          && db1_valid && db1_ready === 1'b1 && db1_data == second)
+        together = 1;
+    end
+    if (!together)
+      fail($sformatf("%s: doorbells %h on lane 0 and %h on lane 1 were not taken in one cycle", what, first, second));
+    cycles(settle);
+  endtask
+
+  task automatic pair_single(logic [15:0] word, int settle = 64);
+    lane0.push_back(word);
+    lanes_wait(200);
+    cycles(settle);
+  endtask
+
+  // keep dec_ready low and check that no decision is offered
+  task automatic pair_quiet(string what, int count, string rule);
+    longint start;
+    start = cycle;
+    while (cycle - start < count) begin
+      @(posedge clk);
+      if (dec_valid === 1'b1) begin
+        fail($sformatf("%s: decision %h for queue %04h offered %0d cycles into a wait of %0d with dec_ready low; %s",
+                       what, dec_data, dec_data[21:8], cycle - start, count, rule));
+        break;
+      end
+    end
+  endtask
+
+  // wait for a decision of a node at the port, with dec_ready low
+  task automatic pair_offered(string what, int node, string rule, output bit offered);
+    longint start;
+    start = cycle;
+    while (dec_valid !== 1'b1 && cycle - start < 300)
+      @(posedge clk);
+    offered = dec_valid === 1'b1 && dec_data[7:0] == node[7:0];
+    if (!offered)
+      fail($sformatf("%s: dec_valid=%b with queue %04h at the port, expected a decision of node %02h waiting; %s",
+                     what, dec_valid, dec_data[21:8], node, rule));
+  endtask
+
+  // transfer the decision waiting at the port, alone
+  task automatic pair_take(string what, output logic [63:0] word);
+    longint count;
+    longint start;
+    count = taken_count;
+    ready_mode = READY_ONE;
+    ready_shot = 1;
+    start = cycle;
+    while (taken_count == count && cycle - start < 300)
+      @(posedge clk);
+    ready_shot = 0;
+    @(posedge clk);
+    ready_mode = READY_LOW;
+    word = last_word;
+    if (taken_count != count + 1)
+      fail($sformatf("%s: %0d decisions transferred with dec_ready raised for one", what, taken_count - count));
+  endtask
+
+  // take the waiting decision and complete it empty 32 cycles after its transfer
+  task automatic pair_complete(string what, int bytes, output logic [63:0] word);
+    pair_take(what, word);
+    send_completion(completion_word(word, bytes, 1), last_taken_at + 32);
+    while (cycle < last_taken_at + 32)
+      @(posedge clk);
+  endtask
+
+  // read a queue's weight register and check its backlog flag
+  task automatic pair_flag(string what, int queue, bit expected, string rule, output logic [11:0] weight);
+    logic [31:0] value;
+    reg_read(16'(queue), value);
+    weight = value[11:0];
+    if (value[31] !== expected)
+      fail($sformatf("%s: QUEUE_WEIGHT[%04h] reads %h, backlog flag %b, expected %b; %s",
+                     what, queue, value, value[31], expected, rule));
+  endtask
+
+  task automatic pair_tags(string what, int queue, logic [15:0] start, logic [15:0] finish, string rule);
+    logic [31:0] value;
+    reg_read(16'h4000 + 16'(queue), value);
+    if (value !== {finish, start})
+      fail($sformatf("%s: QUEUE_TAGS[%04h] reads S=%04h F=%04h, expected S=%04h F=%04h; %s",
+                     what, queue, value[15:0], value[31:16], start, finish, rule));
+  endtask
+
+  task automatic pair_node(string what, int node, logic [2:0] state, bit rung, string rule);
+    logic [31:0] value;
+    reg_read(16'h9200 + 16'(node), value);
+    if (value[2:0] !== state || value[11] !== rung)
+      fail($sformatf("%s: NODE_STATE[%02h] reads %h, state %0d rung %b, expected state %0d rung %b; %s",
+                     what, node, value, value[2:0], value[11], state, rung, rule));
+  endtask
+
+  task automatic pair_drops(string what, logic [31:0] expected);
+    logic [31:0] value;
+    reg_read(ADDR_DROPS, value);
+    if (value !== expected)
+      fail($sformatf("%s: DROPS reads %0d, expected %0d; every completion answered a transferred decision", what, value, expected));
+  endtask
+
+  // the start tag that one doorbell gives an idle queue, from V and the queue's tags before it
+  task automatic pair_restart(int queue, output logic [15:0] start, output logic [15:0] vtime);
+    logic [31:0] value;
+    logic [31:0] tags;
+    reg_read(ADDR_VTIME, value);
+    vtime = value[15:0];
+    reg_read(16'h4000 + 16'(queue), tags);
+    start = keeps_start(tags[15:0], vtime, CHARGE_CAP) ? tags[15:0] : vtime;
+  endtask
+
+  // serve an idle queue once, so that its start tag is ahead of V when it is rung again
+  task automatic pair_serve(string what, int queue);
+    logic [63:0] word;
+    bit offered;
+    pair_single(bell_word(queue), 20);
+    pair_offered(what, queue >> 6, "one doorbell on an idle queue gives a decision", offered);
+    if (!offered)
+      return;
+    pair_complete(what, 64, word);
+    pair_quiet(what, 120, "the empty completion clears the flag");
+  endtask
+
+  task automatic pair_end(string what, int failures_before, string outcome);
+    pair_cases++;
+    if (failures == failures_before) begin
+      note($sformatf("%s: %s", what, outcome));
+      return;
+    end
+    pair_cases_failed++;
+    note($sformatf("%s: failed, the core is reset before the next case", what));
+    forget_traffic();
+    ready_mode = READY_LOW;
+    core_reset(16);
+  endtask
+
+  // An idle queue rung twice in one cycle, by two sets or by a stop and then a set, is set once: one
+  // decision with the tags of one doorbell, and none after its empty completion.
+  task automatic pair_idle_set(int queue, bit stop_first, bit served);
+    string what;
+    logic [63:0] word;
+    logic [31:0] drops;
+    logic [15:0] start;
+    logic [15:0] vtime;
+    logic [15:0] charge;
+    logic [11:0] weight;
+    int failures_before;
+    bit offered;
+    what = $sformatf("queue %04h of node %02h, %s%s", queue, queue >> 6,
+                     stop_first ? "stop on lane 0 and set on lane 1" : "set on both lanes",
+                     served ? ", served before" : "");
+    failures_before = failures;
+    reg_read(ADDR_DROPS, drops);
+    if (served)
+      pair_serve(what, queue);
+    pair_restart(queue, start, vtime);
+
+    pair_bells(what, bell_word(queue, 0, stop_first), bell_word(queue));
+    pair_flag(what, queue, 1, "the set on lane 1 decides the flag", weight);
+    pair_tags(what, queue, start, start, "the pair restarts the tags as one doorbell does");
+    pair_node(what, queue >> 6, 3'd3, 0, "the pair is applied before the node is offered, so no rung bit");
+
+    pair_offered(what, queue >> 6, "the queue is backlogged", offered);
+    if (offered) begin
+      pair_complete(what, 64, word);
+      if (word[21:8] != queue[13:0] || word[37:22] != start || word[53:38] != start)
+        fail($sformatf("%s: decision %h for queue %04h with S=%04h F=%04h, expected queue %04h with S=F=%04h",
+                       what, word, word[21:8], word[37:22], word[53:38], queue, start));
+      pair_quiet(what, 150, "an empty completion clears the flag of a queue rung before its decision, so no second decision comes");
+      charge = 16'(charge_whole(64, weight));
+      pair_flag(what, queue, 0, "an empty completion without the rung bit clears the flag", weight);
+      pair_tags(what, queue, start + charge, start + 2 * charge, "one charge of 64 bytes");
+      pair_node(what, queue >> 6, 3'd0, 0, "the node has no backlog");
+    end
+    pair_drops(what, drops);
+    pair_end(what, failures_before, $sformatf("one decision with S=F=%04h, flag clear after its empty completion", start));
+  endtask
+
+  // A set on lane 0 and a stop on lane 1 for one idle queue: the set restarts the tags, the stop
+  // decides the flag, and no decision comes.
+  task automatic pair_idle_stop(int queue, bit served);
+    string what;
+    logic [15:0] start;
+    logic [15:0] vtime;
+    logic [11:0] weight;
+    int failures_before;
+    what = $sformatf("queue %04h of node %02h, set on lane 0 and stop on lane 1%s", queue, queue >> 6,
+                     served ? ", served before" : "");
+    failures_before = failures;
+    if (served)
+      pair_serve(what, queue);
+    pair_restart(queue, start, vtime);
+
+    pair_bells(what, bell_word(queue), bell_word(queue, 0, 1), 0);
+    pair_quiet(what, 100, "the stop on lane 1 decides the flag, as one stop on an idle queue gives no decision");
+    pair_flag(what, queue, 0, "the stop on lane 1 decides the flag", weight);
+    pair_tags(what, queue, start, start, "the set on lane 0 applies first and restarts the tags");
+    pair_node(what, queue >> 6, 3'd0, 0, "the node has no backlog");
+    pair_quiet(what, 100, "the stop on lane 1 decides the flag, as one stop on an idle queue gives no decision");
+    pair_end(what, failures_before, $sformatf("no decision, flag clear, S=F=%04h", start));
+  endtask
+
+  // pick between two backlogged entities by the selection rule: 1 when the second wins
+  function automatic bit pair_second_wins(logic [31:0] first, logic [31:0] second, logic [15:0] vtime,
+                                          bit second_lower);
+    bit eligible[2];
+    logic [15:0] key[2];
+    eligible[0] = !ahead(first[15:0], vtime);
+    eligible[1] = !ahead(second[15:0], vtime);
+    if (eligible[0] != eligible[1])
+      return eligible[1];
+    key[0] = eligible[0] ? first[31:16] : first[15:0];
+    key[1] = eligible[0] ? second[31:16] : second[15:0];
+    if (key[0] == key[1])
+      return second_lower;
+    return earlier(key[1], key[0]);
+  endfunction
+
+  // Sets for two queues of one idle node in one cycle act as both applied at once: the node's search
+  // sees both, each queue has one decision, and none follows the two empty completions.
+  task automatic pair_two_queues(int node, bit same_group);
+    string what;
+    logic [63:0] word;
+    logic [31:0] drops;
+    logic [31:0] tags[2];
+    logic [31:0] value;
+    logic [15:0] start[2];
+    logic [15:0] vtime;
+    logic [11:0] weight;
+    int queue[2];
+    int order[2];
+    int failures_before;
+    bit offered;
+    queue[0] = node * 64 + below(64);
+    do
+      queue[1] = node * 64 + (same_group ? ((queue[0] % 64) & 56) + below(8) : below(64));
+    while (queue[1] == queue[0] || (!same_group && queue[1] >> 3 == queue[0] >> 3));
+    what = $sformatf("queues %04h and %04h of node %02h, %s", queue[0], queue[1], node,
+                     same_group ? "one group" : "two groups");
+    failures_before = failures;
+    reg_read(ADDR_DROPS, drops);
+    for (int k = 0; k < 2; k++)
+      pair_restart(queue[k], start[k], vtime);
+
+    pair_bells(what, bell_word(queue[0]), bell_word(queue[1]));
+    for (int k = 0; k < 2; k++) begin
+      pair_flag(what, queue[k], 1, "each set sets its queue's flag", weight);
+      pair_tags(what, queue[k], start[k], start[k], "each set restarts its queue as one doorbell does");
+    end
+    pair_node(what, node, 3'd3, 0, "both sets apply before the node is offered, so no rung bit");
+
+    // the node's search sees both queues, so selection orders them
+    for (int k = 0; k < 2; k++) begin
+      if (same_group)
+        tags[k] = {start[k], start[k]};
+      else
+        reg_read(16'h8800 + 16'(queue[k] >> 3), tags[k]);
+    end
+    order[0] = pair_second_wins(tags[0], tags[1], vtime, queue[1] < queue[0]) ? 1 : 0;
+    order[1] = 1 - order[0];
+
+    for (int round = 0; round < 2; round++) begin
+      int k;
+      pair_offered(what, node, round == 0 ? "both queues are backlogged" : "the other queue is still backlogged", offered);
+      if (!offered)
+        break;
+      k = dec_data[21:8] == queue[0][13:0] ? 0 : 1;
+      if (dec_data[21:8] != queue[k][13:0] || (round == 1 && k == order[0])) begin
+        fail($sformatf("%s: decision %h for queue %04h after %0d empty completions; each queue of the pair has exactly one",
+                       what, dec_data, dec_data[21:8], round));
+        break;
+      end
+      if (round == 0 && k != order[0])
+        fail($sformatf("%s: queue %04h decided first, expected queue %04h; the node's search sees both doorbells (tags %h and %h, V=%04h)",
+                       what, queue[k], queue[order[0]], tags[0], tags[1], vtime));
+      order[round] = k;
+      pair_complete(what, 64, word);
+      cycles(40);
+    end
+    pair_quiet(what, 150, "each queue's flag is cleared by its empty completion, so no zero-byte decision follows");
+    for (int k = 0; k < 2; k++)
+      pair_flag(what, queue[k], 0, "an empty completion without the rung bit clears the flag", weight);
+    reg_read(16'h9200 + 16'(node), value);
+    if (value[2:0] !== 3'd0)
+      fail($sformatf("%s: NODE_STATE[%02h] reads %h, expected idle", what, node, value));
+    pair_drops(what, drops);
+    pair_end(what, failures_before, $sformatf("queue %04h decided, then queue %04h, flags clear after their empty completions",
+                                              queue[order[0]], queue[order[1]]));
+  endtask
+
+  // A queue whose decision waits at the port is rung once or by two sets in one cycle. Either way the
+  // node's rung bit is set, the empty completion keeps the flag, and the queue is decided again. The
+  // outcome after that decision's zero-byte completion is returned, for the pair to be compared
+  // with one doorbell.
+  task automatic pair_waiting(int queue, bit paired, output bit cleared, output bit later);
+    string what;
+    logic [63:0] word;
+    logic [31:0] value;
+    logic [31:0] drops;
+    longint start;
+    int failures_before;
+    bit offered;
+    what = $sformatf("queue %04h of node %02h, decision waiting, %s", queue, queue >> 6,
+                     paired ? "set on both lanes" : "one set on lane 0");
+    failures_before = failures;
+    cleared = 0;
+    later = 0;
+    reg_read(ADDR_DROPS, drops);
+    pair_single(bell_word(queue), 20);
+    pair_offered(what, queue >> 6, "one doorbell on an idle queue gives a decision", offered);
+    if (!offered) begin
+      pair_end(what, failures_before, "");
+      return;
+    end
+    pair_node(what, queue >> 6, 3'd3, 0, "the node's decision waits at the port");
+
+    if (paired)
+      pair_bells(what, bell_word(queue), bell_word(queue));
+    else
+      pair_single(bell_word(queue));
+    pair_node(what, queue >> 6, 3'd3, 1, "a doorbell to a queue whose node is offered sets the rung bit");
+
+    // the empty completion keeps the flag and the queue is decided again
+    pair_complete(what, 64, word);
+    cycles(40);
+    reg_read(16'(queue), value);
+    if (!value[31])
+      fail($sformatf("%s: QUEUE_WEIGHT[%04h] reads %h after the empty completion, flag clear; an empty completion with the rung bit set keeps the flag",
+                     what, queue, value));
+    pair_offered(what, queue >> 6, "the queue stays backlogged", offered);
+    if (!offered || dec_data[21:8] != queue[13:0]) begin
+      if (offered)
+        fail($sformatf("%s: decision for queue %04h after the empty completion, expected queue %04h",
+                       what, dec_data[21:8], queue));
+      pair_end(what, failures_before, "");
+      return;
+    end
+    pair_complete(what, 0, word);
+
+    // compared with one doorbell by the caller
+    start = cycle;
+    while (cycle - start < 150 && !later) begin
+      @(posedge clk);
+      later = dec_valid === 1'b1;
+    end
+    if (later) begin
+      pair_take(what, word);
+      send_completion(completion_word(word, 0, 1), cycle + 2);
+      cycles(40);
+    end
+    reg_read(16'(queue), value);
+    cleared = !value[31];
+    pair_drops(what, drops);
+    pair_end(what, failures_before, $sformatf("rung bit set, flag kept by the first empty completion, %s and %s after the zero-byte one",
+                                              cleared ? "flag clear" : "flag set", later ? "a decision" : "no decision"));
+  endtask
+
+  task automatic run_doorbell_pairs();
+    int first;
+    int node;
+    int queue;
+    bit single_cleared;
+    bit single_later;
+    bit pair_cleared;
+    bit pair_later;
+    pair_cases = 0;
+    pair_cases_failed = 0;
+    mode = MODE_OFF;
+    dma_auto = 0;
+    ready_mode = READY_LOW;
+    first = below(PARTS);
+
+    // start each of the first two forms on queue 3190 of node c6, where the fault was seen
+    note("doorbell pairs: sets on both lanes for one idle queue");
+    for (int k = 0; k < 4; k++)
+      pair_idle_set(k == 0 ? 12688 : ((3 + k) % PARTS) * 4096 + below(4096), 0, k % 2 == 1);
+
+    note("doorbell pairs: a set on lane 0 and a stop on lane 1 for one idle queue");
+    for (int k = 0; k < 4; k++)
+      pair_idle_stop(k == 0 ? 12688 : ((3 + k) % PARTS) * 4096 + below(4096), k % 2 == 1);
+
+    note("doorbell pairs: a stop on lane 0 and a set on lane 1 for one idle queue");
+    for (int k = 0; k < 4; k++)
+      pair_idle_set(((first + k + 2) % PARTS) * 4096 + below(4096), 1, k % 2 == 0);
+
+    note("doorbell pairs: sets for two queues of one idle node");
+    for (int k = 0; k < 4; k++)
+      pair_two_queues(((first + k + 3) % PARTS) * 64 + below(64), k % 2 == 1);
+
+    note("doorbell pairs: sets on both lanes for a queue whose decision waits, against one set");
+    for (int k = 0; k < 4; k++) begin
+      node = ((first + k) % PARTS) * 64 + below(64);
+      queue = node * 64 + below(64);
+      pair_waiting(((node + 1 + below(63)) % 64 + (node & ~63)) * 64 + below(64), 0, single_cleared, single_later);
+      pair_waiting(queue, 1, pair_cleared, pair_later);
+      if (single_cleared != pair_cleared || single_later != pair_later)
+        fail($sformatf("doorbell pairs: queue %04h ends with its flag %s and %s after the zero-byte completion, where one doorbell ends with its flag %s and %s",
+                       queue, pair_cleared ? "clear" : "set", pair_later ? "a decision" : "no decision",
+                       single_cleared ? "clear" : "set", single_later ? "a decision" : "no decision"));
+    end
+
+    note($sformatf("doorbell pairs: %0d cases, %0d failed", pair_cases, pair_cases_failed));
+  endtask
+
+  // Run: a weight write whose acknowledge meets the fall of rst_n
+
+  // reg_clk runs at 10 ns, so the edge after a falling one comes 5 ns later
+  localparam real RACE_HALF_NS = 5.0;
+
+  bit     race_watch = 0;
+  // set by the race script's probe: the port sees done with the request pending and the core live
+  logic   race_port_ready = 1'b0;
+  bit     race_zero = 0;
+  int     race_rises = 0;
+  int     race_rises_idle = 0;
+  real    race_rise_ns = 0.0;
+  longint race_rise_cycle = -1;
+  int     race_at_edge = 0;
+  int     race_again = 0;
+  int     race_failed = 0;
+
+  always @(posedge reg_ack) begin
+    if (race_watch) begin
+      race_rises++;
+      race_rise_ns = $realtime;
+      race_rise_cycle = cycle;
+      if (reg_req !== 1'b1)
+        race_rises_idle++;
+    end
+  end
+
+  task automatic race_raise(input bit write, input logic [15:0] addr, input logic [31:0] data, output int rises);
+    @(negedge reg_clk);
+    reg_write = write;
+    reg_addr = addr;
+    reg_wdata = data;
+    @(negedge reg_clk);
+    reg_req = 1;
+    rises = race_rises;
+  endtask
+
+  // Lower the request at the first falling reg_clk edge that sees reg_ack high, wait for reg_ack to
+  // fall, and check that it rose exactly once for the request.
+  task automatic race_finish(input string what, input string access, input int rises,
+                             output logic [31:0] rdata, output real ack_ns, output bit acked);
+    acked = 0;
+    rdata = 'x;
+    ack_ns = 0.0;
+    for (int waited = 0; waited < 200 && !acked; waited++) begin
+      @(negedge reg_clk);
+      if (reg_ack === 1'b1) begin
+        acked = 1;
+        rdata = reg_rdata;
+        ack_ns = race_rise_ns;
+      end
+    end
+    reg_req = 0;
+    if (!acked) begin
+      fail($sformatf("%s: no reg_ack for the %s within 200 reg_clk cycles", what, access));
+      return;
+    end
+    for (int waited = 0; waited < 200 && reg_ack !== 1'b0; waited++)
+      @(negedge reg_clk);
+    if (reg_ack !== 1'b0)
+      fail($sformatf("%s: reg_ack stuck high after the %s", what, access));
+    if (race_rises - rises != 1)
+      fail($sformatf("%s: reg_ack rose %0d times for the %s, expected once", what, race_rises - rises, access));
+  endtask
+
+  // Raise a weight write, or an ID read, and assert rst_n for 16 cycles at an offset from the reg_clk
+  // edge at which reg_ack would rise, positive before it. After init, read ID and the weight, the
+  // weight first after a read, so that an access served twice shows in either order.
+  task automatic race_trial(int index, int offset_ps, bit read);
+    string what;
+    string outcome;
+    string access;
+    int queue;
+    int rises;
+    int edges;
+    int failures_before;
+    logic [11:0] weight;
+    logic [11:0] expected;
+    logic [31:0] value;
+    logic [31:0] weight_read;
+    real edge_ns;
+    real ack_ns;
+    bit found;
+    bit acked;
+    bit at_edge;
+
+    failures_before = failures;
+    queue = below(QUEUES);
+    do
+      weight = 12'(between(1, 4095));
+    while (weight == 12'd512);
+    if (index == 0) begin
+      queue = 'h38d2;
+      weight = 12'hf2f;
+    end
+    access = read ? "ID read" : "write";
+    what = $sformatf("trial %0d, %s, rst_n %0d ps %s the edge", index,
+                     read ? "ID read" : $sformatf("QUEUE_WEIGHT[%04h] = %0d", queue, weight),
+                     offset_ps > 0 ? offset_ps : -offset_ps, offset_ps > 0 ? "before" : "after");
+    wait (!reg_busy && !core_down);
+    reg_busy = 1;
+    if (read)
+      race_raise(0, ADDR_ID, 0, rises);
+    else
+      race_raise(1, 16'(queue), {20'd0, weight}, rises);
+
+    // The port raises reg_ack at the first edge that sees done with the request pending and the
+    // core live, so that edge is the one after the falling edge at which these are first seen.
+    found = 0;
+    edges = 1;
+    while (edges < 40 && !found) begin
+      @(negedge reg_clk);
+      edges++;
+      found = race_port_ready === 1'b1 && reg_ack === 1'b0;
+    end
+    if (!found) begin
+      fail($sformatf("%s: done never reached the port within 40 reg_clk cycles of the request", what));
+      race_finish(what, access, rises, value, ack_ns, acked);
+      reg_busy = 0;
+      race_failed++;
+      return;
+    end
+    edge_ns = $realtime + RACE_HALF_NS;
+
+    fork
+      begin
+        #(RACE_HALF_NS - real'(offset_ps) / 1000.0);
+        core_reset_assert();
+        forget_traffic();
+        cycles(16);
+        core_reset_release();
+        epoch_now = epoch_now + 9'd1;
+        reset_checkers(0);
+        wait_init();
+      end
+      race_finish(what, access, rises, value, ack_ns, acked);
+    join
+    reg_busy = 0;
+
+    // The access ends in one of the interface's two cases: acknowledged at the edge, where rst_n
+    // falls within the flops' setup, so that init undoes a write, or held and performed again after
+    // init.
+    at_edge = acked && ack_ns > edge_ns - 0.0005 && ack_ns < edge_ns + 0.0005;
+    expected = 12'd512;
+    if (!acked) begin
+      outcome = "no acknowledge";
+    end else if (at_edge) begin
+      outcome = "acknowledged at the edge";
+      race_at_edge++;
+    end else if (race_rise_cycle > init_end_at) begin
+      outcome = $sformatf("acknowledged %0d cycles after init", race_rise_cycle - init_end_at);
+      if (!read)
+        expected = weight;
+      race_again++;
+    end else begin
+      outcome = $sformatf("acknowledged at %0.3f ns", ack_ns);
+      fail($sformatf("%s: reg_ack rose at %0.3f ns, %0.3f ns after the edge and before init ended; an access pending at the reset is completed after init",
+                     what, ack_ns, ack_ns - edge_ns));
+    end
+    if (acked && read && value !== ID_VALUE)
+      fail($sformatf("%s: the ID read %s returns %h, expected %h", what, outcome, value, ID_VALUE));
+    if (acked && offset_ps < 0 && !at_edge)
+      fail($sformatf("%s: rst_n fell after the edge at %0.3f ns, and reg_ack did not rise at it (%s)",
+                     what, edge_ns, outcome));
+    if (acked && offset_ps > 0 && at_edge && race_zero)
+      fail($sformatf("%s: with no flop delays, reg_ack rose at the edge at %0.3f ns although rst_n fell before it",
+                     what, edge_ns));
+
+    // ID and the weight, each acknowledged once with its own data
+    for (int step = 0; step < 2; step++) begin
+      if ((step == 0) != read) begin
+        race_raise(0, ADDR_ID, 0, rises);
+        race_finish(what, "ID read after init", rises, value, ack_ns, acked);
+        if (acked && value !== ID_VALUE)
+          fail($sformatf("%s: the ID read after init returns %h, expected %h (%s %s)", what, value, ID_VALUE,
+                         access, outcome));
+      end else begin
+        race_raise(0, 16'(queue), 0, rises);
+        race_finish(what, "weight read after init", rises, weight_read, ack_ns, acked);
+        if (acked && weight_read[11:0] !== expected)
+          fail($sformatf("%s: QUEUE_WEIGHT[%04h] reads %0d after init, expected %0d (%s %s)",
+                         what, queue, weight_read[11:0], expected, access, outcome));
+      end
+    end
+    repeat (4)
+      @(negedge reg_clk);
+    if (race_rises_idle != 0) begin
+      fail($sformatf("%s: reg_ack rose %0d times with reg_req low", what, race_rises_idle));
+      race_rises_idle = 0;
+    end
+    if (failures != failures_before)
+      race_failed++;
+    note($sformatf("%s: rising edge %0d after reg_req, %s %s, weight %0d after init%s", what, edges, access, outcome,
+                   weight_read[11:0], failures != failures_before ? ", FAILED" : ""));
+  endtask
+
+  task automatic run_reg_race();
+    int index;
+    int after[$];
+    race_zero = $test$plusargs("race_zero");
+    mode = MODE_OFF;
+    dma_auto = 0;
+    ready_mode = READY_LOW;
+    race_watch = 1;
+    note(race_zero ? "control: every flop and gate enable of the register port with no delay"
+                   : "flops and gate enables of the register port with their own delays");
+
+    // writes at every picosecond before the edge, reads at every third, and a few of each after it
+    index = 0;
+    for (int offset = 1; offset <= 40; offset++) begin
+      race_trial(index, offset, 0);
+      index++;
+      if (offset % 3 == 1) begin
+        race_trial(index, offset, 1);
+        index++;
+      end
+    end
+    after = '{1, 2, 5, 20};
+    foreach (after[i]) begin
+      race_trial(index, -after[i], i % 2 == 1);
+      index++;
+    end
+    race_watch = 0;
+    note($sformatf("%0d trials: %0d accesses acknowledged at the edge, %0d performed again after init, %0d trials failed",
+                   index, race_at_edge, race_again, race_failed));
+    $display("FIGURE reg_race_at_edge %0d", race_at_edge);
+    $display("FIGURE reg_race_again %0d", race_again);
+  endtask
+
   // Run: the port cases one after another, each from a core reset
 
   task automatic ports_next();
@@ -4627,6 +5275,8 @@ module txs_tb;
     run_reset_write();
     ports_next();
     run_stray_copy();
+    ports_next();
+    run_doorbell_pairs();
   endtask
 
   initial begin
@@ -4659,6 +5309,8 @@ module txs_tb;
       "reset_edges": run_reset_edges();
       "reset_write": run_reset_write();
       "stray_copy": run_stray_copy();
+      "doorbell_pairs": run_doorbell_pairs();
+      "reg_race": run_reg_race();
       "ports": run_ports();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
