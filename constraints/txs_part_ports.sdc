@@ -29,8 +29,8 @@ set_input_delay {*}$clk_mean -max $station_budget [get_ports cand_credit]
 set_input_delay {*}$clk_mean -min 0 [get_ports cand_credit]
 
 # Time the doorbells
-set_input_delay {*}$clk_mean -max $station_budget [get_ports {db_valid db_queue[*] db_restart db_stop}]
-set_input_delay {*}$clk_mean -min 0 [get_ports {db_valid db_queue[*] db_restart db_stop}]
+set_input_delay {*}$clk_mean -max $station_budget [get_ports {db_valid db_queue[*] db_restart db_stop db_pair}]
+set_input_delay {*}$clk_mean -min 0 [get_ports {db_valid db_queue[*] db_restart db_stop db_pair}]
 set_output_delay {*}$clk_mean -max $station_budget [get_ports db_credit]
 set_output_delay {*}$clk_mean -min 0 [get_ports db_credit]
 

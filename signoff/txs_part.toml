@@ -116,3 +116,9 @@ fails = "bench:run/test=corner_cases"
 name = "d1_doorbell_claims_released_node"
 patch = "tests/faults/d1_doorbell_claims_released_node.patch"
 fails = "bench:run/test=doorbell_stream"
+
+# Port defect of release 2.1 put back in the partition's RTL
+[[fault]]
+name = "d6_pair_released"
+patch = "tests/faults/d6_pair_released.patch"
+fails = "bench:run/test=ports"

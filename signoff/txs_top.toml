@@ -81,25 +81,38 @@ reason = "read data, stable while done is high, captured when the synchronized d
 # Resets, asserted asynchronously and released through txs_reset_sync. Test
 # mode bypasses the synchronizers, but the shift mode is not searched, since
 # it holds every scan enable at 1.
-# The core's port flops clear at once when rst_n falls, and the register
-# port holds off an acknowledge as soon as it does. The raw reset reaches them
-# through the synchronizers' clear, by design, so they form no chain. The
-# testbench's reset_edges and reset_write runs test the behaviour, and the
+# The core's port flops clear at once when rst_n falls. The raw reset reaches
+# them through u_core_reset_sync's clear, by design, so they form no chain.
+# The testbench's reset_edges and reset_write runs test the behaviour, and the
 # slack check times their recovery and removal.
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-to = ["u_dec_out.dec_valid", "u_db_intake.db0_ready", "u_db_intake.db1_ready", "u_reg_port.pending",
-  "u_reg_port.reg_ack", "u_reg_port.cut", "u_reg_port.u_rdata_gate.u_icg.ENA"]
+to = ["u_dec_out.dec_valid", "u_db_intake.db0_ready", "u_db_intake.db1_ready"]
 modes = ["func"]
-reason = "asynchronous assertion of the core reset at the port: u_core_reset_sync's output clears dec_valid, db0_ready and db1_ready, so that no transfer is taken at a clk edge while rst_n is low, and u_core_live_sync's output keeps the register port from finishing an access, so that an access whose acknowledge had not risen when rst_n fell is served again after init; both are released synchronously, two clock edges after rst_n"
+reason = "asynchronous assertion of the core reset at the port: u_core_reset_sync's output clears dec_valid, db0_ready and db1_ready, so that no transfer is taken at a clk edge while rst_n is low; the clear is released synchronously, two clock edges after rst_n"
+
+# reg_ack alone takes the core reset through logic, from u_core_live_sync's
+# output, and decides at one reg_clk edge whether the access ended before the
+# reset; pending follows it a cycle later, the read data is captured while the
+# access waits, and cut takes the reset through live. The
+# synchroniser scheme needs two stages, and a second stage would let reg_ack
+# rise after rst_n, so the entry rests on its reason. The race test
+# (tests/reg_race) gives each port flop its own delay from its logic and
+# checks the port's answers with rst_n falling around the acknowledging edge.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_reg_port.reg_ack"]
+modes = ["func"]
+reason = "asynchronous assertion of the core reset at the register port: reg_ack rises only while u_core_live_sync shows the core out of reset, so an access whose acknowledge had not risen when rst_n fell is served again after init; where rst_n falls within an edge's setup time only reg_ack may resolve either way, with a full reg_clk period to settle before the host or any flop samples it; pending takes the outcome from reg_ack, the read data is captured whatever core_live shows, and cut takes the reset through live, so the port cannot disagree with itself"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_live_sync.*"]
+to = ["u_core_live_sync.*", "u_reg_port.live"]
 modes = ["func"]
-reason = "outside pin, asynchronous to reg_clk, released into reg_clk through u_core_live_sync, which tells the register port that the core is in reset"
+reason = "outside pin, asynchronous to reg_clk, released into reg_clk through u_core_live_sync, which tells the register port that the core is in reset, and its next stage live, through which the port's cut follows it"
 
 [[crossing]]
 scheme = "reset"
@@ -189,3 +202,12 @@ fails = "bench:run/test=ports"
 name = "d5_outstanding_at_issue"
 patch = "tests/faults/d5_outstanding_at_issue.patch"
 fails = "bench:run/test=ports"
+
+# Port defect of release 2.1 put back in the top's RTL. A simulation without
+# delays cannot show it, so the race test, which gives each port flop its own
+# delay from its logic, is the check that must catch it.
+[[fault]]
+name = "d7_port_flops_disagree"
+patch = "tests/faults/d7_port_flops_disagree.patch"
+command = "bash tests/reg_race/run.sh"
+says = "reg_race: failed"
