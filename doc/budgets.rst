@@ -96,7 +96,7 @@ register. The scan pins follow their own rule (see Scan pins).
      - 559.9 ps
      - 5,000 ps
    * - doorbells
-     - ``db_valid``, ``db_queue``, ``db_restart``, ``db_stop``
+     - ``db_valid``, ``db_queue``, ``db_restart``, ``db_stop``, ``db_pair``
      - ``db_credit``
      - 50% of the period
      - 559.9 ps

@@ -508,3 +508,63 @@ pipeline's stages, the throughput or the completion-to-decision latency.
        path).
      - ``+test=ports`` (stray_copy), fault ``d5_outstanding_at_issue``.
      - fixed, r45
+
+Port defects of release 2.1
+---------------------------
+
+Three of the mends of release 2.1 brought in problems of their own, seen at
+the ports of ``txs_top``. Each mend below is at the cause, keeps the mend of
+release 2.1 that it touches, and has a fault under ``tests/faults/`` that
+puts the defect back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 20 8
+
+   * - defect
+     - failing case
+     - severity
+     - fix in the design
+     - covered by
+     - result
+   * - D6
+     - Two doorbells taken in one cycle for one idle queue. Lane 0's
+       doorbell leaves the node stale, the D1 hold keeps lane 1's back
+       while the refresh searches the node and again while level B offers
+       it, and lane 1's then applies to an offered node. A set doorbell
+       sets the rung bit, so the empty completion keeps the flag and a
+       second decision follows. A stop clears the flag of a queue whose
+       decision is on its way.
+     - high
+     - The top marks lane 0's doorbell when lane 1's is for the same node
+       (``db_pair``). The marked doorbell hands its claim on the node to
+       the next one instead of releasing it, so nothing reaches the node
+       between the two (Completion path, interface, Doorbell word).
+     - ``+test=doorbell_pairs``, also the last case of ``+test=ports``, fault
+       ``d6_pair_released``.
+     - fixed, r49
+   * - D7
+     - ``rst_n`` falls within the setup time of the ``reg_clk`` edge at
+       which a write is acknowledged. ``pending``, ``reg_ack``, ``cut`` and
+       the read-data gate each take the core reset through their own logic,
+       and with a longer path to ``reg_ack`` it rises while ``pending``
+       stays 1. The next request is then acknowledged by the repeated
+       write's done, with that write's data.
+     - medium
+     - Only ``reg_ack`` takes ``core_live`` through logic. ``pending``
+       follows ``reg_ack`` a cycle later, the read data is captured while
+       the access waits, and ``cut`` takes the reset through ``live``, a
+       plain next stage of the synchronizer (Clocks and modes).
+     - ``tests/reg_race/run.sh``, which gives each port flop its own delay
+       from its logic, fault ``d7_port_flops_disagree``.
+     - fixed, r49
+   * - D8
+     - ``dec_valid``, ``db0_ready`` and ``db1_ready`` are built from the
+       kit's flop with an asynchronous clear, which has no scan twin, and
+       stay off the scan chains.
+     - medium
+     - Each takes a scan multiplexer (AO22) in front of D, and ``test_mode``
+       holds its clear off (Clocks and modes).
+     - The scan shift test, which counts the flops on the chains against
+       the netlists' flops and fails on release 2.1's top netlist.
+     - fixed, r49

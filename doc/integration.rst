@@ -399,7 +399,12 @@ interface, Resets). After the release of ``rst_n`` the core runs its
 soon as ``rst_n`` is asserted and stay 0 until init ends, and completions
 are dropped. ``STATUS[0]`` reads 1 once init is done. A register access made
 earlier completes after it, and one whose ``reg_ack`` had not risen when
-``rst_n`` was asserted is performed again after init.
+``rst_n`` was asserted is performed again after init. Init writes every
+weight back to its reset value, so you write the weights again after a core
+reset. A write acknowledged before the reset is undone, and that includes a
+write acknowledged at the ``reg_clk`` edge at which ``rst_n`` falls, which
+can go either way when ``rst_n`` falls within that edge's setup time. A
+write still pending then is performed after init and stays.
 
 A core reset alone advances the epoch. Decisions that the DMA holds at that
 moment become stale, and their completions are dropped and counted in

@@ -208,7 +208,9 @@ doorbells after those already taken. When the queues have room for one more
 only, one ready is 1, lane 0's and lane 1's in turn, so that both lanes are
 served while both offer. A doorbell taken on either lane therefore always
 fits. Doorbells apply in the order they are taken, lane 0 first within a
-cycle. A doorbell takes effect at most 1,100 cycles after its transfer
+cycle. Two doorbells taken in one cycle for one node, on one queue or on two
+of its queues, are applied one after the other with no search of the node
+between them, so they act as both applied at once. A doorbell takes effect at most 1,100 cycles after its transfer
 (Menkent-TXS specification, Completion path).
 
 A doorbell for a queue whose flag is already set changes nothing, unless its
@@ -371,7 +373,10 @@ released through two-flop synchronizers.
        that no transfer happens at a ``clk`` edge while it is low, and stay
        0 until init ends. Completions are dropped. A register access that is
        pending, that is whose ``reg_ack`` has not risen when ``rst_n`` is
-       asserted, is performed again and completed after init.
+       asserted, is performed again and completed after init. Where ``rst_n``
+       falls within the setup time of the ``reg_clk`` edge at which
+       ``reg_ack`` would rise, either can happen, and the access is still
+       acknowledged once, with its own data.
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles
      - clears the register port: ``reg_ack`` falls. The core abandons any

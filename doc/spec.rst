@@ -381,6 +381,14 @@ A doorbell or a weight write below such a node waits for those two cycles,
 so that a stream of them cannot hold the node from one operation to the
 next and keep it from being offered or searched.
 
+Two doorbells taken in one cycle for one node reach the partition one after
+the other, and the top marks the first (``db_pair``). When the first has
+written, it hands its claim on the node to the second instead of releasing
+the node, and the second issues next on that claim and releases the node as
+usual. No refresh, offer or other operation reaches the node between the
+two, so they give the outcome of both applied at once, and the two-cycle
+hold follows the second.
+
 A doorbell takes effect in its partition's write stage, 7 cycles after its
 transfer without contention. Under load it waits in the top's queue of its
 partition (8 entries) and in the partition's own queue (4 entries), which
@@ -556,8 +564,14 @@ Clocks and modes
 Every flop array with an enable sits behind a clock gate (``txs_clock_gate``)
 whose test enable is ``scan_en``. The data registers of each pipeline stage
 count as such an array: they load only with the stage's valid operation and
-hold their value otherwise, so no reader may use them without that valid. Every flop is a scan flop. Synchronizers and
-reset synchronizers are bypassed when ``test_mode`` is 1. Each partition has
+hold their value otherwise, so no reader may use them without that valid.
+
+Every flop is on a scan chain except the stages of the three reset
+synchronizers, which ``test_mode`` bypasses, as it bypasses the other
+synchronizers. The kit's only flop with an asynchronous clear has no scan
+twin, so the port flops that ``rst_n`` clears at once (``dec_valid``,
+``db0_ready``, ``db1_ready``) take a scan multiplexer in front of D, and
+``test_mode`` holds their clear off. Each partition has
 four chains on ``scan_in[3:0]`` and ``scan_out[3:0]``; the top has four of
 its own (three on ``clk``, one on ``reg_clk``), so the top ports are
 ``scan_in[19:0]`` and ``scan_out[19:0]``.
@@ -630,6 +644,10 @@ register stage each way.
      - in
      - 1, 12, 1, 1
      - a doorbell for queue ``q[11:0]`` of this partition
+   * - ``db_pair``
+     - in
+     - 1
+     - the next doorbell was taken in the same cycle for the same node
    * - ``db_credit``
      - out
      - 1
@@ -908,6 +926,17 @@ inputs, which the 5% OCV then widens.
 register port logic at the spine's foot. It has no phase relation to
 ``clk``. Every crossing between the two clocks, and every asynchronous reset
 input, is bounded by a maximum delay of one ``clk`` period (1.1198 ns).
+
+The register port sees the core reset through a synchronizer of its own on
+``reg_clk``, whose output falls at once with ``rst_n``. Only ``reg_ack``
+takes that output through logic: it rises only while the core is out of
+reset. ``pending`` follows ``reg_ack`` a cycle later, the read data is
+captured while the access waits for its acknowledge, and the flag that holds
+off a ``done`` left from before the reset takes the core reset through a
+plain next stage of the synchronizer. Where ``rst_n``
+falls within the setup time of a ``reg_clk`` edge, ``reg_ack`` may resolve
+either way there, and the port then either acknowledges the access with its
+data or keeps it pending for the core to serve after init, never a mix.
 
 In shift mode both clocks run at 10 ns through the same trees. ``scan_en``
 opens every clock gate and ``test_mode`` bypasses the synchronizers. No scan
