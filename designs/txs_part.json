@@ -37,7 +37,8 @@
       "+test=registers",
       "+test=quiescent",
       "+test=partitions",
-      "+test=doorbell_stream"
+      "+test=doorbell_stream",
+      "+test=doorbell_pairs"
     ]
   },
   "spec": "doc/spec.rst",

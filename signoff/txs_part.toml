@@ -121,4 +121,4 @@ fails = "bench:run/test=doorbell_stream"
 [[fault]]
 name = "d6_pair_released"
 patch = "tests/faults/d6_pair_released.patch"
-fails = "bench:run/test=ports"
+fails = "bench:run/test=doorbell_pairs"
