@@ -145,13 +145,13 @@ It compares the setup and hold slack of every data port and the late and
 early clock-to-output of every output, and fails when a view differs from its
 netlist by more than 2 ps, or when a clock-to-output of the netlist or of the
 views does not rise from FF over TT to SS. The 2 ps is a fifth of the
-block's hold margin at FF (+9.8 ps in run r48) and under a tenth of the 23 ps
+block's hold margin at FF (+10.1 ps in run r50) and under a tenth of the 23 ps
 that a driving cell on the clock port adds to every arc, and it leaves room for
 the table interpolation of the views. You find every port's figures in
 ``build/handoff_timing/<level>/ports.tsv``.
 
 The views' known differences from their netlists are given below, from the
-hand-off of run r48. A pessimistic figure is a slack that the view gives
+hand-off of run r50. A pessimistic figure is a slack that the view gives
 lower, or a late clock-to-output that it gives later, or an early one
 sooner, than the netlist with its SPEF.
 
@@ -164,28 +164,28 @@ sooner, than the netlist with its SPEF.
      - most optimistic
    * - ``txs_part``
      - SS
-     - 0.96 ps, ``cfg_rdata[2]`` setup
-     - 0.20 ps, ``cfg_rdata[14]`` hold
+     - 0.94 ps, ``cfg_rdata[5]`` setup
+     - 0.21 ps, ``cfg_rdata[12]`` hold
    * - ``txs_part``
      - TT
-     - 0.63 ps, ``cfg_rdata[4]`` setup
-     - 0.13 ps, ``cfg_rdata[12]`` hold
+     - 0.73 ps, ``cfg_rdata[10]`` setup
+     - 0.18 ps, ``cfg_wdata[2]`` setup
    * - ``txs_part``
      - FF
-     - 0.59 ps, ``cfg_rdata[6]`` setup
-     - 0.06 ps, ``cfg_rdata[13]`` hold
+     - 0.53 ps, ``cfg_rdata[2]`` setup
+     - 0.20 ps, ``cfg_rdata[20]`` hold
    * - ``txs_top``
      - SS
-     - 1.08 ps, ``scan_out[12]`` setup
-     - 0.15 ps, ``scan_out[9]`` hold
+     - 1.08 ps, ``scan_out[8]`` setup
+     - 0.21 ps, ``db1_ready`` hold
    * - ``txs_top``
      - TT
-     - 0.96 ps, ``scan_out[8]`` late clock-to-output
-     - 0.04 ps, ``scan_out[18]`` hold
+     - 0.95 ps, ``scan_out[16]`` late clock-to-output
+     - 0.04 ps, ``cpl_data[24]`` hold
    * - ``txs_top``
      - FF
-     - 0.81 ps, ``scan_out[8]`` late clock-to-output
-     - 0.08 ps, ``reg_rdata[2]`` late clock-to-output
+     - 0.76 ps, ``scan_out[13]`` setup
+     - 0.09 ps, ``reg_rdata[15]`` setup
 
 The views of release 1.0 were written with the router's own timing of gates
 whose inputs share a net, and were up to 13.2 ps pessimistic at the reset
@@ -203,17 +203,17 @@ rejected. It needs a built hand-off and took 25 minutes in run r29.
 What each view has passed
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Run r48, the release run of release 2.1, holds the sign-off command's whole
+Run r50, the release run of release 2.2, holds the sign-off command's whole
 runs of the partition and the block under the release bars, on the layouts
-that ``make signoff`` built from a clean checkout of 472ecc8 (partition GDS
-``2611c3a4``, top ``1b93ba78``), with the scan shift of every chain, the
-reset and register tests, ``make checks``, which give the flat figures, the
+that ``make signoff`` built from a clean checkout of 2c210f1 (partition GDS
+``df231641``, top ``d4c5f2f5``), with the scan shift of every chain, the
+reset, register and race tests, ``make checks``, which give the flat figures, the
 equivalence proofs of both final netlists and the comparison of the
 abstract with release 1.2's. These are new layouts, so the runs of earlier
-releases (r22 to r44) stand for release 2.0 and before only. DRC draws on
-the new layouts have checked 248 of the partition's 378 windows and
+releases (r22 to r48) stand for release 2.1 and before only. DRC draws on
+the new layouts have checked 219 of the partition's 378 windows and
 333 of the top's 1,665, with no judged marker, and the rest have not
-been checked (r48).
+been checked (r50).
 
 .. list-table::
    :header-rows: 1
@@ -222,51 +222,51 @@ been checked (r48).
      - passed
      - caveats
    * - GDS, both levels
-     - DRC and LVS of r48 (partition, and block with the partitions merged)
-     - DRC covered 248 of the partition's 378 windows and 333 of
-       the block's 1,665 on these layouts (r48), and the rest are
+     - DRC and LVS of r50 (partition, and block with the partitions merged)
+     - DRC covered 219 of the partition's 378 windows and 333 of
+       the block's 1,665 on these layouts (r50), and the rest are
        unchecked. The GDS is streamed without dates, so the same layout
        gives the same checksum.
    * - partition LEF and abstract Liberty
-     - the block's layout and its sign-off (r48), which read them
+     - the block's layout and its sign-off (r50), which read them
      - the memory arcs rest on typical views
    * - partition hand-off Liberty
      - the reader checks, and the timing reader against the partition's
-       netlist and SPEF at each corner (r48)
-     - within 0.96 ps of the netlist (table above), and the memory arcs rest
+       netlist and SPEF at each corner (r50)
+     - within 0.94 ps of the netlist (table above), and the memory arcs rest
        on typical views
    * - block LEF and Liberty
      - the reader checks, and the timing reader, which times each Liberty
-       view against the block's netlist and SPEF at its corner (r48)
+       view against the block's netlist and SPEF at its corner (r50)
      - within 1.08 ps of the netlist (table above)
    * - netlists
      - the sign-off's comparisons of the final database with the
        synthesized netlist and of that with the RTL, the project's proofs
        of both final netlists against the RTL, and the scan shift of every
-       chain on the same netlists (r48)
+       chain on the same netlists (r50)
      - the comparison with the RTL holds with ``scan_en`` at 0, and rests
        the charge products (50 compare points in the partition, 32 in the
        top) on random cycles rather than on a proof
    * - partition SPEF
-     - the flat timing and clock checks, which read these files (r48,
+     - the flat timing and clock checks, which read these files (r50,
        ``make checks``)
      - the kit has one set of extraction rules, so the three corners'
        files hold the same parasitics and differ only in node order and
        rounding
    * - block SPEF
-     - the reader checks, and the timing reader's netlist side (r48)
+     - the reader checks, and the timing reader's netlist side (r50)
      - the flat checks extract the block again from the same database, so
        they did not read these files
    * - SDC, both levels
      - the reader checks only. The sign-off's constraint checks passed on
-       the mode files in ``constraints/`` (r48), from which these are
+       the mode files in ``constraints/`` (r50), from which these are
        written.
      - budgets only, without uncertainty, derates or drivers
    * - H-tree script
-     - it built the top of r48 and the clock figures below
+     - it built the top of r50 and the clock figures below
      - it runs inside the flow, on the placed top and its settings
    * - flat timing and clock reports
-     - ``make checks`` on the layouts of r48
+     - ``make checks`` on the layouts of r50
      - the block's parasitics come from the checks' own extraction
 
 Ports and budgets
@@ -336,13 +336,13 @@ You connect your clock tree to the ``clk`` pin at x = 220.284 um, which lies
 on the spine's centre line. The pin drives one input, that of the H-tree's
 first buffer (``htree_foot``, a ``BUFx12f_ASAP7_75t_SL``), which is placed
 in the spine's first row 10.8 um north of the pin. The figures below are
-measured flat across both levels with extracted parasitics (run r48 and
+measured flat across both levels with extracted parasitics (run r50 and
 ``make checks``, reports in ``build/handoff/clock``), from the ``clk`` pin.
 The tap arrivals are taken at each partition's first clock cell, so they
 include the partition's own wire from its pin. At the partition pins
 themselves the top's clock report (``clock_final.rpt``) gives a spread of
-1.3 ps at every corner, with the taps reached 146 to 147 ps after the pin at
-SS, 111 to 112 ps at TT and 92 to 94 ps at FF.
+0.7 to 0.9 ps, with the taps reached 137.0 to 137.7 ps after the pin at SS,
+103.3 to 104.1 ps at TT and 85.0 to 85.9 ps at FF.
 
 .. list-table::
    :header-rows: 1
@@ -354,19 +354,19 @@ SS, 111 to 112 ps at TT and 92 to 94 ps at FF.
      - FF
    * - insertion delay, ``clk`` pin to any register or macro clock pin
      - 600 ps
-     - 452.8 ps
-     - 342.8 ps
-     - 284.1 ps
+     - 432.3 ps
+     - 321.8 ps
+     - 263.5 ps
    * - skew, flat across both levels
      - 100 ps
-     - 84.0 ps
-     - 65.4 ps
-     - 56.4 ps
+     - 67.2 ps
+     - 48.1 ps
+     - 41.2 ps
    * - spread of the H-tree's tap arrivals
      - 15 ps at every corner
-     - 13.5 ps
-     - 13.2 ps
-     - 13.2 ps
+     - 8.5 ps
+     - 8.3 ps
+     - 8.3 ps
 
 The Liberty views give every port arc from its clock pin (``clk`` or
 ``reg_clk``), so they include the block's insertion delay, and you time the
@@ -432,18 +432,16 @@ edges as supply pin shapes. You connect the chip grid to the M9 straps.
 The static drop inside the block is at most 2.5% per rail from its M9 pins,
 1.0% in the partitions and 1.5% in the top grid (Menkent-TXS specification,
 Power). The drop of the chip grid up to those pins comes on top and is yours
-to budget. The block itself uses 2.21% of its 2.5% on ``VDD`` and 1.94% on
+to budget. The block itself uses 2.17% of its 2.5% on ``VDD`` and 1.94% on
 ``VSS`` (table below).
 
 The power comes from the sustained workload on the final netlist at TT. The
 power analysis counts each macro at the specification's fixed figure and
 adds the internal power that its abstract Liberty view gives for the
 workload, so the macro power is an estimate. In the sign-off's power report
-of release 2.1 (r48) a partition's macros take 59.5 mW (22 mW fixed and
-37.5 mW from Liberty) and its cells 5.8 mW, and the top's two register
-files take 12.9 mW and its cells 4.3 mW. The workload takes 52,408 ns, where
-release 2.0's took 62,778 ns, because its opening phase now takes doorbells
-on both lanes, so its busy phase weighs more in the average.
+of release 2.2 (r50) a partition's macros take 59.5 mW (22 mW fixed and
+37.5 mW from Liberty) and its cells 5.6 mW, and the top's two register
+files take 12.9 mW and its cells 4.3 mW. The workload takes 52,448 ns.
 
 .. list-table::
    :header-rows: 1
@@ -452,17 +450,17 @@ on both lanes, so its busy phase weighs more in the average.
      - value
      - run
    * - power of one partition, sustained workload at TT
-     - 65.37 mW (64.69 mW in release 2.0)
-     - r48
+     - 65.17 mW (65.37 mW in release 2.1)
+     - r50
    * - power of the block, each partition at its own figure
-     - 278.7 mW (275.5 mW in release 2.0)
-     - r48
+     - 277.8 mW (278.7 mW in release 2.1)
+     - r50
    * - static drop, ``VDD``
-     - 2.21% (0.83% in the partition, 1.38% in the top grid)
-     - r48
+     - 2.17% (0.83% in the partition, 1.34% in the top grid)
+     - r50
    * - static drop, ``VSS``
      - 1.94% (0.66% in the partition, 1.28% in the top grid)
-     - r48
+     - r50
 
 The DMA
 -------

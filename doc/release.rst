@@ -69,6 +69,183 @@ the released top), by SHA-256 (run r37). ``make signoff`` on the same
 checkout rebuilds and signs off everything as r36 did. Releases 1.0 and
 1.1 build with ``make signoff`` from their tags ``v1.0`` and ``v1.1``.
 
+Release 2.2
+-----------
+
+Release 2.2 mends two defects that the port repairs of release 2.1 brought
+in, and puts the three port flops that 2.1 had taken off the scan chains
+back on them. The block keeps the clock, corners, outline, pins, pin order
+and targets of 2.1, so that you can take it in the place of 2.1 with no
+change on your side. Inside, the partition has one more input, ``db_pair``,
+placed after every pin of release 1.2, which keep their places
+(``make abstract-compare`` names it as added). Both levels are a new
+netlist and a new layout.
+
+Release 2.2 is commit db675db, tagged ``v2.2``. Its release run, r50,
+built both levels from a clean checkout of 2c210f1 with an empty build
+folder and an empty HOME. ``make signoff SIGNOFF_FLAGS=--release`` gave
+SIGNOFF PASS for ``txs_part`` (30 checks) and ``txs_top`` (31), and the scan
+shift, the reset simulation, the register test, the race test, ``make
+checks``, the abstract comparison and the power breakdown passed, as did the
+equivalence proof of the top's final netlist. The partition's proof stopped
+at its charge products, whose table named bits of the operation word that
+the new ``keep`` bit had moved up one place. db675db corrects only that
+table (``flow/check/products.tsv``), and ``make part-equiv-final`` on
+db675db in the same build proved the partition's final netlist against the
+RTL. ``make handoff`` collected the views with every reader passing. CI
+passed 24 of 24 steps on 2c210f1.
+
+Defects of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each is a row of the design review (D6 to D8). With release 2.1 you avoid
+them as the last column says.
+
+.. list-table::
+   :header-rows: 1
+
+   * - defect
+     - what you see with release 2.1
+     - how to avoid it with release 2.1
+   * - D6
+     - two doorbells taken in one cycle for one node: two set doorbells on
+       an idle queue give a second decision after the first's empty
+       completion, a set and a stop give a decision for a queue whose flag
+       reads clear, and two queues of one node can give a zero-byte
+       decision
+     - never offer doorbells for one node on both lanes in one cycle
+   * - D7
+     - with ``rst_n`` falling within the setup time of the ``reg_clk`` edge
+       that acknowledges an access, the next access can be acknowledged
+       with the repeated access's data, and is itself never performed
+     - assert ``rst_n`` only while no register access is in flight, that
+       is with ``reg_req`` and ``reg_ack`` both low
+   * - D8
+     - ``dec_valid``, ``db0_ready`` and ``db1_ready`` are on no scan chain,
+       so the scan shift does not cover them
+     - none; the three flops are left out of the scan test
+
+Changes since 2.1
+~~~~~~~~~~~~~~~~~
+
+* Doorbells. The top marks lane 0's doorbell when lane 1's, taken in the
+  same cycle, is for the same node (``db_pair``). The partition applies the
+  two without a search of the node between them, so they give the outcome
+  of the Meeting requests table (specification, Completion path; interface,
+  Doorbell word).
+* Register port. Only ``reg_ack`` takes the core reset through logic, and
+  the port's other flops follow it, so the port cannot disagree with itself
+  when ``rst_n`` falls close to a ``reg_clk`` edge. An access acknowledged at
+  that edge was completed before the reset, and init then restores the
+  weights as it does after every core reset (interface, Resets; integration
+  notes, Resets).
+* Scan. ``dec_valid``, ``db0_ready`` and ``db1_ready`` shift on the chains
+  behind a scan multiplexer, with their clear held off in test mode. Only
+  the reset synchronizers' stages, which test mode bypasses, are off the
+  chains (specification, Clocks and modes). The top's chains are 3 flops
+  longer.
+* Bench. ``+test=doorbell_pairs`` (also the last case of ``+test=ports``)
+  and ``tests/reg_race/run.sh``, which gives each flop of the register port
+  its own delay, fail on release 2.1's RTL. The faults ``d6`` and ``d7`` put
+  the defects back, and the scan shift test now counts the flops on the
+  chains against the netlists.
+
+Figures
+~~~~~~~
+
+The figures are the sign-off's of r50 and ``make checks``, against release
+2.1's of r48.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.1 (r48)
+     - release 2.2 (r50)
+     - limit or goal
+   * - partition power, workload at TT
+     - 65.37 mW
+     - 65.17 mW
+     - at most 67.2 mW
+   * - block power, workload at TT
+     - 278.68 mW
+     - 277.82 mW
+     - at most 284.8 mW
+   * - setup at SS, partition and top
+     - +38.1, +50.9 ps
+     - +46.4, +48.5 ps
+     - met
+   * - hold at FF, partition and top
+     - +9.0, +9.8 ps
+     - +6.5, +10.1 ps
+     - met
+   * - flat setup at SS, hold at FF
+     - +28.6, +9.2 ps
+     - +36.4, +7.4 ps
+     - met
+   * - tap spread, insertion and skew, flat at SS
+     - 13.5, 452.8, 84.0 ps
+     - 8.5, 432.3, 67.2 ps
+     - 15, 600, 100 ps
+   * - static drop on VDD, partition and top grid
+     - 0.83%, 1.38%
+     - 0.83%, 1.34%
+     - 1.0%, 1.5%
+   * - SLVT share, partition and top
+     - 13.4%, 24.8%
+     - 15.2%, 19.8%
+     - at most 35%
+   * - hold buffers, partition and top
+     - 1.8%, 5.3% of cell area
+     - 2.6%, 4.6%
+     - under 10%
+   * - cells at synthesis, partition and top
+     - 44,491, 14,866
+     - 44,469, 14,913
+     - 52,000, 32,000
+   * - flops on the scan chains, block
+     - 59,219 of 59,228
+     - 59,319 of 59,325
+     - all but the reset synchronizers
+
+The partition's hold at FF is 2.5 ps lower than release 2.1's and is set by
+a path inside the partition. Flat timing of the block with the four
+partitions gives +7.4 ps there.
+
+What was run
+~~~~~~~~~~~~
+
+* The release run r50 (``runs/r50_release.rst``,
+  ``runs/r50_worst_paths.txt``).
+* The defects on release 2.1's RTL, the mends, the tests, the layouts, the
+  budgets measured again and the record runs (r49).
+* CI (``bash .ci/run``): 24 of 24 steps on 2c210f1 from a fresh clone with an
+  empty HOME.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+* DRC on the windows that no draw took (``signoff/pending``, row
+  ``drc_coverage``).
+* The race test gives delays to the register port's flops only, with the
+  core idle. Its synchronizers stay without delays, and ``reg_rst_n`` is
+  not raced.
+* Timing of the memories at any corner but the typical one, and their
+  power, which are estimates as before.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* The sign-off lists ``reg_ack`` under scheme other, as not verified,
+  because the one flop that decides whether an access ended before a core
+  reset cannot be a two-stage synchronizer. The race test covers it.
+  ``dec_valid``, ``db0_ready`` and ``db1_ready`` stay under scheme other as
+  in release 2.1, because the raw reset reaches their clear through the
+  core reset synchronizer by design.
+* The limitations of release 2.1 below stand, but for the two that this
+  release mends (the register port's reset crossing and the port flops off
+  the chains).
+
 Release 2.1
 -----------
 

@@ -1021,7 +1021,7 @@ Sizes
 
 The planned sizes are the measured cell counts of the design at
 ``NODE_FANOUT`` = 8, with 46 macros (11 in each partition and 2 in the
-top), counted on the build of release 2.1 (run record Cell counts). A count takes every standard cell,
+top), counted on the build of release 2.2 (run record Cell counts). A count takes every standard cell,
 including the clock tree, the hold buffers and the tie cells, and leaves out
 macros, partition instances, tap cells and fillers. The routed count is
 taken after fill, with the fillers left out.
@@ -1034,24 +1034,24 @@ taken after fill, with the fillers left out.
      - placement
      - routing
    * - ``txs_part`` (each)
-     - 44,491
-     - 49,967
-     - 53,006
+     - 44,469
+     - 49,431
+     - 53,226
    * - ``txs_top`` (own logic)
-     - 14,866
-     - 17,641
-     - 22,215
+     - 14,913
+     - 17,578
+     - 21,991
    * - total (4 partitions and the top)
-     - 192,830
-     - 217,509
-     - 234,239
+     - 192,789
+     - 215,302
+     - 234,895
 
 The first estimate, made before the RTL was written, was 26,000 cells for
 the partition and 16,000 for the top's own logic, 120,000 in all.
 
-From synthesis to routing the layout adds hold buffers (1,990 in the
-partition, 2,269 in the top), the clock tree (959 and 436 cells) and repair
-and port buffers, and it removes or renames 1,714 and 680 of the
+From synthesis to routing the layout adds hold buffers (2,919 in the
+partition, 1,887 in the top), the clock tree (1,123 and 349 cells) and repair
+and port buffers, and it removes or renames 1,672 and 907 of the
 synthesized cells.
 
 The sign-off ceilings stay at 52,000 cells for the partition and 32,000 for
@@ -1076,8 +1076,8 @@ with every module kept (run record Cell counts). Optimised across the module bor
 cell then put back into a module, that run gives the flat count, and its
 figures are the breakdown below. It folds the searches into the modules
 around them and leaves logic that it shared between modules at the
-partition's own level. Built module by module, the partition comes to 51,355
-cells instead, 15.4% more, mostly because every register bit that leaves
+partition's own level. Built module by module, the partition comes to 51,937
+cells instead, 16.8% more, mostly because every register bit that leaves
 its module then needs an inverter (the flops that synthesis may use give
 only the inverted output). Those figures are given beside, and neither
 column is scaled.
@@ -1093,49 +1093,49 @@ column is scaled.
    * - node entries
      - 64 node and 8 branch entries, their compares and write decode, the
        pipeline's read ports
-     - 16,536
+     - 16,422
      - 9,126
-     - 24,333
+     - 24,332
    * - levels A and B
      - pairwise orders, 8 level-A searches, the level-B search, choice and
        output registers
-     - 8,045
+     - 8,111
      - 1,003
-     - 9,946
+     - 10,226
    * - charge multipliers
      - 4 products of 16 x 12 bits
-     - 1,472
+     - 1,418
      - 0
-     - 1,410
+     - 1,550
    * - queues
      - update, doorbell and follow-on read queues
-     - 1,045
-     - 621
-     - 1,669
+     - 1,047
+     - 625
+     - 1,699
    * - pipeline control
      - issue, with the release registers of the hold, and refresh
-     - 597
-     - 97
-     - 1,408
+     - 625
+     - 104
+     - 1,448
    * - rest of the pipeline
      - group and queue searches, pipeline registers, tag arithmetic, memory
        access, init walk, register reads
-     - 12,381
-     - 2,795
-     - 12,211
+     - 12,426
+     - 2,798
+     - 12,297
    * - port registers and shared logic
      - port registers, and the logic left at the partition's own level
-     - 4,415
-     - 129
-     - 378
+     - 4,420
+     - 130
+     - 385
    * - total
      -
-     - 44,491
-     - 13,771
-     - 51,355
+     - 44,469
+     - 13,786
+     - 51,937
 
-The partition has no stations, which sit in the top (1,584 cells module by
-module, 760 of them registers), and the completion file is a register-file
+The partition has no stations, which sit in the top (1,592 cells module by
+module, 764 of them registers), and the completion file is a register-file
 macro of the top.
 
 The top's own logic is 8% under its first estimate, so the whole difference

@@ -509,3 +509,23 @@ Area is standard-cell area without taps.
      - 0 / 0
      - 9,404 / 3,282
      - ``r48_release.rst``
+   * - r49
+     - both, the port defects of release 2.1, their mends and the new layout
+     - GDS at both levels, then record runs of the sign-off command
+     - +46.4 / +48.5 (sign-off)
+     - 0
+     - +6.5 / +10.1 (sign-off)
+     - 0
+     - 0 / 0
+     - 9,449 / 3,308
+     - ``r49_port_defects_21.rst``
+   * - r50
+     - both, release run of release 2.2
+     - ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout of 2c210f1, then ``make handoff``
+     - +46.4 / +48.5 (sign-off)
+     - 0
+     - +6.5 / +10.1 (sign-off)
+     - 0
+     - 0 / 0
+     - 9,449 / 3,308
+     - ``r50_release.rst``
