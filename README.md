@@ -38,7 +38,8 @@ collected the views with every reader passing, and CI (`bash .ci/run`)
 passed 24 of 24 steps on 2c210f1. `doc/release.rst` holds the release
 notes, with each defect and how to avoid it with release 2.1, and how to
 rebuild earlier releases from their tags, and `doc/integration.rst` tells
-the integrator how to take the block.
+the integrator how to take the block. The commits after db675db change only
+documents, run records, pictures and the `drc_coverage` row.
 
 ## Targets and results
 
