@@ -5014,6 +5014,556 @@ module txs_tb;
     end
 
     note($sformatf("doorbell pairs: %0d cases, %0d failed", pair_cases, pair_cases_failed));
+
+    // weight writes that meet a pair on its node
+    ports_next();
+    run_pair_claims();
+  endtask
+
+  // Run: weight writes against doorbell pairs on their node
+
+  localparam int CLAIM_OFFSET_FIRST = 2;
+  localparam int CLAIM_OFFSET_LAST = 49;
+  localparam int CLAIM_PHASES = 4;
+  localparam int CLAIM_VARIANTS = 6;
+  localparam real CLAIM_ACK_BOUND = 12.0;
+  // a reg_ack missing this long after reg_req is taken as a hang, well past the 12-cycle bound
+  localparam int CLAIM_ACK_WAIT = 40;
+  localparam int CLAIM_OFFER_WAIT = 300;
+  localparam int CLAIM_STREAM_CYCLES = 2500;
+
+  real    clk_rise_ns = 0.0;
+  real    clk_period_seen = 1.12;
+  real    claim_request_ns = 0.0;
+  longint claim_request_at = 0;
+  bit     claim_raised = 0;
+  longint claim_dma_seen = 0;
+  int     claim_weights[int];
+  int     claim_cases = 0;
+  int     claim_failed = 0;
+  int     claim_hangs = 0;
+  int     claim_streams_failed = 0;
+  real    claim_ack_worst = 0.0;
+  string  claim_failed_cases[$];
+
+  always @(posedge clk) begin
+    clk_period_seen = $realtime - clk_rise_ns;
+    clk_rise_ns = $realtime;
+  end
+
+  // Raise a request at a falling reg_clk edge whose clk phase falls in the quarter given (any when
+  // negative), in one of its three twelfths picked at random. The phase is the fraction of a clk
+  // period from the last rising clk edge to the rise of reg_req. With clk at 1.12 ns, reg_clk edges
+  // fall at 14 phases, so every twelfth holds at least one.
+  task automatic claim_raise(input bit write, input logic [15:0] addr, input logic [31:0] data,
+                             input int phase_bin, output real phase);
+    int window;
+    while (reg_busy || reg_down)
+      @(posedge reg_clk);
+    reg_busy = 1;
+    @(negedge reg_clk);
+    reg_write = write;
+    reg_addr = addr;
+    reg_wdata = data;
+    window = phase_bin * 3 + below(3);
+    for (int waited = 0; waited < 32; waited++) begin
+      @(negedge reg_clk);
+      phase = ($realtime - clk_rise_ns) / clk_period_seen;
+      if (phase_bin < 0 || int'($floor(phase * real'(CLAIM_PHASES * 3))) == window)
+        break;
+    end
+    reg_req = 1;
+    claim_request_ns = $realtime;
+    claim_request_at = cycle;
+    claim_raised = 1;
+  endtask
+
+  // Wait a bounded time for reg_ack and close the handshake. A request that gets no reg_ack is
+  // dropped, and the caller then resets the port and the core.
+  task automatic claim_finish(input string what, input string access, output bit acked,
+                              output logic [31:0] rdata, output real taken);
+    acked = 0;
+    for (int waited = 0; waited < CLAIM_ACK_WAIT && !acked; waited++) begin
+      @(negedge reg_clk);
+      acked = reg_ack === 1'b1;
+    end
+    rdata = reg_rdata;
+    taken = acked ? (reg_ack_rose_ns - claim_request_ns) / 10.0 : -1.0;
+    reg_req = 0;
+    claim_raised = 0;
+    if (!acked) begin
+      fail($sformatf("%s: no reg_ack for the %s within %0d reg_clk cycles of reg_req (bound %0.0f); dec_valid=%b db0_ready=%b db1_ready=%b",
+                     what, access, CLAIM_ACK_WAIT, CLAIM_ACK_BOUND, dec_valid, db0_ready, db1_ready));
+      reg_busy = 0;
+      return;
+    end
+    if (taken > claim_ack_worst)
+      claim_ack_worst = taken;
+    if (taken > CLAIM_ACK_BOUND)
+      fail($sformatf("%s: reg_ack for the %s rose %0.1f reg_clk cycles after reg_req, bound %0.0f",
+                     what, access, taken, CLAIM_ACK_BOUND));
+    for (int waited = 0; waited < CLAIM_ACK_WAIT && reg_ack !== 1'b0; waited++)
+      @(negedge reg_clk);
+    if (reg_ack !== 1'b0)
+      fail($sformatf("%s: reg_ack stuck high after the %s", what, access));
+    reg_accesses++;
+    last_port_at = cycle;
+    reg_busy = 0;
+  endtask
+
+  task automatic claim_access(input string what, input bit write, input logic [15:0] addr,
+                              input logic [31:0] data, output bit acked, output logic [31:0] rdata);
+    real phase;
+    real taken;
+    claim_raise(write, addr, data, -1, phase);
+    claim_finish(what, $sformatf("%s of %04h", write ? "write" : "read", addr), acked, rdata, taken);
+  endtask
+
+  // drop the lanes, reset the register port and then the core, as a host does after a hang
+  task automatic claim_recover(string what);
+    note($sformatf("%s: the register port and the core are reset before the next case", what));
+    reg_req = 0;
+    claim_raised = 0;
+    lanes_withdrawn = 1;
+    cycles(2);
+    lanes_withdrawn = 0;
+    mode = MODE_OFF;
+    dma_auto = 0;
+    ready_mode = READY_LOW;
+    recover_port();
+    core_reset(16);
+    claim_weights.delete();
+  endtask
+
+  function automatic int claim_new_weight(int queue);
+    int weight;
+    do
+      weight = between(1, 4095);
+    while (claim_weights.exists(queue) ? weight == claim_weights[queue] : weight == 512);
+    return weight;
+  endfunction
+
+  // Write QUEUE_WEIGHT[write_queue] with dec_ready low while a pair of set doorbells for the same
+  // node is taken offset cycles after reg_req rises. The write must be acknowledged in bound and
+  // read back, and each queue of the pair must be decided once, after which its empty completion
+  // leaves the node quiet.
+  task automatic claim_case(int variant, int write_queue, int first, int second, int weight,
+                            int offset, int phase_bin, output bit failed, output real phase);
+    string what;
+    logic [63:0] word;
+    logic [31:0] value;
+    logic [15:0] bells[2];
+    longint took_at;
+    longint start;
+    real taken;
+    int remaining[$];
+    int node;
+    int failures_before;
+    bit acked;
+
+    node = write_queue >> 6;
+    what = $sformatf("variant %0d, QUEUE_WEIGHT[%04h] = %03h with %s %04h and %04h of node %02h %0d cycles after reg_req, phase bin %0d",
+                     variant, write_queue, weight, first == second ? "a same-queue pair" : "a pair on",
+                     first, second, node, offset, phase_bin);
+    failures_before = failures;
+    failed = 0;
+    phase = 0.0;
+    if (dec_valid === 1'b1)
+      fail($sformatf("%s: decision %h waits at the port before the case", what, dec_data));
+
+    // raise the write and ring the pair at its offset
+    bells[0] = bell_word(first);
+    bells[1] = bell_word(second);
+    took_at = -1;
+    claim_raised = 0;
+    fork
+      begin
+        claim_raise(1, 16'(write_queue), 32'(weight), phase_bin, phase);
+        claim_finish(what, "weight write", acked, value, taken);
+      end
+      begin
+        wait (claim_raised);
+        while (cycle < claim_request_at + offset - 1)
+          @(negedge clk);
+        lane0.push_back(bells[0]);
+        lane1.push_back(bells[1]);
+        for (int waited = 0; waited < 40 && took_at < 0; waited++) begin
+          @(posedge clk);
+          if (db0_valid && db0_ready === 1'b1 && db0_data == bells[0]
+              && db1_valid && db1_ready === 1'b1 && db1_data == bells[1])
+            took_at = cycle;
+        end
+      end
+    join
+    if (took_at < 0)
+      fail($sformatf("%s: the two doorbells were not taken in one cycle", what));
+    else if (took_at != claim_request_at + offset)
+      fail($sformatf("%s: the pair was taken %0d cycles after reg_req", what, took_at - claim_request_at));
+    if (!acked) begin
+      claim_hangs++;
+      start = cycle;
+      while (dec_valid !== 1'b1 && cycle - start < 100)
+        @(posedge clk);
+      if (dec_valid !== 1'b1)
+        note($sformatf("%s: hang, no reg_ack and no decision loaded", what));
+    end else begin
+      claim_weights[write_queue] = weight;
+
+      // read the weight back
+      claim_access(what, 0, 16'(write_queue), 0, acked, value);
+      if (acked && value !== {20'd0, 12'(weight)})
+        fail($sformatf("%s: QUEUE_WEIGHT[%04h] reads %h, expected weight %03h and no backlog",
+                       what, write_queue, value, weight));
+
+      // take one decision of each queue of the pair
+      remaining.push_back(first);
+      if (second != first)
+        remaining.push_back(second);
+      while (acked && remaining.size() != 0) begin
+        int found[$];
+        start = cycle;
+        while (dec_valid !== 1'b1 && cycle - start < CLAIM_OFFER_WAIT)
+          @(posedge clk);
+        if (dec_valid !== 1'b1) begin
+          fail($sformatf("%s: no decision loaded for node %02h within %0d cycles, queues %p still backlogged",
+                         what, node, CLAIM_OFFER_WAIT, remaining));
+          break;
+        end
+        found = remaining.find_first_index(q) with (q == int'(dec_data[21:8]));
+        if (found.size() == 0 || dec_data[7:0] != 8'(node)) begin
+          fail($sformatf("%s: decision %h for queue %04h, expected one of queues %p of node %02h",
+                         what, dec_data, dec_data[21:8], remaining, node));
+          break;
+        end
+        remaining.delete(found[0]);
+        pair_take(what, word);
+        send_completion(completion_word(word, 64, 1), cycle + 2);
+      end
+      if (failures == failures_before)
+        pair_quiet(what, 100, "each queue of the pair is cleared by its empty completion");
+    end
+
+    claim_cases++;
+    if (failures != failures_before) begin
+      failed = 1;
+      claim_failed++;
+      claim_failed_cases.push_back(what);
+      note($sformatf("%s: FAILED", what));
+      claim_recover(what);
+    end
+  endtask
+
+  // pick a queue of the node other than the ones given
+  function automatic int claim_other_queue(int node, int avoid0, int avoid1 = -1);
+    int queue;
+    do
+      queue = node * 64 + below(64);
+    while (queue == avoid0 || queue == avoid1);
+    return queue;
+  endfunction
+
+  task automatic claim_sweep();
+    int write_queue;
+    int first;
+    int second;
+    int node;
+    int weight;
+    int failed_here;
+    real phase;
+    string phases;
+    bit failed;
+    note($sformatf("pair claims: weight writes with a doorbell pair on their node %0d to %0d cycles after reg_req, %0d variants",
+                   CLAIM_OFFSET_FIRST, CLAIM_OFFSET_LAST, CLAIM_VARIANTS));
+    for (int offset = CLAIM_OFFSET_FIRST; offset <= CLAIM_OFFSET_LAST; offset++) begin
+      failed_here = 0;
+      phases = "";
+      for (int variant = 0; variant < CLAIM_VARIANTS; variant++) begin
+        // queue 5962 of node 5d with QUEUE_WEIGHT[5963], queues 14834 and 14809 of node e7 with
+        // QUEUE_WEIGHT[14790], then a random node; a same-queue pair, then two queues
+        case (variant / 2)
+          0: begin
+            write_queue = 5963;
+            first = 5962;
+            second = variant % 2 == 0 ? 5962 : claim_other_queue(93, 5962, 5963);
+          end
+          1: begin
+            write_queue = 14790;
+            first = 14834;
+            second = variant % 2 == 0 ? 14834 : 14809;
+          end
+          default: begin
+            node = below(NODES);
+            write_queue = node * 64 + below(64);
+            first = claim_other_queue(node, write_queue);
+            second = variant % 2 == 0 ? first : claim_other_queue(node, write_queue, first);
+          end
+        endcase
+        weight = offset == CLAIM_OFFSET_FIRST && variant == 0 ? 12'h31c : claim_new_weight(write_queue);
+        claim_case(variant, write_queue, first, second, weight, offset, (offset + variant) % CLAIM_PHASES,
+                   failed, phase);
+        phases = {phases, $sformatf(" %0.2f", phase)};
+        if (failed)
+          failed_here++;
+      end
+      note($sformatf("pair claims: offset %0d, phases%s, %0d of %0d cases failed",
+                     offset, phases, failed_here, CLAIM_VARIANTS));
+    end
+  endtask
+
+  // Streams: both lanes ring one node while weight writes to its other queues follow one another
+
+  // The scoreboard stays off in the streams. With both lanes ringing one node, a doorbell lands
+  // long after its transfer, and the scoreboard cannot follow a stop and a set that land after a
+  // decision of their queue.
+  bit claim_dma = 0;
+
+  // complete each transferred decision 0 to 3 cycles after its transfer, or hold the completions
+  // and send them in a burst, one a cycle, alternating bank pairs
+  localparam int CLAIM_BURST = 48;
+
+  bit claim_burst = 0;
+  logic [63:0] claim_held[$];
+  longint claim_held_since = 0;
+
+  always @(negedge clk) begin
+    if (claim_dma && taken_count != claim_dma_seen) begin
+      claim_dma_seen = taken_count;
+      if (!claim_burst)
+        send_completion(completion_word(last_word, 64, 0), last_taken_at + between(0, 3));
+      else begin
+        if (claim_held.size() == 0)
+          claim_held_since = cycle;
+        claim_held.push_back(last_word);
+      end
+    end
+    if (claim_dma && claim_held.size() != 0
+        && (claim_held.size() >= CLAIM_BURST || cycle - claim_held_since > 200)) begin
+      logic [63:0] banks[2][$];
+      int sent;
+      foreach (claim_held[k])
+        banks[claim_held[k][11]].push_back(claim_held[k]);
+      sent = 0;
+      while (banks[0].size() + banks[1].size() != 0) begin
+        for (int bank = 0; bank < 2; bank++)
+          if (banks[bank].size() != 0) begin
+            send_completion(completion_word(banks[bank].pop_front(), 64, 0), cycle + 1 + sent);
+            sent++;
+          end
+      end
+      claim_held.delete();
+    end
+  end
+
+  // Queues 0 and 1 of the node are only set, so that the node stays backlogged, queues 2 to 7 are
+  // set and stopped, and the writes go to queues 32 to 63. Unpaced, each lane offers a doorbell in
+  // every cycle. Paced, both lanes offer a pair when both readies are high, which gives many more
+  // pairs. Others is the count of other nodes of the partition kept backlogged, which crowd the
+  // pipeline with completions and, paced, take half the pairs. Each node that is due, from its
+  // completion to its next decision, must be decided within the bound when it is alone, and some
+  // node within the bound when others share the port with it.
+  task automatic claim_stream(int node, int others, bit paced, bit burst = 0);
+    string what;
+    longint start;
+    longint waited;
+    longint longest;
+    longint any_longest;
+    longint stuck;
+    longint stuck_longest;
+    longint count;
+    longint bells_before;
+    longint due_since;
+    int nodes[$];
+    int kept[$];
+    int other;
+    int writes;
+    int write_queue;
+    int queue;
+    int kind;
+    int failures_before;
+    bit loaded;
+    bit writing;
+    bit hung;
+    bit overdue;
+    logic [31:0] last_write[2];
+
+    failures_before = failures;
+    loaded = others != 0;
+    what = $sformatf("stream on node %02h%s%s%s", node, loaded ? $sformatf(" with %0d busy nodes beside it", others) : "",
+                     paced ? ", pairs offered on both readies" : ", both lanes in every cycle",
+                     burst ? ", completions in bursts" : "");
+    core_reset(16);
+    claim_weights.delete();
+    mode = MODE_OFF;
+    dma_auto = 0;
+    claim_dma_seen = taken_count;
+    claim_held.delete();
+    claim_burst = burst;
+    claim_dma = 1;
+    ready_mode = READY_HIGH;
+    lane_gap_percent = 0;
+    nodes.push_back(node);
+    for (int n = node & ~63; nodes.size() <= others; n++)
+      if (n != node)
+        nodes.push_back(n);
+    for (int k = 0; k < 4; k++)
+      ring(node * 64 + k, 0, 0, k % 2);
+    kept.push_back(0);
+    for (int k = 1; k < nodes.size(); k++) begin
+      kept.push_back((k % 2) * 8 + below(8));
+      ring(nodes[k] * 64 + kept[k], 0, 0, k % 2);
+    end
+    lanes_wait(2000);
+    start = cycle;
+    while (node_dec_at[node] < 0 && cycle - start < 200)
+      @(posedge clk);
+    if (node_dec_at[node] < 0)
+      fail($sformatf("%s: no first decision within 200 cycles of the doorbells", what));
+
+    // stream
+    note($sformatf("pair claims: %s, back-to-back weight writes for %0d cycles", what, CLAIM_STREAM_CYCLES));
+    longest = 0;
+    any_longest = 0;
+    stuck = 0;
+    stuck_longest = 0;
+    writes = 0;
+    hung = 0;
+    overdue = 0;
+    writing = 1;
+    last_write = '{0, 0};
+    count = taken_count;
+    bells_before = bells_taken;
+    fork
+      begin
+        bit acked;
+        logic [31:0] value;
+        while (writing && !hung) begin
+          write_queue = node * 64 + 32 + below(32);
+          claim_weights[write_queue] = claim_new_weight(write_queue);
+          claim_access(what, 1, 16'(write_queue), 32'(claim_weights[write_queue]), acked, value);
+          if (!acked)
+            hung = 1;
+          else begin
+            writes++;
+            last_write = '{write_queue, claim_weights[write_queue]};
+          end
+        end
+      end
+      begin
+        start = cycle;
+        while (cycle < start + CLAIM_STREAM_CYCLES && !hung) begin
+          @(posedge clk);
+          for (int lane = 0; lane < 2; lane++)
+            while (!paced && (lane == 0 ? lane0.size() : lane1.size()) < 2) begin
+              kind = below(10);
+              queue = node * 64 + (kind < 4 ? below(2) : 2 + below(6));
+              ring(queue, 0, kind >= 7, lane);
+            end
+          if (paced && lane0.size() == 0 && lane1.size() == 0 && !db0_valid && !db1_valid
+              && db0_ready === 1'b1 && db1_ready === 1'b1) begin
+            other = loaded && chance(50) ? 1 + below(others) : 0;
+            for (int lane = 0; lane < 2; lane++) begin
+              kind = below(10);
+              if (other == 0)
+                queue = node * 64 + (kind < 4 ? below(2) : 2 + below(6));
+              else
+                queue = nodes[other] * 64 + (kept[other] + 1 + below(63)) % 64;
+              ring(queue, 0, kind >= 7, lane);
+            end
+          end
+
+          // a node is due from its completion until its next decision
+          due_since = -1;
+          foreach (nodes[k])
+            if (node_cpl_at[nodes[k]] > node_dec_at[nodes[k]] && cycle > node_cpl_at[nodes[k]]
+                && (due_since < 0 || node_cpl_at[nodes[k]] < due_since))
+              due_since = node_cpl_at[nodes[k]];
+          if (node_cpl_at[node] > node_dec_at[node] && cycle > node_cpl_at[node]) begin
+            waited = cycle - node_cpl_at[node];
+            if (waited > longest)
+              longest = waited;
+            if (!loaded && waited > DECISION_BOUND && !overdue) begin
+              overdue = 1;
+              fail($sformatf("%s: node %02h backlogged and free since its completion at cycle %0d, no decision for %0d cycles with dec_ready high (bound %0d)",
+                             what, node, node_cpl_at[node], waited, DECISION_BOUND));
+            end
+          end
+          if (due_since >= 0) begin
+            waited = cycle - (last_taken_at > due_since ? last_taken_at : due_since);
+            if (waited > any_longest)
+              any_longest = waited;
+            if (waited > DECISION_BOUND && !overdue) begin
+              overdue = 1;
+              fail($sformatf("%s: a node backlogged and free since cycle %0d, no decision for %0d cycles with dec_ready high (bound %0d)",
+                             what, due_since, waited, DECISION_BOUND));
+            end
+          end
+          if (db0_ready !== 1'b1 && db1_ready !== 1'b1) begin
+            stuck++;
+            if (stuck > stuck_longest)
+              stuck_longest = stuck;
+          end else
+            stuck = 0;
+        end
+        writing = 0;
+      end
+    join
+    claim_dma = 0;
+    if (hung || overdue)
+      note($sformatf("%s: %s at cycle %0d, %0d cycles into the stream, db0_ready and db1_ready both low for the last %0d cycles",
+                     what, hung ? "hang" : "overdue decision", cycle, cycle - start, stuck));
+    note($sformatf("%s: %0d decisions, %0d doorbells taken, %0d writes, longest wait of the free node %0d cycles%s, both lanes refused for at most %0d cycles",
+                   what, taken_count - count, bells_taken - bells_before, writes, longest,
+                   loaded ? $sformatf(" and of any decision %0d", any_longest) : "", stuck_longest));
+
+    // read back the last weight written
+    lanes_withdrawn = 1;
+    cycles(2);
+    lanes_withdrawn = 0;
+    if (!hung && writes != 0) begin
+      bit acked;
+      logic [31:0] value;
+      claim_access(what, 0, 16'(last_write[0]), 0, acked, value);
+      if (acked && value[11:0] !== last_write[1][11:0])
+        fail($sformatf("%s: QUEUE_WEIGHT[%04h] reads %h, last written %03h", what, last_write[0], value, last_write[1]));
+    end
+    ready_mode = READY_LOW;
+    if (failures != failures_before) begin
+      claim_streams_failed++;
+      claim_recover(what);
+    end
+  endtask
+
+  task automatic run_pair_claims();
+    int part;
+    claim_cases = 0;
+    claim_failed = 0;
+    claim_hangs = 0;
+    claim_ack_worst = 0.0;
+    claim_failed_cases.delete();
+    mode = MODE_OFF;
+    dma_auto = 0;
+    ready_mode = READY_LOW;
+    lane_gap_percent = 0;
+    claim_weights.delete();
+
+    claim_sweep();
+    note($sformatf("pair claims: %0d cases, %0d failed, %0d of them hung, worst reg_ack %0.1f reg_clk cycles (bound %0.0f)",
+                   claim_cases, claim_failed, claim_hangs, claim_ack_worst, CLAIM_ACK_BOUND));
+    foreach (claim_failed_cases[i])
+      note($sformatf("pair claims: failed case %s", claim_failed_cases[i]));
+
+    part = below(PARTS);
+    claim_streams_failed = 0;
+    claim_stream(93, 0, 0);
+    claim_stream(231, 0, 0);
+    claim_stream(part * 64 + below(64), 0, 0);
+    claim_stream(((part + 1) % PARTS) * 64 + below(64), 0, 1);
+    claim_stream(((part + 2) % PARTS) * 64 + below(64), 63, 1);
+    claim_stream(((part + 3) % PARTS) * 64 + below(64), 63, 1, 1);
+    note($sformatf("pair claims: %0d of 6 streams failed, worst reg_ack %0.1f reg_clk cycles", claim_streams_failed, claim_ack_worst));
+    mode = MODE_OFF;
+    dma_auto = 0;
+    ready_mode = READY_LOW;
   endtask
 
   // Run: a weight write whose acknowledge meets the fall of rst_n
@@ -5310,6 +5860,7 @@ module txs_tb;
       "reset_write": run_reset_write();
       "stray_copy": run_stray_copy();
       "doorbell_pairs": run_doorbell_pairs();
+      "pair_claims": run_pair_claims();
       "reg_race": run_reg_race();
       "ports": run_ports();
       default: fail($sformatf("unknown test %s", test_name));
