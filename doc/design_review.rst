@@ -568,3 +568,39 @@ puts the defect back.
      - The scan shift test, which counts the flops on the chains against
        the netlists' flops and fails on release 2.1's top netlist.
      - fixed, r49
+
+Port defect of release 2.2
+--------------------------
+
+The mend of D6 brought in a hang, seen at the ports of ``txs_top``. The
+mend below is at the cause, keeps the pair acting as one and the D1 hold,
+and has a fault under ``tests/faults/`` that puts the defect back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 20 8
+
+   * - defect
+     - failing case
+     - severity
+     - fix in the design
+     - covered by
+     - result
+   * - D9
+     - A weight write below a node waits for its slot while two doorbells
+       taken in one cycle for that node arrive. The first doorbell claims
+       the node, the access turns urgent and takes the pipeline alone, and
+       the first doorbell hands its claim to the second, which is then never
+       picked. The partition takes no operation again, and once the
+       doorbell queues fill, the block takes no doorbell or access until a
+       core reset. Of the other operations that can take the pipeline
+       alone, a starved doorbell is the handed one itself, and a starved
+       refresh never names a held node, which an assertion checks.
+     - high
+     - The handed doorbell goes ahead of every operation but a follow-on
+       read as soon as its memories are free, and an urgent access does not
+       take the pipeline alone while it waits for a node whose claim is
+       handed over (Completion path).
+     - ``+test=pair_claims``, also the last case of
+       ``+test=doorbell_pairs``, fault ``d9_pair_claim_blocked``.
+     - fixed, r51

@@ -387,7 +387,13 @@ written, it hands its claim on the node to the second instead of releasing
 the node, and the second issues next on that claim and releases the node as
 usual. No refresh, offer or other operation reaches the node between the
 two, so they give the outcome of both applied at once, and the two-cycle
-hold follows the second.
+hold follows the second. The second goes ahead of every operation but a
+follow-on read as soon as its memories are free, because only it can
+release the node. For the same reason, a register access that has waited
+long enough to go ahead of the others does not take the pipeline alone
+while it waits for a node whose claim is handed over, and goes ahead again
+once the second doorbell has issued. The refresh picks only nodes that no
+operation holds, so it never waits for a handed claim.
 
 A doorbell takes effect in its partition's write stage, 7 cycles after its
 transfer without contention. Under load it waits in the top's queue of its

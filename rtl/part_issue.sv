@@ -104,6 +104,7 @@ module part_issue
   logic            access_held;
   logic            handed;
   logic [5:0]      handed_node;
+  logic            access_on_handed;
 
   // a completion or refresh holds the finish stage for a search of its own
   function automatic plan_t search_plan();
@@ -355,12 +356,22 @@ module part_issue
   assign refresh_starved = refresh_wait[4];
   assign doorbell_starved = doorbell_wait[4] && !doorbell_held;
 
+  // A node whose claim has been handed over is released only by the pick of
+  // the handed doorbell. An access that waits for that node must not take the
+  // pipeline alone, or it would keep that pick off for ever. The refresh picks
+  // only nodes that nothing holds, so it never waits for a handed claim.
+  assign access_on_handed = handed && access_op.locks && access_op.node == handed_node;
+
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+                   handed |-> !(refresh_valid && refresh_node == handed_node));
+
   // pick by priority
-  // Follow-on reads go first because their search is already under way. A register access that has
+  // Follow-on reads go first because their search is already under way. The handed doorbell of a pair
+  // then issues as soon as it is ready, since only it releases its node. A register access that has
   // waited four cycles, or a refresh or doorbell that has waited sixteen, then takes the pipeline
-  // alone, so that a steady stream of completions cannot hold it off. The second completion passes a
-  // first one that its macros or its node hold back, which keeps both bank pairs busy when completions
-  // of one pair come in a row.
+  // alone, so that a steady stream of completions cannot hold it off, unless the access waits for a
+  // node whose claim is handed over. The second completion passes a first one that its macros or its node
+  // hold back, which keeps both bank pairs busy when completions of one pair come in a row.
   always_comb begin
     follow_take = 1'b0;
     follow_late = 1'b0;
@@ -376,7 +387,9 @@ module part_issue
       else if (late_ready) begin
         follow_take = 1'b1;
         follow_late = 1'b1;
-      end else if (access_urgent && !access_held)
+      end else if (handed && doorbell_ready)
+        doorbell_take = 1'b1;
+      else if (access_urgent && !access_held && !access_on_handed)
         access_take = access_ready;
       else if (refresh_starved)
         refresh_take = refresh_ready;

@@ -122,3 +122,9 @@ fails = "bench:run/test=doorbell_stream"
 name = "d6_pair_released"
 patch = "tests/faults/d6_pair_released.patch"
 fails = "bench:run/test=doorbell_pairs"
+
+# Port defect of release 2.2 put back in the partition's RTL
+[[fault]]
+name = "d9_pair_claim_blocked"
+patch = "tests/faults/d9_pair_claim_blocked.patch"
+fails = "bench:run/test=doorbell_pairs"
