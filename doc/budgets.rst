@@ -134,11 +134,16 @@ In functional mode ``scan_en``, ``test_mode`` and ``scan_in`` are held at 0 by
 case analysis, and ``scan_out`` keeps the same rule at the functional period,
 so that the last stage of every chain stays timed.
 
-The layout flow gives ``scan_en`` and ``test_mode`` an input delay of 0 at the
-functional period, because they are static in functional mode and shift
+The layout flow gives ``scan_en`` and ``test_mode`` the whole functional
+period at the top, because they are static in functional mode and shift
 runs at 10 ns. A budget of half the period built a tree of 2,449 buffers for
 ``scan_en``; with the whole period the tree took 404 after the clock tree
-(run r05). The other scan pins keep the rule above.
+(run r05). The top's path reaches every flop and clock gate of a partition
+through the partition's timing view, so the partition's flow gives them an
+input delay of 310 ps, the top's wire and the skew between the levels as in
+the shift budget above. With an input delay of 0 the partition's tree left
+the top 12.6 ps short on ``scan_en`` after routing (run r51). The other scan
+pins keep the rule above.
 
 Hold
 ----
@@ -156,9 +161,9 @@ Constraint files
 ----------------
 
 Sign-off reads one file for each mode, and the layout flow reads a file
-that leaves ``scan_en`` and ``test_mode`` free with a zero input delay, so
-that the scan paths are timed at the core clock and get hold repair. All of them take the budgets
-above from the same shared files.
+that leaves ``scan_en`` and ``test_mode`` free with the input delay above, so
+that the scan paths are timed at the core clock and get hold repair. All of
+them take the budgets above from the same shared files.
 
 .. list-table::
    :header-rows: 1
