@@ -372,11 +372,15 @@ views: part-abstract part-views part-gds part-picture
 # Every step runs whatever the one before gave, and the target fails at the
 # end if any did. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
+# Hold each sign-off run to 8 cores. The faults check builds one bench for
+# each fault at once, about 4 GB each, and with the 15 cores of the build
+# machine its 11 builds ran the 47 GB out of memory (run r51).
+SIGNOFF_JOBS ?= 8
 signoff: part part-abstract part-views part-gds part-picture
 	$(MAKE) top gds-top views-top picture-top
 	@failed=""; \
-	  signoff run signoff/txs_part.toml $(SIGNOFF_FLAGS) --out build/signoff/txs_part || failed="$$failed txs_part"; \
-	  signoff run signoff/txs_top.toml $(SIGNOFF_FLAGS) --out build/signoff/txs_top || failed="$$failed txs_top"; \
+	  signoff run signoff/txs_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/txs_part || failed="$$failed txs_part"; \
+	  signoff run signoff/txs_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/txs_top || failed="$$failed txs_top"; \
 	  bash tests/scan_shift/run.sh part $(PART)/final.v || failed="$$failed scan_part"; \
 	  bash tests/scan_shift/run.sh top $(TOP)/final.v $(PART)/final.v || failed="$$failed scan_top"; \
 	  bash tests/reset_x/run.sh || failed="$$failed reset_x"; \
