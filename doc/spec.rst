@@ -1027,7 +1027,7 @@ Sizes
 
 The planned sizes are the measured cell counts of the design at
 ``NODE_FANOUT`` = 8, with 46 macros (11 in each partition and 2 in the
-top), counted on the build of release 2.2 (run record Cell counts). A count takes every standard cell,
+top), counted on the build of release 2.3 (run record Cell counts). A count takes every standard cell,
 including the clock tree, the hold buffers and the tie cells, and leaves out
 macros, partition instances, tap cells and fillers. The routed count is
 taken after fill, with the fillers left out.
@@ -1040,24 +1040,24 @@ taken after fill, with the fillers left out.
      - placement
      - routing
    * - ``txs_part`` (each)
-     - 44,469
-     - 49,431
-     - 53,226
+     - 44,601
+     - 49,503
+     - 53,497
    * - ``txs_top`` (own logic)
-     - 14,913
-     - 17,578
-     - 21,991
+     - 14,962
+     - 17,765
+     - 21,853
    * - total (4 partitions and the top)
-     - 192,789
-     - 215,302
-     - 234,895
+     - 193,366
+     - 215,777
+     - 235,841
 
 The first estimate, made before the RTL was written, was 26,000 cells for
 the partition and 16,000 for the top's own logic, 120,000 in all.
 
-From synthesis to routing the layout adds hold buffers (2,919 in the
-partition, 1,887 in the top), the clock tree (1,123 and 349 cells) and repair
-and port buffers, and it removes or renames 1,672 and 907 of the
+From synthesis to routing the layout adds hold buffers (3,093 in the
+partition, 1,981 in the top), the clock tree (978 and 379 cells) and repair
+and port buffers, and it removes or renames 1,598 and 633 of the
 synthesized cells.
 
 The sign-off ceilings stay at 52,000 cells for the partition and 32,000 for
@@ -1082,8 +1082,8 @@ with every module kept (run record Cell counts). Optimised across the module bor
 cell then put back into a module, that run gives the flat count, and its
 figures are the breakdown below. It folds the searches into the modules
 around them and leaves logic that it shared between modules at the
-partition's own level. Built module by module, the partition comes to 51,937
-cells instead, 16.8% more, mostly because every register bit that leaves
+partition's own level. Built module by module, the partition comes to 51,845
+cells instead, 16.2% more, mostly because every register bit that leaves
 its module then needs an inverter (the flops that synthesis may use give
 only the inverted output). Those figures are given beside, and neither
 column is scaled.
@@ -1099,53 +1099,53 @@ column is scaled.
    * - node entries
      - 64 node and 8 branch entries, their compares and write decode, the
        pipeline's read ports
-     - 16,422
+     - 16,477
      - 9,126
-     - 24,332
+     - 24,456
    * - levels A and B
      - pairwise orders, 8 level-A searches, the level-B search, choice and
        output registers
-     - 8,111
+     - 8,175
      - 1,003
-     - 10,226
+     - 10,125
    * - charge multipliers
      - 4 products of 16 x 12 bits
-     - 1,418
+     - 1,449
      - 0
-     - 1,550
+     - 1,456
    * - queues
      - update, doorbell and follow-on read queues
-     - 1,047
+     - 1,042
      - 625
-     - 1,699
+     - 1,691
    * - pipeline control
      - issue, with the release registers of the hold, and refresh
-     - 625
+     - 621
      - 104
-     - 1,448
+     - 1,427
    * - rest of the pipeline
      - group and queue searches, pipeline registers, tag arithmetic, memory
        access, init walk, register reads
-     - 12,426
+     - 12,410
      - 2,798
-     - 12,297
+     - 12,286
    * - port registers and shared logic
      - port registers, and the logic left at the partition's own level
-     - 4,420
+     - 4,427
      - 130
-     - 385
+     - 404
    * - total
      -
-     - 44,469
+     - 44,601
      - 13,786
-     - 51,937
+     - 51,845
 
 The partition has no stations, which sit in the top (1,592 cells module by
 module, 764 of them registers), and the completion file is a register-file
 macro of the top.
 
-The top's own logic is 8% under its first estimate, so the whole difference
-lies in the partitions, each 69% over its 26,000. The first estimate had no
+The top's own logic is 6% under its first estimate, so the whole difference
+lies in the partitions, each 72% over its 26,000. The first estimate had no
 split by unit, so it cannot show which unit it under-counted. The breakdown
 shows where the cells go, and each large unit follows from a rule of this
 specification:
@@ -1159,17 +1159,17 @@ specification:
   and the 64 of fanout 4 do not. Every node compares its wake time and its
   path time with V in every cycle and has four clock gates with their write
   decode, and the pipeline reads any node through 64-way multiplexers
-  (2,537 cells module by module).
+  (2,497 cells module by module).
 * Levels A and B keep, for each branch, the order of every pair of its 8
   nodes by finish tag and by path time, 448 bits written from 16 sibling
-  compares of 16 bits (3,375 cells module by module). The eight level-A
+  compares of 16 bits (3,111 cells module by module). The eight level-A
   searches then need no compares of their own and finish in one cycle,
   ahead of the 8-entry level-B search.
 * The four charge products (the 16-bit byte count times the 12-bit inverse
-  weight of the queue, group, node and branch) take 1,363 cells, 3% of the
+  weight of the queue, group, node and branch) take 1,449 cells, 3% of the
   partition.
 
-The registers alone come to 13,743, more than half of the first estimate,
+The registers alone come to 13,786, more than half of the first estimate,
 and the node entries with levels A and B make up 55% of the partition. Their
 size is set by the rules above rather than by the way they are built, and the
 node fanout, the setting that moves it most, stays at 8.
