@@ -954,8 +954,10 @@ Power
 The block has one supply pair, ``VDD`` and ``VSS``. In the partition, M1 and
 M2 rails follow the rows and vertical M5 straps cross the core, over the
 macros as well, where they meet the macros' M4 supply pins. The M5 straps are
-the partition's supply pins. The top has the same rails and M5 straps in the
-spine, and horizontal M8 and vertical M9 straps across the whole die. Stacked
+the partition's supply pins. The top has the same rails in the spine, with
+M5 straps twice as dense (a pair every 2.7 um), because its clock buffers
+gather at the spine's foot beside the register files, whose halo cuts a
+strap. Horizontal M8 and vertical M9 straps cross the whole die. Stacked
 vias through M6 and M7 join the M8 straps to the partitions' M5 pins and to
 the spine's M5 straps, off the tracks of the H-tree. The M9 straps are the
 block's supply pins.

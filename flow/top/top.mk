@@ -92,7 +92,10 @@ TOP_LAYER_SETTINGS := TOP_MIN_LAYER TOP_MAX_LAYER TOP_MIN_SIGNAL_LAYER
 # Rails and M5 straps cover the spine, and M8 and M9 straps the whole die. The
 # M8 straps reach the partitions' M5 supply pins through stacked vias, a pair
 # every 5.4 um. At 10.8 um each partition's ground was 14.9 mV (2.1%) off.
-export TOP_STRAP_M5 := 0.12 5.4 0.3
+# The spine's M5 straps stand a pair every 2.7 um. At 5.4 um the register
+# files' halo cut the VDD strap beside the clock buffers at the west end of
+# the east rows, and they dropped 1.95% of the top's 1.5% (r51).
+export TOP_STRAP_M5 := 0.12 2.7 0.3
 export TOP_STRAP_MACRO_M5 := 0.12 1.08 0.3
 export TOP_STRAP_M8 := 1.6 5.4 2.7
 export TOP_STRAP_M9 := 1.6 21.6 2.7
