@@ -28,16 +28,16 @@ txs_top,bench_doorbell_stream_longest_wait,23
 txs_top,bench_doorbells_per_kcycle,1026.1
 txs_top,bench_lane_longest_wait,44
 txs_top,bench_missed_decision_cycles,0
-txs_top,cell_area_um2,3285.22
+txs_top,cell_area_um2,3386.95
 txs_top,core_area_um2,6253.71
 txs_top,die_area_um2,162935
 txs_top,excepted_endpoints,352
 txs_top,exceptions,11
-txs_top,hold_slack_ns,0.009781
+txs_top,hold_slack_ns,0.013134
 txs_top,max_delays_ns,1.1198
 txs_top,period_ns,1.1198
-txs_top,power_mw,277.82
-txs_top,setup_slack_ns,0.036463
+txs_top,power_mw,278.388
+txs_top,setup_slack_ns,0.064323
 txs_top,synth_cells,14962
 txs_top,timed_endpoints,18339
-txs_top,wire_length_um,389397
+txs_top,wire_length_um,415684
