@@ -145,7 +145,7 @@ It compares the setup and hold slack of every data port and the late and
 early clock-to-output of every output, and fails when a view differs from its
 netlist by more than 2 ps, or when a clock-to-output of the netlist or of the
 views does not rise from FF over TT to SS. The 2 ps is a fifth of the
-block's hold margin at FF (+10.1 ps in run r50) and under a tenth of the 23 ps
+block's hold margin at FF (+13.1 ps in run r52) and under a tenth of the 23 ps
 that a driving cell on the clock port adds to every arc, and it leaves room for
 the table interpolation of the views. You find every port's figures in
 ``build/handoff_timing/<level>/ports.tsv``.
@@ -203,17 +203,16 @@ rejected. It needs a built hand-off and took 25 minutes in run r29.
 What each view has passed
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Run r50, the release run of release 2.2, holds the sign-off command's whole
+Run r52, the release run of release 2.3, holds the sign-off command's whole
 runs of the partition and the block under the release bars, on the layouts
-that ``make signoff`` built from a clean checkout of 2c210f1 (partition GDS
-``df231641``, top ``d4c5f2f5``), with the scan shift of every chain, the
-reset, register and race tests, ``make checks``, which give the flat figures, the
-equivalence proofs of both final netlists and the comparison of the
-abstract with release 1.2's. These are new layouts, so the runs of earlier
-releases (r22 to r48) stand for release 2.1 and before only. DRC draws on
-the new layouts have checked 219 of the partition's 378 windows and
-333 of the top's 1,665, with no judged marker, and the rest have not
-been checked (r50).
+that ``make`` built from a clean checkout (partition GDS ``21949345``, top
+``5d9c6369``), with the scan shift of every chain, the reset, register and
+race tests, ``make checks``, which give the flat figures, the equivalence
+proofs of both final netlists and the comparison of the abstract with
+release 1.2's. These are new layouts, so the runs of earlier releases (r22
+to r50) stand for release 2.2 and before only. DRC draws on the new layouts
+have checked 212 of the partition's 378 windows and 333 of the top's
+1,665, with no judged marker, and the rest have not been checked (r52).
 
 .. list-table::
    :header-rows: 1
@@ -222,51 +221,51 @@ been checked (r50).
      - passed
      - caveats
    * - GDS, both levels
-     - DRC and LVS of r50 (partition, and block with the partitions merged)
-     - DRC covered 219 of the partition's 378 windows and 333 of
-       the block's 1,665 on these layouts (r50), and the rest are
+     - DRC and LVS of r52 (partition, and block with the partitions merged)
+     - DRC covered 212 of the partition's 378 windows and 333 of
+       the block's 1,665 on these layouts (r52), and the rest are
        unchecked. The GDS is streamed without dates, so the same layout
        gives the same checksum.
    * - partition LEF and abstract Liberty
-     - the block's layout and its sign-off (r50), which read them
+     - the block's layout and its sign-off (r52), which read them
      - the memory arcs rest on typical views
    * - partition hand-off Liberty
      - the reader checks, and the timing reader against the partition's
-       netlist and SPEF at each corner (r50)
+       netlist and SPEF at each corner (r52)
      - within 0.94 ps of the netlist (table above), and the memory arcs rest
        on typical views
    * - block LEF and Liberty
      - the reader checks, and the timing reader, which times each Liberty
-       view against the block's netlist and SPEF at its corner (r50)
+       view against the block's netlist and SPEF at its corner (r52)
      - within 1.08 ps of the netlist (table above)
    * - netlists
      - the sign-off's comparisons of the final database with the
        synthesized netlist and of that with the RTL, the project's proofs
        of both final netlists against the RTL, and the scan shift of every
-       chain on the same netlists (r50)
+       chain on the same netlists (r52)
      - the comparison with the RTL holds with ``scan_en`` at 0, and rests
        the charge products (50 compare points in the partition, 32 in the
        top) on random cycles rather than on a proof
    * - partition SPEF
-     - the flat timing and clock checks, which read these files (r50,
+     - the flat timing and clock checks, which read these files (r52,
        ``make checks``)
      - the kit has one set of extraction rules, so the three corners'
        files hold the same parasitics and differ only in node order and
        rounding
    * - block SPEF
-     - the reader checks, and the timing reader's netlist side (r50)
+     - the reader checks, and the timing reader's netlist side (r52)
      - the flat checks extract the block again from the same database, so
        they did not read these files
    * - SDC, both levels
      - the reader checks only. The sign-off's constraint checks passed on
-       the mode files in ``constraints/`` (r50), from which these are
+       the mode files in ``constraints/`` (r52), from which these are
        written.
      - budgets only, without uncertainty, derates or drivers
    * - H-tree script
-     - it built the top of r50 and the clock figures below
+     - it built the top of r52 and the clock figures below
      - it runs inside the flow, on the placed top and its settings
    * - flat timing and clock reports
-     - ``make checks`` on the layouts of r50
+     - ``make checks`` on the layouts of r52
      - the block's parasitics come from the checks' own extraction
 
 Ports and budgets
@@ -336,13 +335,13 @@ You connect your clock tree to the ``clk`` pin at x = 220.284 um, which lies
 on the spine's centre line. The pin drives one input, that of the H-tree's
 first buffer (``htree_foot``, a ``BUFx12f_ASAP7_75t_SL``), which is placed
 in the spine's first row 10.8 um north of the pin. The figures below are
-measured flat across both levels with extracted parasitics (run r50 and
+measured flat across both levels with extracted parasitics (run r52 and
 ``make checks``, reports in ``build/handoff/clock``), from the ``clk`` pin.
 The tap arrivals are taken at each partition's first clock cell, so they
 include the partition's own wire from its pin. At the partition pins
 themselves the top's clock report (``clock_final.rpt``) gives a spread of
-0.7 to 0.9 ps, with the taps reached 137.0 to 137.7 ps after the pin at SS,
-103.3 to 104.1 ps at TT and 85.0 to 85.9 ps at FF.
+1.1 to 1.2 ps, with the taps reached 141.1 to 142.3 ps after the pin at SS,
+106.9 to 108.0 ps at TT and 88.4 to 89.5 ps at FF.
 
 .. list-table::
    :header-rows: 1
@@ -354,19 +353,19 @@ themselves the top's clock report (``clock_final.rpt``) gives a spread of
      - FF
    * - insertion delay, ``clk`` pin to any register or macro clock pin
      - 600 ps
-     - 432.3 ps
-     - 321.8 ps
-     - 263.5 ps
+     - 415.6 ps
+     - 322.5 ps
+     - 273.8 ps
    * - skew, flat across both levels
      - 100 ps
-     - 67.2 ps
-     - 48.1 ps
-     - 41.2 ps
+     - 52.6 ps
+     - 47.4 ps
+     - 46.9 ps
    * - spread of the H-tree's tap arrivals
      - 15 ps at every corner
-     - 8.5 ps
-     - 8.3 ps
-     - 8.3 ps
+     - 11.8 ps
+     - 11.6 ps
+     - 11.6 ps
 
 The Liberty views give every port arc from its clock pin (``clk`` or
 ``reg_clk``), so they include the block's insertion delay, and you time the
@@ -439,9 +438,9 @@ The power comes from the sustained workload on the final netlist at TT. The
 power analysis counts each macro at the specification's fixed figure and
 adds the internal power that its abstract Liberty view gives for the
 workload, so the macro power is an estimate. In the sign-off's power report
-of release 2.2 (r50) a partition's macros take 59.5 mW (22 mW fixed and
-37.5 mW from Liberty) and its cells 5.6 mW, and the top's two register
-files take 12.9 mW and its cells 4.3 mW. The workload takes 52,448 ns.
+of release 2.3 (r52) a partition's macros take 59.5 mW (22 mW fixed and
+37.5 mW from Liberty) and its cells 5.7 mW, and the top's two register
+files take 12.9 mW and its cells 4.4 mW. The workload takes 52,448 ns.
 
 .. list-table::
    :header-rows: 1
@@ -450,17 +449,17 @@ files take 12.9 mW and its cells 4.3 mW. The workload takes 52,448 ns.
      - value
      - run
    * - power of one partition, sustained workload at TT
-     - 65.17 mW (65.37 mW in release 2.1)
-     - r50
+     - 65.27 mW (65.17 mW in release 2.2)
+     - r52
    * - power of the block, each partition at its own figure
-     - 277.8 mW (278.7 mW in release 2.1)
-     - r50
+     - 278.4 mW (277.8 mW in release 2.2)
+     - r52
    * - static drop, ``VDD``
      - 2.17% (0.83% in the partition, 1.34% in the top grid)
-     - r50
+     - r52
    * - static drop, ``VSS``
      - 1.94% (0.66% in the partition, 1.28% in the top grid)
-     - r50
+     - r52
 
 The DMA
 -------

@@ -69,6 +69,155 @@ the released top), by SHA-256 (run r37). ``make signoff`` on the same
 checkout rebuilds and signs off everything as r36 did. Releases 1.0 and
 1.1 build with ``make signoff`` from their tags ``v1.0`` and ``v1.1``.
 
+Release 2.3
+-----------
+
+Release 2.3 mends a hang that the doorbell-pair repair of release 2.2
+brought in. The block keeps the clock, corners, outline, pins, pin order
+and targets of 2.2, so that you can take it in the place of 2.2 with no
+change on your side. Both levels are a new netlist and a new layout, not an
+ECO, so no ECO script or patch comes with it.
+
+Release 2.3 is commit 7610576, tagged ``v2.3``. Its release run, r52,
+built both levels from a clean checkout of 108a127 with an empty build
+folder and an empty HOME. ``make signoff SIGNOFF_FLAGS=--release`` gave
+SIGNOFF PASS for ``txs_part`` (30 checks). The top's sign-off failed its
+static drop, 1.95% on ``VDD`` against 1.5%, at a cluster of clock buffers
+at the spine's foot. 7610576 makes the spine's M5 straps twice as dense and
+leaves every input of the partition as it was, so in the same build only
+the top was laid out again. Its sign-off gave SIGNOFF PASS (31 checks), and
+the scan shift, the reset simulation, the register test, the race test,
+``make checks``, both equivalence proofs, the abstract comparison and the
+power breakdown passed. ``make handoff`` collected the views with every
+reader passing. CI passed 24 of 24 steps on 7610576.
+
+Defect of release 2.2
+~~~~~~~~~~~~~~~~~~~~~
+
+The defect is row D9 of the design review. With release 2.2 you avoid it as
+the last column says.
+
+.. list-table::
+   :header-rows: 1
+
+   * - defect
+     - what you see with release 2.2
+     - how to avoid it with release 2.2
+   * - D9
+     - a weight write below a node that waits for its slot while two
+       doorbells for that node are taken in one cycle hangs the partition:
+       ``reg_ack`` never rises, no decision of the node is loaded, and
+       once the doorbell queues fill, ``db0_ready`` and ``db1_ready`` stay
+       0 until a core reset
+     - never offer doorbells for one node on both lanes in one cycle, or
+       write no QUEUE_WEIGHT, GROUP_WEIGHT or NODE_WEIGHT register while
+       doorbells are offered
+
+Changes since 2.2
+~~~~~~~~~~~~~~~~~
+
+* Issue. The second doorbell of a same-node pair goes ahead of every
+  operation but a follow-on read as soon as its memories are free, and a
+  register access that has waited long enough to go ahead of the others
+  does not take the pipeline alone while it waits for a node whose claim is
+  handed over (specification, Completion path).
+* Layout flow. The partition's flow gives ``scan_en`` and ``test_mode`` an
+  input delay of 310 ps, the top's share, so that the top's path from its
+  own port through the partition meets the period that the flow gives it
+  (partition budgets, Scan pins). Sign-off holds both by case analysis, so
+  this shapes only the partition's scan enable tree.
+* Bench. ``+test=pair_claims`` (also the last case of
+  ``+test=doorbell_pairs``) fails on release 2.2's RTL, and the fault
+  ``d9_pair_claim_blocked`` puts the defect back.
+* ``make signoff`` holds each sign-off run to 8 cores (``SIGNOFF_JOBS``),
+  since the faults check builds one bench for each fault at once.
+
+Figures
+~~~~~~~
+
+The figures are the sign-off's of r52 and ``make checks``, against release
+2.2's of r50.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.2 (r50)
+     - release 2.3 (r52)
+     - limit or goal
+   * - partition power, workload at TT
+     - 65.17 mW
+     - 65.27 mW
+     - at most 67.2 mW
+   * - block power, workload at TT
+     - 277.82 mW
+     - 278.39 mW
+     - at most 284.8 mW
+   * - setup at SS, partition and top
+     - +46.4, +48.5 ps
+     - +41.6, +64.3 ps
+     - met
+   * - hold at FF, partition and top
+     - +6.5, +10.1 ps
+     - +6.8, +13.1 ps
+     - met
+   * - flat setup at SS, hold at FF
+     - +36.4, +7.4 ps
+     - +32.2, +8.0 ps
+     - met
+   * - tap spread, insertion and skew, flat at SS
+     - 8.5, 432.3, 67.2 ps
+     - 11.8, 415.6, 52.6 ps
+     - 15, 600, 100 ps
+   * - static drop on VDD, partition and top grid
+     - 0.83%, 1.34%
+     - 0.83%, 1.34%
+     - 1.0%, 1.5%
+   * - SLVT share, partition and top
+     - 15.2%, 19.8%
+     - 16.0%, 19.8%
+     - at most 35%
+   * - hold buffers, partition and top
+     - 2.6%, 4.6% of cell area
+     - 2.7%, 5.2%
+     - under 10%
+   * - cells at synthesis, partition and top
+     - 44,469, 14,913
+     - 44,601, 14,962
+     - 52,000, 32,000
+   * - flops on the scan chains, block
+     - 59,319 of 59,325
+     - 59,319 of 59,325
+     - all but the reset synchronizers
+
+What was run
+~~~~~~~~~~~~
+
+* The release run r52 (``runs/r52_release.rst``,
+  ``runs/r52_worst_paths.txt``).
+* The defect on release 2.2's RTL, the mend, the test, the budgets measured
+  again, the layouts and the record runs (r51).
+* CI (``bash .ci/run``): 24 of 24 steps on 7610576 from a fresh clone with
+  an empty HOME, in 27 minutes beside the release run.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+* DRC on the windows that no draw took (``signoff/pending``, row
+  ``drc_coverage``).
+* The streams of ``+test=pair_claims`` without the scoreboard, and a
+  starved refresh against a handed claim, which the design never gives.
+* The race test gives delays to the register port's flops only, with the
+  core idle. Its synchronizers stay without delays, and ``reg_rst_n`` is
+  not raced.
+* Timing of the memories at any corner but the typical one, and their
+  power, which are estimates as before.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* The limitations of release 2.2 below stand.
+
 Release 2.2
 -----------
 

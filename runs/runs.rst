@@ -529,3 +529,23 @@ Area is standard-cell area without taps.
      - 0 / 0
      - 9,449 / 3,308
      - ``r50_release.rst``
+   * - r51
+     - both, the pair hang of release 2.2, its mend, the scan enable budget and the new layout
+     - GDS at both levels, then record runs of the sign-off command
+     - +41.6 / +64.3 (sign-off)
+     - 0
+     - +6.8 / +13.1 (sign-off)
+     - 0
+     - 0 / 0
+     - 9,463 / 3,387
+     - ``r51_pair_hang_22.rst``
+   * - r52
+     - both, release run of release 2.3
+     - ``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout, the top again after its grid change, then ``make handoff``
+     - +41.6 / +64.3 (sign-off)
+     - 0
+     - +6.8 / +13.1 (sign-off)
+     - 0
+     - 0 / 0
+     - 9,463 / 3,387
+     - ``r52_release.rst``
