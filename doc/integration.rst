@@ -151,7 +151,7 @@ the table interpolation of the views. You find every port's figures in
 ``build/handoff_timing/<level>/ports.tsv``.
 
 The views' known differences from their netlists are given below, from the
-hand-off of run r50. A pessimistic figure is a slack that the view gives
+hand-off of run r52. A pessimistic figure is a slack that the view gives
 lower, or a late clock-to-output that it gives later, or an early one
 sooner, than the netlist with its SPEF.
 
@@ -164,28 +164,28 @@ sooner, than the netlist with its SPEF.
      - most optimistic
    * - ``txs_part``
      - SS
-     - 0.94 ps, ``cfg_rdata[5]`` setup
-     - 0.21 ps, ``cfg_rdata[12]`` hold
+     - 0.84 ps, ``cand_finish[12]`` setup
+     - 0.23 ps, ``cfg_rdata[31]`` hold
    * - ``txs_part``
      - TT
-     - 0.73 ps, ``cfg_rdata[10]`` setup
-     - 0.18 ps, ``cfg_wdata[2]`` setup
+     - 0.57 ps, ``cfg_rdata[9]`` setup
+     - 0.16 ps, ``cfg_rdata[24]`` hold
    * - ``txs_part``
      - FF
-     - 0.53 ps, ``cfg_rdata[2]`` setup
-     - 0.20 ps, ``cfg_rdata[20]`` hold
+     - 0.59 ps, ``cfg_rdata[4]`` setup
+     - 0.13 ps, ``cfg_rdata[23]`` hold
    * - ``txs_top``
      - SS
-     - 1.08 ps, ``scan_out[8]`` setup
-     - 0.21 ps, ``db1_ready`` hold
+     - 1.05 ps, ``scan_out[14]`` setup
+     - 0.25 ps, ``scan_out[11]`` hold
    * - ``txs_top``
      - TT
-     - 0.95 ps, ``scan_out[16]`` late clock-to-output
-     - 0.04 ps, ``cpl_data[24]`` hold
+     - 0.84 ps, ``scan_out[9]`` late clock-to-output
+     - 0.13 ps, ``dec_data[13]`` setup
    * - ``txs_top``
      - FF
-     - 0.76 ps, ``scan_out[13]`` setup
-     - 0.09 ps, ``reg_rdata[15]`` setup
+     - 0.85 ps, ``scan_out[11]`` late clock-to-output
+     - 0.10 ps, ``rst_n`` setup
 
 The views of release 1.0 were written with the router's own timing of gates
 whose inputs share a net, and were up to 13.2 ps pessimistic at the reset
@@ -232,12 +232,12 @@ have checked 212 of the partition's 378 windows and 333 of the top's
    * - partition hand-off Liberty
      - the reader checks, and the timing reader against the partition's
        netlist and SPEF at each corner (r52)
-     - within 0.94 ps of the netlist (table above), and the memory arcs rest
+     - within 0.84 ps of the netlist (table above), and the memory arcs rest
        on typical views
    * - block LEF and Liberty
      - the reader checks, and the timing reader, which times each Liberty
        view against the block's netlist and SPEF at its corner (r52)
-     - within 1.08 ps of the netlist (table above)
+     - within 1.05 ps of the netlist (table above)
    * - netlists
      - the sign-off's comparisons of the final database with the
        synthesized netlist and of that with the RTL, the project's proofs

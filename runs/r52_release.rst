@@ -51,6 +51,7 @@ from that run.
    abstract: PASS final.def equals the txs_top abstract of release 1.2: 274 pins, 667 shapes
    power of build/signoff/txs_part: 65.27 mW, of build/signoff/txs_top: 278.39 mW over 52448 ns
    signoff: every step ended without failure
+   handoff: MANIFEST.rst names 76 files, checkout 7610576 clean   (every reader passed)
 
 Figures
 -------
