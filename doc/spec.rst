@@ -1047,19 +1047,19 @@ taken after fill, with the fillers left out.
      - 53,497
    * - ``txs_top`` (own logic)
      - 14,962
-     - 17,765
-     - 21,853
+     - 17,938
+     - 22,855
    * - total (4 partitions and the top)
      - 193,366
-     - 215,777
-     - 235,841
+     - 215,950
+     - 236,843
 
 The first estimate, made before the RTL was written, was 26,000 cells for
 the partition and 16,000 for the top's own logic, 120,000 in all.
 
 From synthesis to routing the layout adds hold buffers (3,093 in the
-partition, 1,981 in the top), the clock tree (978 and 379 cells) and repair
-and port buffers, and it removes or renames 1,598 and 633 of the
+partition, 2,124 in the top), the clock tree (978 and 448 cells) and repair
+and port buffers, and it removes or renames 1,598 and 912 of the
 synthesized cells.
 
 The sign-off ceilings stay at 52,000 cells for the partition and 32,000 for
